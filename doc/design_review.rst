@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
+plan. Each finding below was shown with a failing case. Findings R1 to R14 came from the first review, and S1 to S6
+from a second reading of the plan. The table gives the fix that the specification and the RTL carry, and the test or
+run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The link FIFO carried 80 data bits and lost ``link_ctl``. A window opened on the second beat of a frame paired
+       beats of two frames for the whole window, and a packet's end could not be found
+     - high
+     - FIFO entries of 82 bits with start and kind. Assembly aligns on the start bit and discards and counts a
+       partial frame
+     - bench ``link_phase``, ``reset``
+   * - R2
+     - One swap instant for laws used at different pipeline depths mixed old and new laws in three line samples at
+       every zone boundary
+     - medium
+     - A bank bit travels with each frame and each stage picks its bank. A bank is reloaded only after its last frame
+       has left the line former. Zones are at least 16 frames
+     - bench ``workload`` at the minimum zone length
+   * - R3
+     - Laws written between shots missed zone 0, which had been loaded inside the previous window
+     - medium
+     - Every committed packet reloads zone 0, and a trigger is refused until the reload ends. The interface
+       specification gives the gap from a packet to a trigger that is never refused
+     - bench ``laws``
+   * - R4
+     - Samples of the previous shot entered the first line samples of a window, up to 382 samples at the largest
+       delays
+     - medium
+     - Frames are counted from the window start, and a weight is forced to zero while the count is below its delay.
+       The model takes earlier samples as zero
+     - bench ``delays``
+   * - R5
+     - A packet that straddled the trigger was half applied, and its writes could meet a zone load on the single-port
+       law memory
+     - medium
+     - Packets are staged and committed after their last beat, only if no window opened meanwhile. Otherwise they are
+       dropped and counted
+     - bench ``packets``
+   * - R6
+     - A reset of one domain alone started a false memory test, which overwrote the law and output memories
+     - high
+     - The request is a level that ``trst_n`` clears. It is synchronized and started on its rising edge, and the edge
+       detector resets to 1
+     - bench ``jtag_mbist``
+   * - R7
+     - A link soft reset locked the link or reset one FIFO pointer alone, and the read side then popped stale beats
+     - medium
+     - No soft reset. The link realigns on start bits, and ``rst_n`` resets both FIFO sides together
+     - bench ``reset``
+   * - R8
+     - Memory test entry and exit broke the SRAM rule of no access in the cycle before and after BIST_EN changes,
+       and March data was sent out as records
+     - medium
+     - The test waits until the core is idle and its output drained, holds every functional enable low for one cycle
+       on each side of the change, then empties the output buffer and invalidates the laws
+     - bench ``jtag_mbist``
+   * - R9
+     - The pad ring did not fit a 2,400 um die, which left room for 22 pads a side, not 24
+     - high
+     - Die of about 2,600 um, with 1,960 um between the corner cells
+     - floorplan run and the floorplan check
+   * - R10
+     - The delay row, corner block and east band were 31 um wider than the core, and left the element-law memory no
+       route to channel A
+     - medium
+     - The delay row starts at the west edge, the corner block is narrower, and a gap between the delay memory columns
+       carries the law bus and the clock trunk
+     - floorplan run, placement and global route without overflow
+   * - R11
+     - The partial load could miss 45%, because the SRAMs alone come to 44.5% of their full-load power
+     - medium
+     - Always-on logic within about 5% of full load, stopped lanes' inputs held still, zone loads read only enabled
+       law words, a per-unit power estimate at the first placement
+     - power runs of ``idle``, ``partial`` and ``workload``
+   * - R12
+     - The locked cell limit of 62,000 lets 93,000 cells pass the size check, and the limits carry no goal on clock
+       insertion and skew
+     - medium
+     - No change to the limits. The planned 31,000 cells are tracked by the project's own count, and insertion and
+       skew over every sink, SRAM clock pins included, by the project's own script
+     - first-synthesis cell count in ``runs/``, clock script after the tree
+   * - R13
+     - The link clock pad passes a falling edge 0.55 ns after a rising one, which leaves 0.125 ns for the tree in the
+       300 ps port-register window
+     - medium
+     - A balanced link clock tree with a matching delay in the rising-edge group's branch
+     - sign-off clock check on the link port registers at every corner
+   * - R14
+     - A memory test sweep of 512 addresses fails every good 256x16 macro, since address 261 reads word 5
+     - medium
+     - One March pass per macro type at its own depth and width
+     - bench ``jtag_mbist``, and the netlist memory test with a stuck-bit model
+   * - S1
+     - Enabling more lines or elements with a register packet left stale zone 0 laws in the bank, because only law
+       packets reloaded zone 0
+     - medium
+     - Every committed packet reloads zone 0 of the next shot
+     - bench ``laws``
+   * - S2
+     - A trigger at the end of a window, or right after a law packet, opened a window before zone 0 was loaded
+     - medium
+     - Zone 0 of the next shot is loaded during the last zone. A trigger is refused and counted while a load or
+       commit is pending
+     - bench ``laws``, ``workload``
+   * - S3
+     - Dropped packets, refused triggers and discarded frames were counted where no user could read them
+     - medium
+     - A status word with the three counts, and the count of lost output words, ends every window's packet
+     - bench ``packets``, ``link_phase``
+   * - S4
+     - Interpolation at the start of a window mixed in the sample before the window, which the model takes as zero
+     - medium
+     - Frame 0 of a window writes zero as the older sample of each pair. The delay is the integer plus the fraction,
+       so the count comparison holds
+     - bench ``delays``
+   * - S5
+     - A memory test could start while the last frames of a shot were still in the datapath, and lose the last
+       records
+     - medium
+     - The idle condition also requires an empty datapath, packer and output link, and triggers are refused from the
+       idle cycle on
+     - bench ``jtag_mbist``
+   * - S6
+     - ``rst_n`` alone with the request held high looked like a rising edge, because the request synchronizer reset
+       to 0
+     - high
+     - Both synchronizer flops reset to 1, like the edge detector
+     - bench ``jtag_mbist``

@@ -1,0 +1,477 @@
+Interface specification
+=======================
+
+Mridangam-PAUT receives 16 channels of 10-bit ultrasonic samples over a double data rate link, forms up to four
+receive lines from a 16-element aperture, tracks back-wall echoes on each line and sends thickness records and an
+8-bit envelope over an 8-bit output link. This document gives what you see at the pins and in the registers, with
+the arithmetic exactly, so that you can verify the chip from it. The reference model in ``model/`` follows it bit for
+bit. Times are in core clock cycles (``clk``, 8.70 ns) unless a unit is given.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 10 64
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Chip reset, active low. Resets the core and link domains
+   * - ``link_clk``
+     - in
+     - 1
+     -
+     - Forwarded link clock, 50 MHz, asynchronous to ``clk``
+   * - ``link_data``
+     - in
+     - 40
+     - ``link_clk``
+     - Link data, sampled on both edges
+   * - ``link_ctl``
+     - in
+     - 1
+     - ``link_clk``
+     - Start bit on the rising edge, kind bit on the falling edge
+   * - ``trigger``
+     - in
+     - 1
+     - async
+     - Shot trigger. A rising edge requests a receive window
+   * - ``mux_sel``
+     - out
+     - 6
+     - ``clk``
+     - First probe element of the aperture, for the external 16:64 multiplexer
+   * - ``rx_active``
+     - out
+     - 1
+     - ``clk``
+     - High while a receive window is open
+   * - ``out_clk``
+     - out
+     - 1
+     - ``clk``/2
+     - Forwarded output clock, 57.5 MHz
+   * - ``out_data``
+     - out
+     - 8
+     - ``out_clk``
+     - Output byte. Scan outputs in test mode
+   * - ``out_valid``
+     - out
+     - 1
+     - ``out_clk``
+     - ``out_data`` holds a byte of a packet
+   * - ``out_start``
+     - out
+     - 1
+     - ``out_clk``
+     - ``out_data`` holds the first byte of a packet
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - in
+     - 1
+     - ``tck``
+     - JTAG test access port. ``trst_n`` resets the TAP alone
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck``
+     - JTAG data out, changes on the falling edge of ``tck``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Scan test mode. Must be low in operation
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable. Must be low in operation
+
+In test mode the eight scan chains enter on ``link_data[7:0]`` and leave on ``out_data[7:0]``. Every flip-flop
+outside the JTAG TAP is on a chain.
+
+Link input
+----------
+
+Beats
+~~~~~
+
+One link clock cycle carries one beat of 80 data bits. The rising edge of ``link_clk`` samples beat bits [39:0] from
+``link_data`` and the start bit from ``link_ctl``. The following falling edge samples beat bits [79:40] and the kind
+bit. A beat with the start bit set begins a frame (kind 0) or a packet (kind 1). Beats without the start bit continue
+the current frame or packet, or are idle beats when nothing is in progress. Idle beats are ignored.
+
+Frames
+~~~~~~
+
+A frame is two beats, the start beat and one continuation beat, and holds one sample of each of the 16 channels.
+Channel ``c`` is beat bits ``[10c+9:10c]`` of the start beat for ``c`` below 8, and bits ``[10(c-8)+9:10(c-8)]`` of
+the second beat for the others. Samples are two's complement, from -512 to 511. The front end sends one frame every
+two link cycles (40 ns, 4.6 core cycles).
+
+A frame start that is followed by another start beat instead of its continuation is a partial frame. It is discarded
+and counted in the status word. A continuation beat that arrives when no frame or packet is open is an idle beat.
+
+The core accepts at most one frame every four core cycles (one slot). While frames wait in the link FIFO, the core
+accepts exactly one frame per slot.
+
+Packets
+~~~~~~~
+
+A packet is a header beat followed by one to four payload beats. It carries configuration and focal laws.
+
+.. list-table:: Header beat
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [3:0]
+     - type
+     - 0 register write, 1 element-law write, 2 line-law write. Other values are dropped and counted
+   * - [10:8]
+     - count
+     - Number of 32-bit words minus one (1 to 8 words)
+   * - [24:16]
+     - address
+     - Register number, or first law word address. Addresses increase by one per word, modulo 512
+
+Payload beat ``i`` carries word ``2i`` in bits [31:0] (rising edge) and word ``2i+1`` in bits [71:40] (falling
+edge). A packet of ``count+1`` words has ``ceil((count+1)/2)`` payload beats. Unused bits are ignored.
+
+A packet is staged as it arrives and committed in the cycle after its last payload beat is read from the link FIFO.
+It is dropped instead of committed, and counted, if any of the following holds:
+
+* a receive window was open at any time from its header to its last beat,
+* a start beat arrived before its last payload beat (the new start is then processed as usual),
+* its type is not 0, 1 or 2,
+* a memory test was running or about to start (see `Memory test`_).
+
+A committed law packet writes its words into the law memory, one word per cycle. Every committed packet, of any
+type, then reloads the zone 0 laws of the next shot (see `Focal laws`_). While the writes and the reload are in
+progress, a trigger is refused. The reload ends at most 40 cycles after the last payload beat leaves the link FIFO, so
+a trigger that reaches the pin 60 cycles (522 ns) or more after the last beat of a packet at the pins is never
+refused for this reason.
+
+Link FIFO
+~~~~~~~~~
+
+Beats cross into the core clock domain through a FIFO of eight entries of 82 bits (80 data bits, start and kind).
+When the FIFO is full, an arriving beat is dropped. The dropped beat breaks its frame or packet, which is then
+discarded and counted as above. At the normal link rate the FIFO never fills, because the core reads a frame every
+slot and the link delivers one every 4.6 cycles.
+
+Configuration registers
+-----------------------
+
+Registers are written only by committed register packets (type 0), so they change only between receive windows. They
+cannot be read back. A write to a register number that is not listed has no effect. Every register resets to zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 12 64
+
+   * - No.
+     - Name
+     - Bits
+     - Function
+   * - 0
+     - CONTROL
+     - [0] enable
+     - A trigger is accepted only while enable is 1
+   * - 1
+     - ENABLES
+     - [15:0] element, [19:16] line
+     - Aperture element enables and line enables. Lines at or above ``NUM_LINES`` are never enabled
+   * - 2
+     - WINDOW
+     - [4:0] zones, [14:8] quads
+     - Zone count minus one (1 to 32 zones), and zone length in units of four frames. A zone length below 4 units is
+       taken as 4 (16 frames)
+   * - 3
+     - APERTURE
+     - [5:0] first, [13:8] last
+     - First and last aperture start. Writing this register sets ``mux_sel`` to first
+   * - 4
+     - THRESHOLD
+     - [17:0]
+     - Echo threshold on the envelope
+   * - 5
+     - GATE
+     - [13:0] start, [29:16] length
+     - First tracking gate start (line sample number) and the length of every gate in line samples
+   * - 6
+     - BLANK
+     - [13:0]
+     - Gate offset after an echo, in line samples
+   * - 7
+     - ENVELOPE
+     - [3:0] shift
+     - Right shift applied to the envelope before it is clipped to 8 bits
+
+Shots and receive windows
+-------------------------
+
+A rising edge on ``trigger`` passes a two-flop synchronizer. The synchronized edge is accepted if all of the
+following hold, and is otherwise refused and counted:
+
+* CONTROL.enable is 1,
+* the focal laws are valid (written by a committed law packet since the last reset or memory test),
+* no window is open,
+* no zone 0 load or packet commit is pending or in progress,
+* no memory test is running or about to start.
+
+After an accepted trigger, the next frame that the core accepts is frame 0 of the window, and ``rx_active`` rises in
+the cycle after it is accepted. The window holds ``W = zones x quads x 4`` frames. Frame ``n`` of the window is line
+sample ``n``. ``rx_active`` falls in the cycle after frame ``W-1`` is accepted. Frames accepted outside a window are
+discarded. A trigger pulse must be high for at least two core cycles and low for at least two between pulses.
+
+``mux_sel`` holds the first element of the aperture. It changes only while ``rx_active`` is low: in the cycle after
+the window closes it steps to the next start (first after last, else one up), and a committed APERTURE write sets it
+to first. Aperture start ``s`` of a window is ``mux_sel mod 16`` at the trigger.
+
+Aperture order
+~~~~~~~~~~~~~~
+
+Probe element ``e`` lands on channel ``e mod 16``. Aperture element ``a`` (0 to 15) of a window with aperture start
+``s`` is channel ``(a + s) mod 16``. Element laws, enables and sub-apertures are in aperture order. Sub-aperture ``k``
+holds aperture elements ``4k`` to ``4k+3``.
+
+Focal laws
+~~~~~~~~~~
+
+The window is divided into zones of ``quads x 4`` frames. Zone ``z`` holds line samples ``z x quads x 4`` to
+``(z+1) x quads x 4 - 1``. Each zone has its own laws, stored in two memories of 512 words.
+
+.. list-table:: Element law word, address ``16z + a``
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [6:0]
+     - delay
+     - Integer delay ``d`` in samples, 1 to 127. A value of 0 is taken as 1
+   * - [9:7]
+     - fraction
+     - Fractional delay ``f`` in eighths of a sample
+   * - [21:10]
+     - weight
+     - Element weight ``w``, two's complement, -2048 to 2047
+
+.. list-table:: Line law word, address ``16z + 4l + k``
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [7:0]
+     - delay
+     - Coarse delay ``c`` of sub-aperture ``k`` for line ``l``, 1 to 255. A value of 0 is taken as 1
+   * - [19:8]
+     - weight
+     - Line weight ``v``, two's complement, -2048 to 2047
+
+Other bits are ignored. The core holds two banks of law registers. While zone ``z`` is processed, the other bank is
+loaded with the laws of the next zone, or of zone 0 of the next shot during the last zone. Only the words of enabled
+elements and enabled lines are read. The load starts after the last frame of the bank's previous zone has left the
+line former, so every line sample is formed with the laws of its own zone in every stage. A committed packet also
+reloads zone 0 of the next shot.
+
+Beamforming arithmetic
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``x_a[n]`` be the sample of aperture element ``a`` in frame ``n`` of the window, taken as 0 for ``n < 0`` and for
+a disabled element. All laws below are those of the zone of line sample ``n``. Shifts are arithmetic (towards minus
+infinity).
+
+Interpolation, for element ``a`` with delay ``d`` and fraction ``f``::
+
+    p_a[n] = (8 - f) * x_a[n - d] + f * x_a[n - d - 1]          (13 bits, signed)
+
+Sub-aperture sum ``k``, zero when no element of sub-aperture ``k`` is enabled::
+
+    S_k[n] = (p_4k[n]*w_4k + p_4k+1[n]*w_4k+1 + p_4k+2[n]*w_4k+2 + p_4k+3[n]*w_4k+3) >> 11     (16 bits, signed)
+
+Line ``l`` with coarse delays ``c_k`` and weights ``v_k``, where ``S_k[m]`` is 0 for ``m < 0``::
+
+    y_l[n] = (S_0[n - c_0]*v_0 + S_1[n - c_1]*v_1 + S_2[n - c_2]*v_2 + S_3[n - c_3]*v_3) >> 11     (18 bits, signed)
+
+The sum ``S_k[n - c]`` uses the element laws of the zone of ``n - c``, the zone in which it was formed. A disabled
+line produces no samples. The results always fit their widths, so no saturation is needed.
+
+Echo tracking
+~~~~~~~~~~~~~
+
+Each enabled line follows its envelope::
+
+    e[n] = max(|y[n]|, e[n-1] - (e[n-1] >> 3)),   e[-1] = 0         (18 bits, unsigned)
+
+The first tracking gate covers line samples ``start`` to ``start + length - 1``. The first sample in an open gate
+with ``e[n] >= THRESHOLD`` is an echo, at time ``t``. It closes the gate, and the next gate covers ``t + BLANK`` to
+``t + BLANK + length - 1``. Tracking stops when a gate closes without an echo, after the fourth echo, or at the end of
+the window. With echoes at ``t_0`` to ``t_k``, the record reports ``t_0``, the number of intervals ``k`` (0 to 3) and
+the span ``t_k - t_0``. The wall thickness is the span divided by ``k``, times half the sound velocity, times the 40 ns
+sample period. Fields are zero when no echo was found. A gate that reaches past the window ends with it.
+
+The 8-bit envelope is decimated by four. Envelope value ``m`` of line ``l`` is
+``min(255, e[4m+3] >> shift)``.
+
+Output link
+-----------
+
+Packets
+~~~~~~~
+
+Each window produces one packet of 32-bit words, sent least significant byte first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word
+     - Content
+   * - header
+     - [31:28] 0xA, [27:22] ``mux_sel`` of the window, [21:18] line enables, [15:0] number of words that follow
+   * - envelope ``m``
+     - One per four line samples (``zones x quads`` words). Byte ``l`` is envelope value ``m`` of line ``l``, or 0
+       for a disabled line
+   * - record ``l``
+     - One per enabled line, in line order. [31:30] line, [29:28] intervals ``k``, [27:14] ``t_0``, [13:0] span
+   * - status
+     - [31:24] dropped packets, [23:16] refused triggers, [15:8] discarded partial frames, [7:0] lost output words.
+       Each count is the number since the previous status word, and holds at 255
+
+The header is written when frame 0 is accepted, and the records and the status word after the last line sample. The
+words pass through a buffer of 512 words. The buffer cannot fill in operation, because words are written at most once
+per 16 cycles on average and read once per 8. A word that finds it full is lost and counted.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+``out_clk`` is the core clock divided by two. ``out_data``, ``out_valid`` and ``out_start`` change with the rising
+edge of ``out_clk`` and are held for one ``out_clk`` period, so the receiver samples them on the next rising edge of
+``out_clk``. ``out_valid`` is high for every byte of a packet, and the bytes of a packet follow each other without a
+gap unless the buffer runs empty. ``out_start`` is high with the first byte of the header. When there is nothing to
+send, ``out_valid`` and ``out_start`` are low and ``out_data`` is zero.
+
+Latency
+~~~~~~~
+
+Line sample ``n`` is formed exactly 20 cycles after the core accepts frame ``n``, which meets the bound of 24 cycles
+beyond the programmed delays. Envelope word ``m`` is written into the output buffer 4 cycles after line sample
+``4m+3`` is formed. When the buffer is empty and the output link idle, the first byte of a word written in cycle
+``t`` appears at the pins on the ``out_clk`` rising edge in cycle ``t+4`` or ``t+5``.
+
+Memory test
+-----------
+
+The JTAG TAP starts the memory test (MBIST) of the 11 SRAMs and reads its result.
+
+.. list-table:: TAP instructions (4-bit instruction register, captures 0b0001)
+   :header-rows: 1
+   :widths: 12 16 12 60
+
+   * - Code
+     - Name
+     - DR bits
+     - Function
+   * - 0x1
+     - IDCODE
+     - 32
+     - Reads 0x10C2A001. Selected after a TAP reset
+   * - 0x8
+     - MBIST_CTRL
+     - 12
+     - [0] request, [11:1] SRAM select. Update sets the request and select
+   * - 0x9
+     - MBIST_STATUS
+     - 14
+     - [0] busy, [1] done, [2] fail, [13:3] fail of each SRAM. Capture only
+   * - 0xF
+     - BYPASS
+     - 1
+     - Bypass. Every other code also selects BYPASS
+
+SRAM select and fail bits are in this order: 0 to 3 the delay memories D0 to D3, 4 to 7 the line memories L0 to L3,
+8 the element-law memory C0, 9 the line-law memory C1, 10 the output buffer O0.
+
+The request is a level. A run starts on its rising edge, seen in the core clock domain. ``trst_n`` clears the
+request, and neither reset alone can start a run, whatever the request's level. The select word must not change while
+the request is high. A run first waits until the core is idle: no window open, no packet in progress or committing,
+no frame in the datapath, the output buffer empty and the output link idle. From the cycle in which the core is found
+idle, triggers are refused and packets dropped until the run has ended. The run tests each selected SRAM with a March
+C- algorithm (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0), one pass for each macro type at that type's
+own depth and width. The functional enables of every SRAM are low in the cycle before and the cycle after its BIST
+enable changes. After the run the output buffer is empty, the focal laws are invalid, and triggers are refused until a
+law packet is committed. done and fail hold until the next run starts.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` low
+     - Resets the core and link domains: registers to zero, laws invalid, no window, FIFO empty on both sides, output
+       link idle, ``mux_sel`` zero, counts zero. The TAP and the MBIST request are not affected, and no memory test
+       starts at its release. SRAM contents are kept but not trusted: laws must be written again
+   * - ``trst_n`` low, or the TAP's Test-Logic-Reset state
+     - Resets the TAP alone and clears the MBIST request. A run in progress completes. The core is not affected
+   * - Release
+     - Each domain leaves reset through its own two-flop synchronizer. The link FIFO write side accepts beats from the
+       third ``link_clk`` rising edge after ``rst_n`` rises, and the read side from the third ``clk`` edge
+
+While a domain is in reset, its port accepts nothing: link beats are dropped, triggers are ignored, the output link
+sends nothing and the TAP ignores ``tms``. The first beat or trigger after release is handled as usual.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Trigger while a packet is arriving
+     - The trigger is accepted if the conditions above hold. The window opens, and the packet is dropped and counted
+   * - Trigger during a packet commit or zone 0 reload
+     - Refused and counted
+   * - Trigger during a window, or in the cycle a window closes
+     - Refused and counted
+   * - Zone change and law load
+     - The load of a bank starts only after the last frame of the bank's previous zone has left the line former. A
+       zone shorter than 16 frames is not possible
+   * - Law packet commit and zone 0 reload
+     - Serialized on the single-port law memories: the commit writes first, then the reload reads
+   * - Read and write of one delay or line memory word
+     - Cannot happen. The smallest delays (1 sample, 1 sample) read a word written one slot earlier
+   * - Output buffer full
+     - The word is lost and counted in the next status word
+   * - Link FIFO full
+     - The beat is dropped. Its frame or packet is discarded and counted
+   * - MBIST request during traffic
+     - The run waits for the core to be idle. Triggers and packets arriving while it waits are accepted as usual
+       until the idle cycle
+   * - MBIST request and trigger in the same cycle
+     - The trigger is taken first if its synchronized edge arrives in or before the idle cycle

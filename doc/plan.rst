@@ -1,0 +1,277 @@
+Design plan
+===========
+
+Mridangam-PAUT is the receive chip of a corrosion-mapping instrument. The probe has 64 elements behind an external
+16:64 analog multiplexer, so element ``e`` always lands on channel ``e mod 16``, and the active aperture of 16
+elements steps by one element per shot. The chip takes the 16 channels as 10-bit samples at 25 MS/s over a double
+data rate link, forms up to four receive lines with dynamic focusing, follows the back-wall echoes on each line and
+reports wall thickness and a decimated envelope over an 8-bit output link. It is one flat chip on IHP SG13G2, with a
+core clock of 115 MHz and a ring of 96 pads. What you see at the pins is specified in :doc:`interface`.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Module
+     - Function
+   * - Link receiver
+     - ``link_rx``
+     - DDR capture flops beside the pads, an asynchronous FIFO of 8 beats of 82 bits with Gray pointers, frame
+       assembly aligned on the start bit, packet beats to the configuration
+   * - Shot control
+     - ``shot_control``
+     - Slot timing, trigger synchronizer, receive window, zones and law banks, aperture stepping and ``mux_sel``
+   * - Configuration
+     - ``config_regs``
+     - Packet staging and commit, registers, law writes
+   * - Aperture crossbar
+     - ``aperture_xbar``
+     - Frame register and a 16-to-4 selection per cycle, a full 16x16 rotation over a slot
+   * - Channel delay stage
+     - ``delay_stage``, 4 ``delay_lane``
+     - One two-port 512x32 SRAM per lane, 1/8-sample interpolation, element weights, sub-aperture sums
+   * - Focal-law memory
+     - ``focal_law_mem``
+     - Two single-port 512x32 SRAMs (element laws C0, line laws C1) and the zone load sequencer
+   * - Line former
+     - ``line_former``, ``NUM_LINES`` ``line_mac``
+     - Four two-port 256x16 SRAMs of sub-aperture sums, one multiply-accumulate per line
+   * - Thickness tracker
+     - ``NUM_LINES`` ``thickness_tracker``
+     - Envelope, decimation to 8 bits, tracking gates, thickness record
+   * - Output path
+     - ``output_packer``, ``output_buffer``, ``output_link``
+     - Packet words into a single-port 512x32 SRAM used as a FIFO, byte serializer and forwarded clock
+   * - Test
+     - ``mbist_controller``, ``jtag_tap``
+     - March C- test of all 11 SRAMs, started and read through the JTAG TAP
+
+``NUM_LINES`` sets the number of parallel receive lines, from 2 to 4. Four are built. The choice was made at the first
+synthesis from the cell count, as recorded in ``runs/``.
+
+Rates and the slot
+------------------
+
+A frame holds one sample of each channel, 160 bits, carried in two link cycles of 80 bits (40 ns). The core works in
+slots of four cycles (34.8 ns), so it can accept 28.75 million frames per second against the link's 25 million, a
+margin of 15%. Within a slot every unit is time-multiplexed: each of the four delay lanes handles one aperture element
+per cycle, and each line MAC reads one sub-aperture sum per cycle.
+
+.. list-table:: SRAM accesses per slot
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Memory
+     - Writes
+     - Reads
+     - Note
+   * - Delay D0 to D3 (2P 512x32)
+     - 4 on port A
+     - 4 on port B
+     - Both ports busy in every cycle. No spare access
+   * - Line L0 to L3 (2P 256x16)
+     - 1 on port A
+     - 4 on port B
+     - Line ``l`` reads memory ``k`` in cycle ``(l + k) mod 4``
+   * - Laws C0 and C1 (1P 512x32)
+     - 0
+     - at most 16 per zone
+     - A zone lasts 16 frames or more, at least 64 cycles
+   * - Output O0 (1P 512x32)
+     - 1 per 4 slots
+     - 1 per 2 slots
+     - Records arrive in a burst at the end of a window
+
+A delay memory word holds a pair of adjacent samples of one element, so one read gives both interpolation points. The
+read address is the write index minus the integer delay, a 9-bit subtract and select that is done in one cycle,
+because the four-cycle slot leaves no room for a second read.
+
+Word lengths
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Quantity
+     - Bits
+     - Range
+   * - Sample
+     - 10
+     - -512 to 511
+   * - Interpolated sample, eight times the value
+     - 13
+     - -4096 to 4088
+   * - Element and line weights
+     - 12
+     - -2048 to 2047, 2048 is unity
+   * - Sub-aperture sum
+     - 16
+     - within -16384 to 16384
+   * - Line sample
+     - 18
+     - within -65536 to 65536
+   * - Envelope
+     - 18
+     - 0 to 65536
+   * - Sample times in a window
+     - 14
+     - 0 to 16255
+   * - Element delay, line delay
+     - 7, 8
+     - 1 to 127 and 1 to 255 samples
+
+The sums cannot overflow. With every sample at -512, every fraction zero and every weight at -2048, a sub-aperture
+sum reaches ``4 x 4096 x 2048 / 2048 = 16384`` and a line sample ``4 x 16384 x 2048 / 2048 = 65536``, which fit 16
+and 18 signed bits.
+
+Latency
+-------
+
+The bound is 24 cycles from the acceptance of a frame to the line sums, beyond the programmed delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14
+
+   * - Step
+     - Cycles
+   * - Crossbar (frame register, selection)
+     - 2
+   * - Delay memory write and read, read data registered at the macro
+     - 3
+   * - Interpolation
+     - 1
+   * - Weight multiply
+     - 2
+   * - Sub-aperture accumulation over the slot
+     - 4
+   * - Line memory write and read
+     - 2
+   * - Line MAC, multiply and accumulation
+     - 5
+   * - Output register
+     - 1
+   * - Total
+     - 20
+
+This leaves 4 cycles of the bound for changes found at timing closure.
+
+Zones and law banks
+-------------------
+
+The laws change with depth, in zones of at least 16 frames. Every frame carries the bank bit of its zone down the
+pipeline, and each stage takes its laws from the bank that its frame names. The other bank is loaded with the next
+zone while a zone runs. Its load may start only after the last frame of its previous zone has left the line former,
+20 cycles after that frame's acceptance. The load starts when the seventh frame of the zone is accepted, at least 28
+cycles after the last frame of the previous zone, and takes at most 16 reads and 4 cycles of latency, so it ends by
+the twelfth frame of a 16-frame zone. During the last zone the other bank receives zone 0 of the next shot, so a
+trigger that follows the end of a window finds its laws ready. A committed packet reloads zone 0, because it may have
+changed the laws or the enables that select which words are read.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Clock
+     - Source
+     - Sinks and structure
+   * - ``clk``
+     - pad at the southwest corner
+     - All core logic and the 11 SRAMs. A trunk runs from the pad towards the northeast, and each unit hangs from its
+       own clock gate near the trunk. Insertion at most 3.5 ns from the pad, skew at most 0.6 ns, SRAM clock pins
+       included
+   * - ``link_clk``
+     - pad at the northeast corner
+     - DDR capture flops and the FIFO write side. A tree of its own along the north and east edges. The input pad passes
+       a falling edge about 0.55 ns later than a rising one at the slow corner, so the rising-edge capture group gets a
+       matching delay in its branch, which keeps all port registers within 300 ps of their mean
+   * - ``tck``
+     - west pad
+     - TAP only
+   * - ``out_clk``
+     - divider flop on ``clk``
+     - Forwarded to the board with the output data, launched on the same core edge. Hold at the board is met with
+       delay on the data path
+
+The crossings are the link FIFO (Gray pointers through synchronizers, data qualified by them), the MBIST request and
+select from ``tck`` to ``clk``, the MBIST status back, and the trigger. Each has a bound of one core period in the
+constraints, with its hold check cut. ``mux_sel`` changes only between shots and has a false path, backed by a
+testbench assertion.
+
+Resets assert asynchronously and are released through a two-flop synchronizer in each domain. ``rst_n`` resets the
+core and link domains together, because a link FIFO reset on one side alone would corrupt the pointers. ``trst_n``
+resets only the TAP.
+
+Test
+----
+
+Eight scan chains of about 900 flip-flops each are shifted at 25 MHz. In test mode the link-domain flops take ``clk``
+through the test clock multiplexer, so the chains hold one clock. Falling-edge DDR flops lead their chains. Reset
+synchronizers are bypassed in test mode, and clock gates take their test enable from ``scan_en``. The scan inputs are
+``link_data[7:0]`` and the scan outputs ``out_data[7:0]``. The TAP stays off the chains, because it runs on ``tck``
+and must keep its state while the core is tested.
+
+The memory test runs at 115 MHz, one March C- pass for each macro type at that type's own depth and width. A 256-word
+macro would alias addresses 256 and up onto its own words in a shared 512-word sweep.
+
+Power
+-----
+
+Clock gates sit at the root of each lane, each line MAC, each tracker, the law banks, the FIFO entries, the
+configuration and staging registers and the MBIST controller, so that at least 90% of flip-flops are behind a gate.
+SRAM enables are low whenever a macro has no access. In idle, with clocks running and no window open, only the clock
+trunk, the link capture and FIFO, the frame assembly and the leakage remain.
+
+The partial load (one line, eight channels) runs lanes 0 and 1, line memories 0 and 1, one line MAC and one tracker.
+By the Liberty access energies at the typical corner the SRAMs alone come to about 44.5% of their full-load power
+in that case, so the always-on logic must stay within about 5% of the full load for the partial load to meet 45%.
+The crossbar holds the inputs of stopped lanes still, and a zone load reads only the law words of enabled elements
+and lines. The measured figures are in ``runs/``.
+
+Floorplan
+---------
+
+The core is square at 53% starting utilization. The plan's estimate was 1.07 mm² of SRAM (four 2P 512x32 at
+0.151 mm², four 2P 256x16 at 0.058 mm² and three 1P 512x32 at 0.080 mm²) and about 0.72 mm² of cells, which gives a
+core of about 1,840 um on a side. Each side of the die adds 60 um of core ring, 180 um of pad, 70 um of bond pad and
+70 um of seal ring, so the die is about 2,600 um. That leaves 1,960 um between the corner cells, which holds 24 pads
+of 80 um with filler. The die and core are recomputed from each synthesis by the floorplan script.
+
+Data enters along the north and east edges and leaves on the south, and the clock enters at the southwest corner. The
+SRAMs stay in R0 or MX, because their pins are on Metal2 along the bottom edge, and facing pairs share a logic channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - North and east bands
+     - Link DDR capture beside the pads
+   * - Northeast block
+     - Link FIFO, frame assembly, crossbar
+   * - Delay block
+     - D0 and D1 in R0 on top, D2 and D3 in MX below, with channel A between them holding the four lanes and their
+       law banks. A gap between the left and right SRAMs carries the C0 bus and the clock trunk
+   * - Middle rows
+     - C0 at the west end below D2. L0 and L1 (R0) over L2 and L3 (MX) with channel B between them holding the line
+       MACs and their law banks. C1 at the west end of channel B
+   * - South
+     - Trackers, the output buffer O0 facing north, the packer and the output link beside the south pads
+   * - West band
+     - Shot control, configuration, TAP, MBIST controller, clock root at the southwest corner
+
+SRAM blocks keep at least 40 um between them and 20 um halos, because the crossbar and law buses route in the
+channels and the SRAMs block Metal1 to Metal4.
+
+The power grid is a core ring on TopMetal1 and TopMetal2 fed by the five VDD and five VSS core pads, TopMetal2 and
+TopMetal1 straps across the core, and Metal5 straps that meet the rows and the SRAMs' Metal4 supply pins. The static
+drop at full load must stay within 1.6%, which is 2% at 1.25 times full load.
