@@ -1,0 +1,17 @@
+// Test clock multiplexer wrapper
+
+module clock_mux (
+  input  logic clk_function,
+  input  logic clk_test,
+  input  logic select,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0(clk_function),
+    .A1(clk_test),
+    .S (select),
+    .X (clk_out)
+  );
+
+endmodule
