@@ -156,9 +156,10 @@ edge). A packet of ``count+1`` words has ``ceil((count+1)/2)`` payload beats. Un
 A packet is staged as it arrives and committed in the cycle after its last payload beat is read from the link FIFO.
 It is dropped instead of committed, and counted, if any of the following holds:
 
-* a receive window was open at any time from its header to its last beat,
+* a receive window was open at any time from its header to its last beat (a window counts as open from the
+  accepted trigger until ``rx_active`` falls),
 * a start beat arrived before its last payload beat (the new start is then processed as usual),
-* its type is not 0, 1 or 2,
+* its type is not 0, 1 or 2 (such a packet is read to its last payload beat and counted once),
 * a memory test was running or about to start (see `Memory test`_).
 
 A committed law packet writes its words into the law memory, one word per cycle. Every committed packet, of any
@@ -171,7 +172,8 @@ Link FIFO
 ~~~~~~~~~
 
 Beats cross into the core clock domain through a FIFO of eight entries of 82 bits (80 data bits, start and kind).
-When the FIFO is full, an arriving beat is dropped. The dropped beat breaks its frame or packet, which is then
+Every link cycle writes one beat, idle beats included, and the core side reads at most one beat per cycle. When the
+FIFO is full, an arriving beat is dropped. The dropped beat breaks its frame or packet, which is then
 discarded and counted as above. At the normal link rate the FIFO never fills, because the core reads a frame every
 slot and the link delivers one every 4.6 cycles.
 
@@ -241,7 +243,7 @@ sample ``n``. ``rx_active`` falls in the cycle after frame ``W-1`` is accepted. 
 discarded. A trigger pulse must be high for at least two core cycles and low for at least two between pulses.
 
 ``mux_sel`` holds the first element of the aperture. It changes only while ``rx_active`` is low: in the cycle after
-the window closes it steps to the next start (first after last, else one up), and a committed APERTURE write sets it
+the window closes it steps to the next start (first after last, else one up, modulo 64), and a committed APERTURE write sets it
 to first. Aperture start ``s`` of a window is ``mux_sel mod 16`` at the trigger.
 
 Aperture order
@@ -324,8 +326,8 @@ Each enabled line follows its envelope::
     e[n] = max(|y[n]|, e[n-1] - (e[n-1] >> 3)),   e[-1] = 0         (18 bits, unsigned)
 
 The first tracking gate covers line samples ``start`` to ``start + length - 1``. The first sample in an open gate
-with ``e[n] >= THRESHOLD`` is an echo, at time ``t``. It closes the gate, and the next gate covers ``t + BLANK`` to
-``t + BLANK + length - 1``. Tracking stops when a gate closes without an echo, after the fourth echo, or at the end of
+with ``e[n] >= THRESHOLD`` is an echo, at time ``t``. It closes the gate, and the next gate covers ``t + b`` to
+``t + b + length - 1``, where ``b`` is BLANK, or 1 if BLANK is 0. Tracking stops when a gate closes without an echo, after the fourth echo, or at the end of
 the window. With echoes at ``t_0`` to ``t_k``, the record reports ``t_0``, the number of intervals ``k`` (0 to 3) and
 the span ``t_k - t_0``. The wall thickness is the span divided by ``k``, times half the sound velocity, times the 40 ns
 sample period. Fields are zero when no echo was found. A gate that reaches past the window ends with it.
@@ -358,7 +360,8 @@ Each window produces one packet of 32-bit words, sent least significant byte fir
      - [31:24] dropped packets, [23:16] refused triggers, [15:8] discarded partial frames, [7:0] lost output words.
        Each count is the number since the previous status word, and holds at 255
 
-The header is written when frame 0 is accepted, and the records and the status word after the last line sample. The
+The header is written when frame 0 is accepted, or after the status word of the previous window if that is later,
+so packets never interleave. The records and the status word are written after the last line sample. The
 words pass through a buffer of 512 words. The buffer cannot fill in operation, because words are written at most once
 per 16 cycles on average and read once per 8. A word that finds it full is lost and counted.
 
