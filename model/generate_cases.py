@@ -1,0 +1,730 @@
+# Test case generator
+
+import argparse
+import math
+import pathlib
+import random
+import sys
+import tempfile
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import paut_model as model  # noqa: E402
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES_FOLDER = ROOT / "tests" / "cases"
+
+PULSE = (0.2, 0.55, 0.85, 1.0, 0.9, 0.6, 0.25)
+
+
+class CaseBuilder:
+    def __init__(self, name, seed, link_period_ns=model.LINK_PERIOD_NS):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.link_period = link_period_ns
+        self.commands = []
+        self.goals = []
+
+    # Raw commands
+
+    def beat(self, data, start=0, kind=0):
+        self.commands.append(model.Command(model.OPCODE_BEAT, 0, start, kind, data))
+
+    def idle(self, count):
+        if count > 0:
+            self.commands.append(model.Command(model.OPCODE_IDLE, count))
+
+    def trigger(self):
+        self.commands.append(model.Command(model.OPCODE_TRIGGER))
+
+    def reset(self, cycles):
+        self.commands.append(model.Command(model.OPCODE_RESET, cycles))
+
+    def wait(self, count):
+        self.commands.append(model.Command(model.OPCODE_WAIT, count))
+
+    def end(self):
+        self.commands.append(model.Command(model.OPCODE_END))
+
+    def cycles(self, nanoseconds):
+        return math.ceil(nanoseconds / self.link_period)
+
+    # Frames
+
+    def frame(self, samples):
+        first, second = model.frame_beats(samples)
+        self.beat(first, start=1)
+        self.beat(second)
+
+    def frames(self, frames, burst=0, gap=0):
+        for index, samples in enumerate(frames):
+            if burst and index and index % burst == 0:
+                self.idle(gap)
+            self.frame(samples)
+
+    def partial_frame(self, samples):
+        first, _ = model.frame_beats(samples)
+        self.beat(first, start=1)
+
+    # Packets
+
+    def junk(self, width):
+        return self.rng.getrandbits(width)
+
+    def packet(self, packet_type, address, words, header_junk=False, cut_after=None):
+        count = len(words) - 1
+        header = model.packet_header(packet_type, count, address)
+        if header_junk:
+            header |= self.junk(4) << 4 | self.junk(5) << 11 | self.junk(55) << 25
+        self.beat(header, start=1, kind=1)
+
+        # Send payload beats with junk in the unused bits
+        padded = list(words) + ([self.junk(32)] if len(words) % 2 else [])
+        beats = len(padded) // 2
+        for index in range(beats):
+            if cut_after is not None and index == cut_after:
+                return
+            data = padded[2 * index] | self.junk(8) << 32 | padded[2 * index + 1] << 40 | self.junk(8) << 72
+            self.beat(data)
+
+    def registers(self, words, address=0):
+        self.packet(model.PACKET_REGISTER, address, words)
+
+    def laws(self, packet_type, words, address=0):
+        for offset in range(0, len(words), 8):
+            self.packet(packet_type, address + offset, words[offset:offset + 8])
+
+    def settle(self):
+        self.idle(self.cycles(model.PACKET_TO_TRIGGER_NS) + 2)
+
+    # Shots
+
+    def shot(self, frames, before=12, after=16, burst=0, gap=0):
+        self.idle(before)
+        self.trigger()
+        self.idle(after)
+        self.frames(frames, burst, gap)
+
+    def require(self, condition, message):
+        self.goals.append((bool(condition), message))
+
+
+# Laws and samples
+
+def ignored_bits(rng, low):
+    return rng.getrandbits(32 - low) << low
+
+
+def random_element_laws(rng, zones, delays=(1, 127), weights=(-2048, 2047), junk=True):
+    words = []
+    for _ in range(16 * zones):
+        delay = rng.randint(*delays)
+        fraction = rng.randint(0, 7)
+        word = model.element_law_word(delay, fraction, rng.randint(*weights))
+        words.append(word | (ignored_bits(rng, 22) if junk else 0))
+    return words
+
+
+def random_line_laws(rng, zones, delays=(1, 255), weights=(-2048, 2047), junk=True):
+    words = []
+    for _ in range(16 * zones):
+        word = model.line_law_word(rng.randint(*delays), rng.randint(*weights))
+        words.append(word | (ignored_bits(rng, 20) if junk else 0))
+    return words
+
+
+def echo_element_laws(rng, zones):
+    return random_element_laws(rng, zones, (1, 6), (500, 2047))
+
+
+def echo_line_laws(rng, zones):
+    return random_line_laws(rng, zones, (1, 8), (900, 2047))
+
+
+def clip(value):
+    return max(-512, min(511, value))
+
+
+def echo_frames(rng, count, echoes=(), noise=20, spread=1):
+    skew = [rng.randint(0, spread) for _ in range(model.CHANNELS)]
+    frames = []
+    for n in range(count):
+        samples = []
+        for channel in range(model.CHANNELS):
+            value = rng.randint(-noise, noise)
+            for time, amplitude in echoes:
+                offset = n - time - skew[channel]
+                if 0 <= offset < len(PULSE):
+                    value += round(amplitude * PULSE[offset])
+            samples.append(clip(value))
+        frames.append(samples)
+    return frames
+
+
+def wall_echoes(rng, first, interval, amplitudes):
+    times = []
+    time = first
+    for amplitude in amplitudes:
+        times.append((time, amplitude))
+        time += interval + rng.randint(-1, 1)
+    return times
+
+
+def noise_frames(rng, count, low=-512, high=511):
+    return [[rng.randint(low, high) for _ in range(model.CHANNELS)] for _ in range(count)]
+
+
+def constant_frames(count, value):
+    return [[value] * model.CHANNELS for _ in range(count)]
+
+
+# Cases
+
+def build_workload():
+    case = CaseBuilder("workload", seed=101)
+    rng = case.rng
+
+    # Configure eight zones of 16 frames with echo tracking
+    zones = 8
+    setup = dict(elements=0xFFFF, lines=0xF, zones=zones, quads=4, first=14, last=18,
+                 threshold=5000, gate_start=10, gate_length=30, blank=22, shift=8)
+    case.registers(model.register_words(**setup))
+    case.laws(model.PACKET_ELEMENT_LAW, echo_element_laws(rng, zones))
+    case.laws(model.PACKET_LINE_LAW, echo_line_laws(rng, zones))
+    case.settle()
+
+    # Send back-to-back windows with back-wall echoes
+    plans = [
+        (15, 31, (440, 400, 360, 330)),
+        (16, 30, (430, 390, 350, 320)),
+        (14, 32, (440, 380, 340)),
+        (17, 30, (420, 380, 40, 300)),
+        (15, 31, ()),
+        (16, 31, (450, 410, 370, 340)),
+    ]
+    for first, interval, amplitudes in plans:
+        echoes = wall_echoes(rng, first, interval, amplitudes)
+        case.shot(echo_frames(rng, zones * 16, echoes, noise=24))
+
+    # Change the window to three zones of 24 frames
+    setup.update(zones=3, quads=6, first=40, last=41, threshold=4500, gate_start=8, gate_length=26, blank=18, shift=7)
+    case.idle(24)
+    case.registers(model.register_words(**setup))
+    case.settle()
+    for first, interval, amplitudes in [(10, 22, (420, 380, 340)), (12, 24, (400, 60))]:
+        case.shot(echo_frames(rng, 72, wall_echoes(rng, first, interval, amplitudes), noise=24))
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        shots = chip.shots
+        records = [record for shot in shots for record in shot.records]
+        case.require(len(shots) == 8, "eight windows")
+        case.require(sum(record.intervals == 3 for record in records) >= 4, "lines with 3 intervals")
+        case.require(any(record.intervals == 2 for record in records), "a line with 2 intervals")
+        case.require(any(record.intervals == 1 for record in records), "a line with 1 interval")
+        case.require(any(record.first_echo == 0 and record.intervals == 0 for record in records),
+                     "a line without an echo")
+        case.require(len({shot.mux_sel % 16 for shot in shots}) >= 4, "four aperture starts")
+    return case, goals
+
+
+def build_saturation():
+    case = CaseBuilder("saturation", seed=202, link_period_ns=17.0)
+    rng = case.rng
+
+    # Configure as for the workload
+    zones = 8
+    setup = dict(elements=0xFFFF, lines=0xF, zones=zones, quads=4, first=5, last=6,
+                 threshold=5000, gate_start=10, gate_length=30, blank=22, shift=8)
+    case.registers(model.register_words(**setup))
+    case.laws(model.PACKET_ELEMENT_LAW, echo_element_laws(rng, zones))
+    case.laws(model.PACKET_LINE_LAW, echo_line_laws(rng, zones))
+    case.settle()
+
+    # Send bursts of frames just faster than one per slot
+    plans = [(15, 31, (440, 400, 360, 330)), (16, 30, (430, 390))]
+    for index, (first, interval, amplitudes) in enumerate(plans):
+        frames = echo_frames(rng, zones * 16, wall_echoes(rng, first, interval, amplitudes), noise=24)
+        if index:
+            case.wait(24)
+            case.trigger()
+            case.idle(16)
+            case.frames(frames, burst=8, gap=6)
+        else:
+            case.shot(frames, burst=8, gap=6)
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        case.require(len(chip.shots) == 2, "two windows")
+        case.require(any(record.intervals == 3 for record in chip.shots[0].records), "a line with 3 intervals")
+    return case, goals
+
+
+def build_partial():
+    case = CaseBuilder("partial", seed=303)
+    rng = case.rng
+
+    # Enable elements 0 to 7 and line 0
+    zones = 6
+    setup = dict(elements=0x00FF, lines=0x1, zones=zones, quads=4, first=0, last=2,
+                 threshold=3000, gate_start=10, gate_length=30, blank=22, shift=7)
+    case.registers(model.register_words(**setup))
+    case.laws(model.PACKET_ELEMENT_LAW, echo_element_laws(rng, zones))
+    case.laws(model.PACKET_LINE_LAW, echo_line_laws(rng, zones))
+    case.settle()
+
+    # Send several windows
+    for first, interval, amplitudes in [(15, 30, (440, 400, 360)), (16, 31, (430, 390)),
+                                        (14, 30, (420, 60)), (15, 29, ())]:
+        case.shot(echo_frames(rng, zones * 16, wall_echoes(rng, first, interval, amplitudes), noise=24))
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        case.require(len(chip.shots) == 4, "four windows")
+        case.require(all(shot.settings.line_enables == 1 for shot in chip.shots), "line 0 alone")
+        case.require(any(shot.records[0].intervals >= 2 for shot in chip.shots), "a record with 2 or more intervals")
+    return case, goals
+
+
+def build_idle():
+    case = CaseBuilder("idle", seed=404)
+    rng = case.rng
+
+    # Configure fully, then stream frames without a trigger
+    zones = 4
+    setup = dict(elements=0xFFFF, lines=0xF, zones=zones, quads=4, first=0, last=15,
+                 threshold=9000, gate_start=12, gate_length=44, blank=16, shift=8)
+    case.registers(model.register_words(**setup))
+    case.laws(model.PACKET_ELEMENT_LAW, echo_element_laws(rng, zones))
+    case.laws(model.PACKET_LINE_LAW, echo_line_laws(rng, zones))
+    case.settle()
+    case.frames(echo_frames(rng, 1000, wall_echoes(rng, 200, 150, (400, 300, 200)), noise=40))
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        case.require(not chip.shots, "no window")
+    return case, goals
+
+
+def build_laws():
+    case = CaseBuilder("laws", seed=505)
+    rng = case.rng
+    zones = 4
+    setup = dict(elements=0xFFFF, lines=0xF, zones=zones, quads=4, first=3, last=9,
+                 threshold=5000, gate_start=8, gate_length=26, blank=21, shift=8)
+
+    def shot_frames():
+        echoes = wall_echoes(rng, rng.randint(14, 16), rng.randint(25, 27), (430, 390))
+        return echo_frames(rng, zones * 16, echoes, noise=24)
+
+    def new_laws():
+        elements = echo_element_laws(rng, zones)
+        lines = echo_line_laws(rng, zones)
+        case.laws(model.PACKET_ELEMENT_LAW, elements)
+        case.laws(model.PACKET_LINE_LAW, lines)
+
+    # Refuse triggers before any law is written, past the count limit
+    case.registers(model.register_words(**setup))
+    case.settle()
+    for _ in range(260):
+        case.trigger()
+        case.idle(6)
+
+    # Write laws and take the first shot
+    new_laws()
+    case.settle()
+    case.shot(shot_frames())
+
+    # Rewrite every law for fewer elements, refuse a trigger inside the gap
+    case.idle(20)
+    setup.update(elements=0x0F0F, lines=0x3)
+    case.registers(model.register_words(**setup))
+    new_laws()
+    case.idle(5)
+    case.trigger()
+    case.settle()
+    case.shot(shot_frames())
+
+    # Enable everything with a register packet alone
+    case.idle(20)
+    setup.update(elements=0xFFFF, lines=0xF)
+    case.registers(model.register_words(**setup))
+    case.settle()
+    case.shot(shot_frames())
+
+    # Refuse a trigger while disabled, then accept one
+    case.idle(20)
+    case.registers([0], address=model.CONTROL)
+    case.settle()
+    case.trigger()
+    case.idle(8)
+    case.registers([1], address=model.CONTROL)
+    case.idle(3)
+    case.trigger()
+    case.settle()
+    frames = shot_frames()
+    case.shot(frames[:30], after=16)
+
+    # Refuse a trigger well inside the window
+    case.trigger()
+    case.idle(8)
+    case.frames(frames[30:])
+
+    # Rewrite zone 0 alone and take one more shot
+    case.idle(20)
+    case.laws(model.PACKET_ELEMENT_LAW, echo_element_laws(rng, 1))
+    case.laws(model.PACKET_LINE_LAW, echo_line_laws(rng, 1))
+    case.settle()
+    case.shot(shot_frames())
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        statuses = [shot.status for shot in chip.shots]
+        case.require(len(chip.shots) == 5, "five windows")
+        case.require(statuses[0][1] == 255, "refused count held at 255")
+        case.require(statuses[1][1] == 1, "trigger inside the gap refused")
+        case.require(statuses[3][1] == 3, "disabled, gap and in-window triggers refused")
+        case.require(chip.shots[1].settings.element_enables == 0x0F0F, "fewer elements in the second shot")
+        case.require(chip.shots[2].settings.element_enables == 0xFFFF, "all elements in the third shot")
+    return case, goals
+
+
+def build_packets():
+    case = CaseBuilder("packets", seed=606)
+    rng = case.rng
+    zones = 3
+    setup = dict(elements=0xFFFF, lines=0xF, zones=zones, quads=4, first=60, last=2,
+                 threshold=5000, gate_start=8, gate_length=26, blank=21, shift=8)
+
+    def shot_frames():
+        echoes = wall_echoes(rng, rng.randint(6, 8), rng.randint(25, 27), (430, 390))
+        return echo_frames(rng, zones * 16, echoes, noise=24)
+
+    # Configure with junk in the ignored header bits
+    words = model.register_words(**setup)
+    case.packet(model.PACKET_REGISTER, 0, words, header_junk=True)
+    case.laws(model.PACKET_ELEMENT_LAW, echo_element_laws(rng, zones))
+    case.laws(model.PACKET_LINE_LAW, echo_line_laws(rng, zones))
+    case.settle()
+    case.shot(shot_frames())
+
+    # Trigger in the middle of a law packet
+    case.settle()
+    replacement = echo_element_laws(rng, 1)
+    case.beat(model.packet_header(model.PACKET_ELEMENT_LAW, 7, 0), start=1, kind=1)
+    case.trigger()
+    for index in range(4):
+        case.beat(replacement[2 * index] | replacement[2 * index + 1] << 40)
+    case.idle(12)
+    case.frames(shot_frames())
+
+    # Cut packets with a frame and with another packet
+    case.idle(40)
+    case.packet(model.PACKET_ELEMENT_LAW, 16, replacement, cut_after=2)
+    case.frame(noise_frames(rng, 1)[0])
+    case.packet(model.PACKET_LINE_LAW, 0, random_line_laws(rng, 1)[:8], cut_after=1)
+    case.packet(model.PACKET_REGISTER, model.THRESHOLD, [7000])
+
+    # Drop packets of unknown types
+    case.packet(3, 0, [0, 0])
+    case.packet(15, model.ENABLES, [0x1, 0x1, 0x1])
+
+    # Write unlisted registers and wrap the law address
+    case.packet(model.PACKET_REGISTER, 8, [rng.getrandbits(32) for _ in range(8)])
+    case.packet(model.PACKET_REGISTER, 510, [rng.getrandbits(32), rng.getrandbits(32), 1, 0xFFF3FFFF, 0x5A0B8462])
+    wrapped = echo_element_laws(rng, 1)[:8]
+    case.laws(model.PACKET_ELEMENT_LAW, wrapped, address=508)
+    case.settle()
+    case.shot(shot_frames())
+
+    # Drop a register packet inside a window
+    case.idle(20)
+    frames = shot_frames()
+    case.shot(frames[:20])
+    case.registers([11], address=model.ENVELOPE)
+    case.frames(frames[20:])
+
+    # Drop packets past the count limit
+    case.idle(40)
+    for _ in range(300):
+        case.beat(model.packet_header(model.PACKET_LINE_LAW, 3, 0), start=1, kind=1)
+    case.frame(noise_frames(rng, 1)[0])
+    case.idle(40)
+    case.shot(shot_frames())
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        statuses = [shot.status for shot in chip.shots]
+        case.require(len(chip.shots) == 5, "five windows")
+        case.require(statuses[1][0] == 1, "law packet dropped by the trigger")
+        case.require(statuses[2][0] == 4, "two cut packets and two unknown types dropped")
+        case.require(statuses[3][0] == 1, "register packet dropped inside the window")
+        case.require(statuses[4][0] == 255, "dropped count held at 255")
+        case.require(chip.shots[2].settings.threshold == 7000, "packet after a cut one committed")
+        case.require(chip.shots[2].settings.line_enables == 0x3, "register write wrapped past 511")
+        case.require(chip.shots[2].settings.zones == 3, "ignored register bits")
+        case.require(chip.shots[4].settings.shift == 8, "register packet inside a window not applied")
+    return case, goals
+
+
+def build_delays():
+    case = CaseBuilder("delays", seed=707)
+    rng = case.rng
+
+    # Use the largest delays over a 448-frame window
+    zones = 4
+    setup = dict(elements=0xFFFF, lines=0xF, zones=zones, quads=28, first=7, last=8,
+                 threshold=2000, gate_start=360, gate_length=40, blank=10, shift=6)
+    case.registers(model.register_words(**setup))
+    elements = []
+    lines = []
+    for zone in range(zones):
+        largest = zone in (0, 3)
+        element_delays = (127, 127) if largest else (96, 127)
+        line_delays = (255, 255) if largest else (200, 255)
+        elements += random_element_laws(rng, 1, element_delays, (-2048, 2047))
+        lines += random_line_laws(rng, 1, line_delays, (-2048, 2047))
+    case.laws(model.PACKET_ELEMENT_LAW, elements)
+    case.laws(model.PACKET_LINE_LAW, lines)
+    case.settle()
+
+    # Precede each window with full-scale samples
+    frame_count = zones * 28 * 4
+    case.frames(noise_frames(rng, 140, -512, 511))
+    for _ in range(2):
+        quiet = echo_frames(rng, frame_count - 150, wall_echoes(rng, 10, 30, (300, 250)), noise=60)
+        case.shot(quiet + noise_frames(rng, 150, -512, 511))
+
+    # Take the x[-1] case with delay fields of zero and large fractions
+    case.idle(20)
+    setup.update(zones=2, quads=4, threshold=4000, gate_start=0, gate_length=16, blank=4, shift=5)
+    case.registers(model.register_words(**setup))
+    elements = [model.element_law_word(0, 7, rng.randint(-2048, 2047)) for _ in range(32)]
+    lines = [model.line_law_word(0, rng.randint(-2048, 2047)) for _ in range(32)]
+    case.laws(model.PACKET_ELEMENT_LAW, elements)
+    case.laws(model.PACKET_LINE_LAW, lines)
+    case.settle()
+    case.frames(noise_frames(rng, 30, -512, 511))
+    case.shot(noise_frames(rng, 32, -512, 511))
+
+    # Reach the widest sums with full-scale samples and weights
+    case.idle(20)
+    setup.update(threshold=65536, gate_start=0, gate_length=64, blank=8, shift=8)
+    case.registers(model.register_words(**setup))
+    elements = [model.element_law_word(1, 0, -2048) for _ in range(32)]
+    lines = [model.line_law_word(1, -2048) for _ in range(32)]
+    case.laws(model.PACKET_ELEMENT_LAW, elements)
+    case.laws(model.PACKET_LINE_LAW, lines)
+    case.settle()
+    case.shot(constant_frames(32, -512))
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        case.require(len(chip.shots) == 4, "four windows")
+        case.require(chip.shots[3].records[0].intervals >= 1, "full-scale echo found at the top threshold")
+    return case, goals
+
+
+def build_link_phase():
+    case = CaseBuilder("link_phase", seed=808)
+    rng = case.rng
+    zones = 3
+    setup = dict(elements=0xFFFF, lines=0xF, zones=zones, quads=4, first=0, last=63,
+                 threshold=5000, gate_start=8, gate_length=26, blank=21, shift=8)
+    case.registers(model.register_words(**setup))
+    case.laws(model.PACKET_ELEMENT_LAW, echo_element_laws(rng, zones))
+    case.laws(model.PACKET_LINE_LAW, echo_line_laws(rng, zones))
+    case.settle()
+
+    def shot_frames():
+        echoes = wall_echoes(rng, rng.randint(6, 8), rng.randint(25, 27), (430, 390))
+        return echo_frames(rng, zones * 16, echoes, noise=24)
+
+    # Shift the frame phase against the trigger
+    for before, after in [(12, 16), (13, 17), (12, 17), (13, 16)]:
+        case.frames(noise_frames(rng, 6))
+        case.shot(shot_frames(), before=before, after=after)
+        case.idle(20)
+
+    # Break frames inside a window and add idle beats
+    frames = shot_frames()
+    case.shot(frames[:8])
+    case.partial_frame(noise_frames(rng, 1)[0])
+    case.frames(frames[8:16])
+    case.idle(1)
+    case.frames(frames[16:20])
+    case.beat(rng.getrandbits(80))
+    case.beat(rng.getrandbits(80))
+    case.frames(frames[20:30])
+    case.idle(3)
+    case.partial_frame(noise_frames(rng, 1)[0])
+    case.partial_frame(noise_frames(rng, 1)[0])
+    case.frames(frames[30:])
+
+    # Cut a frame with a packet between windows
+    case.idle(40)
+    case.partial_frame(noise_frames(rng, 1)[0])
+    case.registers([9000], address=model.THRESHOLD)
+    case.settle()
+    case.shot(shot_frames())
+
+    # Count partial frames past the limit
+    case.idle(40)
+    for samples in noise_frames(rng, 300):
+        case.partial_frame(samples)
+    case.idle(40)
+    case.shot(shot_frames())
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        statuses = [shot.status for shot in chip.shots]
+        case.require(len(chip.shots) == 7, "seven windows")
+        case.require(statuses[4][2] == 3, "three partial frames inside a window")
+        case.require(statuses[5][2] == 1, "frame cut by a packet")
+        case.require(statuses[6][2] == 255, "partial count held at 255")
+        case.require(chip.shots[5].settings.threshold == 9000, "packet after a partial frame committed")
+    return case, goals
+
+
+def build_reset():
+    case = CaseBuilder("reset", seed=909)
+    rng = case.rng
+    zones = 3
+    setup = dict(elements=0xFFFF, lines=0xF, zones=zones, quads=4, first=20, last=22,
+                 threshold=5000, gate_start=8, gate_length=26, blank=21, shift=8)
+
+    def configure():
+        case.registers(model.register_words(**setup))
+        case.laws(model.PACKET_ELEMENT_LAW, echo_element_laws(rng, zones))
+        case.laws(model.PACKET_LINE_LAW, echo_line_laws(rng, zones))
+        case.settle()
+
+    def shot_frames():
+        echoes = wall_echoes(rng, rng.randint(6, 8), rng.randint(25, 27), (430, 390))
+        return echo_frames(rng, zones * 16, echoes, noise=24)
+
+    # Reset during a law packet
+    configure()
+    case.shot(shot_frames())
+    case.idle(20)
+    words = random_element_laws(rng, 1)[:8]
+    case.packet(model.PACKET_ELEMENT_LAW, 0, words, cut_after=2)
+    case.reset(16)
+    for index in range(2, 4):
+        case.beat(words[2 * index] | words[2 * index + 1] << 40)
+    case.idle(9)
+
+    # Configure right after release and take a shot
+    configure()
+    case.shot(shot_frames())
+
+    # Reset during a window while frames keep streaming
+    case.idle(20)
+    frames = shot_frames()
+    case.shot(frames[:20])
+    case.reset(24)
+    case.frames(noise_frames(rng, 8))
+
+    # Configure right after release and take two shots
+    configure()
+    case.shot(shot_frames())
+    case.idle(20)
+    case.shot(shot_frames())
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        checked = [shot for shot in chip.shots if shot.checked]
+        case.require(chip.resets == 2, "two resets")
+        case.require(len(checked) == 2, "two windows after the last reset")
+        case.require(checked[0].mux_sel == 20, "aperture from the new configuration")
+    return case, goals
+
+
+CASES = [
+    ("workload", build_workload),
+    ("saturation", build_saturation),
+    ("partial", build_partial),
+    ("idle", build_idle),
+    ("laws", build_laws),
+    ("packets", build_packets),
+    ("delays", build_delays),
+    ("link_phase", build_link_phase),
+    ("reset", build_reset),
+]
+
+
+def generate(folder, names):
+    failures = 0
+    for name, build in CASES:
+        if names and name not in names:
+            continue
+        print(f"{name}: building", flush=True)
+        case, goals = build()
+        chip = model.ChipModel(link_period_ns=case.link_period)
+        words = chip.run(case.commands)
+        goals(chip)
+        missed = [message for met, message in case.goals if not met]
+        for message in missed:
+            print(f"{name}: goal missed: {message}", flush=True)
+        failures += len(missed)
+
+        # Write the case files
+        target = folder / name
+        target.mkdir(parents=True, exist_ok=True)
+        (target / "commands.hex").write_text(model.format_commands(case.commands))
+        (target / "expected.hex").write_text(model.format_expected(words))
+        link_us = chip.now[1] / 1000
+        print(f"{name}: {len(case.commands)} commands, {len(chip.shots)} windows, {len(words)} words, "
+              f"link time {link_us:.1f} us at {case.link_period:g} ns", flush=True)
+    return failures
+
+
+def compare(generated, committed, names):
+    differences = 0
+    for name, _ in CASES:
+        if names and name not in names:
+            continue
+        for file_name in ("commands.hex", "expected.hex"):
+            fresh = generated / name / file_name
+            kept = committed / name / file_name
+            if not kept.exists():
+                print(f"{name}/{file_name}: missing", flush=True)
+                differences += 1
+            elif fresh.read_bytes() != kept.read_bytes():
+                print(f"{name}/{file_name}: differs from the committed file", flush=True)
+                differences += 1
+            else:
+                print(f"{name}/{file_name}: same", flush=True)
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases in tests/cases from the reference model.")
+    parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    parser.add_argument("names", nargs="*", help="cases to build (default all)")
+    arguments = parser.parse_args()
+
+    if arguments.check:
+        with tempfile.TemporaryDirectory() as scratch:
+            failures = generate(pathlib.Path(scratch), arguments.names)
+            failures += compare(pathlib.Path(scratch), CASES_FOLDER, arguments.names)
+    else:
+        failures = generate(CASES_FOLDER, arguments.names)
+    if failures:
+        print(f"FAIL: {failures} problems", flush=True)
+        return 1
+    print("PASS", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
