@@ -164,7 +164,7 @@ It is dropped instead of committed, and counted, if any of the following holds:
 
 A committed law packet writes its words into the law memory, one word per cycle. Every committed packet, of any
 type, then reloads the zone 0 laws of the next shot (see `Focal laws`_). While the writes and the reload are in
-progress, a trigger is refused. The reload ends at most 40 cycles after the last payload beat leaves the link FIFO, so
+progress, a trigger is refused. The reload ends at most 48 cycles after the last payload beat leaves the link FIFO, so
 a trigger that reaches the pin 60 cycles (522 ns) or more after the last beat of a packet at the pins is never
 refused for this reason.
 

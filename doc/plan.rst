@@ -79,7 +79,7 @@ per cycle, and each line MAC reads one sub-aperture sum per cycle.
      - Line ``l`` reads memory ``k`` in cycle ``(l + k) mod 4``
    * - Laws C0 and C1 (1P 512x32)
      - 0
-     - at most 16 per zone
+     - at most 16 each per zone
      - A zone lasts 16 frames or more, at least 64 cycles
    * - Output O0 (1P 512x32)
      - 1 per 4 slots
@@ -168,8 +168,9 @@ The laws change with depth, in zones of at least 16 frames. Every frame carries 
 pipeline, and each stage takes its laws from the bank that its frame names. The other bank is loaded with the next
 zone while a zone runs. Its load may start only after the last frame of its previous zone has left the line former,
 20 cycles after that frame's acceptance. The load starts when the seventh frame of the zone is accepted, at least 28
-cycles after the last frame of the previous zone, and takes at most 16 reads and 4 cycles of latency, so it ends by
-the twelfth frame of a 16-frame zone. During the last zone the other bank receives zone 0 of the next shot, so a
+cycles after the zone's first frame and 32 cycles after the previous zone's last frame. It reads at most 32 words, one
+a cycle over the law bus, and ends at most 35 cycles after it starts, so it is done before the first frame of the next
+zone of a 16-frame zone is accepted 64 cycles after the zone's first frame. During the last zone the other bank receives zone 0 of the next shot, so a
 trigger that follows the end of a window finds its laws ready. A committed packet reloads zone 0, because it may have
 changed the laws or the enables that select which words are read.
 
