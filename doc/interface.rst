@@ -173,8 +173,9 @@ Link FIFO
 
 Beats cross into the core clock domain through a FIFO of eight entries of 82 bits (80 data bits, start and kind).
 Every link cycle writes one beat, idle beats included, and the core side reads at most one beat per cycle. When the
-FIFO is full, an arriving beat is dropped. The dropped beat breaks its frame or packet, which is then
-discarded and counted as above. At the normal link rate the FIFO never fills, because the core reads a frame every
+FIFO is full, an arriving beat is dropped, and so are the following beats up to the next start beat. A
+frame or packet that loses a continuation beat this way is discarded and counted as above. One whose start beat is
+dropped is lost without a count. At the normal link rate the FIFO never fills, because the core reads a frame every
 slot and the link delivers one every 4.6 cycles.
 
 Configuration registers
