@@ -361,10 +361,12 @@ Each window produces one packet of 32-bit words, sent least significant byte fir
      - [31:24] dropped packets, [23:16] refused triggers, [15:8] discarded partial frames, [7:0] lost output words.
        Each count is the number since the previous status word, and holds at 255
 
-The header is written when frame 0 is accepted, or after the status word of the previous window if that is later,
+The header is written in the cycle after frame 0 is accepted, or after the status word of the previous window if that is later,
 so packets never interleave. The records and the status word are written after the last line sample. The
 words pass through a buffer of 512 words. The buffer cannot fill in operation, because words are written at most once
-per 16 cycles on average and read once per 8. A word that finds it full is lost and counted.
+per 16 cycles on average and read once per 8. A word that finds it full is lost and counted. The
+output link finds packet starts by the header's length, so after a lost word ``out_start`` is misplaced until the
+buffer is next emptied by ``rst_n`` or a memory test.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
@@ -424,7 +426,8 @@ idle, triggers are refused and packets dropped until the run has ended. The run 
 C- algorithm (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0), one pass for each macro type at that type's
 own depth and width. The functional enables of every SRAM are low in the cycle before and the cycle after its BIST
 enable changes. After the run the output buffer is empty, the focal laws are invalid, and triggers are refused until a
-law packet is committed. done and fail hold until the next run starts.
+law packet is committed. done and fail hold until the next run starts, or until ``rst_n`` resets the core domain,
+which holds the controller.
 
 Resets
 ------
@@ -437,8 +440,8 @@ Resets
      - Effect
    * - ``rst_n`` low
      - Resets the core and link domains: registers to zero, laws invalid, no window, FIFO empty on both sides, output
-       link idle, ``mux_sel`` zero, counts zero. The TAP and the MBIST request are not affected, and no memory test
-       starts at its release. SRAM contents are kept but not trusted: laws must be written again
+       link idle, ``mux_sel`` zero, counts zero, MBIST done and fail cleared. The TAP and the MBIST request are not
+       affected, and no memory test starts at its release. SRAM contents are kept but not trusted: laws must be written again
    * - ``trst_n`` low, or the TAP's Test-Logic-Reset state
      - Resets the TAP alone and clears the MBIST request. A run in progress completes. The core is not affected
    * - Release
@@ -446,7 +449,8 @@ Resets
        third ``link_clk`` rising edge after ``rst_n`` rises, and the read side from the third ``clk`` edge
 
 While a domain is in reset, its port accepts nothing: link beats are dropped, triggers are ignored, the output link
-sends nothing and the TAP ignores ``tms``. The first beat or trigger after release is handled as usual.
+sends nothing and the TAP ignores ``tms``. The first beat or trigger after release is handled as usual. A trigger that is already high when the core
+leaves reset counts as a rising edge.
 
 Requests that meet
 ------------------

@@ -1,0 +1,194 @@
+// Output packet assembly
+
+module output_packer #(
+  parameter int NUM_LINES = 4
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  input  logic                      window_begin,
+  input  logic [15:0]               window_words,
+  input  logic [5:0]                mux_sel,
+  input  logic [3:0]                line_enable,
+
+  input  logic [NUM_LINES-1:0][7:0]  envelope_byte,
+  input  logic [NUM_LINES-1:0]       envelope_valid,
+  input  logic [NUM_LINES-1:0][31:0] record,
+  input  logic [NUM_LINES-1:0]       record_valid,
+
+  input  logic                      partial_frame,
+  input  logic                      trigger_refused,
+  input  logic                      packet_dropped,
+
+  input  logic                      full,
+  output logic                      write_valid,
+  output logic [31:0]               write_data,
+  output logic                      packer_busy
+);
+
+  logic        packer_clk;
+  logic        packer_activity;
+  logic        header_clk;
+
+  logic        header_pending_q;
+  logic [31:0] header_word_q;
+  logic        packet_open_q;
+  logic        closing_q;
+  logic [2:0]  close_line_q;
+
+  logic        envelope_write;
+  logic        record_write;
+  logic        status_write;
+  logic        header_write;
+  logic [31:0] envelope_word;
+  logic [31:0] status_word;
+
+  logic        write_valid_q;
+  logic [31:0] write_data_q;
+  logic        word_lost;
+
+  logic [7:0]  dropped_count_q;
+  logic [7:0]  refused_count_q;
+  logic [7:0]  partial_count_q;
+  logic [7:0]  lost_count_q;
+
+  // Gate the packer
+  assign packer_activity = window_begin
+                           || header_pending_q
+                           || packet_open_q
+                           || write_valid_q
+                           || partial_frame
+                           || trigger_refused
+                           || packet_dropped;
+
+  clock_gate u_packer_gate (
+    .clk(clk),
+    .enable(packer_activity),
+    .test_enable(scan_en),
+    .gated_clk(packer_clk)
+  );
+
+  // Hold the header of a new window
+  clock_gate u_header_gate (
+    .clk(clk),
+    .enable(window_begin),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_word_q <= 32'd0;
+    end else begin
+      header_word_q <= {4'ha, mux_sel, line_enable, 2'b00, window_words};
+    end
+  end
+
+  // Pack one envelope byte per line
+  always_comb begin
+    envelope_word = 32'd0;
+    for (int line = 0; line < NUM_LINES; line++) begin
+      envelope_word[8*line +: 8] = line_enable[line] ? envelope_byte[line] : 8'd0;
+    end
+  end
+
+  // Choose the word of this cycle
+  // Envelope words keep their fixed latency. The records and the status word come after the last envelope word,
+  // and a header that arrives while the previous packet is still closing waits for its status word.
+  assign envelope_write = envelope_valid[0];
+  assign record_write = closing_q
+                        && !envelope_write
+                        && (close_line_q < 3'(NUM_LINES))
+                        && line_enable[close_line_q[1:0]];
+  assign status_write = closing_q
+                        && !envelope_write
+                        && (close_line_q == 3'(NUM_LINES));
+  assign header_write = header_pending_q
+                        && !packet_open_q
+                        && !envelope_write;
+
+  assign status_word = {dropped_count_q, refused_count_q, partial_count_q, lost_count_q};
+
+  always_ff @(posedge packer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid_q <= 1'b0;
+      write_data_q  <= 32'd0;
+    end else begin
+      write_valid_q <= envelope_write || record_write || status_write || header_write;
+      if (envelope_write) begin
+        write_data_q <= envelope_word;
+      end else if (closing_q) begin
+        write_data_q <= status_write ? status_word : record[close_line_q[1:0]];
+      end else if (header_write) begin
+        write_data_q <= header_word_q;
+      end
+    end
+  end
+
+  // Follow the packet from header to status word
+  always_ff @(posedge packer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_pending_q <= 1'b0;
+      packet_open_q    <= 1'b0;
+      closing_q        <= 1'b0;
+      close_line_q     <= 3'd0;
+    end else begin
+      if (window_begin) begin
+        header_pending_q <= 1'b1;
+      end else if (header_write) begin
+        header_pending_q <= 1'b0;
+      end
+
+      if (header_write) begin
+        packet_open_q <= 1'b1;
+      end else if (status_write) begin
+        packet_open_q <= 1'b0;
+      end
+
+      if (record_valid[0]) begin
+        closing_q    <= 1'b1;
+        close_line_q <= 3'd0;
+      end else if (status_write) begin
+        closing_q <= 1'b0;
+      end else if (closing_q && !envelope_write) begin
+        close_line_q <= close_line_q + 3'd1;
+      end
+    end
+  end
+
+  // Count events since the last status word
+  assign word_lost = write_valid_q && full;
+
+  always_ff @(posedge packer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_count_q <= 8'd0;
+      refused_count_q <= 8'd0;
+      partial_count_q <= 8'd0;
+      lost_count_q    <= 8'd0;
+    end else if (status_write) begin
+      dropped_count_q <= {7'd0, packet_dropped};
+      refused_count_q <= {7'd0, trigger_refused};
+      partial_count_q <= {7'd0, partial_frame};
+      lost_count_q    <= {7'd0, word_lost};
+    end else begin
+      if (packet_dropped && (dropped_count_q != 8'hff)) begin
+        dropped_count_q <= dropped_count_q + 8'd1;
+      end
+      if (trigger_refused && (refused_count_q != 8'hff)) begin
+        refused_count_q <= refused_count_q + 8'd1;
+      end
+      if (partial_frame && (partial_count_q != 8'hff)) begin
+        partial_count_q <= partial_count_q + 8'd1;
+      end
+      if (word_lost && (lost_count_q != 8'hff)) begin
+        lost_count_q <= lost_count_q + 8'd1;
+      end
+    end
+  end
+
+  assign write_valid = write_valid_q;
+  assign write_data = write_data_q;
+  assign packer_busy = header_pending_q || packet_open_q || closing_q || write_valid_q;
+
+endmodule
