@@ -1,0 +1,34 @@
+# Tool commands and rules
+
+SHELL := /bin/bash
+
+SYNTHESIS_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+SIMULATOR ?= poppy
+EQUIVALENCE_TOOL ?= eqcheck
+
+BUILD_DIR ?= build
+FLOW_BUILD ?= $(BUILD_DIR)/flow
+
+# Run one layout stage script: $(call run_layout,SCRIPT,STAGE)
+define run_layout
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "layout: $(2)"
+	set -o pipefail; $(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log
+endef
+
+# List the RTL from design.json, unless RTL_LIST names a file list of its own
+RTL_LIST ?= $(FLOW_BUILD)/rtl.f
+
+$(FLOW_BUILD)/rtl.f: design.json
+	@mkdir -p $(FLOW_BUILD)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	@echo "synthesis: $$(wc -l < $@) RTL files listed in $@"
+
+# Synthesize the chip at the slow corner
+$(FLOW_BUILD)/1_synth.v: $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) $(wildcard constraints/*.sdc) tools/synth.tcl flow/settings.mk
+	@mkdir -p $(FLOW_BUILD)/logs
+	set -o pipefail; \
+	SYNTH_FILE_LIST=$(RTL_LIST) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(FLOW_BUILD)/reports SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_INCLUDE_DIRS="$(SYNTH_INCLUDE_DIRS)" \
+	$(SYNTHESIS_TOOL) tools/synth.tcl 2>&1 | tee $(FLOW_BUILD)/logs/1_synth.log
