@@ -58,8 +58,8 @@ read_rtl -top $::env(DESIGN_TOP) -parameter NUM_LINES=$::env(NUM_LINES) {*}$incl
 # Read the functional constraints
 read_sdc $::env(SYNTH_SDC)
 
-# Build the netlist
-synthesize -effort $::env(SYNTH_EFFORT)
+# Build the netlist, keeping the inner stages as hints for equivalence checking
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 # Report cells, area and slack
 report_results > $reports/synth_results.txt

@@ -29,6 +29,8 @@ $(FLOW_BUILD)/rtl.f: design.json
 $(FLOW_BUILD)/1_synth.v: $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) $(wildcard constraints/*.sdc) tools/synth.tcl flow/settings.mk
 	@mkdir -p $(FLOW_BUILD)/logs
 	set -o pipefail; \
+	rm -rf $(FLOW_BUILD)/1_synth_stages; \
 	SYNTH_FILE_LIST=$(RTL_LIST) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(FLOW_BUILD)/reports SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_STAGES=$(FLOW_BUILD)/1_synth_stages \
 	SYNTH_INCLUDE_DIRS="$(SYNTH_INCLUDE_DIRS)" \
 	$(SYNTHESIS_TOOL) tools/synth.tcl 2>&1 | tee $(FLOW_BUILD)/logs/1_synth.log
