@@ -1,0 +1,51 @@
+# Mridangam-PAUT build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD_DIR := build
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/paut_chip.toml
+
+include tools/tools.mk
+include flow/flow.mk
+-include tools/bench.mk
+-include tools/equivalence.mk
+
+.PHONY: help ci cases check-cases check-model signoff-function signoff-early clean
+
+help:
+	@echo "make ci              the checks that run on every landing"
+	@echo "make synth           synthesis of paut_chip"
+	@echo "make place           floorplan, power grid, scan and placement"
+	@echo "make signoff         the full build and the sign-off command"
+	@echo "make cases           regenerate the test cases from the reference model"
+
+# Regenerate and check the model's cases
+cases:
+	$(PYTHON) model/generate_cases.py
+
+check-cases:
+	$(PYTHON) model/generate_cases.py --check
+
+check-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# Run the sign-off command on the sources alone
+signoff-function:
+	@mkdir -p $(BUILD_DIR)/ci
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/ci/function
+
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+
+# Judge constraints on the placed design
+signoff-early: $(FLOW_BUILD)/3_4_detail_place.odb
+	@mkdir -p $(BUILD_DIR)/ci
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_4_detail_place.def --out $(BUILD_DIR)/ci/early
+
+# Run every check of a landing
+ci:
+	scripts/run_ci.sh
+
+clean:
+	rm -rf $(BUILD_DIR)/*

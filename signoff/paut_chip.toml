@@ -1,0 +1,70 @@
+# Mridangam-PAUT chip sign-off
+
+include = "signoff/paut_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/paut_chip.gds"
+
+# kit views as the layout was made with them
+[platform]
+lef = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+]
+
+# board drivers
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_8"
+
+# The board's 10 pF lies above the output pads' Liberty limits, though inside their tables' range.
+[[timing.macro_pin]]
+name = ["u_pad_out_*/pad", "u_pad_mux_sel_*/pad", "u_pad_rx_active/pad", "u_pad_tdo/pad"]
+reason = "the specification's 10 pF board load exceeds the pad's Liberty max_capacitance; the pad's tables reach 30 pF"
+
+# pad Liberty by corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/paut_chip.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/paut_chip.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/paut_chip.capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/paut_chip.mbist.sdc"]
+
+# SRAMs
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[power]
+workload = "test=workload"
