@@ -230,7 +230,7 @@ def build_workload():
 
 
 def build_saturation():
-    case = CaseBuilder("saturation", seed=202, link_period_ns=17.0)
+    case = CaseBuilder("saturation", seed=202, link_period_ns=17.3)
     rng = case.rng
 
     # Configure as for the workload
@@ -242,7 +242,7 @@ def build_saturation():
     case.laws(model.PACKET_LINE_LAW, echo_line_laws(rng, zones))
     case.settle()
 
-    # Send bursts of frames just faster than one per slot
+    # Stream each window's frames without a gap, just faster than one per slot, so they queue in the FIFO
     plans = [(15, 31, (440, 400, 360, 330)), (16, 30, (430, 390))]
     for index, (first, interval, amplitudes) in enumerate(plans):
         frames = echo_frames(rng, zones * 16, wall_echoes(rng, first, interval, amplitudes), noise=24)
@@ -250,9 +250,9 @@ def build_saturation():
             case.wait(24)
             case.trigger()
             case.idle(16)
-            case.frames(frames, burst=8, gap=6)
+            case.frames(frames)
         else:
-            case.shot(frames, burst=8, gap=6)
+            case.shot(frames)
     case.idle(8)
     case.end()
 
