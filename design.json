@@ -70,7 +70,18 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=saturation +case=saturation",
+      "+test=partial +case=partial",
+      "+test=idle +case=idle",
+      "+test=laws +case=laws",
+      "+test=packets +case=packets",
+      "+test=delays +case=delays",
+      "+test=link_phase +case=link_phase",
+      "+test=reset +case=reset",
+      "+test=jtag_mbist"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/paut_model.py",
