@@ -1,0 +1,87 @@
+# Testbench runs in Verilator and the simulator
+
+SHELL := /bin/bash
+
+PDK_ROOT ?= /opt/pdk
+BENCH_SIMULATOR ?= poppy
+BENCH_BUILD ?= build/bench
+BENCH_JOBS ?= $(shell nproc)
+BENCH_PERIOD_NS ?= 8.7
+BENCH_RUN_SECONDS ?= 600
+
+# Runs, each selected by +test and +case
+BENCH_RUNS ?= workload saturation partial idle laws packets delays link_phase reset jtag_mbist
+
+# Sources
+BENCH_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TB_FILES = tb/paut_tb.sv
+BENCH_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_KIT_FILES = \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v
+BENCH_SOURCES = $(BENCH_TB_FILES) $(BENCH_RTL_FILES) $(BENCH_KIT_FILES)
+
+# Pads: the kit's models in the simulator. Verilator takes the bench's directional signal pads first and the
+# kit's file as a library for the supply pads.
+BENCH_KIT_PADS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+BENCH_PAD_MODELS = $(wildcard tb/models/*.v)
+
+# Judge one run log: $(call bench_verdict,LOG,RUN,SECONDS)
+# A run passes when the last line that the bench prints is BENCH PASS and nothing reports an error.
+define bench_verdict
+	if grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $(1); then \
+	  passed=$$((passed + 1)); verdict=PASS; \
+	else \
+	  failed=$$((failed + 1)); verdict=FAIL; \
+	fi; \
+	figures=$$(grep '^FIGURE' $(1) | cut -d' ' -f2- | paste -sd ',' -); \
+	echo "$(2): $$verdict in $(3) s$${figures:+ ($$figures)}"
+endef
+
+.PHONY: bench-verilator bench-sim
+
+# Build once in Verilator
+$(BENCH_BUILD)/verilator/paut_tb: $(BENCH_SOURCES) $(BENCH_PAD_MODELS) design.json
+	@mkdir -p $(BENCH_BUILD)/verilator
+	@echo "verilator: building the bench, log in $(BENCH_BUILD)/verilator/build.log"
+	@verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -j $(BENCH_JOBS) \
+	  --top-module paut_tb --Mdir $(BENCH_BUILD)/verilator/obj -o $(abspath $@) \
+	  $(BENCH_SOURCES) $(BENCH_PAD_MODELS) -v $(BENCH_KIT_PADS) > $(BENCH_BUILD)/verilator/build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_BUILD)/verilator/build.log; exit 1; }
+
+# Run every run in Verilator
+bench-verilator: $(BENCH_BUILD)/verilator/paut_tb
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_BUILD)/verilator/$$run.log; \
+	  echo "$$run: running, log in $$log"; \
+	  start=$$(date +%s.%N); \
+	  timeout $(BENCH_RUN_SECONDS) $(BENCH_BUILD)/verilator/paut_tb +test=$$run +case=$$run \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	  $(call bench_verdict,$$log,$$run,$$seconds); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Run every run in the simulator, which compiles each run from the kept work folder
+bench-sim: $(BENCH_SOURCES) design.json
+	@mkdir -p $(BENCH_BUILD)/sim
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_BUILD)/sim/$$run.log; \
+	  echo "$$run: running, log in $$log"; \
+	  start=$$(date +%s.%N); \
+	  timeout $(BENCH_RUN_SECONDS) $(BENCH_SIMULATOR) sim -DFUNCTIONAL --top paut_tb \
+	    --cache $(BENCH_BUILD)/sim/cache $(BENCH_SOURCES) $(BENCH_KIT_PADS) +test=$$run +case=$$run \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	  $(call bench_verdict,$$log,$$run,$$seconds); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
