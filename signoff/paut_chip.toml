@@ -68,3 +68,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [power]
 workload = "test=workload"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the scan flops and chains are put in by the layout flow; functional mode holds scan_en and test_mode low"
