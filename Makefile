@@ -12,7 +12,7 @@ include flow/flow.mk
 -include tools/bench.mk
 -include tools/equivalence.mk
 
-.PHONY: help ci cases check-cases check-model signoff-function signoff-early clean
+.PHONY: help ci pinout cases check-cases check-model signoff-function signoff-early clean
 
 help:
 	@echo "make ci              the checks that run on every landing"
@@ -42,6 +42,10 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
 signoff-early: $(FLOW_BUILD)/3_4_detail_place.odb
 	@mkdir -p $(BUILD_DIR)/ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_4_detail_place.def --out $(BUILD_DIR)/ci/early
+
+# Write the pin list for the board team from the placed pads
+pinout: $(FLOW_BUILD)/3_4_detail_place.odb scripts/pin_list.py
+	$(PYTHON) scripts/pin_list.py $(FLOW_BUILD)/3_4_detail_place.def doc/pinout.rst
 
 # Run every check of a landing
 ci:
