@@ -29,7 +29,7 @@ check-cases:
 	$(PYTHON) model/generate_cases.py --check
 
 check-model:
-	$(PYTHON) -m pytest -q -p no:cacheprovider model
+	$(PYTHON) model/test_paut_model.py
 
 # Run the sign-off command on the sources alone
 signoff-function:
