@@ -279,13 +279,21 @@ def build_partial():
     for first, interval, amplitudes in [(15, 30, (440, 400, 360)), (16, 31, (430, 390)),
                                         (14, 30, (420, 60)), (15, 29, ())]:
         case.shot(echo_frames(rng, zones * 16, wall_echoes(rng, first, interval, amplitudes), noise=24))
+
+    # Track with a zero blank, so each gate opens one sample after its echo
+    case.wait(40)
+    case.registers(model.register_words(**dict(setup, blank=0)))
+    case.settle()
+    case.shot(echo_frames(rng, zones * 16, wall_echoes(rng, 15, 30, (440, 400)), noise=24))
     case.idle(8)
     case.end()
 
     def goals(chip):
-        case.require(len(chip.shots) == 4, "four windows")
+        case.require(len(chip.shots) == 5, "five windows")
         case.require(all(shot.settings.line_enables == 1 for shot in chip.shots), "line 0 alone")
         case.require(any(shot.records[0].intervals >= 2 for shot in chip.shots), "a record with 2 or more intervals")
+        last = chip.shots[-1].records[0]
+        case.require(last.intervals == 3 and last.span == 3, "zero blank: four echoes one sample apart")
     return case, goals
 
 

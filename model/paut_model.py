@@ -343,9 +343,8 @@ def track(levels, threshold, gate_start, gate_length, blank):
             if len(echoes) == 4:
                 break
 
-            # Open the next gate after the blanking offset. The next sample tested is n + 1, so a blank of
-            # zero does not take the same echo twice.
-            start = n + blank
+            # Open the next gate after the blanking offset, taken as 1 when it is 0
+            start = n + max(blank, 1)
             stop = start + gate_length - 1
     return echoes
 

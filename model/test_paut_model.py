@@ -295,6 +295,14 @@ def test_reset_discards_output():
     assert words[0] == (1, 0xA2440006)
 
 
+def test_zero_blank_opens_the_next_gate_one_sample_on():
+    levels = [0] * 20
+    levels[5] = 100
+    levels[9] = 100
+    assert model.track(levels, threshold=50, gate_start=4, gate_length=4, blank=0) == [5, 9]
+    assert model.track(levels, threshold=50, gate_start=4, gate_length=3, blank=0) == [5]
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failures = 0
