@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include tools/bench.mk
 -include tools/equivalence.mk
+-include scripts/checks.mk
 
 .PHONY: help ci pinout cases check-cases check-model signoff-function signoff-early clean
 

@@ -1,0 +1,142 @@
+# Design checks beyond the sign-off command
+
+# Read this file once, also where the sub-makes of the checks target name it beside the Makefile
+ifndef CHECKS_MAKEFILE
+CHECKS_MAKEFILE := scripts/checks.mk
+
+SHELL := /bin/bash
+
+BUILD_DIR ?= build
+FLOW_BUILD ?= $(BUILD_DIR)/flow
+CHECKS_BUILD ?= $(BUILD_DIR)/checks
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+FLOW_SDC ?= constraints/paut_chip.func.sdc
+SRAM_MACROS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+OPENROAD ?= openroad
+CHECKS_JOBS ?= $(shell nproc)
+
+# Kit views
+CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_LEFS = $(CHECKS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHECKS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(CHECKS_KIT)/sg13g2_io/lef/sg13g2_io.lef $(foreach macro,$(SRAM_MACROS),$(CHECKS_KIT)/sg13g2_sram/lef/$(macro).lef)
+CHECKS_TYPICAL_LIBERTY = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(CHECKS_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+CHECKS_SLOW_LIBERTY = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(CHECKS_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Inputs of each check, to be pointed at the final netlist and database when they exist
+GATED_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+SCAN_NETLIST ?= $(FLOW_BUILD)/3_2_scan_stitch.v
+SCAN_CHAIN_LIST ?= $(FLOW_BUILD)/3_2_scan_chains.txt
+SCAN_EXCLUDE ?= u_core.u_tap.*
+RESET_X_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+RESET_X_MODELS ?=
+MBIST_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+MBIST_MODELS ?=
+MBIST_FAULT_INSTANCE ?= u_core.u_line.g_sum[1].u_ram.u_macro
+MBIST_FAULT_INDEX ?= 5
+POWER_DEF ?= $(FLOW_BUILD)/3_4_detail_place.def
+POWER_NETLIST ?= $(FLOW_BUILD)/3_4_detail_place.v
+POWER_SPEF ?=
+CHECK_CLOCK_DEF ?= $(FLOW_BUILD)/3_4_detail_place.def
+CHECK_CLOCK_SPEF ?=
+CHECK_CLOCK_SDC ?= $(FLOW_SDC)
+
+# Targets of the specification
+GATED_TARGET ?= 90
+IDLE_LIMIT ?= 15
+PARTIAL_LIMIT ?= 45
+CHECK_CLOCK_MAX_INSERTION ?= 3.5
+CHECK_CLOCK_MAX_SKEW ?= 0.6
+CHECK_CLOCK_MAX_FANOUT ?= 64
+
+CHECKS = check-gated-flops check-scan-shift check-reset-x check-mbist check-power check-clock-tree \
+	check-verilator-benches
+
+.PHONY: checks check-gated-flops check-scan-table check-power check-clock-tree check-verilator-benches
+
+# Run every check and count the results
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  echo "checks: $$check"; \
+	  if $(MAKE) --no-print-directory -f Makefile -f $(CHECKS_MAKEFILE) $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "checks: $$check failed"; fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Count the flops behind clock gates
+check-gated-flops:
+	$(PYTHON) scripts/gated_flops.py $(GATED_NETLIST) $(addprefix --liberty ,$(CHECKS_TYPICAL_LIBERTY)) \
+	  --target $(GATED_TARGET)
+
+# Check the chain list against the stitched netlist and write the shift bench's table
+check-scan-table: $(CHECKS_BUILD)/scan/scan_chains.svh
+
+$(CHECKS_BUILD)/scan/scan_chains.svh: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) scripts/scan_chain_table.py \
+	scripts/gate_netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_chain_table.py $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) \
+	  $(addprefix --liberty ,$(CHECKS_TYPICAL_LIBERTY)) --exclude '$(SCAN_EXCLUDE)' --output $@
+
+# Estimate idle and partial power against full load from the netlist's simulated activity
+POWER_IDLE_VCD ?= $(CHECKS_BUILD)/power/idle.vcd
+POWER_PARTIAL_VCD ?= $(CHECKS_BUILD)/power/partial.vcd
+POWER_FULL_VCD ?= $(CHECKS_BUILD)/power/workload.vcd
+
+check-power: $(POWER_IDLE_VCD) $(POWER_PARTIAL_VCD) $(POWER_FULL_VCD)
+	$(PYTHON) scripts/power_ratio.py $(POWER_DEF) $(POWER_NETLIST) \
+	  --idle $(POWER_IDLE_VCD) --partial $(POWER_PARTIAL_VCD) --full $(POWER_FULL_VCD) \
+	  $(addprefix --lef ,$(CHECKS_LEFS)) $(addprefix --liberty ,$(CHECKS_TYPICAL_LIBERTY)) --sdc $(FLOW_SDC) \
+	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --output $(CHECKS_BUILD)/power/report \
+	  --idle-limit $(IDLE_LIMIT) --partial-limit $(PARTIAL_LIMIT) --openroad $(OPENROAD)
+
+# Measure the core clock's insertion and skew at the slow corner
+check-clock-tree:
+	CLOCK_PORT=clk CLOCK_DEF=$(CHECK_CLOCK_DEF) CLOCK_SPEF=$(CHECK_CLOCK_SPEF) CLOCK_SDC=$(CHECK_CLOCK_SDC) \
+	CLOCK_LEFS="$(CHECKS_LEFS)" CLOCK_LIBERTY="$(CHECKS_SLOW_LIBERTY)" \
+	CLOCK_MAX_INSERTION=$(CHECK_CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CHECK_CLOCK_MAX_SKEW) \
+	CLOCK_MAX_FANOUT=$(CHECK_CLOCK_MAX_FANOUT) \
+	$(OPENROAD) -no_init -exit scripts/clock_tree.tcl
+
+# Cell models for Verilator, from the kit's Liberty. The clock gate cell has no function that the reader takes, so
+# its model is the bench's own.
+CHECKS_VERILATOR_CELLS = $(CHECKS_BUILD)/cells/sg13g2_cells.v tb/netlist/sg13g2_slgcp_1.sv
+
+$(CHECKS_BUILD)/cells/sg13g2_cells.v: $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+	@echo "cells: wrote $@"
+
+# Build the netlist benches in Verilator, and run the two that two states can judge
+CHECKS_VERILATOR_KIT = tb/models/*.v -v $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach macro,$(SRAM_MACROS),$(CHECKS_KIT)/sg13g2_sram/verilog/$(macro).v)
+CHECKS_VERILATOR = verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	--x-assign unique --x-initial unique -j $(CHECKS_JOBS)
+
+check-verilator-benches: $(CHECKS_BUILD)/scan/scan_chains.svh $(CHECKS_BUILD)/cells/sg13g2_cells.v
+	@mkdir -p $(CHECKS_BUILD)/verilator
+	@for bench in scan_shift_tb:$(SCAN_NETLIST) mbist_tb:$(MBIST_NETLIST) reset_x_tb:$(RESET_X_NETLIST); do \
+	  top=$${bench%%:*}; netlist=$${bench#*:}; \
+	  echo "verilator: building $$top on $$netlist, log in $(CHECKS_BUILD)/verilator/$$top.build.log"; \
+	  $(CHECKS_VERILATOR) --top-module $$top --Mdir $(CHECKS_BUILD)/verilator/$$top -o $$top \
+	    -I$(CHECKS_BUILD)/scan -Itb/netlist tb/netlist/$$top.sv $$netlist $(CHECKS_VERILATOR_CELLS) \
+	    $(CHECKS_VERILATOR_KIT) > $(CHECKS_BUILD)/verilator/$$top.build.log 2>&1 \
+	    || { tail -n 20 $(CHECKS_BUILD)/verilator/$$top.build.log; exit 1; }; \
+	done
+	@for top in scan_shift_tb mbist_tb; do \
+	  echo "verilator: running $$top"; \
+	  timeout 600 $(CHECKS_BUILD)/verilator/$$top/$$top +verilator+rand+reset+2 \
+	    | tee $(CHECKS_BUILD)/verilator/$$top.log | grep -v '^- ' | tail -n 3; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+include tools/checks.mk
+
+endif
