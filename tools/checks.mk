@@ -1,0 +1,53 @@
+# Netlist simulations of the design checks, in Poppy
+
+SIMULATOR ?= poppy
+CHECKS_SIM_SECONDS ?= 900
+
+# The kit's cell, pad and SRAM models, timing off, so the netlist starts from X
+CHECKS_SIM_KIT = $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach macro,$(SRAM_MACROS),$(CHECKS_KIT)/sg13g2_sram/verilog/$(macro).v)
+CHECKS_SIM = timeout $(CHECKS_SIM_SECONDS) $(SIMULATOR) sim -DFUNCTIONAL -nospecify
+
+.PHONY: check-scan-shift check-reset-x check-mbist
+
+# Shift through every chain of the stitched netlist. The simulator looks for includes in its working folder first,
+# so it runs beside the chain table.
+check-scan-shift: $(CHECKS_BUILD)/scan/scan_chains.svh
+	set -o pipefail; cd $(CHECKS_BUILD)/scan && \
+	$(CHECKS_SIM) --top scan_shift_tb --cache cache -I . $(abspath tb/netlist/scan_shift_tb.sv) \
+	  $(abspath $(SCAN_NETLIST)) $(CHECKS_SIM_KIT) 2>&1 | tee scan_shift.log
+	@grep -qx 'SCAN SHIFT PASS' $(CHECKS_BUILD)/scan/scan_shift.log
+
+# Apply both resets to the synthesized netlist from X and watch the control outputs
+check-reset-x:
+	@mkdir -p $(CHECKS_BUILD)/reset_x
+	set -o pipefail; $(CHECKS_SIM) --top reset_x_tb --cache $(CHECKS_BUILD)/reset_x/cache -Itb/netlist \
+	  tb/netlist/reset_x_tb.sv $(RESET_X_NETLIST) $(RESET_X_MODELS) $(CHECKS_SIM_KIT) 2>&1 \
+	  | tee $(CHECKS_BUILD)/reset_x/reset_x.log
+	@grep -qx 'RESET X PASS' $(CHECKS_BUILD)/reset_x/reset_x.log
+
+# Test all SRAMs through JTAG, then again with a stuck bit in one line memory, which must be the only one to fail
+check-mbist:
+	@mkdir -p $(CHECKS_BUILD)/mbist
+	set -o pipefail; $(CHECKS_SIM) --top mbist_tb --cache $(CHECKS_BUILD)/mbist/cache -Itb/netlist \
+	  tb/netlist/mbist_tb.sv $(MBIST_NETLIST) $(MBIST_MODELS) $(CHECKS_SIM_KIT) 2>&1 | tee $(CHECKS_BUILD)/mbist/good.log
+	@grep -qx 'MBIST PASS' $(CHECKS_BUILD)/mbist/good.log
+	$(PYTHON) scripts/swap_model.py $(MBIST_NETLIST) '$(MBIST_FAULT_INSTANCE)' stuck_bit_sram_2p_256x16 \
+	  $(CHECKS_BUILD)/mbist/fault_netlist.v
+	set -o pipefail; $(CHECKS_SIM) --top mbist_tb --cache $(CHECKS_BUILD)/mbist/cache -Itb/netlist \
+	  tb/netlist/mbist_tb.sv $(CHECKS_BUILD)/mbist/fault_netlist.v tb/netlist/stuck_bit_sram_2p_256x16.sv \
+	  $(CHECKS_SIM_KIT) +expect_fail=$(MBIST_FAULT_INDEX) 2>&1 | tee $(CHECKS_BUILD)/mbist/fault.log
+	@grep -qx 'MBIST PASS' $(CHECKS_BUILD)/mbist/fault.log
+
+# Rerun a bench run on the netlist for its activity. The bench writes no files, so the simulator dumps the VCD, and
+# the activity counts only if the run passes.
+$(CHECKS_BUILD)/power/%.vcd: $(POWER_NETLIST) tb/paut_tb.sv tests/cases/%/commands.hex
+	@mkdir -p $(@D)
+	set -o pipefail; $(CHECKS_SIM) --top paut_tb --cache $(CHECKS_BUILD)/power/cache tb/paut_tb.sv $(POWER_NETLIST) \
+	  $(CHECKS_SIM_KIT) -vcd $@.part +test=$* +case=$* 2>&1 | tee $(CHECKS_BUILD)/power/$*.log | grep -v '^window'
+	@grep -v '^- ' $(CHECKS_BUILD)/power/$*.log | tail -n 1 | grep -qx 'BENCH PASS'
+	@mv $@.part $@
