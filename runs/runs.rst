@@ -36,3 +36,5 @@ without pads and SRAMs. A record of each run that decided something is linked fr
      - 0.099
      - not run
      - 619,000
+
+Power and other estimates made on these runs are in :doc:`placement_power`.

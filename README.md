@@ -22,9 +22,9 @@ sources and on the placed layout. The open items are in `signoff/pending` and be
 | Starting utilization | 53% | 52.9% | runs/first_placement (48e606b) |
 | Setup and hold, every mode and corner | no negative slack | not run (no clock tree yet) | |
 | Clock insertion and skew | 3.5 ns, 0.6 ns | not run (no clock tree yet) | |
-| Flops behind clock gates | at least 90% | pending | |
-| Idle power / full load | at most 15% | pending | |
-| Partial load / full load | at most 45% | pending | |
+| Flops behind clock gates | at least 90% | 92.2% (5,590 of 6,063), synthesized netlist | `make check-gated-flops` (8f2bd9e netlist) |
+| Idle power / full load | at most 15% | 11.3%, estimate at placement, no clock tree | runs/placement_power |
+| Partial load / full load | at most 45% | 44.1%, estimate at placement, no clock tree | runs/placement_power |
 | Static IR drop at 1.25 x full load | at most 2% | not run | |
 | DRC and LVS | clean | not run | |
 
