@@ -80,7 +80,8 @@
       "+test=delays +case=delays",
       "+test=link_phase +case=link_phase",
       "+test=reset +case=reset",
-      "+test=jtag_mbist"
+      "+test=jtag_mbist",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",
