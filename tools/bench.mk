@@ -10,7 +10,7 @@ BENCH_PERIOD_NS ?= 8.7
 BENCH_RUN_SECONDS ?= 600
 
 # Runs, each selected by +test and +case
-BENCH_RUNS ?= workload saturation partial idle laws packets delays link_phase reset jtag_mbist
+BENCH_RUNS ?= workload saturation partial idle laws packets delays link_phase reset jtag_mbist test_mode
 
 # Sources
 BENCH_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
