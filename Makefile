@@ -37,7 +37,7 @@ signoff-function:
 	@mkdir -p $(BUILD_DIR)/ci
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD_DIR)/ci/function
 
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Judge constraints on the placed design
 signoff-early: $(FLOW_BUILD)/3_4_detail_place.odb

@@ -18,11 +18,13 @@ sources and on the placed layout. The open items are in `signoff/pending` and be
 | Core clock, setup at slow corner | 8.70 ns, WNS within 5% at placement | +0.917 ns, ideal clocks | runs/first_placement (48e606b) |
 | Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation` (8f2bd9e) |
 | Latency beyond programmed delays | at most 24 cycles | 21 (20 or 21) | bench `workload` (8f2bd9e) |
+| Mutants caught by the bench | 26 of 30, and 14 of 20 in control | 25 of 30 (miss, see `signoff/pending`), 17 of 20 | sign-off `mutants` (08b10a6) |
+| RTL coverage | 90% of lines and branches | 98.9% of lines, 96.2% of branches | sign-off `coverage` (08b10a6) |
 | Cells | about 31,000 | 27,313 standard cells | runs/first_synthesis (13a8de0) |
 | Starting utilization | 53% | 52.9% | runs/first_placement (48e606b) |
 | Setup and hold, every mode and corner | no negative slack | not run (no clock tree yet) | |
 | Clock insertion and skew | 3.5 ns, 0.6 ns | not run (no clock tree yet) | |
-| Flops behind clock gates | at least 90% | 92.2% (5,590 of 6,063), synthesized netlist | `make check-gated-flops` (8f2bd9e netlist) |
+| Flops behind clock gates | at least 90% | 92.2% (5,590 of 6,063), synthesized netlist | `make check-gated-flops` (RTL of 13a8de0) |
 | Idle power / full load | at most 15% | 11.3%, estimate at placement, no clock tree | runs/placement_power |
 | Partial load / full load | at most 45% | 44.1%, estimate at placement, no clock tree | runs/placement_power |
 | Static IR drop at 1.25 x full load | at most 2% | not run | |
@@ -38,11 +40,11 @@ and Python 3, and the synthesis, layout, simulation and equivalence tools named 
 | `make ci` | The checks of every landing. This is the test command that `.ci/run` calls |
 | `make synth`, `make place` | Synthesis, then floorplan, power grid, scan and placement |
 | `make equivalence` | Proves the placed netlist equal to the RTL |
-| `make bench-verilator`, `make bench-sim` | The testbench's ten runs in Verilator and in the simulator |
+| `make bench-verilator`, `make bench-sim` | The testbench's eleven runs in Verilator and in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
 
 `make ci` checks the reference model and that the committed cases match it, runs `signoff run --only
-lock,design,bench` on the sources, builds through detailed placement (the flow stops on an unconstrained endpoint, a
+lock,design,bench,coverage,mutants` on the sources, builds through detailed placement (the flow stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), proves the placed netlist equal to the
 RTL, runs `signoff run --early` on the placed DEF and checks the floorplan and scan targets. It ends with a line
 `N passed, N failed`.
