@@ -21,7 +21,13 @@ module reset_sync (
     end
   end
 
-  // bypass in scan test so that the pin controls every flop
-  assign rst_n_out = test_mode ? rst_n_in : sync_q;
+  // Bypass in scan test so that the pin controls every flop. A kit mux keeps the pin's path behind the select, so
+  // that the raw reset reaches no flop but the synchronizer's while test_mode is low.
+  sg13g2_mux2_1 u_bypass (
+    .A0(sync_q),
+    .A1(rst_n_in),
+    .S (test_mode),
+    .X (rst_n_out)
+  );
 
 endmodule

@@ -1,6 +1,6 @@
 # Mridangam-PAUT chip sign-off
 
-include = "signoff/paut_chip.limits.toml"
+include = ["signoff/paut_chip.limits.toml", "signoff/paut_chip.crossings.toml"]
 design = "design.json"
 
 [files]
