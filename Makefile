@@ -7,6 +7,9 @@ BUILD_DIR := build
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/paut_chip.toml
 
+# Date each source by its content, so a fresh checkout over a kept build redoes only the stages whose inputs changed
+SOURCE_DATES := $(shell $(PYTHON) scripts/keep_mtimes.py)
+
 include tools/tools.mk
 include flow/flow.mk
 -include tools/bench.mk
