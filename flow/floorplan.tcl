@@ -99,6 +99,46 @@ connect_by_abutment
 place_io_terminals -allow_non_top_layer [get_pins */pad]
 remove_io_rows
 
+# Give each supply net a port on the opening of each of its pads, where the bond pad feeds it. The opening is the
+# pad's TopMetal2 strip of 70 by 3 um on its outer edge, the same place as a signal pad's pad pin.
+set supply_pads {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss sg13g2_IOPadIOVdd iovdd sg13g2_IOPadIOVss iovss}
+set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+set die [$block getDieArea]
+set inset [expr {5 * $dbu}]
+set depth [expr {3 * $dbu}]
+set supply_pins 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $supply_pads $master_name]} {
+    continue
+  }
+  set net [[$inst findITerm [dict get $supply_pads $master_name]] getNet]
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net [$net getName]]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+  }
+
+  # Find the pad's outer edge as the one nearest the die's edge
+  set box [$inst getBBox]
+  set gaps [list \
+    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}] \
+    west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}]]
+  set side [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+  switch $side {
+    south {set rect [list [expr {[$box xMin] + $inset}] [$box yMin] [expr {[$box xMax] - $inset}] [expr {[$box yMin] + $depth}]]}
+    north {set rect [list [expr {[$box xMin] + $inset}] [expr {[$box yMax] - $depth}] [expr {[$box xMax] - $inset}] [$box yMax]]}
+    west {set rect [list [$box xMin] [expr {[$box yMin] + $inset}] [expr {[$box xMin] + $depth}] [expr {[$box yMax] - $inset}]]}
+    east {set rect [list [expr {[$box xMax] - $depth}] [expr {[$box yMin] + $inset}] [$box xMax] [expr {[$box yMax] - $inset}]]}
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $top_layer {*}$rect
+  $pin setPlacementStatus FIRM
+  incr supply_pins
+}
+puts "floorplan: $supply_pins supply pins on the pad openings"
+
 # Write the macros for the macro plan
 set core [$block getCoreArea]
 set inventory [open $build/2_1_macros.json w]

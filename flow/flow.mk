@@ -12,10 +12,12 @@ export CORE_UTILIZATION SEAL_RING BOND_PAD PAD_DEPTH CORE_RING_SPACE PADS_PER_SI
 export MACRO_HALO MACRO_SPACING EDGE_BAND DELAY_CHANNEL DELAY_COLUMN_GAP LAW_CHANNEL LINE_CHANNEL
 export CORE_RING_WIDTH CORE_RING_GAP CORE_RING_OFFSET TOP_STRAP_WIDTH TOP_STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_EXCLUDE SYNCHRONIZER_FIRST_STAGE
+export SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MIN_CLOCK_LAYER MAX_CLOCK_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS EXTRACTION_RULES
+export CLOCK_CLUSTER_SIZE CLOCK_TREE_SKEW CLOCK_BUFFERS CLOCK_DELAY_CELL CLOCK_BRANCH_BUFFER EARLY_CLOCK_PORTS LINK_CAPTURE_RISE LINK_CAPTURE_FALL LINK_DELAY_CELLS LINK_LEAF_BUFFER
 
-FLOW_COMMON = flow/open.tcl flow/settings.mk $(wildcard constraints/*.sdc)
+FLOW_COMMON = flow/open.tcl flow/settings.mk $(LAYOUT_HOOKS) $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan global-place place check-floorplan placement-image
+.PHONY: synth floorplan global-place place clock-tree global-route route eco final gds handoff signoff-run signoff-rebuild signoff-layout check-floorplan placement-image
 
 synth: $(FLOW_BUILD)/1_synth.v
 
@@ -47,9 +49,100 @@ $(FLOW_BUILD)/3_3_timing_place.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb flow/timin
 $(FLOW_BUILD)/3_4_detail_place.odb: $(FLOW_BUILD)/3_3_timing_place.odb flow/detail_place.tcl $(FLOW_COMMON)
 	$(call run_layout,flow/detail_place.tcl,3_4_detail_place)
 
+# Build the clock trees
+$(FLOW_BUILD)/4_1_clock_tree.odb: $(FLOW_BUILD)/3_4_detail_place.odb flow/clock_tree.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/clock_tree.tcl,4_1_clock_tree)
+
+# Repair setup and hold in functional mode behind the trees
+$(FLOW_BUILD)/4_2_clock_repair.odb: $(FLOW_BUILD)/4_1_clock_tree.odb flow/clock_repair.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/clock_repair.tcl,4_2_clock_repair,REPAIR_FROM=4_1_clock_tree REPAIR_STAGE=4_2_clock_repair REPAIR_SETUP=1 REPAIR_HOLD_MARGIN=$(HOLD_MARGIN))
+
+# Repair hold in scan shift, where chains join registers on different branches
+$(FLOW_BUILD)/4_3_shift_hold.odb: $(FLOW_BUILD)/4_2_clock_repair.odb flow/clock_repair.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/clock_repair.tcl,4_3_shift_hold,REPAIR_FROM=4_2_clock_repair REPAIR_STAGE=4_3_shift_hold REPAIR_SETUP=0 REPAIR_HOLD_MARGIN=$(TEST_HOLD_MARGIN) FLOW_SDC=constraints/paut_chip.shift.sdc)
+
+# Repair hold in scan capture, where the link registers take the core clock
+$(FLOW_BUILD)/4_4_capture_hold.odb: $(FLOW_BUILD)/4_3_shift_hold.odb flow/clock_repair.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/clock_repair.tcl,4_4_capture_hold,REPAIR_FROM=4_3_shift_hold REPAIR_STAGE=4_4_capture_hold REPAIR_SETUP=0 REPAIR_HOLD_MARGIN=$(TEST_HOLD_MARGIN) FLOW_SDC=constraints/paut_chip.capture.sdc)
+
+# Route globally and repair antennas
+$(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_4_capture_hold.odb flow/global_route.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/global_route.tcl,5_1_global_route)
+
+# Fill the rows and route in detail
+$(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/detail_route.tcl,5_2_detail_route)
+
+# Repair timing on the extracted routes, as a script on the routed database
+$(FLOW_BUILD)/6_1_eco.odb: $(FLOW_BUILD)/5_2_detail_route.odb flow/eco.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/eco.tcl,6_1_eco)
+
+# Check and write the final database, DEF and netlist
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/6_1_eco.odb flow/final.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/final.tcl,6_2_final)
+
+# Merge the layout with the kit's cells, pads and SRAMs, and add the bond pads and the seal ring
+KLAYOUT ?= klayout
+KIT_KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
+
+$(FLOW_BUILD)/paut_chip_merged.gds: $(FLOW_BUILD)/final.odb flow/gds_merge.py
+	set -o pipefail; $(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r flow/gds_merge.py -rd def_file=$(FLOW_BUILD)/final.def -rd output=$@ \
+	  -rd sram_macros="$(SRAM_MACROS)" -rd bond_pad=$(BOND_PAD) -rd bond_exit=$(BOND_PAD_EXIT) -rd seal_ring=$(SEAL_RING) 2>&1 | grep -v "Box.destroy" | tee $(FLOW_BUILD)/logs/7_1_gds_merge.log
+
+# Fill active, poly and metals to the density rules, inside the seal ring
+$(FLOW_BUILD)/paut_chip.gds: $(FLOW_BUILD)/paut_chip_merged.gds flow/gds_fill.py
+	set -o pipefail; $(KLAYOUT) -zz -r flow/gds_fill.py -rd input_file=$< -rd output=$@ 2>&1 | tee $(FLOW_BUILD)/logs/7_2_gds_fill.log
+
+gds: $(FLOW_BUILD)/paut_chip.gds
+
+# Write the hand-off views: GDS, abstract, netlist, constraints, parasitics and a timing view per corner
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = slow typ fast
+
+$(HANDOFF_DIR)/paut_chip_typ.spef: $(FLOW_BUILD)/final.odb flow/handoff.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/handoff.tcl,8_1_handoff,HANDOFF_DIR=$(HANDOFF_DIR))
+
+$(HANDOFF_DIR)/paut_chip_slow.spef $(HANDOFF_DIR)/paut_chip_fast.spef: $(HANDOFF_DIR)/paut_chip_%.spef: $(HANDOFF_DIR)/paut_chip_typ.spef flow/spef_corner.py
+	$(PYTHON) flow/spef_corner.py $< $* $@
+
+$(HANDOFF_DIR)/paut_chip_%.lib: $(HANDOFF_DIR)/paut_chip_%.spef flow/timing_view.tcl
+	$(call run_layout,flow/timing_view.tcl,8_2_timing_view_$*,HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$*)
+
+$(HANDOFF_DIR)/paut_chip.gds: $(FLOW_BUILD)/paut_chip.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+handoff: $(HANDOFF_DIR)/paut_chip.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/paut_chip_$(corner).lib)
+
+# Sign-off of the layout: the whole run on what the flow has built, remaking what is stale
+SIGNOFF_CONFIG ?= signoff/paut_chip.toml
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/paut_chip
+
+# (SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv after a change that moves them.)
+SIGNOFF_ARGS ?=
+
+signoff-run: $(FLOW_BUILD)/paut_chip.gds $(FLOW_BUILD)/final.odb
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# Rebuild the layout from nothing, as from a clean checkout, and run the whole sign-off
+signoff-rebuild:
+	rm -rf $(FLOW_BUILD)
+	$(MAKE) signoff-run
+
+# Judge timing, limits and clocks of a new layout in minutes, between whole runs
+signoff-layout: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(BUILD_DIR)/signoff
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --only slack,electrical,clocks --out $(BUILD_DIR)/signoff/layout
+
 floorplan: $(FLOW_BUILD)/2_3_power_grid.odb
 global-place: $(FLOW_BUILD)/3_1_global_place.odb
 place: $(FLOW_BUILD)/3_4_detail_place.odb
+clock-tree: $(FLOW_BUILD)/4_4_capture_hold.odb
+global-route: $(FLOW_BUILD)/5_1_global_route.odb
+route: $(FLOW_BUILD)/5_2_detail_route.odb
+eco: $(FLOW_BUILD)/6_1_eco.odb
+final: $(FLOW_BUILD)/final.odb
 
 # Check the placed design against the floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/3_4_detail_place.odb

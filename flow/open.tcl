@@ -3,6 +3,9 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set build $::env(FLOW_BUILD)
 
+# Read the router's own commands, kept with the tools
+source $::env(LAYOUT_HOOKS)
+
 # Stop the flow with a message
 proc flow_error {message} {
   puts "ERROR: $message"
@@ -25,11 +28,28 @@ foreach macro $::env(SRAM_MACROS) {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
-# Read the slow corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach macro $::env(SRAM_MACROS) {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+# Name the Liberty files of each corner: cells, pads, and the suffix of the SRAM views
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+
+# Read the slow corner, and the fast one too where a stage sets flow_corners for hold
+if {![info exists flow_corners]} {
+  set flow_corners slow
+}
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+  lassign [dict get $corner_views $corner] cells pads sram
+  set option [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$option $kit/sg13g2_stdcell/lib/$cells.lib
+  read_liberty {*}$option $kit/sg13g2_io/lib/$pads.lib
+  foreach macro $::env(SRAM_MACROS) {
+    read_liberty {*}$option $kit/sg13g2_sram/lib/${macro}_$sram.lib
+  }
 }
 
 # Open the netlist, or the database of an earlier stage
@@ -90,10 +110,11 @@ proc read_constraints {} {
   puts "constraints: $::env(FLOW_SDC) read clean"
 }
 
-# Take wire values from the technology LEF
+# Take wire values from the technology LEF, and let estimates follow the extraction rules that sign-off uses
 proc set_wire_values {} {
   set_wire_rc -signal -layers {Metal2 Metal3}
   set_wire_rc -clock -layers {Metal4 Metal5}
+  flow_estimate_like_extraction $::env(EXTRACTION_RULES)
 }
 
 # Stop unless every supply pin of every instance is on a supply net

@@ -5,7 +5,8 @@ import json
 import sys
 
 # Name each side's pads in row order: north and south run west to east, east and west run south to north.
-# Supply pads go by kind, so any pad of that kind fills the slot.
+# Supply pads go by kind, so any pad of that kind fills the slot. rx_active sits beside clk, because its register
+# needs a clock straight from the pad to meet its port budget into the board load.
 NORTH = ["link_data[0]", "link_data[1]", "link_data[2]", "link_data[3]", "link_data[4]", "link_data[5]",
          "IOVDD",
          "link_data[6]", "link_data[7]", "link_data[8]", "link_data[9]", "link_data[10]",
@@ -25,7 +26,7 @@ SOUTH = ["IOVSS", "out_data[0]", "out_data[1]", "IOVDD", "out_data[2]", "out_dat
          "out_clk",
          "IOVSS", "out_start", "VDD", "VSS", "out_data[4]", "IOVDD", "out_data[5]", "out_data[6]",
          "IOVSS", "out_data[7]", "IOVDD", "IOVSS"]
-WEST = ["clk", "rst_n", "trigger", "VDD", "VSS", "test_mode", "scan_en", "IOVDD", "rx_active", "IOVSS",
+WEST = ["clk", "rx_active", "rst_n", "trigger", "VDD", "VSS", "test_mode", "scan_en", "IOVDD", "IOVSS",
         "mux_sel[0]", "mux_sel[1]", "mux_sel[2]", "IOVDD", "mux_sel[3]", "mux_sel[4]", "mux_sel[5]", "IOVSS",
         "tck", "tms", "tdi", "trst_n", "tdo", "IOVDD"]
 

@@ -14,6 +14,7 @@ SYNTH_EFFORT = medium
 CORE_UTILIZATION = 53
 SEAL_RING = 70
 BOND_PAD = 70
+BOND_PAD_EXIT = 7.5
 PAD_DEPTH = 180
 CORE_RING_SPACE = 60
 PADS_PER_SIDE = 24
@@ -40,6 +41,35 @@ MACRO_STRAP_PITCH = 20
 PLACE_DENSITY = 0.62
 MIN_ROUTING_LAYER = Metal2
 MAX_ROUTING_LAYER = TopMetal2
+
+# Clock trees
+CLOCK_CLUSTER_SIZE = 8
+CLOCK_TREE_SKEW = 0.25
+CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+CLOCK_BRANCH_BUFFER = sg13g2_buf_8
+EARLY_CLOCK_PORTS = rx_active
+LINK_CAPTURE_RISE = u_core.u_link_rx.u_capture.rise_q*
+LINK_CAPTURE_FALL = u_core.u_link_rx.u_capture.fall_q*
+LINK_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+LINK_LEAF_BUFFER = sg13g2_buf_4
+
+# Timing repair
+SETUP_MARGIN = 0.05
+HOLD_MARGIN = 0.02
+TEST_HOLD_MARGIN = 0.1
+SRAM_HOLD_MARGIN = 0.1
+SLEW_MARGIN = 15
+CAP_MARGIN = 10
+
+# Routing
+MIN_CLOCK_LAYER = Metal4
+MAX_CLOCK_LAYER = Metal5
+ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_MARGIN = 10
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Scan
 SCAN_CHAINS = 8

@@ -2,8 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow on the full chip. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and
-the specification's uncertainty. Until the clock tree exists, clocks are ideal. Area is the standard-cell area
-without pads and SRAMs. A record of each run that decided something is linked from its name.
+the specification's uncertainty. Until the clock tree exists, clocks are ideal. From the clock trees on, clocks are
+propagated and hold is the worst of the slow and fast corners, and a routed run gives the sign-off command's own
+figures. Overflow is that left by global routing, and DRC counts the markers of the kit's rule decks on the GDS.
+Area is the standard-cell area without pads, SRAMs and filler cells. A record of each run that decided something is
+linked from its name.
 
 .. list-table::
    :header-rows: 1
@@ -36,5 +39,32 @@ without pads and SRAMs. A record of each run that decided something is linked fr
      - 0.099
      - not run
      - 619,000
+   * - :doc:`clock_trees`
+     - 0944f34
+     - clock trees, repair
+     - +0.425
+     - 0.000
+     - +0.052
+     - not run
+     - not run
+     - 653,503
+   * - :doc:`first_signoff`
+     - 66e98f3
+     - GDS, sign-off
+     - +0.342
+     - 0.000
+     - +0.017
+     - 3 tracks
+     - 519
+     - 663,786
+   * - :doc:`first_route`
+     - 320f420
+     - GDS, sign-off
+     - +0.360
+     - 0.000
+     - +0.080
+     - 1 track
+     - 0
+     - 662,408
 
 Power and other estimates made on these runs are in :doc:`placement_power`.

@@ -3,10 +3,14 @@
 include = ["signoff/paut_chip.limits.toml", "signoff/paut_chip.crossings.toml"]
 design = "design.json"
 
+# the layout flow's build folder, which a trial layout may replace with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/paut_chip.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/final.def"
+gds = "$flow/paut_chip.gds"
 
 # kit views as the layout was made with them
 [platform]
@@ -25,6 +29,11 @@ driver = "sg13g2_buf_8"
 [[timing.macro_pin]]
 name = ["u_pad_out_*/pad", "u_pad_mux_sel_*/pad", "u_pad_rx_active/pad", "u_pad_tdo/pad"]
 reason = "the specification's 10 pF board load exceeds the pad's Liberty max_capacitance; the pad's tables reach 30 pF"
+
+# The rx_active register is clocked from its own gate beside the clock pad, 1.9 ns ahead of the tree at the slow corner.
+[[timing.offset]]
+name = ["u_core.u_shot.rx_active_q*"]
+reason = "rx_active's output pad takes 4.4 ns into the 10 pF board load at the slow corner, so its port budget of 30% of the period leaves the register under 0.9 ns of clock insertion, against 2.4 ns for the tree"
 
 # pad Liberty by corner
 [[corner]]
@@ -67,7 +76,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,case=workload"
 
 # scan
 [[inserted]]

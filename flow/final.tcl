@@ -1,0 +1,32 @@
+# Final database and reports
+
+set flow_corners {slow fast}
+source flow/open.tcl
+open_design 6_1_eco
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set reports $build/reports
+file mkdir $reports
+
+# Check cells, wires and supplies once more
+check_placement -verbose
+puts "final: [flow_route_violations] violations of the router's checker"
+check_antennas -report_file $reports/6_2_antenna.rpt
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -dont_require_terminals
+}
+
+# Report timing, limits and area on extracted wires
+flow_extract $::env(EXTRACTION_RULES)
+report_checks -path_delay max -group_path_count 10 -digits 3 -fields {slew cap fanout} > $reports/6_2_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/6_2_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_2_limits.rpt
+report_design_area > $reports/6_2_area.rpt
+puts [format "final: setup WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns, TNS %.3f ns" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+report_design_area
+
+# Write the final database, DEF and netlist
+save_stage final
