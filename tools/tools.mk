@@ -10,11 +10,14 @@ EQUIVALENCE_TOOL ?= eqcheck
 BUILD_DIR ?= build
 FLOW_BUILD ?= $(BUILD_DIR)/flow
 
-# Run one layout stage script: $(call run_layout,SCRIPT,STAGE)
+# The router's own commands, which the layout scripts call by neutral names
+export LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+
+# Run one layout stage script, with optional settings of its own: $(call run_layout,SCRIPT,STAGE[,NAME=VALUE ...])
 define run_layout
 	@mkdir -p $(FLOW_BUILD)/logs
 	@echo "layout: $(2)"
-	set -o pipefail; $(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log
+	set -o pipefail; $(3) $(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log
 endef
 
 # List the RTL from design.json, unless RTL_LIST names a file list of its own
