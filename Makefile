@@ -16,13 +16,13 @@ include flow/flow.mk
 -include tools/equivalence.mk
 -include scripts/checks.mk
 
-.PHONY: help ci pinout cases check-cases check-model signoff-function signoff-early clean
+.PHONY: help ci signoff pinout cases check-cases check-model signoff-function signoff-early clean
 
 help:
 	@echo "make ci              the checks that run on every landing"
 	@echo "make synth           synthesis of paut_chip"
 	@echo "make place           floorplan, power grid, scan and placement"
-	@echo "make signoff         the full build and the sign-off command"
+	@echo "make signoff         the full build from nothing, the sign-off command and the own checks"
 	@echo "make cases           regenerate the test cases from the reference model"
 
 # Regenerate and check the model's cases
@@ -50,6 +50,10 @@ signoff-early: $(FLOW_BUILD)/3_4_detail_place.odb
 # Write the pin list for the board team from the placed pads
 pinout: $(FLOW_BUILD)/3_4_detail_place.odb scripts/pin_list.py
 	$(PYTHON) scripts/pin_list.py $(FLOW_BUILD)/3_4_detail_place.def doc/pinout.rst
+
+# Rebuild the chip from nothing to GDS, run the sign-off command and the project's own checks on the final layout
+signoff:
+	scripts/run_signoff.sh
 
 # Run every check of a landing
 ci:
