@@ -460,7 +460,9 @@ class Design:
         return self.through[master]
 
     def source(self, net):
-        """Follow a net back through buffers and pads to the instance or port that drives it."""
+        """Follow a net back through buffers, pairs of inverters and pads to the instance or port that drives it.
+        An odd number of inverters on the way is reported as kind "inverted"."""
+        inverted = False
         while True:
             while net in self.aliases:
                 net = self.aliases[net]
@@ -468,11 +470,12 @@ class Design:
             if driver is None:
                 return ("undriven", net)
             if driver[0] == "port":
-                return ("port", net)
+                return ("inverted port" if inverted else "port", net)
             _, instance, _ = driver
             paths = self.passes(instance.master)
-            if paths is None or len(paths) != 1 or paths[0][1] or self.pin_net(instance, paths[0][0]) is None:
-                return ("instance", instance.name)
+            if paths is None or len(paths) != 1 or self.pin_net(instance, paths[0][0]) is None:
+                return ("inverted instance" if inverted else "instance", instance.name)
+            inverted ^= bool(paths[0][1])
             net = self.pin_net(instance, paths[0][0])
 
     def trace_clock(self, net, through_gates=False, inverted=False, seen=None):
