@@ -17,7 +17,7 @@ export CLOCK_CLUSTER_SIZE CLOCK_TREE_SKEW CLOCK_BUFFERS CLOCK_DELAY_CELL CLOCK_B
 
 FLOW_COMMON = flow/open.tcl flow/settings.mk $(LAYOUT_HOOKS) $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan global-place place clock-tree global-route route eco final gds handoff signoff-run signoff-rebuild signoff-layout check-floorplan placement-image
+.PHONY: synth floorplan global-place place clock-tree global-route route eco final gds handoff signoff-run signoff-rebuild signoff-layout check-floorplan placement-image layout-image
 
 synth: $(FLOW_BUILD)/1_synth.v
 
@@ -154,3 +154,10 @@ placement-image: doc/images/placement.png
 doc/images/placement.png: $(FLOW_BUILD)/3_4_detail_place.odb flow/placement_image.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_BUILD)/3_4_detail_place.def IMAGE=$@ openroad -exit flow/placement_image.tcl
+
+# Draw the routed layout
+layout-image: doc/images/layout.png
+
+doc/images/layout.png: $(FLOW_BUILD)/final.odb flow/placement_image.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_BUILD)/final.def IMAGE=$@ openroad -exit flow/placement_image.tcl

@@ -67,4 +67,4 @@ linked from its name.
      - 0
      - 662,408
 
-Power and other estimates made on these runs are in :doc:`placement_power`.
+Power and other estimates made on these runs are in :doc:`placement_power` and :doc:`final_checks`.
