@@ -186,9 +186,8 @@ Clocks
      - Sinks and structure
    * - ``clk``
      - pad at the southwest corner
-     - All core logic and the 11 SRAMs. A trunk runs from the pad towards the northeast, and each unit hangs from its
-       own clock gate near the trunk. Insertion at most 3.5 ns from the pad, skew at most 0.6 ns, SRAM clock pins
-       included
+     - All core logic and the 11 SRAMs, behind the units' clock gates. Insertion at most 3.5 ns from the pad, skew
+       at most 0.6 ns, SRAM clock pins included
    * - ``link_clk``
      - pad at the northeast corner
      - DDR capture flops and the FIFO write side. A tree of its own along the north and east edges. The input pad passes
@@ -201,6 +200,14 @@ Clocks
      - divider flop on ``clk``
      - Forwarded to the board with the output data, launched on the same core edge. Hold at the board is met with
        delay on the data path
+
+The plan was a trunk on Metal4 and Metal5 from the southwest pad towards the northeast, with each unit's clock gate
+near it. The layout instead lets the tree builder balance one tree from the pad over every sink, with its root levels
+routed on Metal4 and Metal5 under a rule of double width and spacing, and leaves the clock gates where placement put
+them. It reaches every sink within 2.68 ns at the slow corner. One branch is deliberately early: the ``rx_active``
+register and the gate ahead of it take their clock from beside the clock pad, about 2 ns ahead of the tree, because
+the output pad takes 4.4 ns into the 10 pF board load and the register must launch early to meet its port budget.
+That register alone breaks the 0.6 ns skew target, and its pad sits next to the clock pad for this reason.
 
 The crossings are the link FIFO (Gray pointers through synchronizers, data qualified by them), the MBIST request and
 select from ``tck`` to ``clk``, the MBIST status back, and the trigger. Each has a bound of one core period in the
