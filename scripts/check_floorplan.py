@@ -51,7 +51,7 @@ def read_def(path):
         text = open(path).read()
     except OSError as error:
         raise Unreadable(f"DEF {path}: {error}")
-    design = {"rows": [], "tracks": set(), "components": {}, "pins": {}, "nets": {}}
+    design = {"rows": [], "tracks": set(), "components": {}, "pins": {}, "supply_pins": {}, "nets": {}}
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     if not units or not die:
@@ -78,8 +78,11 @@ def read_def(path):
         }
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
     if section:
-        for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)", section.group(1), re.M):
-            design["pins"][match.group(1)] = match.group(2)
+        for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section.group(1), re.S | re.M):
+            if re.search(r"\+ USE (POWER|GROUND)", match.group(3)):
+                design["supply_pins"][match.group(1)] = match.group(2)
+            else:
+                design["pins"][match.group(1)] = match.group(2)
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     if not section:
         raise Unreadable(f"DEF {path}: no NETS")
@@ -170,6 +173,16 @@ def check_pads(checker, design, masters, core, settings):
     if len(corners) != 4:
         problems.append(f"{len(corners)} corner cells, not 4")
     checker.report("pads per side", problems)
+
+    # Count the I/O supply pads, and find the supply ports that feed the grid
+    problems = []
+    for master in ("sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"):
+        count = sum(1 for component in pads.values() if component["master"] == master)
+        if count != 8:
+            problems.append(f"{count} {master} pads, not 8")
+    if not design["supply_pins"]:
+        problems.append("the DEF has no supply ports")
+    checker.report("I/O supply pads and supply ports", problems)
 
     # Find each port's pad and side
     port_pad = {}
