@@ -51,7 +51,7 @@ and Python 3, and the synthesis, layout, simulation and equivalence tools named 
 | `make ci` | The checks of every landing. This is the test command that `.ci/run` calls |
 | `make synth`, `make place` | Synthesis, then floorplan, power grid, scan and placement |
 | `make gds`, `make handoff` | The routed, filled and sealed GDS, and the hand-off views in `build/handoff` |
-| `make signoff` | Everything from nothing to GDS, the sign-off command's whole run and the own checks (about 90 minutes) |
+| `make signoff` | Everything from nothing to GDS, the sign-off command's whole run and the own checks (about 90 minutes; each step has run, the single call not yet) |
 | `make equivalence` | Proves the placed netlist equal to the RTL |
 | `make bench-verilator`, `make bench-sim` | The testbench's eleven runs in Verilator and in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
@@ -66,7 +66,7 @@ RTL, runs `signoff run --early` on the placed DEF and checks the floorplan and s
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | The plan, the interface specification, the design review table |
+| `doc/` | The plan, the interface specification, the design review table, the verification plan, the integration notes and the board team's pin list |
 | `rtl/` | SystemVerilog, one module per file. `paut_chip` is the top |
 | `model/` | The bit-exact reference model and the case generator |
 | `tb/`, `tests/cases/` | The top-level testbench and its generated cases |
