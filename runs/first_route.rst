@@ -118,7 +118,47 @@ open item is the mutant score of the testbench, which is not a layout item. It r
    * - Signal wire length
      - 2.24 m
 
-Not checked here: the scan shift simulation through every chain, the four-state reset simulation and the netlist
-memory test on this netlist, which are the project's own scripts. The project's clock check measures 2.68 ns of
-insertion and 2.38 ns of skew over every clock pin of the core clock, clock gates included; its skew fails for the
-reasons in :doc:`clock_trees`.
+The verdict lines of that run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  bench        16 of 16 items passed, 42 s
+   PASS  placement    3 of 3 items passed, 42 s
+   PASS  structure    6 of 6 items passed, 44 s
+   PASS  antenna      1 of 1 items passed, 88 s
+   PASS  grid         11 of 11 items passed, 120 s
+   PASS  parasitics   3 of 3 items passed, 168 s
+   PASS  electrical   37 of 37 items passed, 170 s
+   PASS  coverage     3 of 3 items passed, 172 s
+   PASS  equiv        6 of 6 items passed, 173 s
+   PASS  corners      18 of 18 items passed, 182 s
+   PASS  slack        78 of 78 items passed, 185 s
+   PASS  crossings    15 of 15 items passed, 189 s
+   PASS  macros       15 of 15 items passed, 192 s
+   PASS  gatesim      22 of 22 items passed, 281 s
+   PASS  exceptions   3 of 3 items passed, 282 s
+   PASS  constrained  33 of 33 items passed, 283 s
+   PASS  clocks       38 of 38 items passed, 283 s
+   PASS  sdc          40 of 40 items passed, 285 s
+   OPEN  mutants      1 of 2 items passed, 326 s
+   PASS  routing      6 of 6 items passed, 507 s
+   PASS  power        4 of 4 items passed, 600 s
+   PASS  ir           2 of 2 items passed, 733 s
+   PASS  rtl          7 of 7 items passed, 755 s
+   PASS  lvs          20 of 20 items passed, 1632 s
+   PASS  drc          3 of 3 items passed, 3620 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN paut_chip (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own scripts on this netlist, the scan shift, the four-state reset simulation, the memory test, the
+clock check and the power ratios, are recorded in :doc:`final_checks`. The clock check measures 2.68 ns of insertion
+and 2.38 ns of skew over every clock pin of the core clock, clock gates included; its skew fails for the reasons in
+:doc:`clock_trees`.
