@@ -84,6 +84,40 @@ simulated on the final netlist, pads left out.
      - 47.039
 
 Against :doc:`placement_power`, the clock tree and the extracted wires added 3.2 mW in idle, 5.0 mW in the partial
-load and 7.1 mW at full load, which moved both ratios past their limits. In idle the tree still reaches all 125
-register-group clock gates and the 473 ungated flip-flops. A gate at the root of each unit's subtree, ahead of its
-register-group gates, is the next change, and it is an RTL change. Both misses stand in ``signoff/pending``.
+load and 7.1 mW at full load, which moved both ratios past their limits. Sorted by kind of cell instead of unit,
+from the same reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16
+
+   * - Cells
+     - Idle (mW)
+     - Partial (mW)
+     - Full (mW)
+   * - Clock tree buffers
+     - 2.759
+     - 4.420
+     - 6.301
+   * - Clock gates
+     - 0.241
+     - 0.298
+     - 0.347
+   * - SRAM macros
+     - 0.023
+     - 6.201
+     - 18.476
+   * - Hold and delay cells
+     - 0.358
+     - 0.449
+     - 0.659
+   * - Flip-flops and logic
+     - 4.359
+     - 11.277
+     - 21.258
+
+In idle the clock tree alone is 36% of the power. It still runs from the pad to all 125 register-group clock gates,
+to the 276 read-data registers of the SRAM wrappers and to the link capture flops, which have no gate of their own.
+The SRAMs draw almost nothing in idle, since their enables stay low. The candidate changes, both in the RTL, are a
+gate at the root of each unit's subtree, ahead of its register-group gates, and a gate on each SRAM wrapper's read
+register, opened by the read it follows. Both misses stand in ``signoff/pending``.
