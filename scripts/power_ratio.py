@@ -52,6 +52,46 @@ def read_annotation(path):
     return counts.get("vcd", 0), counts.get("unannotated", 0)
 
 
+def filter_vcd(source, target, scope):
+    """Copy a VCD with only the variables inside one scope, since the power reader stops on the testbench's own
+    real-valued variables."""
+    wanted = scope.strip("/").split("/")
+    stack = []
+    kept = set()
+    try:
+        with open(source) as vcd, open(target, "w") as out:
+            for line in vcd:
+                if line.startswith("$scope"):
+                    stack.append(line.split()[2])
+                elif line.startswith("$upscope"):
+                    stack.pop()
+                elif line.startswith("$var"):
+                    fields = line.split()
+                    if stack[:len(wanted)] != wanted:
+                        continue
+                    kept.add(fields[3])
+                elif line.startswith("$enddefinitions"):
+                    out.write(line)
+                    break
+                out.write(line)
+            for line in vcd:
+                head = line[0]
+                if head in "01xXzZ":
+                    code = line[1:].strip()
+                elif head in "bBrR":
+                    code = line.split()[1]
+                else:
+                    out.write(line)
+                    continue
+                if code in kept:
+                    out.write(line)
+    except (OSError, IndexError) as error:
+        raise gate_netlist.Unreadable(f"VCD {source}: {error}")
+    if not kept:
+        raise gate_netlist.Unreadable(f"VCD {source}: no variable inside {scope}")
+    return len(kept)
+
+
 def attribute_units(design):
     """Give each instance a unit: its own by name, or for a cell without a hierarchical name (synthesized logic and
     layout buffers) the unit of the nearest named cell that it feeds."""
@@ -105,9 +145,20 @@ def main():
             print(f"power ratio: ERROR: cannot read {path}")
             return 2
 
-    # Annotate the activity and report the power of every instance
+    # Keep only the chip's variables of each run
     output = pathlib.Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
+    for name in list(runs):
+        target = output / f"{name}.vcd"
+        try:
+            count = filter_vcd(runs[name], target, args.scope)
+        except gate_netlist.Unreadable as error:
+            print(f"power ratio: ERROR: {error}")
+            return 2
+        print(f"power ratio: kept {count} variables of {runs[name]} inside {args.scope}")
+        runs[name] = str(target)
+
+    # Annotate the activity and report the power of every instance
     environment = dict(os.environ, POWER_OUTPUT=str(output), POWER_DEF=args.def_file, POWER_SDC=args.sdc,
                        POWER_SPEF=args.spef, POWER_SCOPE=args.scope, POWER_LEFS=" ".join(args.lef),
                        POWER_LIBERTY=" ".join(args.liberty),
