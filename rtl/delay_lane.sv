@@ -40,6 +40,9 @@ module delay_lane (
   output logic        bist_fail
 );
 
+  logic                      lane_clk;
+  logic                      lane_activity;
+  logic                      read_pending;
   logic                      input_clk;
   logic                      pipeline_clk;
   logic                      sum_clk;
@@ -79,6 +82,27 @@ module delay_lane (
   logic signed [26:0]        accumulator_q;
   logic [15:0]               sub_sum_q;
 
+  // Gate the whole lane
+  // The lane's own gates and its memory sit behind this one, so that a stopped lane draws nothing from the clock
+  // tree. It stays open for every memory access, read in flight and test step.
+  assign lane_activity = (|law_load)
+                         || input_enable
+                         || pipeline_enable
+                         || sum_enable
+                         || write_enable_q
+                         || read_enable_q
+                         || read_pending
+                         || bist_enable
+                         || bist_compare
+                         || bist_clear;
+
+  clock_gate u_lane_gate (
+    .clk        (clk),
+    .enable     (lane_activity),
+    .test_enable(scan_en),
+    .gated_clk  (lane_clk)
+  );
+
   // Hold the laws of both banks
   // Each element of each bank has its own clock gate, opened by the law bus for one word. A delay of 0 is stored as 1.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -89,7 +113,7 @@ module delay_lane (
       logic [11:0] stored_weight_q;
 
       clock_gate u_law_gate (
-        .clk        (clk),
+        .clk        (lane_clk),
         .enable     (law_load[4 * bank + element]),
         .test_enable(scan_en),
         .gated_clk  (law_clk)
@@ -124,7 +148,7 @@ module delay_lane (
   // The four entries of previous_q shift once per element, so entry 0 always holds the element's sample of the
   // previous frame. Frame 0 of a window writes zero in its place.
   clock_gate u_input_gate (
-    .clk        (clk),
+    .clk        (lane_clk),
     .enable     (input_enable),
     .test_enable(scan_en),
     .gated_clk  (input_clk)
@@ -146,7 +170,7 @@ module delay_lane (
 
   // Gate the lane pipeline
   clock_gate u_pipeline_gate (
-    .clk        (clk),
+    .clk        (lane_clk),
     .enable     (pipeline_enable),
     .test_enable(scan_en),
     .gated_clk  (pipeline_clk)
@@ -166,14 +190,16 @@ module delay_lane (
 
   // Store sample pairs
   sram_2p_512x32 u_ram (
-    .clk          (clk),
+    .clk          (lane_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .write_enable (write_enable_q),
     .write_address(write_address),
     .write_data   ({6'd0, write_data_q[19:10], 6'd0, write_data_q[9:0]}),
     .read_enable  (read_enable_q),
     .read_address (read_address_q),
     .read_data    (read_data),
+    .read_pending (read_pending),
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
     .bist_read    (bist_read),
@@ -244,7 +270,7 @@ module delay_lane (
 
   // Scale the sum by 2^-11
   clock_gate u_sum_gate (
-    .clk        (clk),
+    .clk        (lane_clk),
     .enable     (sum_enable),
     .test_enable(scan_en),
     .gated_clk  (sum_clk)

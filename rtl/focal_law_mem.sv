@@ -191,6 +191,7 @@ module focal_law_mem #(
   sram_1p_512x32 u_element_ram (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .enable      (element_enable_q),
     .write       (element_write_q),
     .address     (element_address_q),
@@ -210,6 +211,7 @@ module focal_law_mem #(
   sram_1p_512x32 u_line_ram (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .enable      (line_enable_q),
     .write       (line_write_q),
     .address     (line_address_q),

@@ -215,6 +215,7 @@ module line_former #(
     sram_2p_256x16 u_ram (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .write_enable (write_enable_q[memory]),
       .write_address(write_address_q),
       .write_data   (sub_sum[memory]),

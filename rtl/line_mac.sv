@@ -28,6 +28,8 @@ module line_mac (
   output logic [17:0]      line_sample
 );
 
+  logic                  line_clk;
+  logic                  line_activity;
   logic                  pipeline_clk;
   logic                  output_clk;
 
@@ -50,6 +52,17 @@ module line_mac (
   logic signed [29:0]    accumulator_q;
   logic [17:0]           line_sample_q;
 
+  // Gate the whole line
+  // The line's own gates sit behind this one, so that a stopped line draws nothing from the clock tree.
+  assign line_activity = (|law_load) || pipeline_enable || output_enable;
+
+  clock_gate u_line_gate (
+    .clk        (clk),
+    .enable     (line_activity),
+    .test_enable(scan_en),
+    .gated_clk  (line_clk)
+  );
+
   // Hold the laws of both banks
   // Each sub-aperture of each bank has its own clock gate, opened by the law bus for one word. A delay of 0 is stored
   // as 1.
@@ -60,7 +73,7 @@ module line_mac (
       logic [11:0] stored_weight_q;
 
       clock_gate u_law_gate (
-        .clk        (clk),
+        .clk        (line_clk),
         .enable     (law_load[4 * bank + subaperture]),
         .test_enable(scan_en),
         .gated_clk  (law_clk)
@@ -90,7 +103,7 @@ module line_mac (
 
   // Gate the line pipeline
   clock_gate u_pipeline_gate (
-    .clk        (clk),
+    .clk        (line_clk),
     .enable     (pipeline_enable),
     .test_enable(scan_en),
     .gated_clk  (pipeline_clk)
@@ -138,7 +151,7 @@ module line_mac (
   // Scale the line sample by 2^-11
   // The fourth term goes straight into the output register, which saves a cycle of the latency budget.
   clock_gate u_output_gate (
-    .clk        (clk),
+    .clk        (line_clk),
     .enable     (output_enable),
     .test_enable(scan_en),
     .gated_clk  (output_clk)

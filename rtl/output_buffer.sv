@@ -143,6 +143,7 @@ module output_buffer (
   sram_1p_512x32 u_ram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(memory_enable_q),
     .write(memory_write_q),
     .address(memory_address_q),

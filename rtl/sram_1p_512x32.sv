@@ -3,6 +3,7 @@
 module sram_1p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        enable,
   input  logic        write,
@@ -23,6 +24,7 @@ module sram_1p_512x32 (
 
   logic [31:0] macro_dout;
   logic        read_pending_q;
+  logic        read_clk;
   logic [31:0] read_data_q;
   logic        bist_fail_q;
 
@@ -46,16 +48,29 @@ module sram_1p_512x32 (
     .A_BIST_BM  ({32{1'b1}})
   );
 
-  // register read data at the macro
+  // Track the read in flight
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending_q <= 1'b0;
-      read_data_q    <= '0;
     end else begin
       read_pending_q <= bist_enable ? bist_read : (enable & ~write);
-      if (read_pending_q) begin
-        read_data_q <= macro_dout;
-      end
+    end
+  end
+
+  // Register read data at the macro
+  // The register is clocked only in the cycle after a read, since it is most of the idle clock load.
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_pending_q),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data_q <= '0;
+    end else begin
+      read_data_q <= macro_dout;
     end
   end
 
