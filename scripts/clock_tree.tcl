@@ -148,15 +148,27 @@ foreach iterm [[$port getNet] getITerms] {
     }
   }
 }
+# Judge skew over the sinks, the flop and SRAM clock pins. A clock gate's own pin is a node of the tree and leads
+# its registers by the depth of its subtree, so the gates are reported apart.
 set latencies [lsort -real -index 0 $latencies]
-set earliest [lindex $latencies 0]
-set latest [lindex $latencies end]
+set sink_latencies [lmap entry $latencies {expr {[lindex $entry 2] eq "gate" ? [continue] : $entry}}]
+set gate_latencies [lmap entry $latencies {expr {[lindex $entry 2] eq "gate" ? $entry : [continue]}}]
+if {![llength $sink_latencies]} {
+  clock_error "no flop or SRAM clock pin of $clock_port was found"
+}
+set earliest [lindex $sink_latencies 0]
+set latest [lindex $sink_latencies end]
 set insertion [lindex $latest 0]
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-puts [format "clock tree: latencies over %d clock pins from the %s pin, %.3f ns of them in the pad" \
-        [llength $latencies] $clock_port $pad_delay]
+puts [format "clock tree: latencies over %d flop and SRAM clock pins from the %s pin, %.3f ns of them in the pad" \
+        [llength $sink_latencies] $clock_port $pad_delay]
 puts [format "clock tree: earliest %.3f ns at %s (%s)" [lindex $earliest 0] [lindex $earliest 1] [lindex $earliest 2]]
 puts [format "clock tree: latest   %.3f ns at %s (%s)" [lindex $latest 0] [lindex $latest 1] [lindex $latest 2]]
+if {[llength $gate_latencies]} {
+  puts [format "clock tree: %d clock gates from %.3f ns at %s to %.3f ns, not counted in the skew" \
+          [llength $gate_latencies] [lindex $gate_latencies 0 0] [lindex $gate_latencies 0 1] \
+          [lindex $gate_latencies end 0]]
+}
 puts "clock tree: widest clock net $widest_net drives $widest_count loads"
 
 # Judge the tree, whose figures mean nothing while the clock nets are unbuffered
