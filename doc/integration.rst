@@ -48,7 +48,8 @@ Resets and test pins
 any time, without a clock. Tie ``test_mode`` and ``scan_en`` low on the board. In test mode the eight scan chains
 enter on ``link_data[7:0]`` and leave on ``out_data[7:0]``, shifted on ``clk``.
 
-The trigger is asynchronous and must stay high and low for at least two core cycles each. ``mux_sel`` drives the
+The trigger is asynchronous and must stay high and low for at least two core cycles each. ``rx_active`` settles
+within one core period of the rising edge of ``clk`` at its pin, into 10 pF, so read it through a synchronizer. ``mux_sel`` drives the
 external 16:64 multiplexer and changes only between receive windows, so the multiplexer settles before the next
 trigger.
 

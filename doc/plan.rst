@@ -204,10 +204,11 @@ Clocks
 The plan was a trunk on Metal4 and Metal5 from the southwest pad towards the northeast, with each unit's clock gate
 near it. The layout instead lets the tree builder balance one tree from the pad over every sink, with its root levels
 routed on Metal4 and Metal5 under a rule of double width and spacing, and leaves the clock gates where placement put
-them. It reaches every sink within 2.68 ns at the slow corner. One branch is deliberately early: the ``rx_active``
-register and the gate ahead of it take their clock from beside the clock pad, about 2 ns ahead of the tree, because
-the output pad takes 4.4 ns into the 10 pF board load and the register must launch early to meet its port budget.
-That register alone breaks the 0.6 ns skew target, and its pad sits next to the clock pad for this reason.
+them. Each delay lane and each line MAC has a gate at its root, and its register-group gates, and for a lane its SRAM,
+sit behind it, so a stopped lane or line takes nothing from the tree. Every SRAM wrapper clocks its read register
+only in the cycle after a read. The ``rx_active`` register is an ordinary sink of the tree. Its port budget allows one
+core period from the clock edge at the pins, since the board reads it through a synchronizer (see
+:doc:`integration`).
 
 The crossings are the link FIFO (Gray pointers through synchronizers, data qualified by them), the MBIST request and
 select from ``tck`` to ``clk``, the MBIST status back, and the trigger. Each has a bound of one core period in the
@@ -235,7 +236,8 @@ Power
 
 Clock gates sit at the root of each lane, each line MAC, each tracker, the law banks, the FIFO entries, the
 configuration and staging registers and the MBIST controller, so that at least 90% of flip-flops are behind a gate.
-SRAM enables are low whenever a macro has no access. In idle, with clocks running and no window open, only the clock
+SRAM enables are low whenever a macro has no access, the SRAMs of the delay lanes get no clock while their lane is
+stopped, and each SRAM's read register is clocked only in the cycle after a read. In idle, with clocks running and no window open, only the clock
 trunk, the link capture and FIFO, the frame assembly and the leakage remain.
 
 The partial load (one line, eight channels) runs lanes 0 and 1, line memories 0 and 1, one line MAC and one tracker.

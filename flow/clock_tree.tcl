@@ -10,21 +10,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the output pin that drives a net
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Find the timer's pin of an instance, whose name may hold brackets
-proc timer_pin {inst pin} {
-  return [get_pins [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]/$pin]
-}
-
 # Take the latency of a clock pin at one corner, midway between early and late, from the edge of its clock
 proc clock_latency {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
@@ -82,131 +67,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach clock {clk link_clk tck} {
   report_spread $clock
-}
-
-# Tell buffers and inverters, through which the walks below pass
-proc is_repeater {inst} {
-  return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
-}
-
-# Find the output pin of a buffer or inverter
-proc repeater_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-}
-
-# Collect the register clock pins that a clock net reaches through tree buffers
-proc clock_sinks {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_repeater $inst]} {
-      lappend pins {*}[clock_sinks [[repeater_output $inst] getNet]]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend pins [timer_pin $inst CLK]
-    }
-  }
-  return $pins
-}
-
-# Walk back from a pin through buffers and inverters to the instance that drives it
-proc source_through_buffers {iterm} {
-  set driver [driver_of [$iterm getNet]]
-  while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
-    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
-  }
-  return $driver
-}
-
-# Find the core clock's root net behind its pad
-set root_net ""
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-  set p2c [[$iterm getInst] findITerm p2c]
-  if {$p2c ne "NULL"} {
-    set root_net [$p2c getNet]
-    set clock_pad [$iterm getInst]
-  }
-}
-if {$root_net eq ""} {
-  flow_error "no pad drives the core clock"
-}
-
-# Clock the register of each early port from its own clock gate, moved beside the clock pad and fed from the pad.
-# Its output pad takes 4.4 ns into the board load at the slow corner, which leaves the register under 0.9 ns of
-# insertion for the port budget. The other registers behind that gate keep their latency through delay cells.
-foreach port $::env(EARLY_CLOCK_PORTS) {
-
-  # Walk back from the pad to the register, and from the register's clock to its gate
-  set pad [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
-  set register [[source_through_buffers [$pad findITerm c2p]] getInst]
-  if {![string match sg13g2_sdfrbp* [[$register getMaster] getName]]} {
-    flow_error "port $port is not driven by a scan register"
-  }
-  set gate_output [source_through_buffers [$register findITerm CLK]]
-  set gate [$gate_output getInst]
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
-    flow_error "the clock of [$register getName] comes from no clock gate"
-  }
-  set gated_net [$gate_output getNet]
-  set register_pin [timer_pin $register CLK]
-
-  # Note the latency of the gate's other registers, and the tree buffers that the gate drives
-  set others {}
-  foreach pin [clock_sinks $gated_net] {
-    if {[get_full_name $pin] ne [get_full_name $register_pin]} {
-      lappend others $pin
-    }
-  }
-  set target [lindex [group_latency $others slow] 0]
-  set subtree {}
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend subtree [timer_pin [$iterm getInst] [[$iterm getMTerm] getName]]
-    }
-  }
-  puts [format "clock tree: %s leaves %s at %.3f ns; %d other registers behind %s at %.3f ns" $port [$register getName] \
-    [clock_latency $register_pin slow] [llength $others] [$gate getName] $target]
-
-  # Move the gate and the register to the core's edge between the two pads, feed the gate from the clock pad and
-  # the register from the gate
-  set core [$block getCoreArea]
-  set clock_box [$clock_pad getBBox]
-  set port_box [$pad getBBox]
-  set x [expr {[$core xMin] + round(5 * $dbu)}]
-  set y [expr {min(max(([$clock_box yMin] + [$port_box yMax]) / 2, [$core yMin] + round(5 * $dbu)), [$core yMax])}]
-  $gate setLocation $x $y
-  $register setLocation [expr {$x + round(10 * $dbu)}] $y
-  set gate_clock [$gate findITerm CLK]
-  $gate_clock disconnect
-  $gate_clock connect $root_net
-  set register_clock [$register findITerm CLK]
-  $register_clock disconnect
-  $register_clock connect $gated_net
-
-  # Drive the gate's subtree from a buffer beside the gate, so the gate itself sees only a short net
-  set location [list [expr {double($x) / $dbu + 5}] [expr {double($y) / $dbu}]]
-  set cell [insert_buffer -buffer_cell $::env(CLOCK_BRANCH_BUFFER) -load_pins $subtree -location $location \
-    -buffer_name clock_branch -net_name clock_branch]
-  set_dont_touch $cell
-
-  # Chain delay cells ahead of the subtree until its registers are back near their latency
-  for {set step 0} {$step < 16} {incr step} {
-    estimate_parasitics -placement
-    set now [lindex [group_latency $others slow] 0]
-    if {$now >= $target - 0.1} {
-      break
-    }
-    set cell [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $subtree -buffer_name clock_delay -net_name clock_delay]
-    set_dont_touch $cell
-  }
-  puts [format "clock tree: %s now leaves at %.3f ns; the other registers at %.3f ns after %d delay cells" $port \
-    [clock_latency $register_pin slow] $now $step]
 }
 
 # Delay the rising-edge link capture registers to meet the falling-edge ones, which the pad passes later
@@ -311,9 +171,7 @@ estimate_parasitics -placement
 foreach clock {clk link_clk tck} {
   report_spread $clock
 }
-foreach port $::env(EARLY_CLOCK_PORTS) {
-  report_checks -to [get_ports $port] -path_delay max -digits 3
-}
+report_checks -to [get_ports rx_active] -path_delay max -digits 3
 
 check_supply_pins
 save_stage 4_1_clock_tree

@@ -5,8 +5,7 @@ import json
 import sys
 
 # Name each side's pads in row order: north and south run west to east, east and west run south to north.
-# Supply pads go by kind, so any pad of that kind fills the slot. rx_active sits beside clk, because its register
-# needs a clock straight from the pad to meet its port budget into the board load.
+# Supply pads go by kind, so any pad of that kind fills the slot.
 NORTH = ["link_data[0]", "link_data[1]", "link_data[2]", "link_data[3]", "link_data[4]", "link_data[5]",
          "IOVDD",
          "link_data[6]", "link_data[7]", "link_data[8]", "link_data[9]", "link_data[10]",

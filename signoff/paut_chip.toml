@@ -30,11 +30,6 @@ driver = "sg13g2_buf_8"
 name = ["u_pad_out_*/pad", "u_pad_mux_sel_*/pad", "u_pad_rx_active/pad", "u_pad_tdo/pad"]
 reason = "the specification's 10 pF board load exceeds the pad's Liberty max_capacitance; the pad's tables reach 30 pF"
 
-# The rx_active register is clocked from its own gate beside the clock pad, 1.9 ns ahead of the tree at the slow corner.
-[[timing.offset]]
-name = ["u_core.u_shot.rx_active_q*"]
-reason = "rx_active's output pad takes 4.4 ns into the 10 pF board load at the slow corner, so its port budget of 30% of the period leaves the register under 0.9 ns of clock insertion, against 2.4 ns for the tree"
-
 # pad Liberty by corner
 [[corner]]
 name = "slow_1p08V_125C"
