@@ -90,12 +90,14 @@ Each of the project's checks is shown failing on a bad input kept in ``tests/cas
 Known weaknesses
 ----------------
 
-The sign-off command's mutants leave five survivors among the 30 drawn over all modules. Four of them change nothing
-at the pins: the hold path of the line-law read register after its word has been used, the missing reset of
-``line_valid_q`` (its value during reset falls outside any window), the scan-only test enable of one clock gate, and
-the frame assembler's payload count, which the configuration counts again. The fifth, the fail-map bit of SRAM D2,
+The sign-off command's mutants leave four survivors among the 30 drawn over all modules, and three among the 20 in
+control logic, which meets both bars. Of the first four, three change nothing at the pins: the missing reset of
+``line_valid_q`` (the register is clocked during reset and clears), the scan-only test enable of one clock gate, and
+the frame assembler's payload count, which the configuration counts again. The fourth, the fail-map bit of SRAM D2,
 shows only when that SRAM fails, which the RTL testbench cannot model. The netlist memory test covers fail reporting
-for L1 only.
+for L1 only. The three control survivors change only which cycles a clock runs: the line-law memory's read register
+taking its unchanged output again, tracker 0's timing gate held open, and lane 0's busy count stuck, which keeps its
+pipeline clocked.
 
 The testbench does not fill the link FIFO or the output buffer, and does not shift scan chains, which the netlist
 scan check does. Outputs in test mode are checked only for ``out_valid`` and ``out_start``, because ``out_data``
