@@ -1,7 +1,7 @@
 # Reset, shot control and test pins
 
 set control_inputs [get_ports {rst_n trigger test_mode scan_en}]
-set control_outputs [get_ports {mux_sel[*]}]
+set control_outputs [get_ports {mux_sel[*] rx_active}]
 
 # Time the control pins on the core clock
 set_input_delay -clock clk -max [expr {0.3 * $core_period}] $control_inputs
@@ -9,11 +9,12 @@ set_input_delay -clock clk -min 0.0 $control_inputs
 set_output_delay -clock clk -max [expr {0.3 * $core_period}] $control_outputs
 set_output_delay -clock clk -min 0.0 $control_outputs
 
-# Let rx_active change up to one core period after the clock edge at the pins
-# The board reads rx_active through its own synchronizer, as it drives the trigger asynchronously, so no setup time
-# is budgeted at the board. Its pad alone takes 4.4 ns into the 10 pF load at the slow corner.
-set_output_delay -clock clk -max 0.0 [get_ports rx_active]
-set_output_delay -clock clk -min 0.0 [get_ports rx_active]
+# Give rx_active two core cycles, because it holds each level for at least two cycles and the board reads it
+# through a synchronizer. Its pad alone takes 4.4 ns into the 10 pF load at the slow corner.
+set_multicycle_path -setup 2 -to [get_ports rx_active]
+
+# Check hold against the launching edge
+set_multicycle_path -hold 1 -to [get_ports rx_active]
 
 # Bound the reset to one core period, because it is asserted asynchronously and released through synchronizers
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]

@@ -49,7 +49,8 @@ any time, without a clock. Tie ``test_mode`` and ``scan_en`` low on the board. I
 enter on ``link_data[7:0]`` and leave on ``out_data[7:0]``, shifted on ``clk``.
 
 The trigger is asynchronous and must stay high and low for at least two core cycles each. ``rx_active`` settles
-within one core period of the rising edge of ``clk`` at its pin, into 10 pF, so read it through a synchronizer. ``mux_sel`` drives the
+into 10 pF within two core periods of the rising edge of ``clk`` that changes it, less 30% of a period, so read it
+through a synchronizer. ``mux_sel`` drives the
 external 16:64 multiplexer and changes only between receive windows, so the multiplexer settles before the next
 trigger.
 

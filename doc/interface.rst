@@ -377,8 +377,9 @@ edge of ``out_clk`` and are held for one ``out_clk`` period, so the receiver sam
 gap unless the buffer runs empty. ``out_start`` is high with the first byte of the header. When there is nothing to
 send, ``out_valid`` and ``out_start`` are low and ``out_data`` is zero.
 
-``rx_active`` changes with a rising edge of ``clk`` and settles within one core period of that edge at its pin. It is
-a level for the board to read through a synchronizer.
+``rx_active`` changes with a rising edge of ``clk`` and holds each level for at least two core cycles. It is valid
+at its pin 30% of a core period before the second rising edge of ``clk`` after the change, and it is a level for the
+board to read through a synchronizer.
 
 Latency
 ~~~~~~~

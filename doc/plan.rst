@@ -206,9 +206,10 @@ near it. The layout instead lets the tree builder balance one tree from the pad 
 routed on Metal4 and Metal5 under a rule of double width and spacing, and leaves the clock gates where placement put
 them. Each delay lane and each line MAC has a gate at its root, and its register-group gates, and for a lane its SRAM,
 sit behind it, so a stopped lane or line takes nothing from the tree. Every SRAM wrapper clocks its read register
-only in the cycle after a read. The ``rx_active`` register is an ordinary sink of the tree. Its port budget allows one
-core period from the clock edge at the pins, since the board reads it through a synchronizer (see
-:doc:`integration`).
+only in the cycle after a read. The ``rx_active`` register is an ordinary sink of the tree. Its output pad alone takes
+4.4 ns into the 10 pF board load, so its path to the pin has two core cycles, with 30% of a period left for the board.
+This holds because ``rx_active`` keeps each level for at least two cycles, which the testbench asserts, and the
+board reads it through a synchronizer (see :doc:`integration`).
 
 The crossings are the link FIFO (Gray pointers through synchronizers, data qualified by them), the MBIST request and
 select from ``tck`` to ``clk``, the MBIST status back, and the trigger. Each has a bound of one core period in the
