@@ -90,7 +90,7 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        insertion and skew
      - medium
      - No change to the limits. The planned 31,000 cells are tracked by the project's own count, and insertion and
-       skew over every sink, SRAM clock pins included, by the project's own script
+       skew over every register and SRAM clock pin by the project's own script
      - first-synthesis cell count in ``runs/``, clock script after the tree
    * - R13
      - The link clock pad passes a falling edge 0.55 ns after a rising one, which leaves 0.125 ns for the tree in the

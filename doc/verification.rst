@@ -59,7 +59,8 @@ You select a run with ``+test=NAME``. Each run ends with ``BENCH PASS`` or stops
      -
 
 Every run also asserts that ``mux_sel`` changes only while ``rx_active`` is low, which backs the false path on
-``mux_sel`` in the constraints, that each output byte is held for a whole ``out_clk`` period and changes only with its
+``mux_sel`` in the constraints, that ``rx_active`` keeps each level for at least two cycles, which backs its two-cycle
+path to the pin, that each output byte is held for a whole ``out_clk`` period and changes only with its
 rising edge, which backs the output link's multicycle path, that no control output is unknown after reset, and that
 nothing leaves the chip while ``rst_n`` is low.
 
@@ -84,6 +85,9 @@ Checks on netlists
      - All 11 SRAMs tested through the JTAG pins on the netlist, then again with a stuck bit in L1, which must fail
    * - Power ratio
      - Idle and partial-load power against full load, from the netlist's simulated activity
+   * - Clock tree
+     - Insertion from the ``clk`` pin and skew over every flop and SRAM clock pin of ``clk`` at the slow corner, with
+       extracted wires. Clock gates are nodes of the tree and are reported apart
 
 Each of the project's checks is shown failing on a bad input kept in ``tests/cases/checks``.
 

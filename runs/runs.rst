@@ -66,5 +66,14 @@ linked from its name.
      - 1 track
      - 0
      - 662,408
+   * - :doc:`gated_roots`
+     - 79bc466
+     - GDS, sign-off
+     - +1.152
+     - 0.000
+     - +0.076
+     - 3 tracks
+     - 0
+     - 640,608
 
 Power and other estimates made on these runs are in :doc:`placement_power` and :doc:`final_checks`.
