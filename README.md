@@ -3,43 +3,47 @@
 Mridangam-PAUT is the receive chip of a phased-array ultrasonic corrosion-mapping instrument. It takes 16 channels
 of 10-bit samples at 25 MS/s over a 40-bit DDR link, forms four receive lines with dynamic focusing from a 16-element
 aperture, follows the back-wall echoes on each line and sends wall-thickness records and an 8-bit envelope over an
-8-bit output link. It is a full chip on IHP SG13G2: a 115 MHz core of about 27,000 cells and 11 SRAMs inside a ring
+8-bit output link. It is a full chip on IHP SG13G2: a 115 MHz core of about 25,000 cells and 11 SRAMs inside a ring
 of 96 pads.
 
 <img src="doc/images/layout.png" alt="Routed chip" width="320">
 
-The chip is **not signed off**. It has been routed, filled and sealed, and the sign-off command's whole run on it
-ended in `SIGNOFF OPEN`: 28 checks passed, DRC and LVS among them, and the one open check is the testbench's mutant
-score. The project's own checks miss three targets: clock skew, idle power and partial-load power. Each miss stands
-in `signoff/pending` with its figure and cause, and in the table below.
+The chip is **signed off**: `make signoff` rebuilt it from an empty build folder to a routed, filled and sealed
+GDS, and the sign-off command's whole run on it ended in `SIGNOFF PASS` with 29 checks passed and nothing pending.
+The project's own checks, which cover what the command does not measure, all passed on the final netlist and layout
+in the same call.
 
 ## Targets and results
 
-Figures from the sign-off command come from its whole run on the layout of commit 8e07807 (RTL of 320f420),
-recorded in `runs/first_route.rst`; the own checks' figures from `runs/final_checks.rst`.
+Every figure below comes from that one `make signoff` call at commit 79bc466 (RTL of 283bc58), recorded in
+`runs/gated_roots.rst`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +0.360 ns (func and mbist, slow corner) | sign-off, runs/first_route |
-| Hold, every mode and corner | no negative slack | +0.080 ns (capture and shift, fast corner) | sign-off, runs/first_route |
+| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.152 ns (func and mbist, slow corner) | sign-off `slack` |
+| Hold, every mode and corner | no negative slack | +0.076 ns (capture and shift, fast corner) | sign-off `slack` |
 | Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off |
-| Latency beyond programmed delays | at most 24 cycles | 21 (20 or 21) | bench `workload`, sign-off |
-| Mutants caught by the bench | 26 of 30, and 14 of 20 in control | 25 of 30 (**miss**), 17 of 20 | sign-off `mutants` (a7a8e2a) |
-| RTL coverage | 90% of lines and branches | 98.9% of lines, 96.2% of branches | sign-off, runs/first_route |
-| Cells | about 31,000 | 27,385 synthesized, 26,372 logic cells | sign-off, runs/first_synthesis |
-| Starting utilization | 53% | 52.9% (58.4% routed) | runs/first_placement, runs/first_route |
-| Clock insertion from the pad | at most 3.5 ns | 2.68 ns over every sink, slow corner | runs/final_checks |
-| Clock skew | at most 0.6 ns | 2.38 ns (**miss**: `rx_active` clocked early by design); 0.41 ns over the other 5,242 sinks | runs/final_checks |
+| Latency beyond programmed delays | at most 24 cycles | 21 | bench `workload`, sign-off |
+| Mutants caught by the bench | 26 of 30, and 14 of 20 in control | 26 of 30, 17 of 20 | sign-off `mutants` |
+| RTL coverage | 90% of lines and branches | 98.9% of lines, 96.2% of branches | sign-off `coverage` |
+| Cells | about 31,000 | 24,889 synthesized, 23,830 logic cells | sign-off `size` |
+| Starting utilization | 53% | 52.9% (58.4% routed) | own floorplan check, sign-off |
+| Clock insertion from the pad | at most 3.5 ns | 3.05 ns, slow corner, extracted wires | own clock tree check |
+| Clock skew | at most 0.6 ns | 0.43 ns over 5,262 flop and SRAM clock pins | own clock tree check |
 | Link port registers | within 300 ps of their mean | pass at every corner | sign-off `clocks` |
-| Flops behind clock gates | at least 90% | 92.2% (5,590 of 6,063) | runs/final_checks |
-| Idle power / full load | at most 15% | 16.5% (**miss**), final netlist, typical corner | runs/final_checks |
-| Partial load / full load | at most 45% | 48.1% (**miss**), final netlist, typical corner | runs/final_checks |
-| Full-load power | | 60.3 mW with pads, 47.0 mW without | sign-off `power`, runs/final_checks |
-| Static IR drop at full load | at most 1.6% (2% at 1.25 x full load) | 0.38% | sign-off `ir` |
+| Flops behind clock gates | at least 90% | 97.1% (5,886 of 6,063) | own gated-flop check |
+| Idle power / full load | at most 15% | 11.8%, final netlist, typical corner | own power check |
+| Partial load / full load | at most 45% | 44.1%, final netlist, typical corner | own power check |
+| Full-load power | | 55.9 mW with pads, 42.4 mW without | sign-off `power`, own power check |
+| Static IR drop | at most 2% at 1.25 x full load | 0.33% | sign-off `ir` |
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` |
+| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, stuck bit in L1 flagged | own memory test |
 
-The RTL is not frozen yet: the power misses call for an RTL change, a clock gate at the root of each unit's
-subtree.
+The partial load meets its limit by 0.9 points only. The testbench's mutants leave seven survivors, and the
+remaining weaknesses of the verification are listed in `doc/verification.rst`.
+
+The RTL is frozen at commit 283bc58, its last change. From there on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.
 
 ## Using the repository
 
@@ -51,7 +55,7 @@ and Python 3, and the synthesis, layout, simulation and equivalence tools named 
 | `make ci` | The checks of every landing. This is the test command that `.ci/run` calls |
 | `make synth`, `make place` | Synthesis, then floorplan, power grid, scan and placement |
 | `make gds`, `make handoff` | The routed, filled and sealed GDS, and the hand-off views in `build/handoff` |
-| `make signoff` | Everything from nothing to GDS, the sign-off command's whole run and the own checks (about 90 minutes; each step has run, the single call not yet) |
+| `make signoff` | Everything from nothing to GDS, the sign-off command's whole run and the own checks (about 75 minutes, most of it the DRC) |
 | `make equivalence` | Proves the placed netlist equal to the RTL |
 | `make bench-verilator`, `make bench-sim` | The testbench's eleven runs in Verilator and in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
