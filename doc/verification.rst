@@ -27,7 +27,8 @@ You select a run with ``+test=NAME``. Each run ends with ``BENCH PASS`` or stops
      - Frames queue in the link FIFO at a 17.3 ns link clock. Prints the frame interval while they queue
      -
    * - ``partial``
-     - One line and eight elements, the partial load for power, and a window with BLANK at 0
+     - The partial load for power: the workload's schedule, laws and samples, with elements 0 to 7 and line 0
+       enabled
      - R11
    * - ``idle``
      - Frames stream with no trigger, the idle load for power. No output is expected
@@ -41,8 +42,8 @@ You select a run with ``+test=NAME``. Each run ends with ``BENCH PASS`` or stops
        counts in the status word
      - R5, S3
    * - ``delays``
-     - Back-to-back windows at the largest delays with large samples before each window, and fractional delays at
-       the window start
+     - Back-to-back windows at the largest delays with large samples before each window, fractional delays at
+       the window start, and a window with BLANK at 0
      - R4, S4
    * - ``link_phase``
      - Partial frames inside a window, idle beats, and frames at each beat phase around the trigger

@@ -180,13 +180,12 @@ def constant_frames(count, value):
 
 # Cases
 
-def build_workload():
-    case = CaseBuilder("workload", seed=101)
+def workload_schedule(case, elements, lines):
     rng = case.rng
 
     # Configure eight zones of 16 frames with echo tracking
     zones = 8
-    setup = dict(elements=0xFFFF, lines=0xF, zones=zones, quads=4, first=14, last=18,
+    setup = dict(elements=elements, lines=lines, zones=zones, quads=4, first=14, last=18,
                  threshold=5000, gate_start=10, gate_length=30, blank=22, shift=8)
     case.registers(model.register_words(**setup))
     case.laws(model.PACKET_ELEMENT_LAW, echo_element_laws(rng, zones))
@@ -215,6 +214,11 @@ def build_workload():
         case.shot(echo_frames(rng, 72, wall_echoes(rng, first, interval, amplitudes), noise=24))
     case.idle(8)
     case.end()
+
+
+def build_workload():
+    case = CaseBuilder("workload", seed=101)
+    workload_schedule(case, elements=0xFFFF, lines=0xF)
 
     def goals(chip):
         shots = chip.shots
@@ -263,37 +267,15 @@ def build_saturation():
 
 
 def build_partial():
-    case = CaseBuilder("partial", seed=303)
-    rng = case.rng
-
-    # Enable elements 0 to 7 and line 0
-    zones = 6
-    setup = dict(elements=0x00FF, lines=0x1, zones=zones, quads=4, first=0, last=2,
-                 threshold=3000, gate_start=10, gate_length=30, blank=22, shift=7)
-    case.registers(model.register_words(**setup))
-    case.laws(model.PACKET_ELEMENT_LAW, echo_element_laws(rng, zones))
-    case.laws(model.PACKET_LINE_LAW, echo_line_laws(rng, zones))
-    case.settle()
-
-    # Send several windows
-    for first, interval, amplitudes in [(15, 30, (440, 400, 360)), (16, 31, (430, 390)),
-                                        (14, 30, (420, 60)), (15, 29, ())]:
-        case.shot(echo_frames(rng, zones * 16, wall_echoes(rng, first, interval, amplitudes), noise=24))
-
-    # Track with a zero blank, so each gate opens one sample after its echo
-    case.wait(40)
-    case.registers(model.register_words(**dict(setup, blank=0)))
-    case.settle()
-    case.shot(echo_frames(rng, zones * 16, wall_echoes(rng, 15, 30, (440, 400)), noise=24))
-    case.idle(8)
-    case.end()
+    # Run the workload's schedule, seed included, with elements 0 to 7 and line 0 alone
+    case = CaseBuilder("partial", seed=101)
+    workload_schedule(case, elements=0x00FF, lines=0x1)
 
     def goals(chip):
-        case.require(len(chip.shots) == 5, "five windows")
+        case.require(len(chip.shots) == 8, "eight windows")
         case.require(all(shot.settings.line_enables == 1 for shot in chip.shots), "line 0 alone")
+        case.require(all(shot.settings.element_enables == 0x00FF for shot in chip.shots), "elements 0 to 7")
         case.require(any(shot.records[0].intervals >= 2 for shot in chip.shots), "a record with 2 or more intervals")
-        last = chip.shots[-1].records[0]
-        case.require(last.intervals == 3 and last.span == 3, "zero blank: four echoes one sample apart")
     return case, goals
 
 
@@ -531,12 +513,25 @@ def build_delays():
     case.laws(model.PACKET_LINE_LAW, lines)
     case.settle()
     case.shot(constant_frames(32, -512))
+
+    # Track with a zero blank, so each gate opens one sample after its echo
+    case.idle(20)
+    zones = 6
+    setup = dict(elements=0x00FF, lines=0x1, zones=zones, quads=4, first=0, last=2,
+                 threshold=3000, gate_start=10, gate_length=30, blank=0, shift=7)
+    case.registers(model.register_words(**setup))
+    case.laws(model.PACKET_ELEMENT_LAW, echo_element_laws(rng, zones))
+    case.laws(model.PACKET_LINE_LAW, echo_line_laws(rng, zones))
+    case.settle()
+    case.shot(echo_frames(rng, zones * 16, wall_echoes(rng, 15, 30, (440, 400)), noise=24))
     case.idle(8)
     case.end()
 
     def goals(chip):
-        case.require(len(chip.shots) == 4, "four windows")
+        case.require(len(chip.shots) == 5, "five windows")
         case.require(chip.shots[3].records[0].intervals >= 1, "full-scale echo found at the top threshold")
+        last = chip.shots[4].records[0]
+        case.require(last.intervals == 3 and last.span == 3, "zero blank: four echoes one sample apart")
     return case, goals
 
 
