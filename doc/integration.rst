@@ -31,8 +31,9 @@ Clocks
      - On the southwest corner pad, as on the previous part. It also shifts scan at 25 MHz in test mode
    * - ``link_clk``
      - 50 MHz
-     - Forwarded by the front end with ``link_data`` and ``link_ctl``, which must be valid from 1.0 ns to 4.5 ns
-       after each edge at the pins. It is asynchronous to ``clk``
+     - Forwarded by the front end with ``link_data`` and ``link_ctl``. These may change only from 1.0 ns to 4.5 ns
+       after each edge at the pins, so they are stable from 4.5 ns after one edge until 1.0 ns after the next, and
+       each edge samples what the edge before it launched. It is asynchronous to ``clk``
    * - ``tck``
      - up to 20 MHz
      - JTAG. Asynchronous to ``clk``

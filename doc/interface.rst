@@ -128,6 +128,50 @@ and counted in the status word. A continuation beat that arrives when no frame o
 The core accepts at most one frame every four core cycles (one slot). While frames wait in the link FIFO, the core
 accepts exactly one frame per slot.
 
+Timing at the input pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``link_clk`` runs at 50 MHz, so its edges are 10 ns apart. The front end drives ``link_data`` and ``link_ctl`` from
+each edge of ``link_clk``, and the next edge of the opposite polarity samples them. Each half-beat is therefore
+launched by one edge and captured by the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Half-beat
+     - Captured by
+     - Launched by
+   * - Bits [39:0] and the start bit
+     - rising edge
+     - the falling edge before it
+   * - Bits [79:40] and the kind bit
+     - falling edge
+     - the rising edge before it
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Parameter at the pins, against each edge of ``link_clk``
+     - Value
+     - Constraint
+   * - Earliest change after the launching edge
+     - 1.0 ns
+     - input delay, minimum
+   * - Latest change after the launching edge
+     - 4.5 ns
+     - input delay, maximum
+   * - Stable before the capturing edge (setup)
+     - 5.5 ns
+     -
+   * - Stable after the capturing edge (hold)
+     - 1.0 ns
+     -
+
+The inputs may change only from 1.0 ns to 4.5 ns after each edge, so they are stable from 4.5 ns after one edge
+until 1.0 ns after the next.
+
 Packets
 ~~~~~~~
 
