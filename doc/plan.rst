@@ -50,8 +50,10 @@ Data flow
      - ``mbist_controller``, ``jtag_tap``
      - March C- test of all 11 SRAMs, started and read through the JTAG TAP
 
-``NUM_LINES`` sets the number of parallel receive lines, from 2 to 4. Four are built. The choice was made at the first
-synthesis from the cell count, as recorded in ``runs/``.
+``NUM_LINES`` sets the number of parallel receive lines, from 2 to 4. Four are built, the top of the range, because
+the first synthesis gave fewer cells than planned even at four lines. The planned size is therefore about 25,000
+cells (24,889 at the last synthesis) against the first estimate of 31,000, and about 0.5 mm² of standard cells
+against 0.72 mm². Each line fewer would remove a line MAC, a tracker and their law banks.
 
 Rates and the slot
 ------------------
@@ -251,10 +253,12 @@ Floorplan
 ---------
 
 The core is square at 53% starting utilization. The plan's estimate was 1.07 mm² of SRAM (four 2P 512x32 at
-0.151 mm², four 2P 256x16 at 0.058 mm² and three 1P 512x32 at 0.080 mm²) and about 0.72 mm² of cells, which gives a
-core of about 1,840 um on a side. Each side of the die adds 60 um of core ring, 180 um of pad, 70 um of bond pad and
-70 um of seal ring, so the die is about 2,600 um. That leaves 1,960 um between the corner cells, which holds 24 pads
-of 80 um with filler. The die and core are recomputed from each synthesis by the floorplan script.
+0.151 mm², four 2P 256x16 at 0.058 mm² and three 1P 512x32 at 0.080 mm²) and about 0.72 mm² of cells, which gave a
+core of about 1,840 um on a side. With the synthesized 0.5 mm² of cells the core is about 1,712 um. Each side of the
+die adds 60 um of core ring, 180 um of pad, 70 um of bond pad and 70 um of seal ring, so the core alone would need a
+die of about 2,472 um. The pads need more: 24 pads of 80 um between the corner cells take 1,920 um, so the die is
+2,560 um square (6.55 mm²), which is the outline held at RTL freeze. The die and core are recomputed from each synthesis by the
+floorplan script.
 
 Data enters along the north and east edges and leaves on the south, and the clock enters at the southwest corner. The
 SRAMs stay in R0 or MX, because their pins are on Metal2 along the bottom edge, and facing pairs share a logic channel.

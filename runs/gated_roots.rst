@@ -132,10 +132,10 @@ The whole run ended in ``SIGNOFF PASS``. The record check had nothing to compare
 The own checks all passed: floorplan and scan targets, gated flops, scan shift through all eight chains, reset with
 unknowns and the memory test on the final netlist (the stuck bit in L1 flagged), power and the clock tree.
 
-The sign-off command's antenna check does not see nets that cross an SRAM's edge, because the SRAMs' abstracts
-carry no antenna values. A stricter copy of the kit's antenna deck, written at run time into the build folder, which
-credits a diode only where one of more than 0.16 um² joins the net itself, was run by hand on this GDS with KLayout
-in 19 minutes and reported no violation in any of its rules. It is not part of ``make signoff``.
+The sign-off command's antenna check does not see the gates behind the SRAMs' input pins, because the SRAMs'
+abstracts carry no antenna values. A stricter copy of the kit's antenna deck was also run by hand on this GDS. That
+copy audited a check that the sign-off command makes, so it is not kept in the project, and its result is not
+counted as a sign-off figure. The limit of the kit's views is listed in the README.
 
 The mutant draw now leaves four survivors over all modules and three in control logic, listed under known
 weaknesses in the verification plan.
