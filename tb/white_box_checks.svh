@@ -1,0 +1,251 @@
+// White-box checks of the testbench
+
+// The white-box bench compiles these into paut_tb with WHITE_BOX defined, together with the clock gate monitor and
+// the SRAM stuck-bit injector, which are bound into the kit's cells and SRAM models.
+bit idle_watch_armed = 1'b0;
+bit idle_watch = 1'b0;
+
+// Root gates after a window
+// Frame W-1 is accepted in the cycle before rx_active falls. Its line sample is formed 20 cycles after that, 19
+// after the fall, and the last envelope word is written 4 cycles later, in cycle 23 after the fall. The lanes, line
+// MACs and trackers hold nothing after that write, so from cycle 24 on every root gate must have its enable low. A
+// trigger, a packet, a reset, a memory test request or scan_en may open them again, so any of these ends the check
+// of that window.
+localparam int GATE_CLOSE_CYCLES = 24;
+localparam int GATE_CHECK_CYCLES = 48;
+bit closing_active = 1'b0;
+longint unsigned closing_fall = 0;
+int closing_last_open = -1;
+int closing_latest = -1;
+int closing_windows = 0;
+logic closing_last_rx_active = 1'b0;
+
+function automatic bit root_gate(input int index);
+  return gate_monitor_pkg::kinds[index] inside {gate_monitor_pkg::GATE_LANE, gate_monitor_pkg::GATE_LINE,
+                                                gate_monitor_pkg::GATE_TRACKER};
+endfunction
+
+always @(negedge clk) begin
+  int age;
+  string open_gates;
+  if (closing_active && !finished) begin
+    age = int'(core_cycle - closing_fall);
+    if (packet_sent || mbist_requested || trigger !== 1'b0 || rst_n !== 1'b1 || rx_active !== 1'b0 ||
+        scan_en !== 1'b0) begin
+      end_gate_closing(age);
+    end
+    else begin
+      open_gates = "";
+      foreach (gate_monitor_pkg::names[index]) begin
+        if (root_gate(index) && gate_monitor_pkg::enables[index] !== 1'b0) begin
+          open_gates = {open_gates, " ", gate_monitor_pkg::gate_name(index)};
+        end
+      end
+      if (open_gates != "") begin
+        closing_last_open = age;
+        if (age >= GATE_CLOSE_CYCLES) begin
+          fail($sformatf("root gates open %0d cycles after rx_active fell:%s", age, open_gates));
+        end
+      end
+      if (age >= GATE_CHECK_CYCLES) end_gate_closing(age + 1);
+    end
+  end
+  if (rx_active === 1'b0 && closing_last_rx_active === 1'b1 && rst_n === 1'b1) begin
+    closing_active = 1'b1;
+    closing_fall = core_cycle;
+    closing_last_open = -1;
+    packet_sent = 1'b0;
+    mbist_requested = 1'b0;
+  end
+  closing_last_rx_active = rx_active;
+end
+
+// Count a window whose check went past the bound
+function automatic void end_gate_closing(input int age);
+  closing_active = 1'b0;
+  if (age > GATE_CLOSE_CYCLES) begin
+    closing_windows++;
+    if (closing_last_open > closing_latest) closing_latest = closing_last_open;
+  end
+endfunction
+
+function automatic void report_gate_closing();
+  int roots;
+  roots = 0;
+  foreach (gate_monitor_pkg::names[index]) begin
+    if (root_gate(index)) roots++;
+  end
+  if (roots == 0) fail("no lane, line or tracker root gate found");
+  if (windows_done > 0 && closing_windows == 0) fail("no window was followed by enough quiet cycles to check");
+  if (closing_windows > 0) begin
+    $display("root gates: all %0d closed within %0d cycles after %0d windows, the latest open in cycle %0d", roots,
+             GATE_CLOSE_CYCLES, closing_windows, closing_latest);
+  end
+endfunction
+
+// Idle stream
+// From the first frame of the idle stream on, no lane, line or tracker root gate and no SRAM read gate may pass a
+// clock edge. The stream starts more than 60 cycles after the last packet, when its zone 0 reload is over.
+longint unsigned idle_edges_start[$];
+
+function automatic bit idle_gate(input int index);
+  return root_gate(index) || gate_monitor_pkg::kinds[index] == gate_monitor_pkg::GATE_READ;
+endfunction
+
+function automatic void start_idle_watch();
+  idle_watch_armed = 1'b0;
+  idle_watch = 1'b1;
+  idle_edges_start.delete();
+  foreach (gate_monitor_pkg::edges[index]) idle_edges_start.push_back(gate_monitor_pkg::edges[index]);
+  $display("idle stream starts: clock gate edges counted from here");
+endfunction
+
+function automatic void check_idle_gates();
+  int counts [gate_monitor_pkg::gate_kind_t];
+  longint unsigned added;
+  if (!idle_watch) begin
+    fail("idle: the stream of frames never started");
+    return;
+  end
+  foreach (gate_monitor_pkg::names[index]) begin
+    if (idle_gate(index)) begin
+      counts[gate_monitor_pkg::kinds[index]]++;
+      added = gate_monitor_pkg::edges[index] - idle_edges_start[index];
+      if (added != 0) begin
+        fail($sformatf("idle: %s passed %0d clock edges", gate_monitor_pkg::gate_name(index), added));
+      end
+    end
+  end
+  if (counts[gate_monitor_pkg::GATE_LANE] != 4 || counts[gate_monitor_pkg::GATE_READ] != 11 ||
+      counts[gate_monitor_pkg::GATE_LINE] == 0 || counts[gate_monitor_pkg::GATE_TRACKER] == 0) begin
+    fail($sformatf("idle: found %0d lane, %0d line, %0d tracker and %0d read gates, expected 4 lane and 11 read",
+                   counts[gate_monitor_pkg::GATE_LANE], counts[gate_monitor_pkg::GATE_LINE],
+                   counts[gate_monitor_pkg::GATE_TRACKER], counts[gate_monitor_pkg::GATE_READ]));
+  end
+  $display("idle: no clock edge at %0d lane, %0d line and %0d tracker root gates and %0d SRAM read gates",
+           counts[gate_monitor_pkg::GATE_LANE], counts[gate_monitor_pkg::GATE_LINE],
+           counts[gate_monitor_pkg::GATE_TRACKER], counts[gate_monitor_pkg::GATE_READ]);
+endfunction
+
+// Test enables of the clock gates
+// scan_en high must open every clock gate, whatever its functional enable. The functional checks at the pins
+// stop here, because the registers behind the opened gates take whatever is at their inputs.
+localparam int SCAN_CYCLES = 32;
+
+task automatic check_scan_clocks();
+  longint unsigned test_start [$];
+  longint unsigned test_only_start [$];
+  longint unsigned added;
+  longint unsigned fewest;
+  int test_only;
+  foreach (gate_monitor_pkg::names[index]) begin
+    test_start.push_back(gate_monitor_pkg::test_edges[index]);
+    test_only_start.push_back(gate_monitor_pkg::test_only_edges[index]);
+  end
+  if (test_start.size() == 0) fail("scan_en: no clock gate found");
+  pins_paused = 1'b1;
+  @(negedge clk);
+  scan_en = 1'b1;
+  repeat (SCAN_CYCLES) @(posedge clk);
+  @(negedge clk);
+  scan_en = 1'b0;
+  fewest = SCAN_CYCLES;
+  test_only = 0;
+  foreach (gate_monitor_pkg::names[index]) begin
+    added = gate_monitor_pkg::test_edges[index] - test_start[index];
+    if (added < fewest) fewest = added;
+    if (gate_monitor_pkg::test_only_edges[index] != test_only_start[index]) test_only++;
+    if (added == 0) fail($sformatf("scan_en: %s passed no clock edge", gate_monitor_pkg::gate_name(index)));
+  end
+  $display("scan_en: all %0d clock gates passed at least %0d edges in %0d core cycles, %0d with the enable low",
+           test_start.size(), fewest, SCAN_CYCLES, test_only);
+endtask
+
+// Memory test with a stuck bit in each SRAM
+// Each SRAM model holds one injector, named by its instance. Fail bit b of the status is SRAM b in the order of
+// the select word: D0 to D3, L0 to L3, C0, C1, O0.
+localparam string SRAM_NAMES [11] = '{"D0", "D1", "D2", "D3", "L0", "L1", "L2", "L3", "C0", "C1", "O0"};
+
+// Find an SRAM's fail bit from its instance path, with every separator taken as an underscore
+function automatic int sram_fail_bit(input string path);
+  string name;
+  name = "_";
+  for (int index = 0; index < path.len(); index++) begin
+    byte character;
+    character = path[index];
+    if ((character >= "a" && character <= "z") || (character >= "A" && character <= "Z") ||
+        (character >= "0" && character <= "9")) begin
+      name = {name, string'(character)};
+    end
+    else begin
+      name = {name, "_"};
+    end
+  end
+  name = {name, "_"};
+  if (gate_monitor_pkg::name_has(name, "_u_law_u_element_ram_")) return 8;
+  if (gate_monitor_pkg::name_has(name, "_u_law_u_line_ram_")) return 9;
+  if (gate_monitor_pkg::name_has(name, "_u_obuf_u_ram_")) return 10;
+  for (int index = 0; index < 4; index++) begin
+    if (gate_monitor_pkg::name_has(name, $sformatf("_u_delay_g_lane_%0d__u_lane_u_ram_", index))) return index;
+    if (gate_monitor_pkg::name_has(name, $sformatf("_u_line_g_sum_%0d__u_ram_", index))) return 4 + index;
+  end
+  return -1;
+endfunction
+
+// Run the memory test and check the fail bits
+task automatic faulty_memory_test(input string label, input logic [10:0] select, input logic [10:0] expected);
+  logic [13:0] status;
+  write_mbist_control(select, 1'b1);
+  tap_instruction(IR_MBIST_STATUS);
+  poll_mbist(label, status);
+  if (status[1:0] !== 2'b10 || status[2] !== (expected != 11'h0) || status[13:3] !== expected) begin
+    fail($sformatf("%s: status busy %b done %b fail %b, SRAM fails %b, expected fail %b and SRAM fails %b", label,
+                   status[0], status[1], status[2], status[13:3], expected != 11'h0, expected));
+  end
+  else begin
+    $display("%s: fail %b, SRAM fails %b as expected", label, status[2], status[13:3]);
+  end
+  write_mbist_control(select, 1'b0);
+endtask
+
+task automatic run_mbist_faults();
+  int injector_of [11];
+  int fail_bit;
+  time_limit = 5.0e6;
+  checking = 1'b1;
+  tap_reset();
+
+  // Match each injector to its fail bit
+  foreach (injector_of[index]) injector_of[index] = -1;
+  if (sram_fault_pkg::names.size() != 11) begin
+    fail($sformatf("found %0d SRAM models, expected 11", sram_fault_pkg::names.size()));
+  end
+  foreach (sram_fault_pkg::names[id]) begin
+    fail_bit = sram_fail_bit(sram_fault_pkg::names[id]);
+    if (fail_bit < 0) begin
+      fail({"no fail bit for the SRAM model at ", sram_fault_pkg::names[id]});
+    end
+    else if (injector_of[fail_bit] >= 0) begin
+      fail($sformatf("two SRAM models for fail bit %0d", fail_bit));
+    end
+    else begin
+      injector_of[fail_bit] = id;
+    end
+  end
+
+  // Put a stuck bit into each SRAM in turn
+  foreach (injector_of[index]) begin
+    if (injector_of[index] < 0) continue;
+    sram_fault_pkg::selected = injector_of[index];
+    $display("%s: bit %0d of word %0d stuck at %b", SRAM_NAMES[index], sram_fault_pkg::bits[injector_of[index]],
+             sram_fault_pkg::words[injector_of[index]], sram_fault_pkg::values[injector_of[index]]);
+    faulty_memory_test({"stuck bit in ", SRAM_NAMES[index]}, ALL_SRAMS, 11'(1) << index);
+  end
+
+  // Leave the faulty SRAM out of the select word
+  if (injector_of[2] >= 0) begin
+    sram_fault_pkg::selected = injector_of[2];
+    faulty_memory_test("stuck bit in D2, D2 not selected", ALL_SRAMS & ~11'h004, 11'h000);
+  end
+  sram_fault_pkg::selected = -1;
+endtask
