@@ -78,3 +78,19 @@ workload = "test=workload,case=workload"
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the scan flops and chains are put in by the layout flow; functional mode holds scan_en and test_mode low"
+
+# The white-box bench: the testbench with its checks inside the chip, which bind to the kit's clock gate cells and SRAM
+# models. It runs the idle stream, the windows whose root gates must close, scan mode and the stuck-bit memory tests.
+[[extra_bench]]
+top = "paut_tb"
+files = ["tb/gate_monitor.sv", "tb/sram_fault.sv", "tb/paut_tb.sv"]
+inc = ["tb"]
+defines = ["WHITE_BOX"]
+plusargs = [
+  "+test=idle +case=idle",
+  "+test=workload +case=workload",
+  "+test=laws +case=laws",
+  "+test=jtag_mbist",
+  "+test=test_mode",
+  "+test=mbist_faults",
+]
