@@ -12,6 +12,12 @@ BENCH_RUN_SECONDS ?= 600
 # Runs, each selected by +test and +case
 BENCH_RUNS ?= workload saturation partial idle laws packets delays link_phase reset jtag_mbist test_mode
 
+# The white-box bench, the same testbench with its checks inside the chip, as the sign-off configuration lists it
+WHITE_BOX_SETTING = python3 -c 'import tomllib; \
+	bench = tomllib.load(open("signoff/paut_chip.toml", "rb"))["extra_bench"][0]; print($(1))'
+WHITE_BOX_TB_FILES = $(shell $(call WHITE_BOX_SETTING," ".join(bench["files"])))
+WHITE_BOX_RUNS ?= $(shell $(call WHITE_BOX_SETTING," ".join(run.split()[0].split("=")[1] for run in bench["plusargs"])))
+
 # Sources
 BENCH_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TB_FILES = tb/paut_tb.sv
@@ -54,14 +60,27 @@ $(BENCH_BUILD)/verilator/paut_tb: $(BENCH_SOURCES) $(BENCH_PAD_MODELS) design.js
 	  $(BENCH_SOURCES) $(BENCH_PAD_MODELS) -v $(BENCH_KIT_PADS) > $(BENCH_BUILD)/verilator/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_BUILD)/verilator/build.log; exit 1; }
 
-# Run every run in Verilator
-bench-verilator: $(BENCH_BUILD)/verilator/paut_tb
+# Build the white-box bench, with the bench folder on the include path
+$(BENCH_BUILD)/verilator/paut_white_box_tb: $(WHITE_BOX_TB_FILES) tb/white_box_checks.svh $(BENCH_RTL_FILES) \
+	$(BENCH_KIT_FILES) $(BENCH_PAD_MODELS) signoff/paut_chip.toml
+	@mkdir -p $(BENCH_BUILD)/verilator
+	@echo "verilator: building the white-box bench, log in $(BENCH_BUILD)/verilator/white_box_build.log"
+	@verilator --binary --timing -DFUNCTIONAL -DWHITE_BOX -Itb -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	  -j $(BENCH_JOBS) --top-module paut_tb --Mdir $(BENCH_BUILD)/verilator/white_box_obj -o $(abspath $@) \
+	  $(WHITE_BOX_TB_FILES) $(BENCH_RTL_FILES) $(BENCH_KIT_FILES) $(BENCH_PAD_MODELS) -v $(BENCH_KIT_PADS) \
+	  > $(BENCH_BUILD)/verilator/white_box_build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_BUILD)/verilator/white_box_build.log; exit 1; }
+
+# Run every run of both benches in Verilator
+bench-verilator: $(BENCH_BUILD)/verilator/paut_tb $(BENCH_BUILD)/verilator/paut_white_box_tb
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_BUILD)/verilator/$$run.log; \
+	for run in $(BENCH_RUNS) $(addprefix white_box/,$(WHITE_BOX_RUNS)); do \
+	  test=$${run#white_box/}; binary=paut_tb; \
+	  if [ "$$run" != "$$test" ]; then binary=paut_white_box_tb; fi; \
+	  log=$(BENCH_BUILD)/verilator/$${run/\//_}.log; \
 	  echo "$$run: running, log in $$log"; \
 	  start=$$(date +%s.%N); \
-	  timeout $(BENCH_RUN_SECONDS) $(BENCH_BUILD)/verilator/paut_tb +test=$$run +case=$$run \
+	  timeout $(BENCH_RUN_SECONDS) $(BENCH_BUILD)/verilator/$$binary +test=$$test +case=$$test \
 	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	  $(call bench_verdict,$$log,$$run,$$seconds); \
@@ -70,15 +89,19 @@ bench-verilator: $(BENCH_BUILD)/verilator/paut_tb
 	test $$failed -eq 0
 
 # Run every run in the simulator, which compiles each run from the kept work folder
-bench-sim: $(BENCH_SOURCES) design.json
+bench-sim: $(BENCH_SOURCES) $(WHITE_BOX_TB_FILES) tb/white_box_checks.svh design.json
 	@mkdir -p $(BENCH_BUILD)/sim
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_BUILD)/sim/$$run.log; \
+	for run in $(BENCH_RUNS) $(addprefix white_box/,$(WHITE_BOX_RUNS)); do \
+	  test=$${run#white_box/}; sources="$(BENCH_SOURCES)"; cache=cache; \
+	  if [ "$$run" != "$$test" ]; then \
+	    sources="-DWHITE_BOX -Itb $(WHITE_BOX_TB_FILES) $(BENCH_RTL_FILES) $(BENCH_KIT_FILES)"; cache=white_box_cache; \
+	  fi; \
+	  log=$(BENCH_BUILD)/sim/$${run/\//_}.log; \
 	  echo "$$run: running, log in $$log"; \
 	  start=$$(date +%s.%N); \
 	  timeout $(BENCH_RUN_SECONDS) $(BENCH_SIMULATOR) sim -DFUNCTIONAL --top paut_tb \
-	    --cache $(BENCH_BUILD)/sim/cache $(BENCH_SOURCES) $(BENCH_KIT_PADS) +test=$$run +case=$$run \
+	    --cache $(BENCH_BUILD)/sim/$$cache $$sources $(BENCH_KIT_PADS) +test=$$test +case=$$test \
 	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	  $(call bench_verdict,$$log,$$run,$$seconds); \
