@@ -65,6 +65,49 @@ path to the pin, that each output byte is held for a whole ``out_clk`` period an
 rising edge, which backs the output link's multicycle path, that no control output is unknown after reset, and that
 nothing leaves the chip while ``rst_n`` is low.
 
+White-box bench
+---------------
+
+Some properties of the design cannot be seen at the pins: which clocks run, and which SRAM reports a fault. The
+white-box bench checks them. It is the same testbench compiled with ``WHITE_BOX`` defined, together with two bench
+files that bind into the kit's models and not into the RTL. ``tb/gate_monitor.sv`` watches every clock gate cell
+(``sg13g2_slgcp_1``), its enable, its test enable and the edges of its gated clock. ``tb/sram_fault.sv`` places a
+stuck-bit injector in each SRAM model, which the bench can turn on for one SRAM at a time. Both find the instances
+by name, which the netlists keep, so the bench needs no change for a netlist. The sign-off configuration lists it as
+an extra bench, because the main testbench must not reach inside the chip, so its runs count for coverage and
+mutants but not at a release. ``make bench-verilator`` and ``make bench-sim`` run it after the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it asserts
+   * - ``idle``
+     - From the first frame of the idle stream on, no clock edge at any lane, line MAC or tracker root gate or any
+       SRAM read gate (4 lane, 4 line and 8 tracker gates, 11 read gates). The stream starts more than 60 cycles after
+       the last packet, when the zone 0 reload has ended
+   * - ``workload``, ``laws``, ``jtag_mbist``, ``test_mode``
+     - After each window, every lane, line MAC and tracker root gate has its enable low from cycle 24 after
+       ``rx_active`` falls, until the next trigger, packet, reset or memory test request
+   * - ``test_mode``
+     - After the two windows, ``scan_en`` is held high for 32 core cycles with ``tck`` running, and each of the 154
+       clock gates must pass at least one edge. The pin checks stop there, since every register then takes its input
+   * - ``mbist_faults``
+     - A stuck bit in each of the 11 SRAMs in turn, each time with the memory test of all SRAMs through JTAG. The
+       status must show fail and exactly the fail bit of that SRAM. Then a stuck bit in D2 with D2 left out of the
+       select word, which must pass with no fail bit
+
+The bound of 24 cycles comes from the latency. Frame ``W-1`` is accepted in the cycle before ``rx_active`` falls,
+its line sample is formed 20 cycles after acceptance (19 after the fall), and the last envelope word is written
+4 cycles after that sample, in cycle 23 after the fall. No lane, line MAC or tracker holds work after that write, so
+their root gates must be closed from cycle 24. In every window that the runs check, the last enable high is in
+cycle 23. The root gates are ``u_lane_gate`` of each delay lane, ``u_line_gate`` of each line MAC, and
+``u_timing_gate`` and ``u_track_gate`` of each tracker.
+
+In ``test_mode``, 152 of the 154 gates pass edges with their functional enable low, so their test enable alone
+opens them. The stuck bits alternate between 0 and 1 and lie at a different word and bit in each SRAM.
+
 Checks on netlists
 ------------------
 
@@ -95,14 +138,27 @@ Each of the project's checks is shown failing on a bad input kept in ``tests/cas
 Known weaknesses
 ----------------
 
-The sign-off command's mutants leave four survivors among the 30 drawn over all modules, and three among the 20 in
-control logic, which meets both bars. Of the first four, three change nothing at the pins: the missing reset of
-``line_valid_q`` (the register is clocked during reset and clears), the scan-only test enable of one clock gate, and
-the frame assembler's payload count, which the configuration counts again. The fourth, the fail-map bit of SRAM D2,
-shows only when that SRAM fails, which the RTL testbench cannot model. The netlist memory test covers fail reporting
-for L1 only. The three control survivors change only which cycles a clock runs: the line-law memory's read register
-taking its unchanged output again, tracker 0's timing gate held open, and lane 0's busy count stuck, which keeps its
-pipeline clocked.
+The sign-off command's mutants, with the testbench and the white-box bench together, leave two survivors among the
+30 drawn over all modules and none among the 20 in control logic (28 of 30 and 20 of 20, in a run of the checks
+lock, design, bench, coverage and mutants on the sources). The testbench alone catches 25 of 30 and 17 of 20 in that
+draw, and the sign-off command counts only the testbench at a release. Mutant 14, which keeps the root gate of line
+MAC 0 open, was proved to change no output and was replaced when the testbench ran alone, but the white-box bench
+now catches it, so it stays in the draw. The two survivors are these.
+
+* The missing reset of ``line_valid_q`` in the line former. The register is clocked during reset and clears, so no
+  run can tell it from a reset register.
+* The frame assembler's payload count (``payload_left_q``), with bit 0 inverted in its decrement. The count then
+  never reaches zero, so every beat without a start bit up to the next start beat is passed on as a packet beat,
+  where the count should stop after the payload beats that the header announces. The configuration registers count
+  the payload beats again from the header's count field and ignore every packet beat after the last one. The extra
+  beats also load the assembler's beat register, which the next start beat loads again before a frame uses it. No
+  output changes. The ``jtag_mbist`` run sends such beats with data after a register packet and checks that
+  ``mux_sel`` keeps the packet's value. Fewer payload beats than the header announces cannot arrive, because the
+  link sends a beat in every cycle and a beat without the start bit continues the packet. A packet cut off by a
+  start beat is dropped and counted, which the ``packets`` run checks.
+
+The white-box bench finds the clock gates and SRAM models by instance name. It was run on the RTL only. The netlist
+memory test covers fail reporting for L1 only.
 
 The testbench does not fill the link FIFO or the output buffer, and does not shift scan chains, which the netlist
 scan check does. Outputs in test mode are checked only for ``out_valid`` and ``out_start``, because ``out_data``

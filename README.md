@@ -57,7 +57,7 @@ and Python 3, and the synthesis, layout, simulation and equivalence tools named 
 | `make gds`, `make handoff` | The routed, filled and sealed GDS, and the hand-off views in `build/handoff` |
 | `make signoff` | Everything from nothing to GDS, the sign-off command's whole run and the own checks (about 75 minutes, most of it the DRC) |
 | `make equivalence` | Proves the placed netlist equal to the RTL |
-| `make bench-verilator`, `make bench-sim` | The testbench's eleven runs in Verilator and in the simulator |
+| `make bench-verilator`, `make bench-sim` | The testbench's eleven runs and the white-box bench's six, in Verilator and in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
 
 `make ci` checks the reference model and that the committed cases match it, runs `signoff run --only
