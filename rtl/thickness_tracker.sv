@@ -27,6 +27,7 @@ module thickness_tracker (
 );
 
   logic        timing_clk;
+  logic        timing_start;
   logic        timing_activity;
   logic        track_clk;
 
@@ -68,9 +69,11 @@ module thickness_tracker (
   logic [13:0] span;
 
   // Gate the sample timing
-  // The timing stages run for a disabled line too, because the packer takes its envelope and record slots from
-  // tracker 0 whatever the line enables.
-  assign timing_activity = line_valid
+  // Tracker 0 runs its timing stages whatever the line enables, because the packer takes its envelope and record
+  // slots from it. Another tracker runs them only while its line is enabled, and drains a window that it has started.
+  assign timing_start = line_valid && (line_enable || window_q || (line_number == 2'd0));
+
+  assign timing_activity = timing_start
                            || magnitude_valid_q
                            || envelope_stage_valid_q
                            || gate_stage_valid_q
