@@ -52,6 +52,10 @@ module shot_control (
 
   logic        window_clk;
   logic        window_activity;
+  logic        start_clk;
+  logic        slot_clk;
+  logic        load_clk;
+  logic        aperture_clk;
 
   logic        armed_q;
   logic        rx_active_q;
@@ -163,40 +167,71 @@ module shot_control (
   // Open, run and close the window
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed_q          <= 1'b0;
-      rx_active_q      <= 1'b0;
-      window_open_q    <= 1'b0;
-      closing_q        <= 1'b0;
-      slot_index_q     <= 14'd0;
-      zone_frame_q     <= 9'd0;
-      zone_index_q     <= 5'd0;
-      slot_bank_q      <= 1'b0;
-      aperture_start_q <= 4'd0;
-      window_words_q   <= 16'd0;
+      armed_q       <= 1'b0;
+      rx_active_q   <= 1'b0;
+      window_open_q <= 1'b0;
+      closing_q     <= 1'b0;
     end else begin
       closing_q <= slot_accept && window_end;
 
       if (trigger_accept) begin
-        armed_q          <= 1'b1;
-        window_open_q    <= 1'b1;
-        slot_index_q     <= 14'd0;
-        zone_frame_q     <= 9'd0;
-        zone_index_q     <= 5'd0;
-        aperture_start_q <= mux_sel_q[3:0];
-        window_words_q   <= {3'b000, envelope_words} + {13'd0, enabled_lines} + 16'd1;
+        armed_q       <= 1'b1;
+        window_open_q <= 1'b1;
       end else if (slot_accept) begin
-        armed_q      <= 1'b0;
-        rx_active_q  <= !window_end;
-        slot_index_q <= slot_index_q + 14'd1;
-        if (zone_end) begin
-          zone_frame_q <= 9'd0;
-          zone_index_q <= window_end ? 5'd0 : zone_index_q + 5'd1;
-          slot_bank_q  <= !slot_bank_q;
-        end else begin
-          zone_frame_q <= zone_frame_q + 9'd1;
-        end
+        armed_q     <= 1'b0;
+        rx_active_q <= !window_end;
       end else if (closing_q) begin
         window_open_q <= 1'b0;
+      end
+    end
+  end
+
+  // Take the window's start values
+  // The window and slot registers have gates of their own, because they change once per trigger or slot while the
+  // window gate is open for every cycle of the window.
+  clock_gate u_start_gate (
+    .clk(window_clk),
+    .enable(trigger_accept),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aperture_start_q <= 4'd0;
+      window_words_q   <= 16'd0;
+    end else begin
+      aperture_start_q <= mux_sel_q[3:0];
+      window_words_q   <= {3'b000, envelope_words} + {13'd0, enabled_lines} + 16'd1;
+    end
+  end
+
+  // Count the slots and zones
+  clock_gate u_slot_gate (
+    .clk(window_clk),
+    .enable(trigger_accept || slot_accept),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_index_q <= 14'd0;
+      zone_frame_q <= 9'd0;
+      zone_index_q <= 5'd0;
+      slot_bank_q  <= 1'b0;
+    end else if (trigger_accept) begin
+      slot_index_q <= 14'd0;
+      zone_frame_q <= 9'd0;
+      zone_index_q <= 5'd0;
+    end else begin
+      slot_index_q <= slot_index_q + 14'd1;
+      if (zone_end) begin
+        zone_frame_q <= 9'd0;
+        zone_index_q <= window_end ? 5'd0 : zone_index_q + 5'd1;
+        slot_bank_q  <= !slot_bank_q;
+      end else begin
+        zone_frame_q <= zone_frame_q + 9'd1;
       end
     end
   end
@@ -207,24 +242,40 @@ module shot_control (
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_request_q <= 1'b0;
-      load_zone_q    <= 5'd0;
-      load_bank_q    <= 1'b0;
     end else begin
-      load_request_q <= 1'b0;
-      if (slot_accept && (zone_frame_q == 9'd6)) begin
-        load_request_q <= 1'b1;
-        load_zone_q    <= (zone_index_q == zone_count_minus_one) ? 5'd0 : zone_index_q + 5'd1;
-        load_bank_q    <= !slot_bank_q;
-      end else if (packet_committed) begin
-        load_request_q <= 1'b1;
-        load_zone_q    <= 5'd0;
-        load_bank_q    <= slot_bank_q;
-      end
+      load_request_q <= (slot_accept && (zone_frame_q == 9'd6)) || packet_committed;
+    end
+  end
+
+  clock_gate u_load_gate (
+    .clk(window_clk),
+    .enable(slot_accept || packet_committed),
+    .test_enable(scan_en),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_zone_q <= 5'd0;
+      load_bank_q <= 1'b0;
+    end else if (slot_accept && (zone_frame_q == 9'd6)) begin
+      load_zone_q <= (zone_index_q == zone_count_minus_one) ? 5'd0 : zone_index_q + 5'd1;
+      load_bank_q <= !slot_bank_q;
+    end else if (packet_committed) begin
+      load_zone_q <= 5'd0;
+      load_bank_q <= slot_bank_q;
     end
   end
 
   // Step the aperture between windows
-  always_ff @(posedge window_clk or negedge rst_n) begin
+  clock_gate u_aperture_gate (
+    .clk(window_clk),
+    .enable(aperture_write || closing_q),
+    .test_enable(scan_en),
+    .gated_clk(aperture_clk)
+  );
+
+  always_ff @(posedge aperture_clk or negedge rst_n) begin
     if (!rst_n) begin
       mux_sel_q <= 6'd0;
     end else if (aperture_write) begin
