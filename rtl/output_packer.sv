@@ -30,6 +30,8 @@ module output_packer #(
   logic        packer_clk;
   logic        packer_activity;
   logic        header_clk;
+  logic        data_clk;
+  logic        count_clk;
 
   logic        header_pending_q;
   logic [31:0] header_word_q;
@@ -113,16 +115,28 @@ module output_packer #(
   always_ff @(posedge packer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid_q <= 1'b0;
-      write_data_q  <= 32'd0;
     end else begin
       write_valid_q <= envelope_write || record_write || status_write || header_write;
-      if (envelope_write) begin
-        write_data_q <= envelope_word;
-      end else if (closing_q) begin
-        write_data_q <= status_write ? status_word : record[close_line_q[1:0]];
-      end else if (header_write) begin
-        write_data_q <= header_word_q;
-      end
+    end
+  end
+
+  // Load the word only when one is chosen
+  clock_gate u_data_gate (
+    .clk(packer_clk),
+    .enable(envelope_write || closing_q || header_write),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data_q <= 32'd0;
+    end else if (envelope_write) begin
+      write_data_q <= envelope_word;
+    end else if (closing_q) begin
+      write_data_q <= status_write ? status_word : record[close_line_q[1:0]];
+    end else begin
+      write_data_q <= header_word_q;
     end
   end
 
@@ -160,7 +174,14 @@ module output_packer #(
   // Count events since the last status word
   assign word_lost = write_valid_q && full;
 
-  always_ff @(posedge packer_clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk(packer_clk),
+    .enable(status_write || packet_dropped || trigger_refused || partial_frame || word_lost),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_count_q <= 8'd0;
       refused_count_q <= 8'd0;
