@@ -199,15 +199,38 @@ module line_former #(
       write_enable_q  <= 4'd0;
       write_address_q <= 8'd0;
       read_enable_q   <= 4'd0;
-      read_address_q  <= '0;
     end else begin
       write_enable_q  <= {4{sub_valid}} & subaperture_on;
       write_address_q <= sub_index[7:0];
       for (int memory = 0; memory < 4; memory++) begin
-        read_enable_q[memory]  <= line_request[2'(request_phase - 2'(memory))];
-        read_address_q[memory] <= line_address[2'(request_phase - 2'(memory))];
+        read_enable_q[memory] <= line_request[2'(request_phase - 2'(memory))];
       end
     end
+  end
+
+  // Load each read address only with its read
+  // A memory that no enabled line reads in this phase keeps its address, so the register and the memory's address
+  // pins stay still.
+  for (genvar memory = 0; memory < 4; memory++) begin : g_address
+    logic       address_clk;
+    logic [7:0] address_q;
+
+    clock_gate u_address_gate (
+      .clk        (stage_clk),
+      .enable     (line_request[2'(request_phase - 2'(memory))]),
+      .test_enable(scan_en),
+      .gated_clk  (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        address_q <= 8'd0;
+      end else begin
+        address_q <= line_address[2'(request_phase - 2'(memory))];
+      end
+    end
+
+    assign read_address_q[memory] = address_q;
   end
 
   // Store the sub-aperture sums
