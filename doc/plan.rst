@@ -247,7 +247,9 @@ The partial load (one line, eight channels) runs lanes 0 and 1, line memories 0 
 By the Liberty access energies at the typical corner the SRAMs alone come to about 44.5% of their full-load power
 in that case, so the always-on logic must stay within about 5% of the full load for the partial load to meet 45%.
 The crossbar holds the inputs of stopped lanes still, and a zone load reads only the law words of enabled elements
-and lines. The measured figures are in ``runs/``.
+and lines. A disabled tracker other than tracker 0 stops its timing stages too, the line memories load a read
+address only with a read, and the window, slot and packer registers are clocked only in the cycles in which they
+load. The measured figures are in ``runs/``.
 
 Floorplan
 ---------
