@@ -30,18 +30,34 @@ check-reset-x:
 	  | tee $(CHECKS_BUILD)/reset_x/reset_x.log
 	@grep -qx 'RESET X PASS' $(CHECKS_BUILD)/reset_x/reset_x.log
 
-# Test all SRAMs through JTAG, then again with a stuck bit in one line memory, which must be the only one to fail
+# Test all SRAMs through JTAG, then again with a stuck bit in one SRAM of each type, which must be the only one to
+# fail. Every stuck-bit run goes ahead after a failed one, so that one failure hides no other.
 check-mbist:
 	@mkdir -p $(CHECKS_BUILD)/mbist
-	set -o pipefail; $(CHECKS_SIM) --top mbist_tb --cache $(CHECKS_BUILD)/mbist/cache -Itb/netlist \
-	  tb/netlist/mbist_tb.sv $(MBIST_NETLIST) $(MBIST_MODELS) $(CHECKS_SIM_KIT) 2>&1 | tee $(CHECKS_BUILD)/mbist/good.log
-	@grep -qx 'MBIST PASS' $(CHECKS_BUILD)/mbist/good.log
-	$(PYTHON) scripts/swap_model.py $(MBIST_NETLIST) '$(MBIST_FAULT_INSTANCE)' stuck_bit_sram_2p_256x16 \
-	  $(CHECKS_BUILD)/mbist/fault_netlist.v
-	set -o pipefail; $(CHECKS_SIM) --top mbist_tb --cache $(CHECKS_BUILD)/mbist/cache -Itb/netlist \
-	  tb/netlist/mbist_tb.sv $(CHECKS_BUILD)/mbist/fault_netlist.v tb/netlist/stuck_bit_sram_2p_256x16.sv \
-	  $(CHECKS_SIM_KIT) +expect_fail=$(MBIST_FAULT_INDEX) 2>&1 | tee $(CHECKS_BUILD)/mbist/fault.log
-	@grep -qx 'MBIST PASS' $(CHECKS_BUILD)/mbist/fault.log
+	@test -n "$(MBIST_FAULTS)" || { echo "mbist: ERROR: MBIST_FAULTS lists no stuck-bit run"; exit 1; }
+	@set -o pipefail; start=$$(date +%s); \
+	echo "mbist: all SRAMs good, log in $(CHECKS_BUILD)/mbist/good.log"; \
+	$(CHECKS_SIM) --top mbist_tb --cache $(CHECKS_BUILD)/mbist/cache -Itb/netlist tb/netlist/mbist_tb.sv \
+	  $(MBIST_NETLIST) $(MBIST_MODELS) $(CHECKS_SIM_KIT) > $(CHECKS_BUILD)/mbist/good.log 2>&1; \
+	grep -v '^- ' $(CHECKS_BUILD)/mbist/good.log | grep -E '^(mbist: status|MBIST|ERROR)'; \
+	echo "mbist: all SRAMs good: run took $$(( $$(date +%s) - start )) s"; \
+	grep -qx 'MBIST PASS' $(CHECKS_BUILD)/mbist/good.log
+	@set -f; failed=0; \
+	for fault in $(MBIST_FAULTS); do \
+	  index=$${fault%%:*}; rest=$${fault#*:}; model=$${rest%%:*}; instance=$${rest#*:}; \
+	  log=$(CHECKS_BUILD)/mbist/fault_$$index.log; start=$$(date +%s); \
+	  echo "mbist: stuck bit in $$instance (fail bit $$index, $$model), log in $$log"; \
+	  $(PYTHON) scripts/swap_model.py $(MBIST_NETLIST) "$$instance" $$model \
+	    $(CHECKS_BUILD)/mbist/fault_$$index.v || { failed=$$((failed + 1)); continue; }; \
+	  $(CHECKS_SIM) --top mbist_tb --cache $(CHECKS_BUILD)/mbist/cache -Itb/netlist tb/netlist/mbist_tb.sv \
+	    $(CHECKS_BUILD)/mbist/fault_$$index.v tb/netlist/$$model.sv $(CHECKS_SIM_KIT) +expect_fail=$$index \
+	    > $$log 2>&1; \
+	  grep -v '^- ' $$log | grep -E '^(mbist: status|MBIST|ERROR)'; \
+	  echo "mbist: fail bit $$index: run took $$(( $$(date +%s) - start )) s"; \
+	  grep -qx 'MBIST PASS' $$log || failed=$$((failed + 1)); \
+	done; \
+	echo "mbist: $$failed of $(words $(MBIST_FAULTS)) stuck-bit runs failed"; \
+	test $$failed -eq 0
 
 # Rerun a bench run on the netlist for its activity. The bench writes no files, so the simulator dumps the VCD, and
 # the activity counts only if the run passes.
