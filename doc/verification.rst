@@ -126,7 +126,9 @@ Checks on netlists
    * - Reset with unknowns
      - A four-state simulation of the netlist from X, in which no control output may be unknown after the resets
    * - Memory test
-     - All 11 SRAMs tested through the JTAG pins on the netlist, then again with a stuck bit in L1, which must fail
+     - All 11 SRAMs tested through the JTAG pins on the netlist, then once more for each SRAM type with a stuck bit
+       in one of its SRAMs (D2, L1 and O0). Each of these runs must find the faulty SRAM at its own bit of the fail
+       map and at no other
    * - Power ratio
      - Idle and partial-load power against full load, from the netlist's simulated activity
    * - Clock tree
