@@ -17,7 +17,7 @@ export CLOCK_CLUSTER_SIZE CLOCK_TREE_SKEW CLOCK_BUFFERS LINK_CAPTURE_RISE LINK_C
 
 FLOW_COMMON = flow/open.tcl flow/settings.mk $(LAYOUT_HOOKS) $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan global-place place clock-tree global-route route eco final gds handoff signoff-run signoff-rebuild signoff-layout check-floorplan placement-image layout-image
+.PHONY: synth floorplan global-place place clock-tree global-route route eco final gds handoff signoff-run signoff-rebuild signoff-layout check-floorplan placement-image layout-image units-image
 
 synth: $(FLOW_BUILD)/1_synth.v
 
@@ -161,3 +161,10 @@ layout-image: doc/images/layout.png
 doc/images/layout.png: $(FLOW_BUILD)/final.odb flow/placement_image.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_BUILD)/final.def IMAGE=$@ openroad -exit flow/placement_image.tcl
+
+# Draw the routed layout's cells by unit
+units-image: doc/images/placement_units.png
+
+doc/images/placement_units.png: $(FLOW_BUILD)/final.odb flow/placement_units.py scripts/power_ratio.py scripts/gate_netlist.py
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/placement_units.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v --output $@
