@@ -130,7 +130,11 @@ Checks on netlists
        in one of its SRAMs (D2, L1 and O0). Each of these runs must find the faulty SRAM at its own bit of the fail
        map and at no other
    * - Power ratio
-     - Idle and partial-load power against full load, from the netlist's simulated activity
+     - Idle and partial-load power against full load at the slow, typical and fast corners. The idle, partial and
+       workload runs are simulated once on the netlist, and each corner reads their activity with its own Liberty and
+       parasitics. On the final layout these are the hand-off SPEF files, of which the slow and fast ones scale the
+       typical extraction by 1.12 and 0.88. Every corner must meet both limits, and a corner that cannot be estimated
+       fails the check
    * - Clock tree
      - Insertion from the ``clk`` pin and skew over every flop and SRAM clock pin of ``clk`` at the slow corner, with
        extracted wires. Clock gates are nodes of the tree and are reported apart

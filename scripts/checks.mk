@@ -26,6 +26,9 @@ CHECKS_TYPICAL_LIBERTY = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p2
 CHECKS_SLOW_LIBERTY = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(foreach macro,$(SRAM_MACROS),$(CHECKS_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+CHECKS_FAST_LIBERTY = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(CHECKS_KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
 # Inputs of each check, to be pointed at the final netlist and database when they exist
 GATED_NETLIST ?= $(FLOW_BUILD)/1_synth.v
@@ -42,7 +45,9 @@ MBIST_FAULTS ?= 2:stuck_bit_sram_2p_512x32:u_core.u_delay.g_lane[2].u_lane.u_ram
 	10:stuck_bit_sram_1p_512x32:u_core.u_obuf.u_ram.u_macro
 POWER_DEF ?= $(FLOW_BUILD)/3_4_detail_place.def
 POWER_NETLIST ?= $(FLOW_BUILD)/3_4_detail_place.v
-POWER_SPEF ?=
+POWER_SPEF_SLOW ?=
+POWER_SPEF_TYPICAL ?=
+POWER_SPEF_FAST ?=
 CHECK_CLOCK_DEF ?= $(FLOW_BUILD)/3_4_detail_place.def
 CHECK_CLOCK_SPEF ?=
 CHECK_CLOCK_SDC ?= $(FLOW_SDC)
@@ -85,17 +90,24 @@ $(CHECKS_BUILD)/scan/scan_chains.svh: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) scripts
 	$(PYTHON) scripts/scan_chain_table.py $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) \
 	  $(addprefix --liberty ,$(CHECKS_TYPICAL_LIBERTY)) --exclude '$(SCAN_EXCLUDE)' --output $@
 
-# Estimate idle and partial power against full load from the netlist's simulated activity
+# Estimate idle and partial power against full load from the netlist's simulated activity, at every corner. The
+# runs are simulated once, and the corners differ in their Liberty and parasitics alone.
 POWER_IDLE_VCD ?= $(CHECKS_BUILD)/power/idle.vcd
 POWER_PARTIAL_VCD ?= $(CHECKS_BUILD)/power/partial.vcd
 POWER_FULL_VCD ?= $(CHECKS_BUILD)/power/workload.vcd
+POWER_JOBS ?= 3
+POWER_CORNER_OPTIONS = $(addprefix --liberty slow:,$(CHECKS_SLOW_LIBERTY)) \
+	$(addprefix --liberty typical:,$(CHECKS_TYPICAL_LIBERTY)) $(addprefix --liberty fast:,$(CHECKS_FAST_LIBERTY)) \
+	$(if $(POWER_SPEF_SLOW),--spef slow:$(POWER_SPEF_SLOW)) \
+	$(if $(POWER_SPEF_TYPICAL),--spef typical:$(POWER_SPEF_TYPICAL)) \
+	$(if $(POWER_SPEF_FAST),--spef fast:$(POWER_SPEF_FAST))
 
 check-power: $(POWER_IDLE_VCD) $(POWER_PARTIAL_VCD) $(POWER_FULL_VCD)
 	$(PYTHON) scripts/power_ratio.py $(POWER_DEF) $(POWER_NETLIST) \
 	  --idle $(POWER_IDLE_VCD) --partial $(POWER_PARTIAL_VCD) --full $(POWER_FULL_VCD) \
-	  $(addprefix --lef ,$(CHECKS_LEFS)) $(addprefix --liberty ,$(CHECKS_TYPICAL_LIBERTY)) --sdc $(FLOW_SDC) \
-	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --output $(CHECKS_BUILD)/power/report \
-	  --idle-limit $(IDLE_LIMIT) --partial-limit $(PARTIAL_LIMIT) --openroad $(OPENROAD)
+	  $(addprefix --lef ,$(CHECKS_LEFS)) $(POWER_CORNER_OPTIONS) --sdc $(FLOW_SDC) --jobs $(POWER_JOBS) \
+	  --output $(CHECKS_BUILD)/power/report --idle-limit $(IDLE_LIMIT) --partial-limit $(PARTIAL_LIMIT) \
+	  --openroad $(OPENROAD)
 
 # Measure the core clock's insertion and skew at the slow corner
 check-clock-tree:

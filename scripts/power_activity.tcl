@@ -17,6 +17,37 @@ read_sdc $::env(POWER_SDC)
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   puts "power: parasitics from $::env(POWER_SPEF)"
+
+  # Count the drivers of loaded nets that the extraction missed. Unused SRAM outputs drive nets without loads.
+  with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+  set missed 0
+  foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+    } else {
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        incr missed
+        continue
+      }
+    }
+    if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      incr missed
+    }
+  }
+  set parasitics [open $output/parasitics.txt w]
+  puts $parasitics "nets [llength [get_nets *]]"
+  puts $parasitics "unannotated $missed"
+  close $parasitics
+  puts "power: $missed loaded nets without parasitics"
 } else {
   set_wire_rc -signal -layers {Metal2 Metal3}
   set_wire_rc -clock -layers {Metal4 Metal5}

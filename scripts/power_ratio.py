@@ -3,12 +3,15 @@
 
 import argparse
 import collections
+import concurrent.futures
 import json
 import os
 import pathlib
 import re
 import subprocess
 import sys
+import threading
+import time
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
@@ -119,79 +122,159 @@ def attribute_units(design):
     return units
 
 
+def corner_files(entries, option):
+    """Split CORNER:PATH arguments into a list of paths for each corner, in the order given."""
+    corners = {}
+    for entry in entries:
+        corner, separator, path = entry.partition(":")
+        if not separator or not corner or not path:
+            raise gate_netlist.Unreadable(f"{option} {entry}: expected CORNER:PATH")
+        corners.setdefault(corner, []).append(path)
+    return corners
+
+
+def read_parasitics(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise gate_netlist.Unreadable(f"parasitic annotation {path}: {error}")
+    counts = {match.group(1): int(match.group(2)) for match in re.finditer(r"^(\S+)\s+(\d+)\s*$", text, re.M)}
+    if "nets" not in counts or "unannotated" not in counts:
+        raise gate_netlist.Unreadable(f"parasitic annotation {path}: no net counts")
+    return counts["nets"], counts["unannotated"]
+
+
+def estimate_corners(args, corners, spefs, runs, output):
+    """Run one OpenROAD per corner, at most args.jobs at once, and return the corners that failed."""
+    pending = list(corners)
+    running = {}
+    failed = []
+    lock = threading.Lock()
+
+    def follow(corner, process, log_path):
+        with open(log_path, "w") as log:
+            for line in process.stdout:
+                log.write(line)
+                if line.startswith("power:"):
+                    with lock:
+                        print(f"power ratio: {corner}: {line[6:].strip()}", flush=True)
+
+    while pending or running:
+        while pending and len(running) < args.jobs:
+            corner = pending.pop(0)
+            folder = output / corner
+            folder.mkdir(parents=True, exist_ok=True)
+
+            # Remove an earlier run's reports, which could otherwise stand in for missing ones
+            for report in [*folder.glob("*.json"), *folder.glob("*.annotation"), folder / "parasitics.txt"]:
+                report.unlink(missing_ok=True)
+            environment = dict(os.environ, POWER_OUTPUT=str(folder), POWER_DEF=args.def_file, POWER_SDC=args.sdc,
+                               POWER_SPEF=spefs.get(corner, ""), POWER_SCOPE=args.scope,
+                               POWER_LEFS=" ".join(args.lef), POWER_LIBERTY=" ".join(corners[corner]),
+                               POWER_RUNS=" ".join(f"{name} {path}" for name, path in runs.items()))
+            log_path = folder / "power.log"
+            print(f"power ratio: {corner}: estimating power of {args.def_file}, log in {log_path}", flush=True)
+            process = subprocess.Popen([args.openroad, "-no_init", "-exit", str(HERE / "power_activity.tcl")],
+                                       env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            reader = threading.Thread(target=follow, args=(corner, process, log_path))
+            reader.start()
+            running[corner] = (process, reader, time.monotonic())
+        time.sleep(1.0)
+        for corner, (process, reader, started) in list(running.items()):
+            if process.poll() is None and time.monotonic() - started > args.timeout:
+                process.kill()
+                print(f"power ratio: ERROR: {corner}: OpenROAD stopped after {args.timeout:.0f} s")
+                failed.append(corner)
+            elif process.poll() is None:
+                continue
+            elif process.returncode != 0:
+                print(f"power ratio: ERROR: {corner}: OpenROAD exited with {process.returncode}, "
+                      f"see {output / corner / 'power.log'}")
+                failed.append(corner)
+            else:
+                print(f"power ratio: {corner}: done in {time.monotonic() - started:.0f} s", flush=True)
+            process.wait()
+            reader.join()
+            del running[corner]
+    return failed
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Idle and partial-load power as fractions of full load.")
+    parser = argparse.ArgumentParser(description="Idle and partial-load power as fractions of full load, at each "
+                                                 "corner.")
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("netlist", help="Verilog netlist of the same design")
     parser.add_argument("--idle", required=True, help="VCD of the idle run")
     parser.add_argument("--partial", required=True, help="VCD of the partial-load run")
     parser.add_argument("--full", required=True, help="VCD of the full-load run")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the technology, cells, pads or SRAMs")
-    parser.add_argument("--liberty", action="append", required=True, help="Liberty at the corner of the estimate")
+    parser.add_argument("--liberty", action="append", required=True,
+                        help="CORNER:LIBERTY, one for each library of each corner")
+    parser.add_argument("--spef", action="append", default=[],
+                        help="CORNER:SPEF, extracted parasitics of a routed design, given for every corner or none")
     parser.add_argument("--sdc", required=True, help="functional constraints")
-    parser.add_argument("--spef", default="", help="extracted parasitics, if the design is routed")
     parser.add_argument("--scope", default="paut_tb/dut", help="chip instance in the VCD")
     parser.add_argument("--output", required=True, help="folder for the reports")
     parser.add_argument("--idle-limit", type=float, default=15.0, help="idle power limit, percent of full load")
     parser.add_argument("--partial-limit", type=float, default=45.0, help="partial-load limit, percent of full load")
+    parser.add_argument("--jobs", type=int, default=3, help="corners estimated at once")
+    parser.add_argument("--timeout", type=float, default=1800.0, help="seconds allowed for each corner")
     parser.add_argument("--openroad", default="openroad", help="OpenROAD command")
     args = parser.parse_args()
     runs = {"idle": args.idle, "partial": args.partial, "full": args.full}
 
+    # Pair the libraries and parasitics with their corners
+    try:
+        corners = corner_files(args.liberty, "--liberty")
+        spefs = corner_files(args.spef, "--spef")
+    except gate_netlist.Unreadable as error:
+        print(f"power ratio: ERROR: {error}")
+        return 2
+    if spefs and set(spefs) != set(corners) or any(len(paths) != 1 for paths in spefs.values()):
+        print(f"power ratio: ERROR: parasitics must be given once for every corner ({', '.join(corners)}), "
+              f"not for {', '.join(spefs) or 'none'}")
+        return 2
+    spefs = {corner: paths[0] for corner, paths in spefs.items()}
+    print(f"power ratio: corners {', '.join(corners)}, parasitics "
+          + (", ".join(f"{corner} {path}" for corner, path in spefs.items()) if spefs
+             else "estimated from the placement"))
+
     # Check the inputs before the long steps
-    inputs = [args.def_file, args.netlist, args.sdc, *runs.values(), *args.lef, *args.liberty]
-    for path in inputs + ([args.spef] if args.spef else []):
+    inputs = [args.def_file, args.netlist, args.sdc, *runs.values(), *args.lef, *spefs.values()]
+    inputs += [path for paths in corners.values() for path in paths]
+    for path in inputs:
         if not os.path.isfile(path):
             print(f"power ratio: ERROR: cannot read {path}")
             return 2
 
-    # Keep only the chip's variables of each run
+    # Keep only the chip's variables of each run, once for all corners and the runs side by side
     output = pathlib.Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
-    for name in list(runs):
-        target = output / f"{name}.vcd"
-        try:
-            count = filter_vcd(runs[name], target, args.scope)
-        except gate_netlist.Unreadable as error:
-            print(f"power ratio: ERROR: {error}")
-            return 2
-        print(f"power ratio: kept {count} variables of {runs[name]} inside {args.scope}")
-        runs[name] = str(target)
+    with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
+        filtered = {name: pool.submit(filter_vcd, path, output / f"{name}.vcd", args.scope)
+                    for name, path in runs.items()}
+        for name, future in filtered.items():
+            try:
+                count = future.result()
+            except gate_netlist.Unreadable as error:
+                print(f"power ratio: ERROR: {error}")
+                return 2
+            print(f"power ratio: kept {count} variables of {runs[name]} inside {args.scope}", flush=True)
+            runs[name] = str(output / f"{name}.vcd")
 
-    # Annotate the activity and report the power of every instance
-    environment = dict(os.environ, POWER_OUTPUT=str(output), POWER_DEF=args.def_file, POWER_SDC=args.sdc,
-                       POWER_SPEF=args.spef, POWER_SCOPE=args.scope, POWER_LEFS=" ".join(args.lef),
-                       POWER_LIBERTY=" ".join(args.liberty),
-                       POWER_RUNS=" ".join(f"{name} {path}" for name, path in runs.items()))
-    log_path = output / "power.log"
-    print(f"power ratio: estimating power of {args.def_file}, log in {log_path}")
-    with open(log_path, "w") as log:
-        process = subprocess.Popen([args.openroad, "-no_init", "-exit", str(HERE / "power_activity.tcl")],
-                                   env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        for line in process.stdout:
-            log.write(line)
-            if line.startswith("power:"):
-                print(f"power ratio: {line[6:].strip()}")
-        process.wait()
-    if process.returncode != 0:
-        print(f"power ratio: ERROR: OpenROAD exited with {process.returncode}, see {log_path}")
-        return 2
+    # Annotate the activity and report the power of every instance at each corner
+    failed = estimate_corners(args, corners, spefs, runs, output)
 
-    # Find the pads, which the budget leaves out
+    # Find the pads, which the budget leaves out, and the unit of every cell
+    first = next(iter(corners))
     try:
         masters = read_components(args.def_file)
-        cells = gate_netlist.read_liberty(args.liberty)
+        cells = gate_netlist.read_liberty(corners[first])
         design = gate_netlist.Design(gate_netlist.read_verilog(args.netlist), cells)
-        powers = {name: read_instance_power(output / f"{name}.json") for name in runs}
-        annotations = {name: read_annotation(output / f"{name}.annotation") for name in runs}
     except gate_netlist.Unreadable as error:
         print(f"power ratio: ERROR: {error}")
         return 2
     pads = {name for name, master in masters.items() if master in cells and cells[master].pad}
-    missing = [name for name in masters if name not in powers["full"] and masters[name] in cells]
-    if missing:
-        print(f"power ratio: ERROR: {len(missing)} instances have no power, such as {missing[:5]}")
-        return 2
     strangers = [name for name in masters if masters[name] in cells and name not in design.netlist.instances]
     if strangers:
         print(f"power ratio: ERROR: {len(strangers)} instances of the DEF are not in {args.netlist}, "
@@ -199,48 +282,86 @@ def main():
         return 2
     owners = attribute_units(design)
 
-    # Check that the simulation covered the netlist
-    for name, (annotated, unannotated) in annotations.items():
-        print(f"power ratio: {name}: {annotated} pins annotated from the VCD, {unannotated} not")
-        if annotated == 0 or unannotated > 0.005 * (annotated + unannotated):
-            print(f"power ratio: ERROR: the {name} VCD does not match the netlist")
-            return 2
-
-    # Sum the core cells and SRAMs by unit
-    units = collections.defaultdict(lambda: dict.fromkeys(runs, 0.0))
-    totals = dict.fromkeys(runs, 0.0)
-    attributed = dict.fromkeys(runs, 0.0)
-    for run, instances in powers.items():
-        for instance, power in instances.items():
-            if instance in pads:
-                continue
-            unit = owners.get(instance, "(top)")
-            units[unit][run] += power
-            totals[run] += power
-            if gate_netlist.unit_of(instance) == "(top)" and unit != "(top)":
-                attributed[run] += power
-
-    # Print the breakdown in milliwatts
-    width = max(len(name) for name in units)
-    print(f"{'unit':<{width}}  {'idle mW':>9}  {'partial mW':>10}  {'full mW':>9}  {'share':>6}")
-    for name in sorted(units, key=lambda unit: -units[unit]["full"]):
-        row = units[name]
-        if all(abs(value) < 5e-7 for value in row.values()):
+    # Read each corner's reports and check that they cover the netlist
+    powers = {}
+    for corner in corners:
+        if corner in failed:
             continue
-        print(f"{name:<{width}}  {1e3 * row['idle']:>9.3f}  {1e3 * row['partial']:>10.3f}  {1e3 * row['full']:>9.3f}  "
-              f"{100.0 * row['full'] / totals['full']:>5.1f}%")
-    print(f"{'total':<{width}}  {1e3 * totals['idle']:>9.3f}  {1e3 * totals['partial']:>10.3f}  "
-          f"{1e3 * totals['full']:>9.3f}  100.0%")
-    print(f"power ratio: {len(pads)} pad instances left out, {1e3 * attributed['full']:.3f} mW at full load from "
-          f"cells without a hierarchical name, counted in the unit that they feed")
+        folder = output / corner
+        try:
+            powers[corner] = {name: read_instance_power(folder / f"{name}.json") for name in runs}
+            annotations = {name: read_annotation(folder / f"{name}.annotation") for name in runs}
+            parasitics = read_parasitics(folder / "parasitics.txt") if spefs else None
+        except gate_netlist.Unreadable as error:
+            print(f"power ratio: ERROR: {corner}: {error}")
+            failed.append(corner)
+            continue
+        problems = []
+        missing = [name for name in masters if name not in powers[corner]["full"] and masters[name] in cells]
+        if missing:
+            problems.append(f"{len(missing)} instances have no power, such as {missing[:5]}")
+        for name, (annotated, unannotated) in annotations.items():
+            print(f"power ratio: {corner}: {name}: {annotated} pins annotated from the VCD, {unannotated} not")
+            if annotated == 0 or unannotated > 0.005 * (annotated + unannotated):
+                problems.append(f"the {name} VCD does not match the netlist")
+        if parasitics:
+            nets, unannotated = parasitics
+            print(f"power ratio: {corner}: {unannotated} loaded nets of {nets} lack parasitics in {spefs[corner]}")
+            if unannotated > 0.005 * nets:
+                problems.append(f"the parasitics of {spefs[corner]} do not match the design")
+        for problem in problems:
+            print(f"power ratio: ERROR: {corner}: {problem}")
+        if problems:
+            failed.append(corner)
+            del powers[corner]
 
-    # Judge the ratios
-    verdict = 0
-    for name, limit in (("idle", args.idle_limit), ("partial", args.partial_limit)):
-        ratio = 100.0 * totals[name] / totals["full"]
-        result = "PASS" if ratio <= limit else "FAIL"
-        verdict |= result == "FAIL"
-        print(f"power ratio: {result}: {name} {ratio:.1f}% of full load, limit {limit:.0f}%")
+    # Sum the core cells and SRAMs by unit, load and corner
+    units = collections.defaultdict(lambda: collections.defaultdict(float))
+    totals = collections.defaultdict(float)
+    attributed = collections.defaultdict(float)
+    for corner, loads in powers.items():
+        for run, instances in loads.items():
+            for instance, power in instances.items():
+                if instance in pads:
+                    continue
+                unit = owners.get(instance, "(top)")
+                units[unit][corner, run] += power
+                totals[corner, run] += power
+                if gate_netlist.unit_of(instance) == "(top)" and unit != "(top)":
+                    attributed[corner, run] += power
+
+    # Print one table in milliwatts, a column group for each corner
+    if powers:
+        shown = list(powers)
+        width = max(len(name) for name in [*units, "unit"])
+        group = 3 * 9 + 4
+        print(f"{'':<{width}}" + "".join(f"  {corner:^{group}}" for corner in shown))
+        print(f"{'unit (mW)':<{width}}" + "".join(f"  {'idle':>9}  {'partial':>9}  {'full':>9}" for _ in shown))
+        order = sorted(units, key=lambda unit: -units[unit][shown[0], "full"])
+        for name in order + ["total"]:
+            row = totals if name == "total" else units[name]
+            if all(abs(value) < 5e-7 for value in row.values()):
+                continue
+            print(f"{name:<{width}}" + "".join(f"  {1e3 * row[corner, 'idle']:>9.3f}  "
+                                                 f"{1e3 * row[corner, 'partial']:>9.3f}  "
+                                                 f"{1e3 * row[corner, 'full']:>9.3f}" for corner in shown))
+        print(f"power ratio: {len(pads)} pad instances left out. Cells without a hierarchical name are counted in "
+              f"the unit that they feed: " + ", ".join(f"{1e3 * attributed[corner, 'full']:.3f} mW at full load at "
+                                                      f"{corner}" for corner in shown))
+
+    # Judge the ratios at every corner
+    verdict = 2 if failed else 0
+    for corner in powers:
+        for name, limit in (("idle", args.idle_limit), ("partial", args.partial_limit)):
+            ratio = 100.0 * totals[corner, name] / totals[corner, "full"]
+            result = "PASS" if ratio <= limit else "FAIL"
+            verdict |= result == "FAIL"
+            print(f"power ratio: {result}: {corner}: {name} {ratio:.1f}% of full load "
+                  f"({1e3 * totals[corner, name]:.3f} of {1e3 * totals[corner, 'full']:.3f} mW), limit {limit:.0f}%")
+    for corner in failed:
+        print(f"power ratio: FAIL: {corner}: no estimate")
+    print(f"power ratio: {'PASS' if verdict == 0 else 'FAIL'}: {len(corners) - len(failed)} of {len(corners)} "
+          f"corners estimated, " + ("every one within both limits" if verdict == 0 else "see the lines above"))
     return verdict
 
 
