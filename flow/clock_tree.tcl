@@ -61,6 +61,9 @@ proc report_spread {clock} {
 
 # Build the trees, leaf clusters within the Liberty fanout limit, with a double-width rule at the root. The weakest
 # buffers are left out, since on routed wires they made the link clock's leaves 0.45 ns later than estimated.
+if {$::env(CLOCK_STRUCTURE) ne "tree"} {
+  source flow/clock_roots.tcl
+}
 clock_tree_synthesis -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -apply_ndr root_only -buf_list $::env(CLOCK_BUFFERS) \
   {*}[flow_clock_tree_options $::env(CLOCK_TREE_SKEW)]
 set_propagated_clock [all_clocks]

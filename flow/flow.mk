@@ -50,8 +50,10 @@ $(FLOW_BUILD)/3_4_detail_place.odb: $(FLOW_BUILD)/3_3_timing_place.odb flow/deta
 	$(call run_layout,flow/detail_place.tcl,3_4_detail_place)
 
 # Build the clock trees
-$(FLOW_BUILD)/4_1_clock_tree.odb: $(FLOW_BUILD)/3_4_detail_place.odb flow/clock_tree.tcl $(FLOW_COMMON)
-	$(call run_layout,flow/clock_tree.tcl,4_1_clock_tree)
+$(FLOW_BUILD)/4_1_clock_tree.odb: $(FLOW_BUILD)/3_4_detail_place.odb flow/clock_tree.tcl flow/clock_roots.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/clock_tree.tcl,4_1_clock_tree,CLOCK_STRUCTURE=$(CLOCK_STRUCTURE) CLOCK_ROOT_PORT=$(CLOCK_ROOT_PORT) \
+	  CLOCK_TRUNK_DELAY="$(CLOCK_TRUNK_DELAY)" CLOCK_TRUNK_NORTHEAST="$(CLOCK_TRUNK_NORTHEAST)" \
+	  CLOCK_TRUNK_STEP=$(CLOCK_TRUNK_STEP) CLOCK_TRUNK_BUFFER=$(CLOCK_TRUNK_BUFFER))
 
 # Repair setup and hold in functional mode behind the trees
 $(FLOW_BUILD)/4_2_clock_repair.odb: $(FLOW_BUILD)/4_1_clock_tree.odb flow/clock_repair.tcl $(FLOW_COMMON)

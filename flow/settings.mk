@@ -50,6 +50,12 @@ LINK_CAPTURE_RISE = u_core.u_link_rx.u_capture.rise_q*
 LINK_CAPTURE_FALL = u_core.u_link_rx.u_capture.fall_q*
 LINK_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 LINK_LEAF_BUFFER = sg13g2_buf_4
+CLOCK_STRUCTURE = gates
+CLOCK_ROOT_PORT = clk
+CLOCK_TRUNK_DELAY = u_core.u_delay.*
+CLOCK_TRUNK_NORTHEAST = u_core.u_link_rx.* u_core.u_xbar.*
+CLOCK_TRUNK_STEP = 1200
+CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 
 # Timing repair
 SETUP_MARGIN = 0.05
