@@ -55,12 +55,24 @@ def read_annotation(path):
     return counts.get("vcd", 0), counts.get("unannotated", 0)
 
 
+def new_code(index):
+    """Give the variable of an index a short identifier of letters and digits, since the power reader takes an
+    identifier that begins with '#' for a time step."""
+    digits = "ABCDEFGHIJKLMNOPQRSTUVWXYZabcdefghijklmnopqrstuvwxyz0123456789"
+    code = digits[index % 52]
+    index //= 52
+    while index:
+        code += digits[index % 62]
+        index //= 62
+    return code
+
+
 def filter_vcd(source, target, scope):
     """Copy a VCD with only the variables inside one scope, since the power reader stops on the testbench's own
     real-valued variables."""
     wanted = scope.strip("/").split("/")
     stack = []
-    kept = set()
+    kept = {}
     try:
         with open(source) as vcd, open(target, "w") as out:
             for line in vcd:
@@ -72,7 +84,10 @@ def filter_vcd(source, target, scope):
                     fields = line.split()
                     if stack[:len(wanted)] != wanted:
                         continue
-                    kept.add(fields[3])
+                    if fields[3] not in kept:
+                        kept[fields[3]] = new_code(len(kept))
+                    fields[3] = kept[fields[3]]
+                    line = " ".join(fields) + "\n"
                 elif line.startswith("$enddefinitions"):
                     out.write(line)
                     break
@@ -81,14 +96,15 @@ def filter_vcd(source, target, scope):
                 head = line[0]
                 if head in "01xXzZ":
                     code = line[1:].strip()
+                    if code in kept:
+                        out.write(f"{head}{kept[code]}\n")
                 elif head in "bBrR":
-                    code = line.split()[1]
+                    value, code = line.split()[:2]
+                    if code in kept:
+                        out.write(f"{value} {kept[code]}\n")
                 else:
                     out.write(line)
-                    continue
-                if code in kept:
-                    out.write(line)
-    except (OSError, IndexError) as error:
+    except (OSError, IndexError, ValueError) as error:
         raise gate_netlist.Unreadable(f"VCD {source}: {error}")
     if not kept:
         raise gate_netlist.Unreadable(f"VCD {source}: no variable inside {scope}")
