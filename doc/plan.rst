@@ -203,13 +203,31 @@ Clocks
      - Forwarded to the board with the output data, launched on the same core edge. Hold at the board is met with
        delay on the data path
 
-The plan was a trunk on Metal4 and Metal5 from the southwest pad towards the northeast, with each unit's clock gate
-near it. The layout instead lets the tree builder balance one tree from the pad over every sink, with its root levels
-routed on Metal4 and Metal5 under a rule of double width and spacing, and leaves the clock gates where placement put
-them. Each delay lane and each line MAC has a gate at its root, and its register-group gates, and for a lane its SRAM,
-sit behind it, so a stopped lane or line takes nothing from the tree. Every SRAM wrapper clocks its read register
-only in the cycle after a read. The ``rx_active`` register is an ordinary sink of the tree. Its output pad alone takes
-4.4 ns into the 10 pF board load, so its path to the pin has two core cycles, with 30% of a period left for the board.
+The core clock is one tree from the tree builder, balanced from the pad over every flop and SRAM clock pin, with its
+root levels routed on Metal4 and Metal5 under a rule of double width and spacing. Each delay lane and each line MAC
+has a gate at its root, and its register-group gates, and for a lane its SRAM, sit behind it, so a stopped lane or
+line takes nothing from the tree. The other units gate their register groups straight from the root, and every SRAM
+wrapper clocks its read register only in the cycle after a read. The gates stay where placement puts them.
+
+The insertion follows from the distance and from the lanes. The pad sits at the southwest corner of a core of
+1,712 um, and the delay lanes' gates lie 2.1 to 2.4 mm of wire away towards the northeast. On the routed chip at the
+slow corner the pad takes 0.16 ns, the tree reaches the first lane gate 1.19 ns later, and a lane's 398 registers
+and its SRAM take another 1.70 ns, so the insertion is 3.05 ns against 3.5 ns. Most of it lies behind the lane
+gates, not in the crossing. The skew over the 5,262 flop and SRAM clock pins is 0.43 ns against 0.6 ns. In idle the
+clock network takes 1.80 mW of the 4.99 mW of cells and SRAMs, and the budget of 15% of the 42.4 mW full load leaves
+1.37 mW, so every ungated buffer counts against the idle budget.
+
+A trunk of ``sg13g2_buf_16`` from the pad towards the delay block and the northeast block, with the root gates
+placed at the centroids of their sinks, was built and compared with this tree at the same commit. It crossed the die
+no faster than the tree builder's own top levels (0.16 to 0.18 ns for each station of 1.2 mm), and its taps, and the
+delay that balanced the loads beside the pad against the rest, added 0.19 ns of insertion and 0.37 mW of idle clock
+power, with a skew over the limit at the clock tree stage. Moving only the root gates to their sinks cut the
+insertion by 0.19 ns but added 0.03 ns of skew and 0.09 mW of idle clock power. Since the power budgets bind and the
+insertion does not, the flow keeps the tree (``CLOCK_STRUCTURE = tree``). The figures are in the run record "Core
+clock trunk against the tree builder's tree".
+
+The ``rx_active`` register is an ordinary sink of the tree. Its output pad alone takes 4.4 ns into the 10 pF board
+load, so its path to the pin has two core cycles, with 30% of a period left for the board.
 This holds because ``rx_active`` keeps each level for at least two cycles, which the testbench asserts, and the
 board reads it through a synchronizer (see :doc:`integration`).
 

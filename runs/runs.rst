@@ -75,5 +75,14 @@ linked from its name.
      - 3 tracks
      - 0
      - 640,608
+   * - :doc:`clock_trunk`
+     - 0a7b678
+     - final, sign-off slack, clocks, electrical
+     - +1.152
+     - 0.000
+     - +0.076
+     - 3 tracks
+     - not run
+     - 635,896
 
 Power and other estimates made on these runs are in :doc:`placement_power` and :doc:`final_checks`.
