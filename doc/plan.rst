@@ -295,7 +295,7 @@ SRAMs stay in R0 or MX, because their pins are on Metal2 along the bottom edge, 
      - Link FIFO, frame assembly, crossbar
    * - Delay block
      - D0 and D1 in R0 on top, D2 and D3 in MX below, with channel A between them holding the four lanes and their
-       law banks. A gap between the left and right SRAMs carries the C0 bus and the clock trunk
+       law banks. A gap between the left and right SRAMs carries the C0 bus and the top levels of the core clock tree
    * - Middle rows
      - C0 at the west end below D2. L0 and L1 (R0) over L2 and L3 (MX) with channel B between them holding the line
        MACs and their law banks. C1 at the west end of channel B
