@@ -25,6 +25,34 @@ add_pdn_stripe -grid core_grid -layer TopMetal2 -width $::env(TOP_STRAP_WIDTH) -
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
+# Find the row height and which supply runs along the lower edge of the lowest row
+set block [ord::get_db_block]
+set lowest_row [lindex [$block getRows] 0]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] < [lindex [$lowest_row getOrigin] 1]} {
+    set lowest_row $row
+  }
+}
+set row_height [ord::dbu_to_microns [[$lowest_row getSite] getHeight]]
+set filler [[ord::get_db] findMaster [lindex $::env(FILL_CELLS) end]]
+set power_pin [lindex [[lindex [[$filler findMTerm VDD] getMPins] 0] getGeometry] 0]
+set power_at_bottom [expr {([$power_pin yMin] == 0) != ([$lowest_row getOrient] eq "MX")}]
+
+# Lay Metal5 straps on the rails of every few rows and join them to TopMetal1. They form a grid of their own, built
+# after the core grid, so that each rail keeps its stacks to TopMetal1 and these stacks join the strap above it.
+# Inside the core grid a strap would stop the stacks, and the rails between SRAMs could no longer be repaired.
+set strap_rows $::env(ROW_STRAP_ROWS)
+if {$strap_rows % 4 != 2} {
+  flow_error "ROW_STRAP_ROWS must be twice an odd number, so that VDD and VSS straps each land on their own rails"
+}
+set strap_pitch [expr {$strap_rows * $row_height}]
+set strap_offset [ord::dbu_to_microns [expr {[lindex [$lowest_row getOrigin] 1] - [[$block getCoreArea] yMin]}]]
+define_pdn_grid -name row_grid -voltage_domains CORE
+add_pdn_stripe -grid row_grid -layer Metal5 -width $::env(ROW_STRAP_WIDTH) -pitch $strap_pitch \
+  -spacing [expr {$strap_pitch / 2.0 - $::env(ROW_STRAP_WIDTH)}] -offset $strap_offset \
+  -starts_with [expr {$power_at_bottom ? "POWER" : "GROUND"}]
+add_pdn_connect -grid row_grid -layers {Metal5 TopMetal1}
+
 # Cross each SRAM's Metal4 supply pins with Metal5 straps, and join those to the straps above
 define_pdn_grid -name sram_grid -macro -cells $::env(SRAM_MACROS) -voltage_domains CORE
 add_pdn_stripe -grid sram_grid -layer Metal5 -width $::env(MACRO_STRAP_WIDTH) -pitch $::env(MACRO_STRAP_PITCH) \
