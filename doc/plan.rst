@@ -307,6 +307,45 @@ SRAMs stay in R0 or MX, because their pins are on Metal2 along the bottom edge, 
 SRAM blocks keep at least 40 um between them and 20 um halos, because the crossbar and law buses route in the
 channels and the SRAMs block Metal1 to Metal4.
 
-The power grid is a core ring on TopMetal1 and TopMetal2 fed by the five VDD and five VSS core pads, TopMetal2 and
-TopMetal1 straps across the core, and Metal5 straps that meet the rows and the SRAMs' Metal4 supply pins. The static
-drop at full load must stay within 1.6%, which is 2% at 1.25 times full load.
+Power grid
+----------
+
+The grid is on Metal5, TopMetal1 and TopMetal2, over the Metal1 rails of the rows. A core ring on TopMetal1 and
+TopMetal2 is fed by the five VDD and five VSS core pads. Straps 6 um wide on both top metals cross the core every
+60 um, VDD and VSS in turn, so each net has a strap every 120 um. A rail reaches TopMetal1 through a stack of vias
+at every crossing with a TopMetal1 strap of its net. Each SRAM's Metal4 supply pins are crossed by Metal5 straps
+2 um wide at a 20 um pitch, which join TopMetal1 above them.
+
+Metal5 runs along the rows in the kit's technology LEF, so a Metal5 strap can only meet the rail below it. In the
+standard-cell area Metal5 straps lie on the VDD and VSS rails of every 14th row, the VDD and VSS straps 7 rows
+apart. Each strap joins TopMetal1 at every crossing, where the stack from its rail rises through it. A strap is thus
+tied to its rail and to TopMetal1 at the same points, and it links the TopMetal1 straps along its row.
+
+The static drop at full load must stay within 1.6%, which is 2% at 1.25 times full load (24 mV of 1.2 V). The
+sizes follow from the current of the rows and from the tracks that the straps take from signals and from the clock,
+which is routed on Metal4 and Metal5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Derivation
+   * - Current
+     - 1.25 times 42 mW at 1.2 V is 43.8 mA over the 1,712 um square core (2.93 mm²), or 14.9 mA/mm². A row of
+       3.78 um draws 56 nA per um of rail.
+   * - Rails
+     - 0.44 um of Metal1 at 0.135 ohm/sq is 0.31 ohm/um. Fed from both ends every 120 um, a rail drops 0.03 mV.
+   * - Strap current
+     - A strap that fed its 14 rows (52.92 um) alone would take 0.79 uA per um, 47 uA into each end of a 120 um
+       span, and drop 0.24 mV at 0.62 um width (0.166 ohm/um). That is 1% of the limit, so current sets no width.
+   * - Width
+     - The narrowest strap that lands a TopVia1 is its 0.42 um cut with 0.10 um of Metal5 on each side, 0.62 um.
+       This is also the Metal5 pad of a stack's TopVia1, so the strap's TopVia1 array lies on the stack's cuts.
+   * - Pitch
+     - Metal5 tracks are 0.42 um apart and the rails lie on tracks, so a 0.62 um strap with its 0.24 um spacing
+       takes 3 tracks. Every 14 rows (126 tracks) the VDD and VSS straps take 6, or 4.8% of Metal5 in the rows.
+       The count of rows must be twice an odd number for each strap to lie on a rail of its own net, so 10 rows
+       (6.7%) and 18 rows (3.7%) are the next choices. 14 rows keeps the straps under 5% of Metal5.
+
+The measured drop and the routing before and after the Metal5 straps are in ``runs/``.
