@@ -84,5 +84,14 @@ linked from its name.
      - 3 tracks
      - not run
      - 635,896
+   * - :doc:`metal5_grid`
+     - dbb6313
+     - GDS, sign-off IR and DRC
+     - +0.896
+     - 0.000
+     - +0.087
+     - 1 track
+     - 0
+     - 643,232
 
 Power and other estimates made on these runs are in :doc:`placement_power` and :doc:`final_checks`.
