@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
 plan. Each finding below was shown with a failing case. Findings R1 to R14 came from the first review, and S1 to S6
-from a second reading of the plan. The table gives the fix that the specification and the RTL carry, and the test or
+from a second reading of the plan. T1 to T8 came from a reading of the signed-off design's scripts, constraints and
+records, and each was then run. The table gives the fix that the specification and the RTL carry, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
@@ -139,3 +140,63 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - high
      - Both synchronizer flops reset to 1, like the edge detector
      - bench ``jtag_mbist``
+   * - T1
+     - The power targets are stated at the slow corner, but the idle and partial ratios were measured with the
+       typical Liberty alone
+     - medium
+     - The power check reads the same simulations at the slow, typical and fast corners, each with its own Liberty
+       and parasitics, and fails if any corner misses a limit or cannot be estimated. Leakage at 125 C is 49 uW, so
+       the ratios move by less than a point between corners
+     - own power check in ``make signoff``, record "Partial load on the workload's schedule"
+   * - T2
+     - The partial load ran fewer and shorter windows than the full load, so the two loads were not compared at the
+       same schedule. On the workload's schedule the signed-off layout gave 52.1% against 45%
+     - high
+     - The partial case runs the workload's schedule with elements 0 to 7 and line 0. Register-group gates in shot
+       control, the packer, the line memories' read addresses and the disabled trackers bring it to about 50.6%.
+       The target is still missed and stays in the pending list: the two running delay lanes alone are 26 points
+     - own power check, bench ``partial``, ``signoff/pending``
+   * - T3
+     - The specification puts the grid on Metal5, but Metal5 lay only over the SRAMs and the rows reached TopMetal1
+       through via stacks alone
+     - low
+     - Metal5 straps of 0.62 um on the rails of every 14th row, joined to TopMetal1 over the rails' stacks. The
+       drop changes by under 1% and global-route overflow stays within the spread between layouts
+     - sign-off ``grid``, ``ir`` and ``drc``, record "Metal5 straps in the rows"
+   * - T4
+     - The plan's clock trunk from the southwest pad, with root gates beside their units, had been replaced by one
+       tree from the tree builder, which the specification names as a risk for insertion and idle power
+     - medium
+     - The trunk and the gates at their sinks' centroids were built by script and compared at the same commit. The
+       trunk added insertion, skew and 0.37 mW of idle clock power, so the tree builder's tree is kept and the plan
+       says why
+     - own clock tree check, record "Core clock trunk against the tree builder's tree"
+   * - T5
+     - The integration notes told the board that the link inputs must be valid from 1.0 ns to 4.5 ns after each
+       edge, which is the window in which the constraints let them change
+     - medium
+     - The interface specification gives the link input's pin timing (change from 1.0 to 4.5 ns after the launching
+       edge, 5.5 ns setup and 1.0 ns hold) and which edge captures which half-beat. The integration notes follow it
+     - link constraints in sign-off ``slack`` and ``sdc``
+   * - T6
+     - Seven mutants survived: SRAM D2's fail bit, a clock gate's scan-only test enable, three that only change which
+       cycles a clock runs, the payload count and a missing reset
+     - low
+     - A white-box bench binds to the clock gate cells and SRAM models: a stuck bit in each SRAM in turn, every gate
+       running with ``scan_en`` high, root gates closed 24 cycles after each window and silent in idle. The payload
+       count and the missing reset change no output, as the verification plan explains
+     - sign-off ``mutants`` with the extra bench (28 of 30, 20 of 20)
+   * - T7
+     - The netlist memory test showed fail reporting for L1 only
+     - low
+     - A stuck-bit run for each SRAM type on the final netlist (D2, L1 and O0), each flagged at its own fail bit
+       alone
+     - own memory test in ``make signoff``
+   * - T8
+     - The run record did not quote the worst paths, the placement picture showed every cell in one colour, and the
+       plan still gave the first estimate of 31,000 cells
+     - low
+     - The run record of the sign-off quotes the worst setup path of each mode at the slow corner and the worst hold
+       path at the fast corner, the placement is drawn coloured by unit, and the plan gives about 25,000 cells for
+       four lines
+     - record of the sign-off run, ``doc/images/placement_units.png``

@@ -163,8 +163,12 @@ now catches it, so it stays in the draw. The two survivors are these.
   link sends a beat in every cycle and a beat without the start bit continues the packet. A packet cut off by a
   start beat is dropped and counted, which the ``packets`` run checks.
 
+Trackers 1 to 3 run their timing stages only while their line's enable register is set, as their datapaths always
+did. A register packet that sets the enable while the last samples of a window are still in the pipeline starts
+that tracker in the middle of them. No run sends such a packet, so this case is not verified.
+
 The white-box bench finds the clock gates and SRAM models by instance name. It was run on the RTL only. The netlist
-memory test covers fail reporting for L1 only.
+memory test shows fail reporting for one SRAM of each type (D2, L1 and O0), not for all 11.
 
 The testbench does not fill the link FIFO or the output buffer, and does not shift scan chains, which the netlist
 scan check does. Outputs in test mode are checked only for ``out_valid`` and ``out_start``, because ``out_data``

@@ -1,0 +1,115 @@
+Partial load on the workload's schedule
+=======================================
+
+The power targets are stated at the slow corner (1.08 V, 125 C), and the power check had measured them with the
+typical Liberty alone. It now reads the same three simulations (idle, partial and workload) at the slow, typical and
+fast corners, each with its own Liberty and parasitics, and judges both ratios at every corner. The slow and fast
+parasitics are the typical extraction scaled by 1.12 and 0.88, as the hand-off writes them.
+
+At the same time the partial case was changed to run the workload's own schedule (commit dbf2e20): the same eight
+back-to-back windows, zones, laws and samples, with elements 0 to 7 and line 0 enabled. The earlier partial case had
+fewer and shorter windows, so more of its run was spent between windows at nearly idle power, which lowered its
+average against the workload's. Figures are core cells and SRAMs without the pads.
+
+Signed-off layout, old and new partial case
+-------------------------------------------
+
+The final netlist of the signed-off layout (commit 79bc466) gave these ratios. The new partial case was simulated on
+that netlist again, and the idle and workload simulations were reused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ratio to full load
+     - Slow
+     - Typical
+     - Fast
+   * - Idle
+     - 12.3%
+     - 11.8%
+     - 11.4%
+   * - Partial, old case
+     - 44.4%
+     - 44.1%
+     - 43.8%
+   * - Partial, workload's schedule
+     - 52.1%
+     - 51.9%
+     - 51.6%
+
+Leakage does not pull the ratios towards 100% at 125 C: the slow corner's report gives 49 uW of leakage for the
+cells and SRAMs in every load, against 35.4 mW at full load. The ratios move by less than a point between corners.
+
+Where the partial load goes
+---------------------------
+
+Split by instance at the slow corner, the two running delay lanes draw 7.20 mW of the lanes' 14.15 mW at full load
+(50.9%), and with their clock subtrees and the logic that feeds them the delay stage comes to 9.59 of 18.15 mW. The
+line former (2.52 of 8.71 mW) and the trackers (1.05 of 2.63 mW) follow the single line. Everything else runs in
+every window whatever the load: the link receiver takes 2.47 mW (FIFO 0.78, frame assembly 0.48, capture 0.27, and
+its clock tree), and the ungated root of the core clock tree 0.87 mW in every load.
+
+.. code-block:: text
+
+   slow corner, mW                          idle   partial      full
+   u_core.u_delay.g_lane[*]                0.074     7.198    14.147
+   clock root (54 buffers, ungated)        0.868     0.868     0.868
+   u_core.u_link_rx.u_fifo                 0.858     0.780     0.795
+   u_core.u_link_rx.u_assembler            0.537     0.484     0.491
+   u_core.u_link_rx.u_capture              0.298     0.273     0.278
+   u_core.u_line.g_line[*]                 0.044     0.632     2.466
+   u_core.u_line.g_sum[*]                  0.040     0.287     2.760
+
+With the lanes alone at 26 points of the 45, the rest of the partial load must stay under 19% of full load, and the
+parts that run in every window already take about 15%.
+
+Register-group gates
+--------------------
+
+The power report of the placed netlist showed registers that were clocked in every cycle of a window without
+loading: the window and slot registers of shot control, the packer's word and event counters, the line memories'
+read addresses, and the timing stages of the three disabled trackers. Each now has a clock gate of its own behind
+its unit's gate (commits cb375cd to fc7d07e). The final layout of that RTL, with the Metal5 straps (commit
+3775a2c), gave these figures.
+
+.. code-block:: text
+
+   power ratio: PASS: slow: idle 12.8% of full load (4.488 of 35.081 mW), limit 15%
+   power ratio: FAIL: slow: partial 50.6% of full load (17.759 of 35.081 mW), limit 45%
+   power ratio: PASS: typical: idle 12.3% of full load (5.164 of 41.988 mW), limit 15%
+   power ratio: FAIL: typical: partial 50.4% of full load (21.168 of 41.988 mW), limit 45%
+   power ratio: PASS: fast: idle 12.0% of full load (6.217 of 51.992 mW), limit 15%
+   power ratio: FAIL: fast: partial 50.2% of full load (26.092 of 51.992 mW), limit 45%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Slow corner, mW
+     - Idle
+     - Partial
+     - Full
+     - Partial ratio
+   * - Before (79bc466)
+     - 4.350
+     - 18.455
+     - 35.426
+     - 52.1%
+   * - After (3775a2c)
+     - 4.488
+     - 17.759
+     - 35.081
+     - 50.6%
+
+Shot control fell from 0.40 to 0.27 mW in the partial load, the packer from 0.29 to 0.08 mW and the trackers from
+1.05 to 0.81 mW. Idle rose by 0.14 mW with the new placement.
+
+What was not done
+-----------------
+
+The frame holding register cannot skip frames outside windows without moving frame 0 of a window, because a
+trigger that arrives while a frame waits makes that frame the window's first. The link FIFO and capture carry the
+packets between shots and cannot stop. A clock trunk with the root gates at their sinks was built and gave no
+saving ("Core clock trunk against the tree builder's tree"). The partial-load target stays open in
+``signoff/pending`` with these figures.
