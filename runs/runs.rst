@@ -93,5 +93,15 @@ linked from its name.
      - 1 track
      - 0
      - 643,232
+   * - :doc:`closure_signoff`
+     - 6c802c5
+     - GDS, sign-off
+     - +1.014
+     - 0.000
+     - +0.068
+     - 6 tracks
+     - 0
+     - 643,237
 
-Power and other estimates made on these runs are in :doc:`placement_power` and :doc:`final_checks`.
+Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks` and
+:doc:`partial_power`.

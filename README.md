@@ -6,44 +6,61 @@ aperture, follows the back-wall echoes on each line and sends wall-thickness rec
 8-bit output link. It is a full chip on IHP SG13G2: a 115 MHz core of about 25,000 cells and 11 SRAMs inside a ring
 of 96 pads.
 
-<img src="doc/images/layout.png" alt="Routed chip" width="320">
+<img src="doc/images/layout.png" alt="Routed chip" width="320"> <img src="doc/images/placement_units.png" alt="Placement by unit" width="420">
 
-The chip is **signed off**: `make signoff` rebuilt it from an empty build folder to a routed, filled and sealed
-GDS, and the sign-off command's whole run on it ended in `SIGNOFF PASS` with 29 checks passed and nothing pending.
-The project's own checks, which cover what the command does not measure, all passed on the final netlist and layout
-in the same call.
+The routed chip, and its placement coloured by unit.
+
+**Status: not signed off.** The sign-off command passes: `make signoff` rebuilt the chip from an empty build folder
+at commit 6c802c5 to a routed, filled and sealed GDS, and the command's whole run ended in `SIGNOFF PASS` with 29
+checks passed, the die-area goal included. One of the specification's budgets is missed, so the chip is not signed
+off with every budget met. The partial load (one line, eight elements) draws 50.6% of full-load power at the slow
+corner against 45%, since it now runs on the workload's own schedule of back-to-back windows. Its two running delay
+lanes alone come to 26 points, and the link receiver and the clock root run in every window. Three changes were
+tried (root and read-register gates, register-group gates, a clock trunk), and the miss stands in `signoff/pending`
+with its figures and cause. Every other own check passed in the same call.
 
 ## Targets and results
 
-Every figure below comes from that one `make signoff` call at commit 79bc466 (RTL of 283bc58), recorded in
-`runs/gated_roots.rst`.
+Every figure below comes from that one `make signoff` call at commit 6c802c5, recorded in
+`runs/closure_signoff.rst`, unless the row names another run.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.152 ns (func and mbist, slow corner) | sign-off `slack` |
-| Hold, every mode and corner | no negative slack | +0.076 ns (capture and shift, fast corner) | sign-off `slack` |
+| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.014 ns (func and mbist, slow corner) | sign-off `slack` |
+| Hold, every mode and corner | no negative slack | +0.068 ns (shift and capture, fast corner) | sign-off `slack` |
 | Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off |
 | Latency beyond programmed delays | at most 24 cycles | 21 | bench `workload`, sign-off |
-| Mutants caught by the bench | 26 of 30, and 14 of 20 in control | 26 of 30, 17 of 20 | sign-off `mutants` |
-| RTL coverage | 90% of lines and branches | 98.9% of lines, 96.2% of branches | sign-off `coverage` |
-| Cells | about 31,000 | 24,889 synthesized, 23,830 logic cells | sign-off `size` |
-| Starting utilization | 53% | 52.9% (58.4% routed) | own floorplan check, sign-off |
-| Clock insertion from the pad | at most 3.5 ns | 3.05 ns, slow corner, extracted wires | own clock tree check |
-| Clock skew | at most 0.6 ns | 0.43 ns over 5,262 flop and SRAM clock pins | own clock tree check |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 (testbench and white-box bench) | sign-off `mutants` |
+| RTL coverage | 90% of lines and branches | 99.5% of lines, 96.8% of branches | sign-off `coverage` |
+| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,806 synthesized, 23,760 logic cells | sign-off `size` |
+| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` |
+| Starting utilization | 53% | 52.9% (58.5% routed) | own floorplan check, sign-off |
+| Clock insertion from the pad | at most 3.5 ns | 2.88 ns, slow corner, extracted wires | own clock tree check |
+| Clock skew | at most 0.6 ns | 0.42 ns over 5,262 flop and SRAM clock pins | own clock tree check |
 | Link port registers | within 300 ps of their mean | pass at every corner | sign-off `clocks` |
 | Flops behind clock gates | at least 90% | 97.1% (5,886 of 6,063) | own gated-flop check |
-| Idle power / full load | at most 15% | 11.8%, final netlist, typical corner | own power check |
-| Partial load / full load | at most 45% | 44.1%, final netlist, typical corner | own power check |
-| Full-load power | | 55.9 mW with pads, 42.4 mW without | sign-off `power`, own power check |
-| Static IR drop | at most 2% at 1.25 x full load | 0.33% | sign-off `ir` |
+| Idle power / full load, slow, typical, fast | at most 15% | 12.8%, 12.3%, 12.0% | own power check |
+| Partial load / full load, slow, typical, fast | at most 45% | **50.6%, 50.4%, 50.2%, missed** | own power check |
+| Full-load power, typical | | 55.5 mW with pads, 42.0 mW without | sign-off `power`, own power check |
+| Static IR drop | at most 2% at 1.25 x full load | 0.35% | sign-off `ir` |
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` |
-| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, stuck bit in L1 flagged | own memory test |
+| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test |
 
-The partial load meets its limit by 0.9 points only. The testbench's mutants leave seven survivors, and the
-remaining weaknesses of the verification are listed in `doc/verification.rst`.
+## Known limits
 
-The RTL is frozen at commit 283bc58, its last change. From there on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit message.
+- The partial-load budget is missed, as above (`runs/partial_power.rst`).
+- The testbench alone catches 25 of the 30 mutants over all modules, and the sign-off command counts only the
+  testbench at a release, where the bar is 26. The white-box bench, which reaches inside the chip, catches the rest
+  but counts only outside a release. A release run may therefore fail the mutants check.
+- The SRAMs' abstracts carry no antenna values, so neither the router's antenna repair nor the sign-off command's
+  antenna check sees the gates behind the SRAMs' input pins. This is a limit of the kit's views.
+- The slow and fast parasitics are the typical extraction scaled, because the kit's extraction rules hold one
+  corner.
+- The remaining weaknesses of the verification are listed in `doc/verification.rst`.
+
+The RTL is frozen. Its last change is at commit fc7d07e, the last of the register-group gates that the power report
+called for. From there on an RTL change needs a reason from a report, a review or a failing test, written in its
+commit message.
 
 ## Using the repository
 
@@ -55,7 +72,7 @@ and Python 3, and the synthesis, layout, simulation and equivalence tools named 
 | `make ci` | The checks of every landing. This is the test command that `.ci/run` calls |
 | `make synth`, `make place` | Synthesis, then floorplan, power grid, scan and placement |
 | `make gds`, `make handoff` | The routed, filled and sealed GDS, and the hand-off views in `build/handoff` |
-| `make signoff` | Everything from nothing to GDS, the sign-off command's whole run and the own checks (about 75 minutes, most of it the DRC) |
+| `make signoff` | Everything from nothing to GDS, the sign-off command's whole run and the own checks (about an hour, most of it the DRC) |
 | `make equivalence` | Proves the placed netlist equal to the RTL |
 | `make bench-verilator`, `make bench-sim` | The testbench's eleven runs and the white-box bench's six, in Verilator and in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
