@@ -17,7 +17,7 @@ export CLOCK_CLUSTER_SIZE CLOCK_TREE_SKEW CLOCK_BUFFERS LINK_CAPTURE_RISE LINK_C
 
 FLOW_COMMON = flow/open.tcl flow/settings.mk $(LAYOUT_HOOKS) $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan global-place place clock-tree global-route route eco final gds handoff signoff-run signoff-rebuild signoff-layout check-floorplan placement-image layout-image units-image
+.PHONY: synth floorplan global-place place clock-tree global-route route eco final gds handoff handoff-views handoff-check signoff-run signoff-rebuild signoff-layout check-floorplan placement-image layout-image units-image
 
 synth: $(FLOW_BUILD)/1_synth.v
 
@@ -97,11 +97,12 @@ $(FLOW_BUILD)/paut_chip.gds: $(FLOW_BUILD)/paut_chip_merged.gds flow/gds_fill.py
 
 gds: $(FLOW_BUILD)/paut_chip.gds
 
-# Write the hand-off views: GDS, abstract, netlist, constraints, parasitics and a timing view per corner
+# Write the hand-off views: GDS, abstract, netlists, parasitics and a timing view per corner, constraints per mode
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift capture mbist
 
-$(HANDOFF_DIR)/paut_chip_typ.spef: $(FLOW_BUILD)/final.odb flow/handoff.tcl $(FLOW_COMMON)
+$(HANDOFF_DIR)/paut_chip_typ.spef $(HANDOFF_DIR)/paut_chip_logic.v $(HANDOFF_DIR)/paut_chip_physical.v $(HANDOFF_DIR)/paut_chip.lef &: $(FLOW_BUILD)/final.odb flow/handoff.tcl $(FLOW_COMMON)
 	$(call run_layout,flow/handoff.tcl,8_1_handoff,HANDOFF_DIR=$(HANDOFF_DIR))
 
 $(HANDOFF_DIR)/paut_chip_slow.spef $(HANDOFF_DIR)/paut_chip_fast.spef: $(HANDOFF_DIR)/paut_chip_%.spef: $(HANDOFF_DIR)/paut_chip_typ.spef flow/spef_corner.py
@@ -110,11 +111,32 @@ $(HANDOFF_DIR)/paut_chip_slow.spef $(HANDOFF_DIR)/paut_chip_fast.spef: $(HANDOFF
 $(HANDOFF_DIR)/paut_chip_%.lib: $(HANDOFF_DIR)/paut_chip_%.spef flow/timing_view.tcl
 	$(call run_layout,flow/timing_view.tcl,8_2_timing_view_$*,HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$*)
 
+$(HANDOFF_DIR)/paut_chip.%.sdc: $(FLOW_BUILD)/final.odb constraints/paut_chip.%.sdc flow/mode_sdc.tcl $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_layout,flow/mode_sdc.tcl,8_3_sdc_$*,HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$* FLOW_SDC=constraints/paut_chip.$*.sdc)
+
 $(HANDOFF_DIR)/paut_chip.gds: $(FLOW_BUILD)/paut_chip.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-handoff: $(HANDOFF_DIR)/paut_chip.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/paut_chip_$(corner).lib)
+HANDOFF_VIEWS = $(HANDOFF_DIR)/paut_chip.gds $(HANDOFF_DIR)/paut_chip.lef $(HANDOFF_DIR)/paut_chip_logic.v \
+  $(HANDOFF_DIR)/paut_chip_physical.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/paut_chip_$(corner).spef $(HANDOFF_DIR)/paut_chip_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/paut_chip.$(mode).sdc)
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# Read every view back with the timer and KLayout, and stop on a missing file, a failed read, an unannotated net or
+# an unconstrained endpoint. handoff-check alone reads what HANDOFF_DIR holds and builds nothing.
+HANDOFF_CHECK_DIR ?= $(BUILD_DIR)/handoff_check
+HANDOFF_READBACK = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+  HANDOFF_MODES="$(HANDOFF_MODES)" KLAYOUT=$(KLAYOUT) scripts/handoff_check.sh
+
+handoff: handoff-views
+	$(HANDOFF_READBACK)
+
+handoff-check:
+	$(HANDOFF_READBACK)
 
 # Sign-off of the layout: the whole run on what the flow has built, remaking what is stale
 SIGNOFF_CONFIG ?= signoff/paut_chip.toml

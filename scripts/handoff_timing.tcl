@@ -1,0 +1,157 @@
+# Hand-off timing read-back
+
+set handoff $::env(HANDOFF_DIR)
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Stop with a message
+proc fail {message} {
+  puts "handoff check: FAIL $::corner $::mode: $message"
+  exit 1
+}
+
+# Run a read command, and stop if it fails or warns
+proc read_view {args} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $args} result]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    fail "[lindex $args 0] [lindex $args end] failed: $result"
+  }
+  set warnings [lsearch -all -inline -regexp [split $text "\n"] {^(Warning|Error)}]
+  if {[llength $warnings]} {
+    fail "[lindex $args 0] [lindex $args end] warns:\n[join [lrange $warnings 0 9] \n]"
+  }
+}
+
+# Check that every view of this session is there
+set netlist $handoff/paut_chip_logic.v
+set spef $handoff/paut_chip_$corner.spef
+set sdc $handoff/paut_chip.$mode.sdc
+set chip_lib $handoff/paut_chip_$corner.lib
+foreach file [list $netlist $spef $sdc $chip_lib] {
+  if {![file isfile $file] || [file size $file] == 0} {
+    fail "$file is missing or empty"
+  }
+}
+
+# Read the kit's Liberty of this corner: cells, pads and SRAMs
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $corner_views $corner] cells pads sram
+read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+read_liberty $kit/sg13g2_io/lib/$pads.lib
+foreach macro $::env(SRAM_MACROS) {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_$sram.lib
+}
+
+# Read the netlist, the corner's parasitics and the mode's constraints
+read_view read_verilog $netlist
+read_view link_design paut_chip
+read_view read_spef $spef
+read_view read_sdc $sdc
+puts "handoff check: read $netlist, $spef and $sdc"
+
+# Check that every net with a load carries parasitics. A driver whose net has no load (the unused read port of a
+# two-port SRAM) has no wire to extract, as at sign-off, which asks this of loaded nets alone.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
+    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  fail "the parasitic annotation report has no counts of unannotated drivers:\n$text"
+}
+if {$partial > 0} {
+  puts $text
+  fail "$partial drivers have parasitics on part of their net only"
+}
+set unloaded 0
+set unannotated {}
+foreach line [split $text "\n"] {
+  if {![string match " *" $line]} {
+    continue
+  }
+  set name [string trim $line]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    fail "the unannotated driver $name is not found in the netlist"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+      && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+    incr unloaded
+  } else {
+    lappend unannotated $name
+  }
+}
+if {$unloaded + [llength $unannotated] != $listed} {
+  fail "the parasitic annotation report lists $listed drivers, of which [expr {$unloaded + [llength $unannotated]}] were read"
+}
+if {[llength $unannotated]} {
+  fail "[llength $unannotated] drivers of loaded nets have no parasitics, such as [lrange $unannotated 0 9]"
+}
+
+# Check the constraints as the flow does: no missing clock, loop or clash
+sta::redirect_string_begin
+check_setup -verbose -no_clock -multiple_clock -generated_clocks -loops
+set text [string trim [sta::redirect_string_end]]
+if {$text ne ""} {
+  fail "the constraints leave gaps:\n$text"
+}
+
+# Allow as unconstrained endpoints only the ports of forwarded clocks, which are clock sources
+set sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend sources [get_full_name $source]
+  }
+}
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set text [sta::redirect_string_end]
+set accepted {}
+set open {}
+foreach line [split $text "\n"] {
+  if {![string match "  *" $line]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$name in $sources} {
+    lappend accepted $name
+  } else {
+    lappend open $name
+  }
+}
+if {[llength $open]} {
+  fail "[llength $open] endpoints are unconstrained, such as [lrange $open 0 9]"
+}
+
+# Report the worst setup and hold slack, which must come from constrained paths
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+foreach {kind slack} [list setup $setup hold $hold] {
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    fail "no $kind path is timed (worst slack $slack)"
+  }
+}
+
+# Read the chip's timing view of this corner and compare its pins, a bus by its bits, with the netlist's ports
+read_view read_liberty $chip_lib
+set model [get_lib_cells -quiet paut_chip_$corner/paut_chip]
+if {$model eq ""} {
+  fail "$chip_lib has no cell paut_chip"
+}
+set names [lmap pin [get_lib_pins -quiet paut_chip_$corner/paut_chip/*] {get_property $pin name}]
+set pins [lsort [lmap name $names {expr {[lsearch -glob $names "$name\\\[*"] >= 0 ? [continue] : $name}}]]
+set ports [lsort [lmap port [get_ports *] {get_property $port name}]]
+if {$pins ne $ports} {
+  fail "the pins of $chip_lib differ from the netlist's ports ([llength $pins] against [llength $ports])"
+}
+
+puts [format "handoff check: %s %s setup %+.3f ns, hold %+.3f ns, %d loaded nets unannotated (%d unloaded drivers allowed), %d unconstrained endpoints (%d forwarded clock ports allowed), timing view with %d pins" \
+  $corner $mode [expr {$setup * 1e9}] [expr {$hold * 1e9}] [llength $unannotated] $unloaded [llength $open] [llength $accepted] [llength $pins]]
