@@ -64,6 +64,85 @@ You can test all 11 SRAMs through the JTAG TAP at any time. A run waits until th
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff``: the merged GDS with pads, SRAMs, seal ring and fill, a LEF
-abstract, Liberty timing views for the slow, typical and fast corners, the final netlist, SPEF for each corner and
-the SDC of each mode. The views are built from a clean checkout, and none of them is committed.
+``make handoff`` writes the views from the final database into ``build/handoff`` and then reads each one back. None
+of them is committed. You can read back what the folder holds, without building anything, with ``make
+handoff-check``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 20 32
+
+   * - View
+     - File
+     - Corners or modes
+     - Read back by
+   * - Merged GDS with pads, SRAMs, seal ring and fill
+     - ``paut_chip.gds``
+     - one view
+     - KLayout: a single top cell ``paut_chip`` and its bounding box
+   * - LEF abstract
+     - ``paut_chip.lef``
+     - one view
+     - OpenROAD: macro ``paut_chip`` with the same pins as the physical netlist's ports
+   * - Physical netlist, every placed cell with its supplies, for layout checks
+     - ``paut_chip_physical.v``
+     - one view
+     - OpenROAD: linked against the kit's LEF, fill cells counted
+   * - Logic netlist for timing and simulation
+     - ``paut_chip_logic.v``
+     - one view
+     - OpenSTA, with each corner's SPEF and each mode's SDC
+   * - Parasitics
+     - ``paut_chip_slow.spef``, ``paut_chip_typ.spef``, ``paut_chip_fast.spef``
+     - slow, typical, fast
+     - OpenSTA: every loaded net annotated
+   * - Liberty timing model of the ports (functional mode)
+     - ``paut_chip_slow.lib``, ``paut_chip_typ.lib``, ``paut_chip_fast.lib``
+     - slow, typical, fast
+     - OpenSTA: cell ``paut_chip`` with a pin for every port
+   * - Constraints, expanded on the final netlist with clocks propagated
+     - ``paut_chip.func.sdc``, ``paut_chip.shift.sdc``, ``paut_chip.capture.sdc``, ``paut_chip.mbist.sdc``
+     - func, shift, capture, mbist
+     - OpenSTA: ``check_setup`` clean, worst setup and hold slack
+
+The logic netlist leaves out the cells of LEF class CORE SPACER, CORE WELLTAP and PAD SPACER, which are the fill
+cells and the pad ring's four corners on this chip. It keeps the 12 antenna diodes, because they load routed nets
+and the SPEF names their pins. Each timing model and each SDC is written in a session of its own, because a
+session with several corners loaded gives a fast model the slow clock-to-output.
+
+The parasitics are extracted once with the kit's OpenRCX rules (``IHP_rcx_patterns.rules``), as sign-off extracts
+them. That file holds a single, typical model, so no corner can be extracted on its own. The slow and fast SPEF
+scale every capacitance of the typical extraction by 1.12 and 0.88 and keep its resistance, which is how the
+sign-off timing derives those corners. The kit's min and max rules beside it are not used, because sign-off does
+not time with them. Note that resistance therefore does not follow the corner in any of these views.
+
+The read-back times each corner and mode in an OpenSTA session of its own. It fails on a missing or empty view, a
+read that fails or warns, a loaded net without parasitics, an unconstrained endpoint or no timed path. Two
+exceptions are allowed, as in the flow: the ``out_clk`` port, which is a forwarded clock's source, and the 192
+unused read-port outputs (``A_DOUT``) of the eight two-port SRAMs, whose nets have no load and no wire. A
+truncated SPEF makes it fail, as ``tests/cases/checks`` describes.
+
+A run on a test layout of the same design, rebuilt from this repository's sources in a build folder of its own,
+gave these lines. Slack there is for that layout. The signed-off figures are those in the README.
+
+.. code-block:: text
+
+   handoff check: slow func setup +0.898 ns, hold +0.256 ns, 0 loaded nets unannotated (192 unloaded drivers allowed), 0 unconstrained endpoints (1 forwarded clock ports allowed), timing view with 70 pins
+   handoff check: slow shift setup +3.125 ns, hold +0.236 ns, ...
+   handoff check: slow capture setup +3.125 ns, hold +0.236 ns, ...
+   handoff check: slow mbist setup +0.898 ns, hold +0.256 ns, ...
+   handoff check: typ func setup +2.664 ns, hold +0.150 ns, ...
+   handoff check: typ shift setup +5.652 ns, hold +0.114 ns, ...
+   handoff check: typ capture setup +5.652 ns, hold +0.114 ns, ...
+   handoff check: typ mbist setup +2.664 ns, hold +0.150 ns, ...
+   handoff check: fast func setup +3.593 ns, hold +0.087 ns, ...
+   handoff check: fast shift setup +6.910 ns, hold +0.043 ns, ...
+   handoff check: fast capture setup +6.910 ns, hold +0.043 ns, ...
+   handoff check: fast mbist setup +3.593 ns, hold +0.087 ns, ...
+   handoff check: abstract paut_chip 2560.000 x 2560.000 um with 74 pins, physical netlist of 109330 cells (76603 fill) with the same 74 ports
+   handoff check: gds top cell paut_chip, bounding box (0.000, 0.000) to (2560.000, 2560.000) um, 2560.000 x 2560.000 um, 607 cells, 58 layers
+   handoff check: 14 of 14 read-backs passed
+
+Every line elided with ``...`` ended as the first one did. The functional and MBIST constraints expand to the same
+SDC, so their figures agree. The read-back takes about a minute on
+four cores, and writing the views half a minute.
