@@ -16,7 +16,7 @@ include flow/flow.mk
 -include tools/equivalence.mk
 -include scripts/checks.mk
 
-.PHONY: help ci signoff pinout cases check-cases check-model signoff-function signoff-early clean
+.PHONY: help ci signoff pinout check-pinout cases check-cases check-model signoff-function signoff-early clean
 
 help:
 	@echo "make ci              the checks that run on every landing"
@@ -47,9 +47,15 @@ signoff-early: $(FLOW_BUILD)/3_4_detail_place.odb
 	@mkdir -p $(BUILD_DIR)/ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_4_detail_place.def --out $(BUILD_DIR)/ci/early
 
-# Write the pin list for the board team from the placed pads
-pinout: $(FLOW_BUILD)/3_4_detail_place.odb scripts/pin_list.py
-	$(PYTHON) scripts/pin_list.py $(FLOW_BUILD)/3_4_detail_place.def doc/pinout.rst
+# Write the pin list for the board team from the final layout's pads
+pinout: $(FLOW_BUILD)/final.odb scripts/pin_list.py flow/pad_plan.py
+	$(PYTHON) scripts/pin_list.py $(FLOW_BUILD)/final.def doc/pinout.rst doc/pinout.csv
+
+# Compare the committed pin list with a layout's pads and the pad plan
+PINOUT_DEF ?= $(FLOW_BUILD)/3_4_detail_place.def
+
+check-pinout: $(PINOUT_DEF) scripts/pin_list.py flow/pad_plan.py
+	$(PYTHON) scripts/pin_list.py $(PINOUT_DEF) doc/pinout.rst doc/pinout.csv --check
 
 # Rebuild the chip from nothing to GDS, run the sign-off command and the project's own checks on the final layout
 signoff:

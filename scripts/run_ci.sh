@@ -12,6 +12,7 @@ steps=(
   "equivalence"
   "signoff-early"
   "check-floorplan"
+  "check-pinout"
 )
 
 passed=0

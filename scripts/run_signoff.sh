@@ -19,6 +19,7 @@ final=(
   CHECK_CLOCK_DEF=build/flow/final.def
   CHECK_CLOCK_SPEF=build/handoff/paut_chip_slow.spef
   CHECKS_BUILD=build/checks_final
+  PINOUT_DEF=build/flow/final.def
 )
 
 steps=(
@@ -31,6 +32,7 @@ steps=(
   "check-mbist"
   "check-power"
   "check-clock-tree"
+  "check-pinout"
 )
 
 passed=0
