@@ -2,7 +2,8 @@ Integration notes
 =================
 
 These notes are for you if you place Mridangam-PAUT on a board or in a package. The pin functions and their timing
-are in :doc:`interface`, and the pad order, positions, directions, drive strengths and supplies in :doc:`pinout` (also as ``doc/pinout.csv``).
+are in :doc:`interface`, and the pad order, positions, directions, drive strengths and supplies in :doc:`pinout`,
+which is also given as ``doc/pinout.csv``.
 
 Supplies and pads
 -----------------

@@ -133,7 +133,7 @@ Checks on netlists
      - Idle and partial-load power against full load at the slow, typical and fast corners. The idle, partial and
        workload runs are simulated once on the netlist, and each corner reads their activity with its own Liberty and
        parasitics. On the final layout these are the hand-off SPEF files, of which the slow and fast ones scale the
-       typical extraction by 1.12 and 0.88. Every corner must meet both limits, and a corner that cannot be estimated
+       typical extraction's capacitances by 1.12 and 0.88. Every corner must meet both limits, and a corner that cannot be estimated
        fails the check
    * - Clock tree
      - Insertion from the ``clk`` pin and skew over every flop and SRAM clock pin of ``clk`` at the slow corner, with
