@@ -246,6 +246,10 @@ task automatic run_mbist_faults();
   if (injector_of[2] >= 0) begin
     sram_fault_pkg::selected = injector_of[2];
     faulty_memory_test("stuck bit in D2, D2 not selected", ALL_SRAMS & ~11'h004, 11'h000);
+
+    // Second request edge in a run with D2, with D2 left out of the new select word
+    memory_test_with_second_edge("stuck bit in D2, second edge without D2", ALL_SRAMS, ALL_SRAMS & ~11'h004,
+                                 11'h004);
   end
   sram_fault_pkg::selected = -1;
 endtask
