@@ -477,6 +477,9 @@ enable changes. After the run the output buffer is empty, the focal laws are inv
 law packet is committed. done and fail hold until the next run starts, or until ``rst_n`` resets the core domain,
 which holds the controller.
 
+A rising edge of the request that reaches the core clock domain while a run is in progress (busy high) is ignored.
+That run keeps the select word that it took at its start and reports on those SRAMs alone, and no second run follows.
+
 Resets
 ------
 
