@@ -53,7 +53,8 @@ You select a run with ``+test=NAME``. Each run ends with ``BENCH PASS`` or stops
      - R1, R7
    * - ``jtag_mbist``
      - IDCODE and BYPASS, the memory test of all 11 SRAMs, a request as a window closes, triggers refused until the
-       laws are rewritten, ``rst_n`` and ``trst_n`` alone with the request held high, and each reset in mid-traffic
+       laws are rewritten, ``rst_n`` and ``trst_n`` alone with the request held high, a second request edge inside
+       a run without D2 that adds D2 to the select word, and each reset in mid-traffic
      - R6, R8, R14, S5, S6
    * - ``test_mode``
      - Test mode with ``link_clk`` stopped and the link pins driven on ``clk``: configuration and two windows
@@ -96,7 +97,9 @@ mutants but not at a release. ``make bench-verilator`` and ``make bench-sim`` ru
    * - ``mbist_faults``
      - A stuck bit in each of the 11 SRAMs in turn, each time with the memory test of all SRAMs through JTAG. The
        status must show fail and exactly the fail bit of that SRAM. Then a stuck bit in D2 with D2 left out of the
-       select word, which must pass with no fail bit
+       select word, which must pass with no fail bit. Last, a run with D2 selected whose request falls and rises
+       again 15 us in, with D2 left out of the new select word. The run must ignore that edge and show D2's fail bit
+       alone
 
 The bound of 24 cycles comes from the latency. Frame ``W-1`` is accepted in the cycle before ``rx_active`` falls,
 its line sample is formed 20 cycles after acceptance (19 after the fall), and the last envelope word is written
@@ -146,10 +149,20 @@ Known weaknesses
 
 The sign-off command's mutants, with the testbench and the white-box bench together, leave two survivors among the
 30 drawn over all modules and none among the 20 in control logic (28 of 30 and 20 of 20, in a run of the checks
-lock, design, bench, coverage and mutants on the sources). The testbench alone catches 25 of 30 and 17 of 20 in that
-draw, and the sign-off command counts only the testbench at a release. Mutant 14, which keeps the root gate of line
-MAC 0 open, was proved to change no output and was replaced when the testbench ran alone, but the white-box bench
-now catches it, so it stays in the draw. The two survivors are these.
+lock, design, bench, coverage and mutants on the sources at commit 708ed11). The testbench alone catches 25 of 30
+and 18 of 20 in that draw, and the sign-off command counts only the testbench at a release. Five mutants are caught
+by the white-box bench alone, each through a clock gate or a fail bit that the pins do not show: the D2 bit of the
+fail map's mask (``mbist_faults``), the root gate enable of line MAC 0, the test enable of a configuration slot gate
+and the busy count of delay lane 0 (``test_mode``), and the read enable of the line-law memory (``idle``).
+
+Mutant 110 in control logic held the controller's idle-state condition at 1 where a run starts, so a rising edge of
+the request inside a run took the select word again. It survived the same draw before the second-edge check of
+``jtag_mbist`` and ``mbist_faults`` (28 of 30 and 19 of 20, and 25 and 17 by the testbench alone, in a run of the
+mutants check on the sources at commit 6c802c5). The ``jtag_mbist`` run now catches it at the pins. It does so only
+because the second edge comes 15 us into the run, while the two-port 512x32 SRAMs are in their pass, so D2 would
+read words that the run never wrote. The ``mbist_faults`` check does not depend on that timing.
+
+The two survivors are these.
 
 * The missing reset of ``line_valid_q`` in the line former. The register is clocked during reset and clears, so no
   run can tell it from a reset register.
