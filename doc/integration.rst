@@ -123,8 +123,10 @@ exceptions are allowed, as in the flow: the ``out_clk`` port, which is a forward
 unused read-port outputs (``A_DOUT``) of the eight two-port SRAMs, whose nets have no load and no wire. A
 truncated SPEF makes it fail, as ``tests/cases/checks`` describes.
 
-A run on a test layout of the same design, rebuilt from this repository's sources in a build folder of its own,
-gave these lines. Slack there is for that layout. The signed-off figures are those in the README.
+A run on the layout of the sign-off run at commit 6c802c5 (``runs/closure_signoff.rst``), after the read-back was
+added, gave these lines. Its slack is not the sign-off figure: the worst slow setup reads +0.898 ns here and
++1.014 ns in the sign-off command, and the fast hold +0.043 ns against +0.068 ns. The cause of the difference was
+not analysed, and the sign-off command's figures in the README are the ones that count.
 
 .. code-block:: text
 
@@ -145,5 +147,5 @@ gave these lines. Slack there is for that layout. The signed-off figures are tho
    handoff check: 14 of 14 read-backs passed
 
 Every line elided with ``...`` ended as the first one did. The functional and MBIST constraints expand to the same
-SDC, so their figures agree. The read-back takes about a minute on
-four cores, and writing the views half a minute.
+SDC, so their figures agree. The read-back takes about a minute on four cores,
+and writing the views half a minute.
