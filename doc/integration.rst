@@ -59,8 +59,42 @@ trigger.
 Memory test
 -----------
 
-You can test all 11 SRAMs through the JTAG TAP at any time. A run waits until the chip is idle and then takes about
-111 us. Afterwards the focal laws must be written again before the next trigger is accepted.
+You can test all 11 SRAMs through the JTAG TAP at any time, with ``clk`` running at up to 115 MHz and ``tck`` at
+up to 20 MHz. A run waits until the chip is idle and then takes 12,800 core cycles (111 us at 115 MHz): one March C-
+pass of 10 accesses a word for each SRAM type, 5,120 cycles for the four 2P 512x32, 2,560 for the four 2P 256x16 and
+5,120 for the three 1P 512x32. Afterwards the focal laws must be written again before the next trigger is accepted.
+
+A tester starts and reads a run with these steps. The instruction and data registers are shifted least significant
+bit first, and every shift ends in Run-Test/Idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Step
+     - TAP operation
+     - Result
+   * - 1
+     - Pulse ``trst_n`` low, or hold ``tms`` high for five ``tck`` cycles, then go to Run-Test/Idle
+     - IDCODE is selected
+   * - 2
+     - Shift the 32-bit data register
+     - 0x10C2A001
+   * - 3
+     - Load instruction 0x8 (MBIST_CTRL) and shift 12 bits: bit 0 at 1 (request), bits 11 to 1 the SRAM select
+       (0x7FF for all)
+     - The run starts once the core is idle
+   * - 4
+     - Load instruction 0x9 (MBIST_STATUS) and shift 14 bits, repeated until bit 0 (busy) has been seen high and
+       then low with bit 1 (done) high
+     - Bit 2 is fail, and bits 13 to 3 hold one fail bit for each SRAM in the order D0 to D3, L0 to L3, C0, C1, O0
+   * - 5
+     - Load instruction 0x8 and shift 12 bits with bit 0 at 0
+     - The request is dropped, ready for the next run
+
+A passing chip reads the status 0b00000000000010 (done, no fail). The instruction register captures 0b0001 in every
+instruction shift, which checks the scan path. The run record "Memory test on the final netlist" gives the log of
+this sequence on the final netlist, with each SRAM type failing once.
 
 Hand-off views
 --------------
