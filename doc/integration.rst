@@ -56,6 +56,103 @@ through a synchronizer. ``mux_sel`` drives the
 external 16:64 multiplexer and changes only between receive windows, so the multiplexer settles before the next
 trigger.
 
+Power
+-----
+
+The table gives the power of the core cells and SRAMs on VDD, and of the pads apart, for the three loads of the
+specification at each corner. Each figure is estimated from the activity of a simulation of the final netlist, with
+the extracted parasitics of that corner, in the ``make signoff`` run at commit 6c802c5 (``runs/closure_signoff.rst``).
+Idle streams frames with no receive window, partial load is one line and eight elements, and full load is all 16
+elements and four lines, both on the same schedule of back-to-back windows. The partial load misses its budget of
+45% of full load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Load
+     - Core, slow
+     - Pads, slow
+     - Core, typical
+     - Pads, typical
+     - Core, fast
+     - Pads, fast
+   * - Idle
+     - 4.49 mW
+     - 7.48 mW
+     - 5.16 mW
+     - 9.30 mW
+     - 6.22 mW
+     - 11.40 mW
+   * - Partial load
+     - 17.76 mW
+     - 9.24 mW
+     - 21.17 mW
+     - 11.48 mW
+     - 26.09 mW
+     - 14.09 mW
+   * - Full load
+     - 35.08 mW
+     - 11.45 mW
+     - 41.99 mW
+     - 14.24 mW
+     - 51.99 mW
+     - 17.47 mW
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). Pad power is that of the pad
+cells' own models with the constraints' output loads, and does not include the board. The chip saves power by
+clock gating alone. It has no supply or body-bias scaling of the kind described in "Reduce Power Consumption for
+Digital CMOS Circuits Using DVTS Algorithm" (section II), so VDD stays fixed and every load change shows as a change
+of current.
+
+Current step at a receive window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a receive window opens, the delay lanes, line MACs and trackers start behind their clock gates, and when it
+closes they stop again after the pipeline drains. ``make supply-step`` cuts the full-load activity of the same run
+into slices of two core cycles around the opening of the first window and the closing of the sixth, and estimates
+the core power of each slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Typical
+     - Fast
+   * - Core power before the first window
+     - 9.2 mW
+     - 11.2 mW
+   * - Core power over back-to-back windows
+     - 57.2 mW
+     - 71.3 mW
+   * - Core power after the windows
+     - 4.5 mW
+     - 5.5 mW
+   * - Step in VDD current, windows against after
+     - 43.9 mA
+     - 49.8 mA
+   * - Step in each of the five VDD pads
+     - 8.8 mA
+     - 10.0 mA
+   * - Largest change between two slices (17.4 ns)
+     - 44.0 mW, 2.1 mA/ns
+     - 56.0 mW, 2.4 mA/ns
+
+The current does not jump to its window level at once. When the window opens, it rises from about 7 mW to 36 mW in
+the first slice, as the slot timing, crossbar and lanes start, and reaches its full level over about 36 cycles while
+the lanes' pipelines and the line former fill. When the window closes it falls over about 30 cycles as the pipeline
+drains. The largest change between two slices, 2.1 mA/ns on VDD at the typical corner, is no larger than the changes
+between the cycles of a slot inside a window, which swing between about 35 and 86 mW. Shared over five VDD pads, that
+is about 0.4 mA/ns in each, or 0.4 mV across each nanohenry of bond wire and package in that pad's path. The board's
+decoupling sees an average step of 44 to 50 mA at each window edge, repeated with every shot.
+
+The gates that open the lanes and lines are the main source of the step, as clock gating and ungating are in
+"Di/dt Mitigation Method in Power Delivery Design & Analysis" (section "di/dt Mitigation concept"). Here the
+pipeline staggers them by itself over some 36 cycles, and no further staging was added. The slices use activity
+from a simulation without cell delays, so glitches are left out, and a two-cycle slice averages any change within
+it.
+
 Memory test
 -----------
 

@@ -63,7 +63,7 @@ CHECK_CLOCK_MAX_FANOUT ?= 64
 CHECKS = check-gated-flops check-scan-shift check-reset-x check-mbist check-power check-clock-tree \
 	check-verilator-benches
 
-.PHONY: checks check-gated-flops check-scan-table check-power check-clock-tree check-verilator-benches
+.PHONY: checks check-gated-flops check-scan-table check-power check-clock-tree check-verilator-benches supply-step
 
 # Run every check and count the results
 checks:
@@ -108,6 +108,27 @@ check-power: $(POWER_IDLE_VCD) $(POWER_PARTIAL_VCD) $(POWER_FULL_VCD)
 	  $(addprefix --lef ,$(CHECKS_LEFS)) $(POWER_CORNER_OPTIONS) --sdc $(FLOW_SDC) --jobs $(POWER_JOBS) \
 	  --output $(CHECKS_BUILD)/power/report --idle-limit $(IDLE_LIMIT) --partial-limit $(PARTIAL_LIMIT) \
 	  --openroad $(OPENROAD)
+
+# Cut the workload's activity into slices around a window's opening and closing, and estimate the core power of
+# each at the typical and fast corners. It reads the workload VCD that check-power has filtered to the chip.
+SUPPLY_STEP_VCD ?= $(CHECKS_BUILD)/power/report/full.vcd
+SUPPLY_STEP_DIR = $(CHECKS_BUILD)/supply_step
+
+supply-step:
+	$(PYTHON) scripts/supply_step.py $(SUPPLY_STEP_VCD) --output $(SUPPLY_STEP_DIR)/slices --open-window 0 \
+	  --close-window 5
+	@set -o pipefail; for corner in typ fast; do \
+	  if [ $$corner = typ ]; then liberty="$(CHECKS_TYPICAL_LIBERTY)"; spef=$(POWER_SPEF_TYPICAL); \
+	  else liberty="$(CHECKS_FAST_LIBERTY)"; spef=$(POWER_SPEF_FAST); fi; \
+	  test -n "$$spef" || { echo "supply step: no SPEF for $$corner"; exit 1; }; \
+	  echo "supply step: estimating the slices at $$corner, log in $(SUPPLY_STEP_DIR)/$$corner.log"; \
+	  mkdir -p $(SUPPLY_STEP_DIR)/$$corner; \
+	  POWER_OUTPUT=$(SUPPLY_STEP_DIR)/$$corner POWER_LEFS="$(CHECKS_LEFS)" POWER_LIBERTY="$$liberty" \
+	  POWER_DEF=$(POWER_DEF) POWER_SDC=$(FLOW_SDC) POWER_SPEF=$$spef POWER_SCOPE=paut_tb/dut \
+	  POWER_RUNS="$$(cat $(SUPPLY_STEP_DIR)/slices/runs.txt)" $(OPENROAD) -no_init -exit scripts/supply_step.tcl \
+	  > $(SUPPLY_STEP_DIR)/$$corner.log 2>&1 & \
+	done; wait
+	$(PYTHON) scripts/supply_step.py --summary $(SUPPLY_STEP_DIR)/typ.log $(SUPPLY_STEP_DIR)/fast.log --voltages 1.2 1.32
 
 # Measure the core clock's insertion and skew at the slow corner
 check-clock-tree:

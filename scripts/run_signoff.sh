@@ -31,6 +31,7 @@ steps=(
   "check-reset-x"
   "check-mbist"
   "check-power"
+  "supply-step"
   "check-clock-tree"
   "check-pinout"
 )
