@@ -49,7 +49,10 @@ You select a run with ``+test=NAME``. Each run ends with ``BENCH PASS`` or stops
      - Partial frames inside a window, idle beats, and frames at each beat phase around the trigger
      - R1, S3
    * - ``reset``
-     - ``rst_n`` in mid-window and in mid-packet, then configuration and a window from the first access after it
+     - ``rst_n`` in mid-window and in mid-packet, then configuration and a window from the first access after it.
+       Last, ``rst_n`` falls and rises in mid-window while ``clk`` and ``link_clk`` stand still. The pins must show
+       the reset state throughout, and after the restart no window opens and no byte leaves while the rest of the
+       window's frames arrive. A configuration and a window with zero counts in the status word follow
      - R1, R7
    * - ``jtag_mbist``
      - IDCODE and BYPASS, the memory test of all 11 SRAMs, a request as a window closes, triggers refused until the
@@ -57,7 +60,9 @@ You select a run with ``+test=NAME``. Each run ends with ``BENCH PASS`` or stops
        a run without D2 that adds D2 to the select word, and each reset in mid-traffic
      - R6, R8, R14, S5, S6
    * - ``test_mode``
-     - Test mode with ``link_clk`` stopped and the link pins driven on ``clk``: configuration and two windows
+     - Test mode with ``link_clk`` stopped and the link pins driven on ``clk``: configuration and two windows. Then
+       ``rst_n`` falls and rises while ``clk`` stands still in the cycle in which line sample 4 of a window is
+       formed, and a memory test of all 11 SRAMs must run to its end from the idle core before a third window
      -
 
 Every run also asserts that ``mux_sel`` changes only while ``rx_active`` is low, which backs the false path on
@@ -147,13 +152,14 @@ Each of the project's checks is shown failing on a bad input kept in ``tests/cas
 Known weaknesses
 ----------------
 
-The sign-off command's mutants, with the testbench and the white-box bench together, leave two survivors among the
-30 drawn over all modules and none among the 20 in control logic (28 of 30 and 20 of 20, in a run of the checks
-lock, design, bench, coverage and mutants on the sources at commit 708ed11). The testbench alone catches 25 of 30
-and 18 of 20 in that draw, and the sign-off command counts only the testbench at a release. Five mutants are caught
-by the white-box bench alone, each through a clock gate or a fail bit that the pins do not show: the D2 bit of the
-fail map's mask (``mbist_faults``), the root gate enable of line MAC 0, the test enable of a configuration slot gate
-and the busy count of delay lane 0 (``test_mode``), and the read enable of the line-law memory (``idle``).
+The sign-off command's mutants, with the testbench and the white-box bench together, leave one survivor among the 30
+drawn over all modules and none among the 20 in control logic (29 of 30 and 20 of 20, in a run of the mutants check
+on the sources at commit 92609c5). The testbench alone catches 26 of 30 and 18 of 20 in that draw, which meets the
+bars of 26 and 14 that the sign-off command applies to it alone at a release, with no margin over all modules. Five
+mutants are caught by the white-box bench alone, each through a clock gate or a fail bit that the pins do not show:
+the D2 bit of the fail map's mask (``mbist_faults``), the root gate enable of line MAC 0 and the read enable of the
+line-law memory (``idle``), the test enable of a configuration slot gate (``test_mode``) and the busy count of delay
+lane 0 (``workload``). The last two of these are in control logic.
 
 Mutant 110 in control logic held the controller's idle-state condition at 1 where a run starts, so a rising edge of
 the request inside a run took the select word again. It survived the same draw before the second-edge check of
@@ -162,19 +168,33 @@ mutants check on the sources at commit 6c802c5). The ``jtag_mbist`` run now catc
 because the second edge comes 15 us into the run, while the two-port 512x32 SRAMs are in their pass, so D2 would
 read words that the run never wrote. The ``mbist_faults`` check does not depend on that timing.
 
-The two survivors are these.
+The missing reset of ``line_valid_q`` in the line former survived the same draw before the stopped-clock resets of
+``reset`` and ``test_mode`` (25 of 30 by the testbench alone, in the run at commit 708ed11). The register enables
+its own clock gate, so the first ``clk`` edge after a reset clears it. In functional mode the core's reset
+synchronizer holds the core in reset for two edges after ``rst_n`` rises, so the register is clear before anything
+reads it, even when ``rst_n`` falls and rises with ``clk`` stopped. No test in functional mode can catch it. With
+that reset taken out of a copy of the RTL, the ``reset`` run passes and the ``test_mode`` run fails. In test mode
+the synchronizers are bypassed, so a reset while ``clk`` stands still releases the core before the first edge. If
+``clk`` stopped in the cycle in which a line sample is formed, tracker 0 then takes a sample that opens its window
+flag, the core never becomes idle and a memory test waits for good. It needs the stop in exactly that cycle, which
+the 20-cycle latency and the steady frame interval of test mode give.
 
-* The missing reset of ``line_valid_q`` in the line former. The register is clocked during reset and clears, so no
-  run can tell it from a reset register.
-* The frame assembler's payload count (``payload_left_q``), with bit 0 inverted in its decrement. The count then
-  never reaches zero, so every beat without a start bit up to the next start beat is passed on as a packet beat,
-  where the count should stop after the payload beats that the header announces. The configuration registers count
-  the payload beats again from the header's count field and ignore every packet beat after the last one. The extra
-  beats also load the assembler's beat register, which the next start beat loads again before a frame uses it. No
-  output changes. The ``jtag_mbist`` run sends such beats with data after a register packet and checks that
-  ``mux_sel`` keeps the packet's value. Fewer payload beats than the header announces cannot arrive, because the
-  link sends a beat in every cycle and a beat without the start bit continues the packet. A packet cut off by a
-  start beat is dropped and counted, which the ``packets`` run checks.
+The one survivor is the frame assembler's payload count (``payload_left_q``), with bit 0 inverted in its decrement.
+The count then never reaches zero, so every beat without a start bit up to the next start beat is passed on as a
+packet beat, where the count should stop after the payload beats that the header announces. The configuration
+registers count the payload beats again from the header's count field and ignore every packet beat after the last
+one. The extra beats also load the assembler's beat register, which the next start beat loads again before a frame
+uses it. No output changes. The ``jtag_mbist`` run sends such beats with data after a register packet and checks
+that ``mux_sel`` keeps the packet's value. Fewer payload beats than the header announces cannot arrive, because the
+link sends a beat in every cycle and a beat without the start bit continues the packet. A packet cut off by a start
+beat is dropped and counted, which the ``packets`` run checks.
+
+The specification's reset table gives the state that ``rst_n`` low sets, and the stopped-clock checks hold the pins
+to that state (``rx_active`` low, ``mux_sel`` zero, ``out_valid`` and ``out_start`` low, ``out_data`` zero) while
+the clocks stand still. That a reset may come without a clock is stated only in :doc:`integration` (Resets and test
+pins), and the level of ``out_clk`` in reset is not stated, so it is not checked. How test mode with ``scan_en`` low
+behaves, including the memory test, is given only by the test clocking and the bypassed synchronizers in :doc:`plan`
+(Test).
 
 Trackers 1 to 3 run their timing stages only while their line's enable register is set, as their datapaths always
 did. A register packet that sets the enable while the last samples of a window are still in the pipeline starts
