@@ -500,8 +500,14 @@ Resets
        third ``link_clk`` rising edge after ``rst_n`` rises, and the read side from the third ``clk`` edge
 
 While a domain is in reset, its port accepts nothing: link beats are dropped, triggers are ignored, the output link
-sends nothing and the TAP ignores ``tms``. The first beat or trigger after release is handled as usual. A trigger that is already high when the core
-leaves reset counts as a rising edge.
+sends nothing and the TAP ignores ``tms``. The first beat or trigger after release is handled as usual. A trigger
+that is already high when the core leaves reset counts as a rising edge.
+
+Both resets act asynchronously and need no clock. While ``rst_n`` is low, with the clocks running or stopped,
+``rx_active`` is low, ``mux_sel`` is zero, ``out_valid`` and ``out_start`` are low and ``out_data`` is zero. If
+``rst_n`` rises while a clock is stopped, its domain stays in reset until that clock restarts, and then leaves it on
+the third edge as the table says. In test mode the synchronizers are bypassed, so the core leaves reset as ``rst_n``
+rises.
 
 Requests that meet
 ------------------
