@@ -72,17 +72,19 @@ and Python 3, and the synthesis, layout, simulation and equivalence tools named 
 | --- | --- |
 | `make ci` | The checks of every landing. This is the test command that `.ci/run` calls |
 | `make synth`, `make place` | Synthesis, then floorplan, power grid, scan and placement |
-| `make gds`, `make handoff` | The routed, filled and sealed GDS, and the hand-off views in `build/handoff` |
+| `make gds`, `make handoff` | The routed, filled and sealed GDS, and the hand-off views in `build/handoff`, each read back once (`doc/integration.rst`) |
+| `make pinout` | Writes the board team's pin list, `doc/pinout.rst` and `doc/pinout.csv`, from the final layout's pads |
+| `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
 | `make signoff` | Everything from nothing to GDS, the sign-off command's whole run and the own checks (about an hour, most of it the DRC) |
 | `make equivalence` | Proves the placed netlist equal to the RTL |
 | `make bench-verilator`, `make bench-sim` | The testbench's eleven runs and the white-box bench's six, in Verilator and in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
 
 `make ci` checks the reference model and that the committed cases match it, runs `signoff run --only
-lock,design,bench,coverage,mutants` on the sources, builds through detailed placement (the flow stops on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply), proves the placed netlist equal to the
-RTL, runs `signoff run --early` on the placed DEF and checks the floorplan and scan targets. It ends with a line
-`N passed, N failed`.
+lock,design,bench,coverage,mutants` on the sources, builds through detailed placement (the flow stops on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), proves the
+placed netlist equal to the RTL, runs `signoff run --early` on the placed DEF, checks the floorplan and scan targets
+and compares the committed pin list with the placed pads. It ends with a line `N passed, N failed`.
 
 ## Layout of the repository
 
