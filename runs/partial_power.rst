@@ -113,3 +113,8 @@ trigger that arrives while a frame waits makes that frame the window's first. Th
 packets between shots and cannot stop. A clock trunk with the root gates at their sinks was built and gave no
 saving ("Core clock trunk against the tree builder's tree"). The partial-load target stays open in
 ``signoff/pending`` with these figures.
+
+No trim of the logic that runs in every window can close the gap. With the whole link receiver taken out of both
+loads, the slow corner's ratio would still be (17.76 - 2.54) / (35.08 - 2.58) = 46.8%. The two running delay lanes
+and their SRAMs follow the number of enabled elements, so the budget on this schedule needs a cheaper delay line
+per element, not fewer clocked registers.
