@@ -134,6 +134,7 @@ def main():
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "true")
     view.set_config("text-color", "#000000")
+    view.set_config("text-point-mode", "false")
     view.show_layout(layout, False)
     view.clear_layers()
     for index, (label, colour, _) in enumerate(UNITS):
@@ -150,6 +151,8 @@ def main():
         node.fill_color = colour
         node.frame_color = colour
         node.dither_pattern = dither
+        node.marked = False
+        node.width = 0
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
     target = db.DBox(die[0] - margin, die[1] - margin, die[0] - margin + args.width * pixel, die[3] + margin)
