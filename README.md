@@ -46,6 +46,15 @@ Every figure below comes from that one `make signoff` call at commit 6c802c5, re
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test |
 
+Power of the core cells and SRAMs on VDD, with the pads apart, from the final netlist's simulated activity and each
+corner's parasitics in the same run. The supply current step at a window's edges is in `doc/integration.rst`.
+
+| Load | Slow, core | Slow, pads | Typical, core | Typical, pads | Fast, core | Fast, pads |
+| --- | --- | --- | --- | --- | --- | --- |
+| Idle | 4.49 mW | 7.48 mW | 5.16 mW | 9.30 mW | 6.22 mW | 11.40 mW |
+| Partial load | 17.76 mW | 9.24 mW | 21.17 mW | 11.48 mW | 26.09 mW | 14.09 mW |
+| Full load | 35.08 mW | 11.45 mW | 41.99 mW | 14.24 mW | 51.99 mW | 17.47 mW |
+
 ## Known limits
 
 - The partial-load budget is missed, as above (`runs/partial_power.rst`).
