@@ -102,6 +102,15 @@ linked from its name.
      - 6 tracks
      - 0
      - 643,237
+   * - :doc:`clean_checkout`
+     - 62b7bf3
+     - GDS, sign-off
+     - +1.014
+     - 0.000
+     - +0.068
+     - 6 tracks
+     - 0
+     - 643,237
 
 Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks` and
 :doc:`partial_power`.

@@ -17,7 +17,9 @@ off with every budget met. The partial load (one line, eight elements) draws 50.
 corner against 45%, since it now runs on the workload's own schedule of back-to-back windows. Its two running delay
 lanes alone come to 26 points, and the link receiver and the clock root run in every window. Three changes were
 tried (root and read-register gates, register-group gates, a clock trunk), and the miss stands in `signoff/pending`
-with its figures and cause. Every other own check passed in the same call.
+with its figures and cause. Every other own check passed in the same call. A second `make signoff` in a clean
+clone at commit 62b7bf3, with the hand-off views, the pin list and the later testbench, repeated every layout figure
+exactly (`runs/clean_checkout.rst`).
 
 ## Targets and results
 
@@ -30,7 +32,7 @@ Every figure below comes from that one `make signoff` call at commit 6c802c5, re
 | Hold, every mode and corner | no negative slack | +0.068 ns (shift and capture, fast corner) | sign-off `slack` |
 | Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off |
 | Latency beyond programmed delays | at most 24 cycles | 21 | bench `workload`, sign-off |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 (testbench and white-box bench). With the later testbench of 75e90de: 29 of 30 and 20 of 20, the testbench alone 26 of 30 and 18 of 20 | sign-off `mutants` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 (testbench and white-box bench). In the clean-checkout run at 62b7bf3: 29 of 30 and 20 of 20, the testbench alone 26 of 30 and 18 of 20 | sign-off `mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% of lines, 96.8% of branches | sign-off `coverage` |
 | Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,806 synthesized, 23,760 logic cells | sign-off `size` |
 | Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` |
@@ -59,8 +61,8 @@ corner's parasitics in the same run. The supply current step at a window's edges
 
 - The partial-load budget is missed, as above (`runs/partial_power.rst`).
 - The sign-off command counts only the testbench at a release, where the bar is 26 of 30. In the run of 6c802c5 the
-  testbench alone caught 25. A stopped-clock reset test added after it (commit 75e90de) brings the testbench alone
-  to 26 of 30 in a run of the mutants check, which meets the bar with nothing to spare. The white-box bench, which
+  testbench alone caught 25. A stopped-clock reset test added after it brings the testbench alone to 26 of 30 in the
+  clean-checkout run at 62b7bf3, which meets the bar with nothing to spare. The white-box bench, which
   reaches inside the chip, catches most of the rest but counts only outside a release.
 - The SRAMs' abstracts carry no antenna values, so neither the router's antenna repair nor the sign-off command's
   antenna check sees the gates behind the SRAMs' input pins. This is a limit of the kit's views.
