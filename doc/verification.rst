@@ -153,8 +153,8 @@ Known weaknesses
 ----------------
 
 The sign-off command's mutants, with the testbench and the white-box bench together, leave one survivor among the 30
-drawn over all modules and none among the 20 in control logic (29 of 30 and 20 of 20, in a run of the mutants check
-on the sources at commit 92609c5). The testbench alone catches 26 of 30 and 18 of 20 in that draw, which meets the
+drawn over all modules and none among the 20 in control logic (29 of 30 and 20 of 20, in the clean-checkout ``make signoff``
+at commit 62b7bf3). The testbench alone catches 26 of 30 and 18 of 20 in that draw, which meets the
 bars of 26 and 14 that the sign-off command applies to it alone at a release, with no margin over all modules. Five
 mutants are caught by the white-box bench alone, each through a clock gate or a fail bit that the pins do not show:
 the D2 bit of the fail map's mask (``mbist_faults``), the root gate enable of line MAC 0 and the read enable of the
@@ -163,13 +163,13 @@ lane 0 (``workload``). The last two of these are in control logic.
 
 Mutant 110 in control logic held the controller's idle-state condition at 1 where a run starts, so a rising edge of
 the request inside a run took the select word again. It survived the same draw before the second-edge check of
-``jtag_mbist`` and ``mbist_faults`` (28 of 30 and 19 of 20, and 25 and 17 by the testbench alone, in a run of the
-mutants check on the sources at commit 6c802c5). The ``jtag_mbist`` run now catches it at the pins. It does so only
+``jtag_mbist`` and ``mbist_faults`` (28 of 30 and 19 of 20, and 25 and 17 by the testbench alone, in the ``make signoff``
+run at commit 6c802c5). The ``jtag_mbist`` run now catches it at the pins. It does so only
 because the second edge comes 15 us into the run, while the two-port 512x32 SRAMs are in their pass, so D2 would
 read words that the run never wrote. The ``mbist_faults`` check does not depend on that timing.
 
 The missing reset of ``line_valid_q`` in the line former survived the same draw before the stopped-clock resets of
-``reset`` and ``test_mode`` (25 of 30 by the testbench alone, in the run at commit 708ed11). The register enables
+``reset`` and ``test_mode`` (25 of 30 by the testbench alone, in the ``make signoff`` run at commit 6c802c5). The register enables
 its own clock gate, so the first ``clk`` edge after a reset clears it. In functional mode the core's reset
 synchronizer holds the core in reset for two edges after ``rst_n`` rises, so the register is clear before anything
 reads it, even when ``rst_n`` falls and rises with ``clk`` stopped. No test in functional mode can catch it. With
