@@ -63,7 +63,8 @@ CHECK_CLOCK_MAX_FANOUT ?= 64
 CHECKS = check-gated-flops check-scan-shift check-reset-x check-mbist check-power check-clock-tree \
 	check-verilator-benches
 
-.PHONY: checks check-gated-flops check-scan-table check-power check-clock-tree check-verilator-benches supply-step
+.PHONY: checks check-gated-flops check-scan-table check-power check-clock-tree check-verilator-benches supply-step \
+	check-sram-energy
 
 # Run every check and count the results
 checks:
@@ -91,7 +92,9 @@ $(CHECKS_BUILD)/scan/scan_chains.svh: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) scripts
 	  $(addprefix --liberty ,$(CHECKS_TYPICAL_LIBERTY)) --exclude '$(SCAN_EXCLUDE)' --output $@
 
 # Estimate idle and partial power against full load from the netlist's simulated activity, at every corner. The
-# runs are simulated once, and the corners differ in their Liberty and parasitics alone.
+# runs are simulated once, and the corners differ in their Liberty and parasitics alone. The SRAMs' internal power is
+# their transitions counted one by one and priced by the Liberty group whose condition holds (scripts/macro_energy.py),
+# since the timer takes an access's enables as independent and so gives about half of each access.
 POWER_IDLE_VCD ?= $(CHECKS_BUILD)/power/idle.vcd
 POWER_PARTIAL_VCD ?= $(CHECKS_BUILD)/power/partial.vcd
 POWER_FULL_VCD ?= $(CHECKS_BUILD)/power/workload.vcd
@@ -109,8 +112,26 @@ check-power: $(POWER_IDLE_VCD) $(POWER_PARTIAL_VCD) $(POWER_FULL_VCD)
 	  --output $(CHECKS_BUILD)/power/report --idle-limit $(IDLE_LIMIT) --partial-limit $(PARTIAL_LIMIT) \
 	  --openroad $(OPENROAD)
 
+# Price the SRAM transitions of a small hand-made VCD: a write, a read and an idle edge of the focal-law memory's
+# element store. The slow Liberty gives 0.0300 + 0.0051 (enables rise), 35.0454 (write), 0.0004 + 0.0041 (write
+# enable falls, read enable rises), 29.1692 (read) and 0.0003 + 0.0013 (enables fall) pJ, 64.2558 pJ in 40 ns or
+# 1.606 mW. The same VCD without the memory enable must be refused.
+SRAM_ENERGY_CASES = tests/cases/checks
+SRAM_ENERGY_ARGS = $(addprefix --liberty ,$(CHECKS_SLOW_LIBERTY)) \
+	--instance u_core.u_law.u_element_ram.u_macro:RM_IHPSG13_1P_512x32_c2_bm_bist
+
+check-sram-energy:
+	@set -o pipefail; $(PYTHON) scripts/macro_energy.py $(SRAM_ENERGY_CASES)/sram_access.vcd $(SRAM_ENERGY_ARGS) \
+	  | tee $(BUILD_DIR)/sram_energy.log
+	@grep -q "u_core.u_law.u_element_ram.u_macro 1.606 mW$$" $(BUILD_DIR)/sram_energy.log \
+	  || { echo "sram energy: FAIL: expected 1.606 mW"; exit 1; }
+	@if $(PYTHON) scripts/macro_energy.py $(SRAM_ENERGY_CASES)/sram_no_enable.vcd $(SRAM_ENERGY_ARGS); then \
+	  echo "sram energy: FAIL: a VCD without the memory enable was priced"; exit 1; fi
+	@echo "sram energy: PASS: 1.606 mW as priced by hand, and the VCD without the memory enable refused"
+
 # Cut the workload's activity into slices around a window's opening and closing, and estimate the core power of
-# each at the typical and fast corners. It reads the workload VCD that check-power has filtered to the chip.
+# each at the typical and fast corners. It reads the workload VCD that check-power has filtered to the chip. As in
+# check-power, the SRAMs' internal power of each slice comes from their counted transitions.
 SUPPLY_STEP_VCD ?= $(CHECKS_BUILD)/power/report/full.vcd
 SUPPLY_STEP_DIR = $(CHECKS_BUILD)/supply_step
 

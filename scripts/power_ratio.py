@@ -16,6 +16,7 @@ import time
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import gate_netlist  # noqa: E402
+import macro_energy  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
 
@@ -43,7 +44,11 @@ def read_instance_power(path):
         entries = json.loads(text.replace("\\[", "[").replace("\\]", "]"))
     except json.JSONDecodeError as error:
         raise gate_netlist.Unreadable(f"power report {path}: {error}")
-    return {entry["name"].replace("\\", ""): float(entry["total"]) for entry in entries}
+    try:
+        return {entry["name"].replace("\\", ""): (float(entry["total"]), float(entry["internal"]))
+                for entry in entries}
+    except (KeyError, TypeError, ValueError) as error:
+        raise gate_netlist.Unreadable(f"power report {path}: cannot read an entry: {error}")
 
 
 def read_annotation(path):
@@ -278,13 +283,43 @@ def main():
             print(f"power ratio: kept {count} variables of {runs[name]} inside {args.scope}", flush=True)
             runs[name] = str(output / f"{name}.vcd")
 
-    # Annotate the activity and report the power of every instance at each corner
-    failed = estimate_corners(args, corners, spefs, runs, output)
-
-    # Find the pads, which the budget leaves out, and the unit of every cell
+    # Find the SRAMs, whose internal power is counted from the runs' transitions beside the timer's estimate
     first = next(iter(corners))
     try:
         masters = read_components(args.def_file)
+        memory_tables = {corner: macro_energy.read_tables(paths) for corner, paths in corners.items()}
+    except gate_netlist.Unreadable as error:
+        print(f"power ratio: ERROR: {error}")
+        return 2
+    memories = {name: master for name, master in masters.items() if master in memory_tables[first]}
+    if not memories:
+        print(f"power ratio: ERROR: no instance of the DEF is a memory cell of the Liberty given")
+        return 2
+    counting = concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs)
+    counts = {name: counting.submit(macro_energy.count_events, path, args.scope, memories, memory_tables[first])
+              for name, path in runs.items()}
+
+    # Annotate the activity and report the power of every instance at each corner
+    failed = estimate_corners(args, corners, spefs, runs, output)
+
+    # Collect the SRAMs' transitions
+    events = {}
+    for name, future in counts.items():
+        try:
+            events[name] = future.result()
+        except gate_netlist.Unreadable as error:
+            print(f"power ratio: ERROR: {error}")
+            return 2
+        _, span, counted, unknown, settled = events[name]
+        print(f"power ratio: {name}: {counted} transitions of {len(memories)} SRAMs counted in {span / 1e6:.3f} us, "
+              f"{unknown} undecided, {settled} from an unknown value", flush=True)
+        if unknown > 0.005 * counted:
+            print(f"power ratio: ERROR: {name}: more than 0.5% of the SRAMs' transitions are undecided")
+            return 2
+    counting.shutdown()
+
+    # Find the pads, which the budget leaves out, and the unit of every cell
+    try:
         cells = gate_netlist.read_liberty(corners[first])
         design = gate_netlist.Design(gate_netlist.read_verilog(args.netlist), cells)
     except gate_netlist.Unreadable as error:
@@ -305,12 +340,32 @@ def main():
             continue
         folder = output / corner
         try:
-            powers[corner] = {name: read_instance_power(folder / f"{name}.json") for name in runs}
+            reports = {name: read_instance_power(folder / f"{name}.json") for name in runs}
             annotations = {name: read_annotation(folder / f"{name}.annotation") for name in runs}
             parasitics = read_parasitics(folder / "parasitics.txt") if spefs else None
+            counted = {name: macro_energy.price(events[name][0], events[name][1], memories, memory_tables[first],
+                                                memory_tables[corner]) for name in runs}
         except gate_netlist.Unreadable as error:
             print(f"power ratio: ERROR: {corner}: {error}")
             failed.append(corner)
+            continue
+
+        # The SRAMs' internal power is the counted one; their leakage and output switching stay the timer's
+        powers[corner] = {}
+        for name, report in reports.items():
+            absent = [memory for memory in memories if memory not in report]
+            if absent:
+                print(f"power ratio: ERROR: {corner}: the {name} report lacks SRAMs {absent[:3]}")
+                failed.append(corner)
+                break
+            timer = sum(report[memory][1] for memory in memories)
+            print(f"power ratio: {corner}: {name}: SRAM internal power {1e3 * sum(counted[name].values()):.3f} mW "
+                  f"counted transition by transition, against the timer's {1e3 * timer:.3f} mW")
+            powers[corner][name] = {instance: total - (internal - counted[name][instance]
+                                                       if instance in memories else 0.0)
+                                    for instance, (total, internal) in report.items()}
+        if corner in failed:
+            del powers[corner]
             continue
         problems = []
         missing = [name for name in masters if name not in powers[corner]["full"] and masters[name] in cells]

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 steps=(
   "check-model"
   "check-cases"
+  "check-sram-energy"
   "signoff-function"
   "place"
   "equivalence"

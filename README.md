@@ -91,7 +91,8 @@ and Python 3, and the synthesis, layout, simulation and equivalence tools named 
 | `make bench-verilator`, `make bench-sim` | The testbench's eleven runs and the white-box bench's six, in Verilator and in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
 
-`make ci` checks the reference model and that the committed cases match it, runs `signoff run --only
+`make ci` checks the reference model and that the committed cases match it, prices a hand-made SRAM activity as the
+power check does, runs `signoff run --only
 lock,design,bench,coverage,mutants` on the sources, builds through detailed placement (the flow stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), proves the
 placed netlist equal to the RTL, runs `signoff run --early` on the placed DEF, checks the floorplan and scan targets
