@@ -149,7 +149,9 @@ supply-step:
 	  POWER_RUNS="$$(cat $(SUPPLY_STEP_DIR)/slices/runs.txt)" $(OPENROAD) -no_init -exit scripts/supply_step.tcl \
 	  > $(SUPPLY_STEP_DIR)/$$corner.log 2>&1 & \
 	done; wait
-	$(PYTHON) scripts/supply_step.py --summary $(SUPPLY_STEP_DIR)/typ.log $(SUPPLY_STEP_DIR)/fast.log --voltages 1.2 1.32
+	$(PYTHON) scripts/supply_step.py --summary $(SUPPLY_STEP_DIR)/typ.log $(SUPPLY_STEP_DIR)/fast.log --voltages 1.2 1.32 \
+	  --slices $(SUPPLY_STEP_DIR)/slices --def $(POWER_DEF) $(addprefix --liberty typ:,$(CHECKS_TYPICAL_LIBERTY)) \
+	  $(addprefix --liberty fast:,$(CHECKS_FAST_LIBERTY))
 
 # Measure the core clock's insertion and skew at the slow corner
 check-clock-tree:

@@ -2,11 +2,13 @@
 # Supply current around receive window edges
 
 import argparse
-import os
+import concurrent.futures
 import pathlib
 import re
-import subprocess
 import sys
+
+import gate_netlist
+import macro_energy
 
 PERIOD_PS = 8700
 
@@ -95,15 +97,85 @@ def write_slices(path, slices, folder):
         sys.exit(f"supply step: {len(pending)} slices lie beyond the end of {path}")
 
 
-def summarize(logs, voltages, pads):
-    """Print the settled levels, the step and the fastest change of each corner's slices."""
+def memory_instances(def_path, tables):
+    """The SRAM instances of a DEF, by the memory cells of the given tables."""
+    try:
+        text = open(def_path).read()
+    except OSError as error:
+        sys.exit(f"supply step: cannot read {def_path}: {error}")
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"supply step: no COMPONENTS in {def_path}")
+    found = {match.group(1).replace("\\", ""): match.group(2)
+             for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M)}
+    memories = {name: cell for name, cell in found.items() if cell in tables}
+    if not memories:
+        sys.exit(f"supply step: no SRAM instance in {def_path}")
+    return memories
+
+
+def count_slices(slices, names, memories, tables):
+    """Count the SRAMs' transitions in each slice's VCD, a few slices at a time."""
+    counts = {}
+    with concurrent.futures.ProcessPoolExecutor(max_workers=4) as pool:
+        futures = {name: pool.submit(macro_energy.count_events, str(pathlib.Path(slices) / f"{name}.vcd"),
+                                     "paut_tb/dut", memories, tables) for name in names}
+        for name, future in futures.items():
+            try:
+                counts[name] = future.result()
+            except gate_netlist.Unreadable as error:
+                sys.exit(f"supply step: {error}")
+            events, span, counted, unknown, settled = counts[name]
+            if unknown > 0.005 * max(counted, 1):
+                sys.exit(f"supply step: {name}: {unknown} of the SRAMs' transitions are undecided")
+    return counts
+
+
+def summarize(logs, voltages, pads, slices, def_path, liberty):
+    """Print the settled levels, the step and the fastest change of each corner's slices. The SRAMs' internal
+    power of each slice is replaced by the energy of their counted transitions, at each corner's Liberty."""
     failed = False
+    corners = {}
+    for entry in liberty:
+        corner, separator, path = entry.partition(":")
+        if not separator:
+            sys.exit(f"supply step: --liberty {entry}: expected CORNER:PATH")
+        corners.setdefault(corner, []).append(path)
+    missing = [log for log in logs if pathlib.Path(log).stem not in corners]
+    if missing:
+        sys.exit(f"supply step: no SRAM Liberty for {', '.join(missing)}")
+    try:
+        tables = {corner: macro_energy.read_tables(paths) for corner, paths in corners.items()}
+    except gate_netlist.Unreadable as error:
+        sys.exit(f"supply step: {error}")
+    reference = tables[pathlib.Path(logs[0]).stem]
+    memories = memory_instances(def_path, reference)
+    counts = None
     for log, voltage in zip(logs, voltages):
         corner = pathlib.Path(log).stem
         power = {}
+        timer = {}
         for line in open(log):
-            if match := re.match(r"slice (\S+) core (\S+) mW pads (\S+) mW", line):
+            if match := re.match(r"slice (\S+) core (\S+) mW pads (\S+) mW sram_internal (\S+) mW", line):
                 power[match.group(1)] = float(match.group(2))
+                timer[match.group(1)] = float(match.group(4))
+        if counts is None:
+            counts = count_slices(slices, sorted(power), memories, reference)
+            print(f"supply step: counted the transitions of {len(memories)} SRAMs in {len(counts)} slices")
+        counted = {}
+        try:
+            for name in power:
+                events, span = counts[name][:2]
+                counted[name] = 1e3 * sum(macro_energy.price(events, span, memories, reference,
+                                                             tables[corner]).values())
+                power[name] += counted[name] - timer[name]
+        except (KeyError, gate_netlist.Unreadable) as error:
+            print(f"supply step: ERROR: {corner}: cannot price the SRAMs of every slice: {error}")
+            failed = True
+            continue
+        if "settled_window" in power:
+            print(f"supply step: {corner}: SRAM internal power in back-to-back windows {counted['settled_window']:.1f} "
+                  f"mW counted transition by transition, against the timer's {timer['settled_window']:.1f} mW")
         needed = {"settled_idle", "settled_window", "settled_after"}
         if not needed <= set(power) or not any(name.startswith("open_") for name in power):
             print(f"supply step: ERROR: {log} lacks slices")
@@ -138,11 +210,18 @@ def main():
     parser.add_argument("--before", type=int, default=16, help="cycles before each edge")
     parser.add_argument("--after", type=int, default=48, help="cycles after each edge")
     parser.add_argument("--output")
+    parser.add_argument("--slices", help="the folder of the slices' VCDs, for the summary")
+    parser.add_argument("--def", dest="def_path", help="the layout's DEF, whose SRAMs the summary counts")
+    parser.add_argument("--liberty", action="append", default=[],
+                        help="CORNER:LIBERTY of the SRAMs, the corner named as its log is")
     arguments = parser.parse_args()
     if arguments.summary:
         if not arguments.voltages or len(arguments.voltages) != len(arguments.summary):
             sys.exit("supply step: give one voltage for each log")
-        summarize(arguments.summary, arguments.voltages, arguments.pads)
+        if not arguments.slices or not arguments.def_path:
+            sys.exit("supply step: the summary needs --slices and --def")
+        summarize(arguments.summary, arguments.voltages, arguments.pads, arguments.slices, arguments.def_path,
+                  arguments.liberty)
         return
     if not arguments.vcd or not arguments.output:
         sys.exit("supply step: give a VCD and an output folder")

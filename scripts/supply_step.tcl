@@ -10,7 +10,7 @@ read_def $::env(POWER_DEF)
 read_sdc $::env(POWER_SDC)
 read_spef $::env(POWER_SPEF)
 
-# Report the total and the pads' part of each slice
+# Report the total, the pads' part and the SRAMs' internal part of each slice
 foreach {name vcd} $::env(POWER_RUNS) {
   read_vcd -scope $::env(POWER_SCOPE) $vcd
   set listing $::env(POWER_OUTPUT)/$name.power
@@ -20,6 +20,7 @@ foreach {name vcd} $::env(POWER_RUNS) {
   close $file
   set total ""
   set pads ""
+  set macros ""
   foreach line [split $report "\n"] {
     if {[regexp {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> value]} {
       set total $value
@@ -27,10 +28,15 @@ foreach {name vcd} $::env(POWER_RUNS) {
     if {[regexp {^Pad\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> value]} {
       set pads $value
     }
+    if {[regexp {^Macro\s+(\S+)} $line -> value]} {
+      set macros $value
+    }
   }
-  if {$total eq "" || $pads eq ""} {
-    puts "supply step: ERROR: no total or pad power for $name in $listing"
+  if {$total eq "" || $pads eq "" || $macros eq ""} {
+    puts "supply step: ERROR: no total, pad or SRAM power for $name in $listing"
     exit 1
   }
-  puts [format "slice %s core %.4f mW pads %.4f mW" $name [expr {($total - $pads) * 1e3}] [expr {$pads * 1e3}]]
+  # The SRAMs' internal power is printed apart, for the summary to replace by their counted transitions
+  puts [format "slice %s core %.4f mW pads %.4f mW sram_internal %.4f mW" $name [expr {($total - $pads) * 1e3}] \
+    [expr {$pads * 1e3}] [expr {$macros * 1e3}]]
 }
