@@ -102,8 +102,14 @@ HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture mbist
 
-$(HANDOFF_DIR)/paut_chip_typ.spef $(HANDOFF_DIR)/paut_chip_logic.v $(HANDOFF_DIR)/paut_chip_physical.v $(HANDOFF_DIR)/paut_chip.lef &: $(FLOW_BUILD)/final.odb flow/handoff.tcl $(FLOW_COMMON)
+$(HANDOFF_DIR)/paut_chip_logic.v $(HANDOFF_DIR)/paut_chip_physical.v $(HANDOFF_DIR)/paut_chip.lef &: $(FLOW_BUILD)/final.odb flow/handoff.tcl $(FLOW_COMMON)
 	$(call run_layout,flow/handoff.tcl,8_1_handoff,HANDOFF_DIR=$(HANDOFF_DIR))
+
+# Extract the typical parasitics from the final DEF, which final.odb stands for, with the extractor that sign-off uses
+$(HANDOFF_DIR)/paut_chip_typ.spef: $(FLOW_BUILD)/final.odb flow/handoff_spef.tcl
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/logs
+	set -o pipefail; ROUTED_DEF=$(FLOW_BUILD)/final.def SPEF=$@ openroad -no_splash -threads $(FLOW_THREADS) -exit flow/handoff_spef.tcl 2>&1 \
+	  | tee $(FLOW_BUILD)/logs/8_1_handoff_spef.log
 
 $(HANDOFF_DIR)/paut_chip_slow.spef $(HANDOFF_DIR)/paut_chip_fast.spef: $(HANDOFF_DIR)/paut_chip_%.spef: $(HANDOFF_DIR)/paut_chip_typ.spef flow/spef_corner.py
 	$(PYTHON) flow/spef_corner.py $< $* $@

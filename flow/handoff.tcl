@@ -12,11 +12,6 @@ write_abstract_lef -bloat_occupied_layers $handoff/paut_chip.lef
 # Write the netlist of every placed cell with its supplies, for layout checks
 write_verilog -include_pwr_gnd $handoff/paut_chip_physical.v
 
-# Extract the routed wires with the kit's rules, as the typical corner's parasitics
-flow_extract_for_spef $::env(EXTRACTION_RULES)
-write_spef $handoff/paut_chip_typ.spef
-puts "handoff: wrote the typical parasitics to $handoff/paut_chip_typ.spef"
-
 # Drop the physical cells by their LEF class (fill, decap, taps and the pad ring's corners and fillers) and write
 # the netlist for timing and simulation. The antenna diodes stay, because they load routed nets that the SPEF names.
 # Nothing is saved after this.

@@ -37,14 +37,19 @@ foreach file [list $netlist $spef $sdc $chip_lib] {
   }
 }
 
-# Read the kit's Liberty of this corner: cells, pads and SRAMs
+# Read the kit's Liberty of this corner: cells, pads and SRAMs. HANDOFF_CELL_LIBERTY names another folder for the
+# cells' views, such as the copy that the sign-off command reads.
 set corner_views {
   slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
   typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $corner_views $corner] cells pads sram
-read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
+set cell_liberty $kit/sg13g2_stdcell/lib
+if {[info exists ::env(HANDOFF_CELL_LIBERTY)] && $::env(HANDOFF_CELL_LIBERTY) ne ""} {
+  set cell_liberty $::env(HANDOFF_CELL_LIBERTY)
+}
+read_liberty $cell_liberty/$cells.lib
 read_liberty $kit/sg13g2_io/lib/$pads.lib
 foreach macro $::env(SRAM_MACROS) {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$sram.lib
@@ -55,10 +60,11 @@ read_view read_verilog $netlist
 read_view link_design paut_chip
 read_view read_spef $spef
 read_view read_sdc $sdc
-puts "handoff check: read $netlist, $spef and $sdc"
+puts "handoff check: read $netlist, $spef and $sdc, with the cells' Liberty from $cell_liberty"
 
 # Check that every net with a load carries parasitics. A driver whose net has no load (the unused read port of a
-# two-port SRAM) has no wire to extract, as at sign-off, which asks this of loaded nets alone.
+# two-port SRAM) has no wire to extract, as at sign-off, which asks this of loaded nets alone. Nor has the net from a
+# port to its pad, because the port's pin lies on the pad's own pin, and the extraction leaves it out.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
@@ -71,6 +77,7 @@ if {$partial > 0} {
   fail "$partial drivers have parasitics on part of their net only"
 }
 set unloaded 0
+set pad_ports 0
 set unannotated {}
 foreach line [split $text "\n"] {
   if {![string match " *" $line]} {
@@ -78,19 +85,31 @@ foreach line [split $text "\n"] {
   }
   set name [string trim $line]
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
     fail "the unannotated driver $name is not found in the netlist"
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+  if {$net eq ""} {
+    lappend unannotated $name
+    continue
+  }
+  set net_pins [get_pins -quiet -of_objects $net]
+  set net_ports [get_ports -quiet -of_objects $net]
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
       && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
     incr unloaded
+  } elseif {[llength $net_pins] == 1 && [llength $net_ports] == 1
+      && [get_name [[get_lib_cells -of_objects [get_cells -of_objects $net_pins]] liberty_library]] eq $pads} {
+    incr pad_ports
   } else {
     lappend unannotated $name
   }
 }
-if {$unloaded + [llength $unannotated] != $listed} {
-  fail "the parasitic annotation report lists $listed drivers, of which [expr {$unloaded + [llength $unannotated]}] were read"
+if {$unloaded + $pad_ports + [llength $unannotated] != $listed} {
+  fail "the parasitic annotation report lists $listed drivers, of which [expr {$unloaded + $pad_ports + [llength $unannotated]}] were read"
 }
 if {[llength $unannotated]} {
   fail "[llength $unannotated] drivers of loaded nets have no parasitics, such as [lrange $unannotated 0 9]"
@@ -153,5 +172,5 @@ if {$pins ne $ports} {
   fail "the pins of $chip_lib differ from the netlist's ports ([llength $pins] against [llength $ports])"
 }
 
-puts [format "handoff check: %s %s setup %+.3f ns, hold %+.3f ns, %d loaded nets unannotated (%d unloaded drivers allowed), %d unconstrained endpoints (%d forwarded clock ports allowed), timing view with %d pins" \
-  $corner $mode [expr {$setup * 1e9}] [expr {$hold * 1e9}] [llength $unannotated] $unloaded [llength $open] [llength $accepted] [llength $pins]]
+puts [format "handoff check: %s %s setup %+.3f ns, hold %+.3f ns, %d loaded nets unannotated (%d unloaded drivers and %d port-to-pad nets allowed), %d unconstrained endpoints (%d forwarded clock ports allowed), timing view with %d pins" \
+  $corner $mode [expr {$setup * 1e9}] [expr {$hold * 1e9}] [llength $unannotated] $unloaded $pad_ports [llength $open] [llength $accepted] [llength $pins]]
