@@ -11,11 +11,6 @@ proc flow_extract {rules} {
   extract_parasitics -for_timing -allow_connection_faults -ext_model_file $rules
 }
 
-# Extract the routed wires for a SPEF file, with the same allowance
-proc flow_extract_for_spef {rules} {
-  extract_parasitics -allow_connection_faults -ext_model_file $rules
-}
-
 # Bound the tree builder's skew, which it otherwise spends on data paths
 proc flow_clock_tree_options {skew} {
   return [list -max_skew $skew]
