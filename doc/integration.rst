@@ -227,7 +227,7 @@ handoff-check``.
    * - Parasitics
      - ``paut_chip_slow.spef``, ``paut_chip_typ.spef``, ``paut_chip_fast.spef``
      - slow, typical, fast
-     - OpenSTA: every loaded net annotated
+     - OpenSTA: every loaded net annotated, but for the nets from the ports to their pads
    * - Liberty timing model of the ports (functional mode)
      - ``paut_chip_slow.lib``, ``paut_chip_typ.lib``, ``paut_chip_fast.lib``
      - slow, typical, fast
@@ -242,41 +242,122 @@ cells and the pad ring's four corners on this chip. It keeps the 12 antenna diod
 and the SPEF names their pins. Each timing model and each SDC is written in a session of its own, because a
 session with several corners loaded gives a fast model the slow clock-to-output.
 
-The parasitics are extracted once with the kit's OpenRCX rules (``IHP_rcx_patterns.rules``), as sign-off extracts
-them. That file holds a single, typical model, so no corner can be extracted on its own. The slow and fast SPEF
-scale every capacitance of the typical extraction by 1.12 and 0.88 and keep its resistance, which is how the
-sign-off timing derives those corners. The kit's min and max rules beside it are not used, because sign-off does
-not time with them. Note that resistance therefore does not follow the corner in any of these views.
+The parasitics are extracted once by OpenRCX in OpenROAD, from the final DEF with the kit's rules
+(``IHP_rcx_patterns.rules``), as sign-off extracts them. The typical SPEF equals the one of the sign-off command's
+run on the same layout, apart from its header. The rules file holds a single, typical model, so no corner can be
+extracted on its own. The slow and fast SPEF scale every capacitance of the typical extraction by 1.12 and 0.88 and
+keep its resistance, which is how the sign-off timing derives those corners. The kit's min and max rules beside it
+are not used, because sign-off does not time with them. Note that resistance therefore does not follow the corner
+in any of these views. The router's own extraction is not used here, because it gives more capacitance than OpenRCX
+(Tools, section "Known behaviour").
 
 The read-back times each corner and mode in an OpenSTA session of its own. It fails on a missing or empty view, a
-read that fails or warns, a loaded net without parasitics, an unconstrained endpoint or no timed path. Two
-exceptions are allowed, as in the flow: the ``out_clk`` port, which is a forwarded clock's source, and the 192
-unused read-port outputs (``A_DOUT``) of the eight two-port SRAMs, whose nets have no load and no wire. A
-truncated SPEF makes it fail, as ``tests/cases/checks`` describes.
+read that fails or warns, a loaded net without parasitics, an unconstrained endpoint or no timed path. Three
+exceptions are allowed: the ``out_clk`` port, which is a forwarded clock's source, the 192 unused read-port outputs
+(``A_DOUT``) of the eight two-port SRAMs, whose nets have no load and no wire, and the 70 nets from a port to its pad,
+which join by pin shapes alone and which OpenRCX leaves out. A truncated SPEF, or one without the net behind a pad's
+core pin, makes it fail, as ``tests/cases/checks`` describes.
 
-A run on the layout of the sign-off run at commit 6c802c5 (``runs/closure_signoff.rst``), after the read-back was
-added, gave these lines. Its slack is not the sign-off figure: the worst slow setup reads +0.898 ns here and
-+1.014 ns in the sign-off command, and the fast hold +0.043 ns against +0.068 ns. The cause of the difference was
-not analysed, and the sign-off command's figures in the README are the ones that count.
+The read-back reads the cells' Liberty from the kit (``libs.ref``), as the flow does. You can point
+``HANDOFF_CELL_LIBERTY`` at another folder of the same files, such as the copy in the open flow's platform folder
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), which is the one that the sign-off command reads.
+
+Slack against the sign-off command
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first read-back, on the layout of the sign-off run at commit 6c802c5 (``runs/closure_signoff.rst``), gave a
+worst slow setup slack of +0.898 ns and a fast hold slack of +0.043 ns, where the sign-off command gave +1.014 ns
+(func and mbist, slow) and +0.068 ns (shift and capture, fast). The netlist, the expanded SDC with its 5% derates,
+the clock propagation, CRPR and the corner scaling of the SPEF are the same in both. Two inputs were not:
+
+- The SPEF came from the router's own extraction, with a median of 6.9% more capacitance per net than OpenRCX and
+  4.1% more in total. This was a fault of the views, and commit 342d2e3 extracts them with OpenRCX instead.
+- The cells' Liberty differs in revision. The kit's files are revision 0.1.4, and give each input pin a capacitance
+  range, of which the timer takes the top for late arrivals and the bottom for early ones. The sign-off command
+  reads revision 0.1.3 from the open flow's platform folder, where each range is a single value. The delay tables of
+  the two agree within 0.1%. The read-back gives the same slack with revision 0.1.4 and its ranges deleted as
+  with revision 0.1.3.
 
 .. code-block:: text
 
-   handoff check: slow func setup +0.898 ns, hold +0.256 ns, 0 loaded nets unannotated (192 unloaded drivers allowed), 0 unconstrained endpoints (1 forwarded clock ports allowed), timing view with 70 pins
-   handoff check: slow shift setup +3.125 ns, hold +0.236 ns, ...
-   handoff check: slow capture setup +3.125 ns, hold +0.236 ns, ...
-   handoff check: slow mbist setup +0.898 ns, hold +0.256 ns, ...
-   handoff check: typ func setup +2.664 ns, hold +0.150 ns, ...
-   handoff check: typ shift setup +5.652 ns, hold +0.114 ns, ...
-   handoff check: typ capture setup +5.652 ns, hold +0.114 ns, ...
-   handoff check: typ mbist setup +2.664 ns, hold +0.150 ns, ...
-   handoff check: fast func setup +3.593 ns, hold +0.087 ns, ...
-   handoff check: fast shift setup +6.910 ns, hold +0.043 ns, ...
-   handoff check: fast capture setup +6.910 ns, hold +0.043 ns, ...
-   handoff check: fast mbist setup +3.593 ns, hold +0.087 ns, ...
+   sg13g2_xnor2_1, pin A, slow corner
+     revision 0.1.3:  rise_capacitance_range (0.00524664, 0.00524664);
+     revision 0.1.4:  rise_capacitance_range (0.00462678, 0.00632694);
+
+The read-back's worst setup path, from ``u_core.u_line.accumulate_phase_q[1]`` to
+``u_core.u_line.g_line[3].g_built.u_mac.line_sample_q[17]`` at the slow corner in functional mode, shows both
+causes. The sign-off command lists this endpoint at +1.311 ns. Its worst path is the read of an SRAM of the delay
+lanes, at +1.014 ns. The figures below come from OpenSTA sessions that read the views as the read-back does and then
+report this path (``report_checks -to``), on the views from before and after commit 342d2e3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - SPEF
+     - Cells' Liberty
+     - Data arrival
+     - Slack
+   * - Router's extraction
+     - kit, revision 0.1.4
+     - 9.589 ns
+     - +0.898 ns
+   * - Router's extraction
+     - platform copy, revision 0.1.3
+     - 9.266 ns
+     - +1.234 ns
+   * - OpenRCX
+     - kit, revision 0.1.4
+     - 9.495 ns
+     - +0.975 ns
+   * - OpenRCX
+     - platform copy, revision 0.1.3
+     - 9.173 ns
+     - +1.311 ns
+
+At the fast corner in shift mode, the hold path from ``u_core.u_link_rx.u_fifo.g_entry[5].data_q[32]`` to the scan
+input of ``u_core.u_delay.g_lane[3].u_lane.previous_q[29]`` is the sign-off command's worst. With revision 0.1.4 its
+launch clock arrives 14 ps earlier and its capture clock 13 ps later, as the bottom and the top of the ranges load the
+two branches of the tree, and its slack falls from +0.068 ns to +0.047 ns.
+
+``make handoff`` at commit 342d2e3 rebuilt the views from the same layout and read them back with the kit's Liberty.
+It gave these lines.
+
+.. code-block:: text
+
+   handoff check: slow func setup +0.975 ns, hold +0.255 ns, 0 loaded nets unannotated (192 unloaded drivers and 70 port-to-pad nets allowed), 0 unconstrained endpoints (1 forwarded clock ports allowed), timing view with 70 pins
+   handoff check: slow shift setup +3.139 ns, hold +0.239 ns, ...
+   handoff check: slow capture setup +3.139 ns, hold +0.239 ns, ...
+   handoff check: slow mbist setup +0.975 ns, hold +0.255 ns, ...
+   handoff check: typ func setup +2.683 ns, hold +0.150 ns, ...
+   handoff check: typ shift setup +5.662 ns, hold +0.117 ns, ...
+   handoff check: typ capture setup +5.662 ns, hold +0.117 ns, ...
+   handoff check: typ mbist setup +2.683 ns, hold +0.150 ns, ...
+   handoff check: fast func setup +3.604 ns, hold +0.086 ns, ...
+   handoff check: fast shift setup +6.928 ns, hold +0.045 ns, ...
+   handoff check: fast capture setup +6.928 ns, hold +0.045 ns, ...
+   handoff check: fast mbist setup +3.604 ns, hold +0.086 ns, ...
    handoff check: abstract paut_chip 2560.000 x 2560.000 um with 74 pins, physical netlist of 109330 cells (76603 fill) with the same 74 ports
    handoff check: gds top cell paut_chip, bounding box (0.000, 0.000) to (2560.000, 2560.000) um, 2560.000 x 2560.000 um, 607 cells, 58 layers
    handoff check: 14 of 14 read-backs passed
 
 Every line elided with ``...`` ended as the first one did. The functional and MBIST constraints expand to the same
-SDC, so their figures agree. The read-back takes about a minute on four cores,
-and writing the views half a minute.
+SDC, so their figures agree. ``make handoff-check`` on the same views with ``HANDOFF_CELL_LIBERTY`` set to the
+platform copy gave every one of the 24 setup and hold figures of the sign-off command to the picosecond, such as
+these lines. The worst slow functional setup path and the worst fast shift hold path were compared as well, and
+their arrival and required times equal those of the sign-off reports.
+
+.. code-block:: text
+
+   handoff check: slow func setup +1.014 ns, hold +0.278 ns, ...
+   handoff check: fast shift setup +6.945 ns, hold +0.068 ns, ...
+
+The difference that remains with the kit's Liberty is therefore the revision of the cells' views alone. The hand-off
+carries no Liberty of the cells, so an integrator times it with whatever revision of the kit they use. On this layout
+revision 0.1.4 leaves 0.039 ns less setup slack and 0.023 ns less hold slack than the sign-off command's figures, and
+both are still met. The sign-off command's figures in the README are the ones that count.
+
+The clock tree and power checks also read the hand-off SPEF. Their figures in the README were made with the
+router's extraction, and they were not run again on the OpenRCX views.
+
+The read-back takes about a minute on four cores, and writing the views under a minute.
