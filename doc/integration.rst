@@ -274,9 +274,9 @@ the clock propagation, CRPR and the corner scaling of the SPEF are the same in b
   4.1% more in total. This was a fault of the views, and commit 342d2e3 extracts them with OpenRCX instead.
 - The cells' Liberty differs in revision. The kit's files are revision 0.1.4, and give each input pin a capacitance
   range, of which the timer takes the top for late arrivals and the bottom for early ones. The sign-off command
-  reads revision 0.1.3 from the open flow's platform folder, where each range is a single value. The delay tables of
-  the two agree within 0.1%. The read-back gives the same slack with revision 0.1.4 and its ranges deleted as
-  with revision 0.1.3.
+  reads revision 0.1.3 from the open flow's platform folder, where each range is a single value. Their tables differ
+  only slightly, since the read-back gives the same worst slack, to 0.1 ps, with revision 0.1.4 and its ranges
+  deleted as with revision 0.1.3.
 
 .. code-block:: text
 
