@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
 plan. Each finding below was shown with a failing case. Findings R1 to R14 came from the first review, and S1 to S6
 from a second reading of the plan. T1 to T8 came from a reading of the signed-off design's scripts, constraints and
-records, and each was then run. The table gives the fix that the specification and the RTL carry, and the test or
-run that covers it. Bench runs are named by their ``+test`` plusarg.
+records, and each was then run. T9 and T10 came from a reading of that design's power and hand-off reports. The
+table gives the fix that the specification and the RTL carry, and the test or run that covers it. Bench runs are
+named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,20 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        path at the fast corner, the placement is drawn coloured by unit, and the plan gives about 25,000 cells for
        four lines
      - record of the sign-off run, ``doc/images/placement_units.png``
+   * - T9
+     - The power check priced the SRAMs by the timer's conditional power, which takes an access's enables as
+       independent: a delay-lane SRAM read 2.46 mW where its counted accesses come to 4.75 mW (slow, partial load),
+       and full load read 35.1 mW instead of 48.0 mW
+     - medium
+     - The SRAMs' internal power is counted transition by transition from each run and priced by the Liberty group
+       whose condition holds; the supply step does the same. Idle became 9.8% and partial 49.7% of full load at slow
+     - ``make check-sram-energy`` in CI, own power check and supply step in ``make signoff``
+       (``runs/sram_energy.rst``)
+   * - T10
+     - The hand-off SPEF came from the router's extraction, with 4% more capacitance than sign-off's, and sign-off
+       timed with an older revision of the cell Liberty than the flow, so the read-back's slack differed from the
+       sign-off figures
+     - low
+     - The hand-off SPEF is extracted with the kit's OpenRCX rules, as sign-off extracts, and the sign-off
+       configuration names the kit's own cell Liberty at each corner
+     - hand-off read-back in ``make handoff``, sign-off ``timing`` (``doc/integration.rst``, hand-off views)

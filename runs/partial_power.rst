@@ -115,6 +115,11 @@ saving ("Core clock trunk against the tree builder's tree"). The partial-load ta
 ``signoff/pending`` with these figures.
 
 No trim of the logic that runs in every window can close the gap. With the whole link receiver taken out of both
-loads, the slow corner's ratio would still be (17.76 - 2.54) / (35.08 - 2.58) = 46.8%. The two running delay lanes
-and their SRAMs follow the number of enabled elements, so the budget on this schedule needs a cheaper delay line
-per element, not fewer clocked registers.
+loads, the slow corner's ratio would still be (17.76 - 2.54) / (35.08 - 2.58) = 46.8%.
+
+A cheaper delay line per element would not close it either, as this record first concluded. The running lanes draw
+50% of their full-load power, and the rest of the chip taken together draws about as much, so the ratio stays near
+50% whatever a lane costs. With the SRAMs' accesses counted one by one (``runs/sram_energy.rst``) the figures are
+49.7%, 49.6% and 49.4%, and the units whose work follows the enabled elements and lines come to 44.7% of their own
+full load at the slow corner. The link receiver alone then takes the ratio to 47.7%, so the budget on this schedule
+leaves no room for any logic that runs in every window.
