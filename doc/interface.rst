@@ -228,6 +228,13 @@ Configuration registers
 Registers are written only by committed register packets (type 0), so they change only between receive windows. They
 cannot be read back. A write to a register number that is not listed has no effect. Every register resets to zero.
 
+A window works with the registers as they were when its trigger was accepted, up to its status word. A register packet
+can be committed after ``rx_active`` falls while the window's last frames are still in the pipeline, which takes up to
+24 cycles (see `Latency`_). Its writes take effect from the next window. The line samples, envelope words and records
+of the draining window follow the registers of its own trigger, so a line that the packet enables gives no envelope
+byte and no record from that window's samples, and a line that it disables still gives both. A line enabled this way
+starts its envelope and tracking at the first sample of the next window, with ``e[-1] = 0`` as in every window.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 16 12 64
@@ -524,6 +531,9 @@ Requests that meet
      - Refused and counted
    * - Trigger during a window, or in the cycle a window closes
      - Refused and counted
+   * - Register packet committed while a window drains
+     - Takes effect from the next window. The draining window's envelope words and records follow the registers of
+       its own trigger (see `Configuration registers`_)
    * - Zone change and law load
      - The load of a bank starts only after the last frame of the bank's previous zone has left the line former. A
        zone shorter than 16 frames is not possible
