@@ -755,6 +755,8 @@ class ChipModel:
             raise CaseError("trigger too close to the previous frame to know frame 0")
         self._check_laws_written(settings)
         self.shot_count += 1
+
+        # Keep the registers of the trigger for the whole packet, because a packet may commit while the window drains
         self.window = Shot(
             number=self.shot_count,
             settings=settings,

@@ -303,6 +303,40 @@ def test_zero_blank_opens_the_next_gate_one_sample_on():
     assert model.track(levels, threshold=50, gate_start=4, gate_length=3, blank=0) == [5]
 
 
+def test_register_write_in_the_drain():
+    setup = dict(elements=0x0001, lines=0x1, zones=1, quads=4, threshold=100, gate_length=16, blank=4)
+    base = configured_chip_commands(setup, element=(1, 0, 1024), line=(1, 1024))
+    base += trigger() + idle(16)
+    for samples in impulse_frames(0, 12, 64):
+        base += commands_for_frame(samples)
+
+    # Enable line 1 five beats after the last frame, the earliest packet that surely finds the window closed
+    enable = commands_for_packet(model.PACKET_REGISTER, model.ENABLES, [0x30001])
+    after = idle(30) + trigger() + idle(16)
+    for samples in impulse_frames(0, 0, 64):
+        after += commands_for_frame(samples)
+    after += idle(8) + [model.Command(model.OPCODE_END)]
+    chip = model.ChipModel()
+    words = [word for _, word in chip.run(base + idle(5) + enable + after)]
+
+    # The draining window keeps line 0 alone, with its single record, and the next one has both lines
+    quiet = base + idle(5 + len(enable)) + [model.Command(model.OPCODE_END)]
+    alone = [word for _, word in model.ChipModel().run(quiet)]
+    assert words[:len(alone)] == alone
+    assert alone[0] == 0xA0040006 and len(alone) == 7
+    assert [shot.settings.line_enables for shot in chip.shots] == [0x1, 0x3]
+    assert words[7] == 0xA00C0007
+    assert words[12:14] == [0x00008000, 0x40008000]
+
+    # A packet that may arrive before the window has closed is rejected
+    try:
+        model.ChipModel().run(base + enable + after)
+    except model.CaseError as error:
+        assert "too close to the end of a window" in str(error)
+    else:
+        raise AssertionError("a packet at the end of the window was accepted")
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failures = 0
