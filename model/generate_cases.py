@@ -23,6 +23,7 @@ class CaseBuilder:
         self.rng = random.Random(seed)
         self.link_period = link_period_ns
         self.commands = []
+        self.model_commands = None
         self.goals = []
 
     # Raw commands
@@ -652,6 +653,83 @@ def build_reset():
     return case, goals
 
 
+def drain_schedule(case, early):
+    rng = case.rng
+    zones = 3
+    setup = dict(elements=0xFFFF, lines=0x1, zones=zones, quads=4, first=0, last=3,
+                 threshold=5000, gate_start=8, gate_length=26, blank=21, shift=8)
+    case.registers(model.register_words(**setup))
+    case.laws(model.PACKET_ELEMENT_LAW, echo_element_laws(rng, zones))
+    case.laws(model.PACKET_LINE_LAW, echo_line_laws(rng, zones))
+    case.settle()
+
+    # End each window with a strong echo, so that a tracker started in the drain would carry a high envelope over
+    def shot_frames():
+        echoes = wall_echoes(rng, rng.randint(6, 8), rng.randint(25, 27), (430, 390))
+        echoes.append((rng.randint(38, 40), 450))
+        return echo_frames(rng, zones * 16, echoes, noise=24)
+
+    # Write registers right after each window, while its last frames are still in the pipeline
+    # Five idle beats are the fewest after which the packet is sure to find the window closed. The waits differ, so
+    # the commits spread over the drain. The early schedule writes before the window instead.
+    changes = [
+        (5, model.ENABLES, [0xFFFF | 0x3 << 16]),
+        (6, model.ENABLES, [0xFFFF | 0xF << 16]),
+        (5, model.ENABLES, [0xFFFF | 0x1 << 16]),
+        (7, model.ENABLES, [0xFFFF | 0xE << 16]),
+        (8, model.ENABLES, [0x0FF0 | 0x5 << 16]),
+        (5, model.THRESHOLD, [3500, 4 | 30 << 16, 12, 7]),
+        (6, model.ENABLES, [0xFFFF | 0xA << 16]),
+    ]
+    windows = [shot_frames() for _ in range(len(changes) + 1)]
+    for frames, (wait, address, words) in zip(windows, changes):
+        if early:
+            case.idle(wait)
+            case.registers(words, address=address)
+            case.settle()
+        case.shot(frames)
+        if not early:
+            case.idle(wait)
+            case.registers(words, address=address)
+            case.settle()
+    case.shot(windows[-1])
+    case.idle(8)
+    case.end()
+
+
+def build_drain():
+    case = CaseBuilder("drain", seed=1010)
+    drain_schedule(case, early=False)
+
+    def goals(chip):
+        shots = chip.shots
+        enables = [shot.settings.line_enables for shot in shots]
+        case.require(len(shots) == 8, "eight windows")
+        case.require(enables == [0x1, 0x3, 0xF, 0x1, 0xE, 0x5, 0x5, 0xA], "each drained write in the next window")
+        case.require(shots[5].settings.element_enables == 0x0FF0, "fewer elements after a drained write")
+        case.require(shots[6].settings.threshold == 3500 and shots[6].settings.shift == 7,
+                     "tracking registers after a drained write")
+        for number in range(1, len(shots)):
+            added = enables[number] & ~enables[number - 1]
+            found = [record for record in shots[number].records if added >> record.line & 1 and record.intervals]
+            case.require(len(found) == bin(added).count("1"), f"echoes on every line enabled after window {number}")
+    return case, goals
+
+
+def build_drain_early():
+    # Keep the drain case's commands, with the words that a chip gives if each write acts on the draining window
+    case = CaseBuilder("drain", seed=1010)
+    drain_schedule(case, early=False)
+    early = CaseBuilder("drain", seed=1010)
+    drain_schedule(early, early=True)
+    case.model_commands = early.commands
+
+    def goals(chip):
+        enables = [shot.settings.line_enables for shot in chip.shots]
+        case.require(enables == [0x3, 0xF, 0x1, 0xE, 0x5, 0x5, 0xA, 0xA], "each write one window early")
+    return case, goals
+
+
 CASES = [
     ("workload", build_workload),
     ("saturation", build_saturation),
@@ -662,6 +740,8 @@ CASES = [
     ("delays", build_delays),
     ("link_phase", build_link_phase),
     ("reset", build_reset),
+    ("drain", build_drain),
+    ("checks/drain_early", build_drain_early),
 ]
 
 
@@ -673,7 +753,7 @@ def generate(folder, names):
         print(f"{name}: building", flush=True)
         case, goals = build()
         chip = model.ChipModel(link_period_ns=case.link_period)
-        words = chip.run(case.commands)
+        words = chip.run(case.model_commands or case.commands)
         goals(chip)
         missed = [message for met, message in case.goals if not met]
         for message in missed:
