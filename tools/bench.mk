@@ -10,7 +10,7 @@ BENCH_PERIOD_NS ?= 8.7
 BENCH_RUN_SECONDS ?= 600
 
 # Runs, each selected by +test and +case
-BENCH_RUNS ?= workload saturation partial idle laws packets delays link_phase reset jtag_mbist test_mode
+BENCH_RUNS ?= workload saturation partial idle laws packets delays link_phase reset drain jtag_mbist test_mode
 
 # The white-box bench, the same testbench with its checks inside the chip, as the sign-off configuration lists it
 WHITE_BOX_SETTING = python3 -c 'import tomllib; \
