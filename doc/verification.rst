@@ -54,6 +54,12 @@ You select a run with ``+test=NAME``. Each run ends with ``BENCH PASS`` or stops
        the reset state throughout, and after the restart no window opens and no byte leaves while the rest of the
        window's frames arrive. A configuration and a window with zero counts in the status word follow
      - R1, R7
+   * - ``drain``
+     - Eight windows, each ended by a strong echo. After each of the first seven a register packet reaches the pins
+       4 to 12 cycles after ``rx_active`` falls, so it is committed while the window's last frames are in the
+       pipeline. The writes enable and disable lines, change the element enables and the tracking registers. Fails
+       on the RTL, see Known weaknesses
+     -
    * - ``jtag_mbist``
      - IDCODE and BYPASS, the memory test of all 11 SRAMs, a request as a window closes, triggers refused until the
        laws are rewritten, ``rst_n`` and ``trst_n`` alone with the request held high, a second request edge inside
@@ -196,9 +202,72 @@ pins), and the level of ``out_clk`` in reset is not stated, so it is not checked
 behaves, including the memory test, is given only by the test clocking and the bypassed synchronizers in :doc:`plan`
 (Test).
 
-Trackers 1 to 3 run their timing stages only while their line's enable register is set, as their datapaths always
-did. A register packet that sets the enable while the last samples of a window are still in the pipeline starts
-that tracker in the middle of them. No run sends such a packet, so this case is not verified.
+A register packet committed while a window drains takes effect from the next window, and the draining window's
+envelope words and records follow the registers of its own trigger (:doc:`interface`, Configuration registers). The
+reference model keeps each window's registers from its trigger, which a self-check of the model shows with a write
+five beats after a window's last frame. The ``drain`` run checks the rule at the pins and fails on the RTL, so it is
+a listed miss. The first failed check is word 14 of the case, in cycle 592, whose first byte left in cycle 585.
+Window 1 runs line 0 alone, and a packet that enables line 1 reaches the pins 6 cycles after ``rx_active`` falls.
+The header announces 14 words, but after the record of line 0 the chip sends ``0x40000000``, an empty record of line
+1, where the status word ``0x00000000`` is expected. The simulator stops at the same word in the same cycle. The
+output link finds packet starts by the header's length, so ``out_start`` is misplaced from there on and the run
+reports no later window on its own. A copy of the bench with the error limit lifted printed every word of the same
+run, and aligned by window they show the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Window
+     - Write in its drain
+     - Words against the model
+   * - 1
+     - Enable line 1
+     - An extra empty record of line 1
+   * - 2
+     - Enable lines 2 and 3
+     - Extra empty records of lines 2 and 3
+   * - 3
+     - Disable lines 1 to 3
+     - The last envelope word holds line 0's byte alone, and the records of lines 1 to 3 are missing
+   * - 4
+     - Enable lines 1 to 3, disable line 0
+     - The records of lines 1 to 3 from window 3 take the place of line 0's record
+   * - 5
+     - Lines 0 and 2 alone, elements 4 to 11 alone
+     - The last envelope word has line 0's last byte of window 4 and no bytes of lines 1 and 3. The chip sends line
+       0's record of window 4 and line 2's record, where the records of lines 1, 2 and 3 are expected
+   * - 6
+     - THRESHOLD, GATE, BLANK and ENVELOPE
+     - As expected
+   * - 7
+     - Lines 1 and 3 alone
+     - The last envelope word has bytes of lines 1 and 3 and none of lines 0 and 2. The records of lines 1 and 3
+       from window 5 take the place of those of lines 0 and 2
+   * - 8
+     -
+     - As expected
+
+So the chip writes the last envelope word and the records of a window with the line enables that stand when it
+writes them, not with those of the window's trigger. The output packer masks the envelope bytes and selects the
+record slots with the live ENABLES register, and a disabled tracker's record register keeps its last record, which
+the packer sends once the line is enabled again. All other words match the model. In windows 2, 5 and 8 the lines
+enabled in the previous drain give the model's envelope and records, so in this run a tracker that starts its timing
+stages in the middle of the drained samples carries nothing into its next window. Nothing in the table comes from
+the element enables written after window 5 or the tracking registers written after window 6.
+
+The packet headers reach the pins 4 to 12 cycles after ``rx_active`` falls, and each commit follows once its payload
+beat has crossed the link FIFO. The writes after windows 3, 5 and 7 changed the last envelope word, which is written
+23 cycles after the fall, and the one after window 4 did not, so the commits land near the end of the drain, around
+the last line sample, the last envelope word and the records. A write early in the drain, while most of the last
+frames are still before the line former, needs a header that may still find the window open, and the model rejects
+such a case as timing-dependent. CONTROL, WINDOW and APERTURE are not written in a drain.
+
+The run is not in the sign-off command's bench list in ``design.json``, because the command draws no mutants and runs
+no netlist while any run fails. ``make bench-verilator`` and ``make bench-sim`` run it, and it stands in
+``signoff/pending``. It joins the list once it passes, and until then it counts for neither coverage nor mutants. Its
+bad input is ``tests/cases/checks/drain_early``, whose words are those of a chip that applies each write to the
+draining window. The run fails on word 0 of that case, a header with lines 0 and 1 where the chip sends line 0 alone.
 
 The white-box bench finds the clock gates and SRAM models by instance name. It was run on the RTL only. The netlist
 memory test shows fail reporting for one SRAM of each type (D2, L1 and O0), not for all 11.
