@@ -35,6 +35,7 @@ module output_packer #(
 
   logic        header_pending_q;
   logic [31:0] header_word_q;
+  logic [3:0]  packet_enable_q;
   logic        packet_open_q;
   logic        closing_q;
   logic [2:0]  close_line_q;
@@ -87,11 +88,22 @@ module output_packer #(
     end
   end
 
+  // Keep the line enables of the packet being written
+  // The header holds the enables of the window's trigger. A register packet may change the enables while the window
+  // drains, so the packet's envelope words and records follow the copy taken when its header is written.
+  always_ff @(posedge packer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_enable_q <= 4'd0;
+    end else if (header_write) begin
+      packet_enable_q <= header_word_q[21:18];
+    end
+  end
+
   // Pack one envelope byte per line
   always_comb begin
     envelope_word = 32'd0;
     for (int line = 0; line < NUM_LINES; line++) begin
-      envelope_word[8*line +: 8] = line_enable[line] ? envelope_byte[line] : 8'd0;
+      envelope_word[8*line +: 8] = packet_enable_q[line] ? envelope_byte[line] : 8'd0;
     end
   end
 
@@ -102,7 +114,7 @@ module output_packer #(
   assign record_write = closing_q
                         && !envelope_write
                         && (close_line_q < 3'(NUM_LINES))
-                        && line_enable[close_line_q[1:0]];
+                        && packet_enable_q[close_line_q[1:0]];
   assign status_write = closing_q
                         && !envelope_write
                         && (close_line_q == 3'(NUM_LINES));

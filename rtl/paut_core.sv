@@ -79,6 +79,20 @@ module paut_core #(
   logic [13:0]                   gate_length;
   logic [13:0]                   blank;
   logic [3:0]                    envelope_shift;
+  logic                          track_capture;
+  logic                          track_hold_clk;
+  logic [3:0]                    track_line_enable_q;
+  logic [17:0]                   track_threshold_q;
+  logic [13:0]                   track_gate_start_q;
+  logic [13:0]                   track_gate_length_q;
+  logic [13:0]                   track_blank_q;
+  logic [3:0]                    track_envelope_shift_q;
+  logic [3:0]                    track_line_enable;
+  logic [17:0]                   track_threshold;
+  logic [13:0]                   track_gate_start;
+  logic [13:0]                   track_gate_length;
+  logic [13:0]                   track_blank;
+  logic [3:0]                    track_envelope_shift;
 
   // Focal laws
   logic                          load_busy;
@@ -399,24 +413,62 @@ module paut_core #(
     .bist_fail(bist_fail[7:4])
   );
 
+  // Hold the trackers' registers for each window
+  // A register packet may commit as soon as the window closes, while its last line samples are still in the
+  // pipeline. As the line former does with its enables, the trackers take the registers with the window's first line
+  // sample and keep them to the window's end. No packet commits between the trigger and that sample.
+  assign track_capture = line_valid && line_first;
+
+  clock_gate u_track_hold_gate (
+    .clk        (clk),
+    .enable     (track_capture),
+    .test_enable(scan_en),
+    .gated_clk  (track_hold_clk)
+  );
+
+  always_ff @(posedge track_hold_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      track_line_enable_q    <= 4'd0;
+      track_threshold_q      <= 18'd0;
+      track_gate_start_q     <= 14'd0;
+      track_gate_length_q    <= 14'd0;
+      track_blank_q          <= 14'd0;
+      track_envelope_shift_q <= 4'd0;
+    end else begin
+      track_line_enable_q    <= line_enable;
+      track_threshold_q      <= threshold;
+      track_gate_start_q     <= gate_start;
+      track_gate_length_q    <= gate_length;
+      track_blank_q          <= blank;
+      track_envelope_shift_q <= envelope_shift;
+    end
+  end
+
+  assign track_line_enable    = track_capture ? line_enable : track_line_enable_q;
+  assign track_threshold      = track_capture ? threshold : track_threshold_q;
+  assign track_gate_start     = track_capture ? gate_start : track_gate_start_q;
+  assign track_gate_length    = track_capture ? gate_length : track_gate_length_q;
+  assign track_blank          = track_capture ? blank : track_blank_q;
+  assign track_envelope_shift = track_capture ? envelope_shift : track_envelope_shift_q;
+
   // Track the echoes of each line
   for (genvar line = 0; line < NUM_LINES; line++) begin : g_line
     thickness_tracker u_track (
       .clk(clk),
       .rst_n(core_rst_n),
       .scan_en(scan_en),
-      .line_enable(line_enable[line]),
+      .line_enable(track_line_enable[line]),
       .line_number(2'(line)),
       .line_sample(line_sample[line]),
       .line_valid(line_valid),
       .line_index(line_index),
       .line_first(line_first),
       .line_last(line_last),
-      .threshold(threshold),
-      .gate_start(gate_start),
-      .gate_length(gate_length),
-      .blank(blank),
-      .envelope_shift(envelope_shift),
+      .threshold(track_threshold),
+      .gate_start(track_gate_start),
+      .gate_length(track_gate_length),
+      .blank(track_blank),
+      .envelope_shift(track_envelope_shift),
       .envelope_byte(envelope_byte[line]),
       .envelope_valid(envelope_valid[line]),
       .record(record[line]),
