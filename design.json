@@ -80,6 +80,7 @@
       "+test=delays +case=delays",
       "+test=link_phase +case=link_phase",
       "+test=reset +case=reset",
+      "+test=drain +case=drain",
       "+test=jtag_mbist",
       "+test=test_mode"
     ]

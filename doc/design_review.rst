@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
 plan. Each finding below was shown with a failing case. Findings R1 to R14 came from the first review, and S1 to S6
 from a second reading of the plan. T1 to T8 came from a reading of the signed-off design's scripts, constraints and
-records, and each was then run. T9 and T10 came from a reading of that design's power and hand-off reports. The
-table gives the fix that the specification and the RTL carry, and the test or run that covers it. Bench runs are
-named by their ``+test`` plusarg.
+records, and each was then run. T9 and T10 came from a reading of that design's power and hand-off reports, and T11
+from a test written for a weakness that the verification plan listed. The table gives the fix that the
+specification and the RTL carry, and the test or run that covers it. Bench runs are named by their ``+test``
+plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +221,11 @@ named by their ``+test`` plusarg.
      - The hand-off SPEF is extracted with the kit's OpenRCX rules, as sign-off extracts, and the sign-off
        configuration names the kit's own cell Liberty at each corner
      - hand-off read-back in ``make handoff``, sign-off ``timing`` (``doc/integration.rst``, hand-off views)
+   * - T11
+     - A register packet committed while a window drains changed that window's last envelope word and records: the
+       packer masked and chose them with the live line enables, and the trackers read the live registers
+     - medium
+     - The packer keeps the enables of the packet's header, and the trackers hold their enables and tracking
+       registers from the window's first line sample to its end. The specification states that a window keeps the
+       registers of its trigger up to its status word
+     - bench ``drain``

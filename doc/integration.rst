@@ -258,9 +258,10 @@ exceptions are allowed: the ``out_clk`` port, which is a forwarded clock's sourc
 which join by pin shapes alone and which OpenRCX leaves out. A truncated SPEF, or one without the net behind a pad's
 core pin, makes it fail, as ``tests/cases/checks`` describes.
 
-The read-back reads the cells' Liberty from the kit (``libs.ref``), as the flow does. You can point
-``HANDOFF_CELL_LIBERTY`` at another folder of the same files, such as the copy in the open flow's platform folder
-(``$FLOW_HOME/platforms/ihp-sg13g2/lib``), which is the one that the sign-off command reads.
+The read-back reads the cells' Liberty from the kit (``libs.ref``), as the flow and, since commit f43b724, the
+sign-off command do. You can point ``HANDOFF_CELL_LIBERTY`` at another folder of the same files, such as the older
+copy in the open flow's platform folder (``$FLOW_HOME/platforms/ihp-sg13g2/lib``), which the sign-off command reads
+when its configuration names no cell Liberty.
 
 Slack against the sign-off command
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,7 +275,7 @@ the clock propagation, CRPR and the corner scaling of the SPEF are the same in b
   4.1% more in total. This was a fault of the views, and commit 342d2e3 extracts them with OpenRCX instead.
 - The cells' Liberty differs in revision. The kit's files are revision 0.1.4, and give each input pin a capacitance
   range, of which the timer takes the top for late arrivals and the bottom for early ones. The sign-off command
-  reads revision 0.1.3 from the open flow's platform folder, where each range is a single value. Their tables differ
+  read revision 0.1.3 from the open flow's platform folder, where each range is a single value. Their tables differ
   only slightly, since the read-back gives the same worst slack, to 0.1 ps, with revision 0.1.4 and its ranges
   deleted as with revision 0.1.3.
 
@@ -352,10 +353,12 @@ their arrival and required times equal those of the sign-off reports.
    handoff check: slow func setup +1.014 ns, hold +0.278 ns, ...
    handoff check: fast shift setup +6.945 ns, hold +0.068 ns, ...
 
-The difference that remains with the kit's Liberty is therefore the revision of the cells' views alone. The hand-off
-carries no Liberty of the cells, so an integrator times it with whatever revision of the kit they use. On this layout
-revision 0.1.4 leaves 0.039 ns less setup slack and 0.023 ns less hold slack than the sign-off command's figures, and
-both are still met. The sign-off command's figures in the README are the ones that count.
+The difference that remained with the kit's Liberty was therefore the revision of the cells' views alone. On this
+layout revision 0.1.4 leaves 0.039 ns less setup slack and 0.023 ns less hold slack than revision 0.1.3, and both
+are still met. Since commit f43b724 the sign-off configuration names the kit's own files at each corner, so that the
+sign-off command times what the flow built: ``signoff run --only timing`` on this layout then gave setup +0.975 ns and
+hold +0.045 ns, the read-back's figures. The hand-off carries no Liberty of the cells, so an integrator times it with
+whatever revision of the kit they use. The sign-off command's figures in the README are the ones that count.
 
 The clock tree and power checks also read the hand-off SPEF. Their figures in the README were made with the
 router's extraction, and they were not run again on the OpenRCX views.

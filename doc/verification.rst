@@ -57,8 +57,8 @@ You select a run with ``+test=NAME``. Each run ends with ``BENCH PASS`` or stops
    * - ``drain``
      - Eight windows, each ended by a strong echo. After each of the first seven a register packet reaches the pins
        4 to 12 cycles after ``rx_active`` falls, so it is committed while the window's last frames are in the
-       pipeline. The writes enable and disable lines, change the element enables and the tracking registers. Fails
-       on the RTL, see Known weaknesses
+       pipeline. The writes enable and disable lines, change the element enables and the tracking registers. Every
+       output word is compared with the model's
      -
    * - ``jtag_mbist``
      - IDCODE and BYPASS, the memory test of all 11 SRAMs, a request as a window closes, triggers refused until the
@@ -205,8 +205,9 @@ behaves, including the memory test, is given only by the test clocking and the b
 A register packet committed while a window drains takes effect from the next window, and the draining window's
 envelope words and records follow the registers of its own trigger (:doc:`interface`, Configuration registers). The
 reference model keeps each window's registers from its trigger, which a self-check of the model shows with a write
-five beats after a window's last frame. The ``drain`` run checks the rule at the pins and fails on the RTL, so it is
-a listed miss. The first failed check is word 14 of the case, in cycle 592, whose first byte left in cycle 585.
+five beats after a window's last frame. The ``drain`` run checks the rule at the pins. It failed on the RTL as it
+stood before commit 42d9013, and passes since. On the earlier RTL the first failed check was word 14 of the case, in
+cycle 592, whose first byte left in cycle 585.
 Window 1 runs line 0 alone, and a packet that enables line 1 reaches the pins 6 cycles after ``rx_active`` falls.
 The header announces 14 words, but after the record of line 0 the chip sends ``0x40000000``, an empty record of line
 1, where the status word ``0x00000000`` is expected. The simulator stops at the same word in the same cycle. The
@@ -248,10 +249,12 @@ run, and aligned by window they show the following.
      -
      - As expected
 
-So the chip writes the last envelope word and the records of a window with the line enables that stand when it
-writes them, not with those of the window's trigger. The output packer masks the envelope bytes and selects the
+So the chip wrote the last envelope word and the records of a window with the line enables that stood when it
+wrote them, not with those of the window's trigger. The output packer masked the envelope bytes and selected the
 record slots with the live ENABLES register, and a disabled tracker's record register keeps its last record, which
-the packer sends once the line is enabled again. All other words match the model. In windows 2, 5 and 8 the lines
+the packer sent once the line was enabled again. Since commit 42d9013 the packer takes the enables from the header
+of the packet that it writes, and the trackers take their enables and tracking registers with the window's first
+line sample and keep them to its end, as the line former does with its enables. All other words matched the model. In windows 2, 5 and 8 the lines
 enabled in the previous drain give the model's envelope and records, so in this run a tracker that starts its timing
 stages in the middle of the drained samples carries nothing into its next window. Nothing in the table comes from
 the element enables written after window 5 or the tracking registers written after window 6.
@@ -263,10 +266,9 @@ the last line sample, the last envelope word and the records. A write early in t
 frames are still before the line former, needs a header that may still find the window open, and the model rejects
 such a case as timing-dependent. CONTROL, WINDOW and APERTURE are not written in a drain.
 
-The run is not in the sign-off command's bench list in ``design.json``, because the command draws no mutants and runs
-no netlist while any run fails. ``make bench-verilator`` and ``make bench-sim`` run it, and it stands in
-``signoff/pending``. It joins the list once it passes, and until then it counts for neither coverage nor mutants. Its
-bad input is ``tests/cases/checks/drain_early``, whose words are those of a chip that applies each write to the
+The run is in the sign-off command's bench list in ``design.json`` since it passes, and ``make bench-verilator`` and
+``make bench-sim`` run it. The tracking registers written in a drain (after window 6) changed no word on the earlier
+RTL either, so the run does not show the trackers' new hold at work; only the line enables do. Its bad input is ``tests/cases/checks/drain_early``, whose words are those of a chip that applies each write to the
 draining window. The run fails on word 0 of that case, a header with lines 0 and 1 where the chip sends line 0 alone.
 
 The white-box bench finds the clock gates and SRAM models by instance name. It was run on the RTL only. The netlist

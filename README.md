@@ -68,14 +68,11 @@ corner's parasitics in the same run. The supply current step at a window's edges
   antenna check sees the gates behind the SRAMs' input pins. This is a limit of the kit's views.
 - The slow and fast parasitics are the typical extraction scaled, because the kit's extraction rules hold one
   corner.
-- The testbench's `drain` run fails. A register packet committed while a window drains changes that window's last
-  envelope word and its records, which must follow the registers of the window's trigger. The run stands in
-  `signoff/pending` and stays out of the sign-off command's bench list until it passes.
 - The remaining weaknesses of the verification are listed in `doc/verification.rst`.
 
-The RTL is frozen. Its last change is at commit fc7d07e, the last of the register-group gates that the power report
-called for. From there on an RTL change needs a reason from a report, a review or a failing test, written in its
-commit message.
+The RTL is frozen. Its last change is at commit 42d9013, which keeps a window's line enables and tracking registers
+through its drain, as the `drain` run showed was needed. From there on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.
 
 ## Using the repository
 
@@ -91,7 +88,7 @@ and Python 3, and the synthesis, layout, simulation and equivalence tools named 
 | `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
 | `make signoff` | Everything from nothing to GDS, the sign-off command's whole run and the own checks (about an hour, most of it the DRC) |
 | `make equivalence` | Proves the placed netlist equal to the RTL |
-| `make bench-verilator`, `make bench-sim` | The testbench's twelve runs and the white-box bench's six, in Verilator and in the simulator. The `drain` run fails, see Known limits |
+| `make bench-verilator`, `make bench-sim` | The testbench's twelve runs and the white-box bench's six, in Verilator and in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
 
 `make ci` checks the reference model and that the committed cases match it, prices a hand-made SRAM activity as the
