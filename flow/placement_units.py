@@ -22,7 +22,8 @@ UNITS = [
     ("delay lanes", 0x2ca02c, ["u_core.u_delay"]),
     ("law memory", 0xd62728, ["u_core.u_law"]),
     ("line former", 0x9467bd, ["u_core.u_line"]),
-    ("trackers", 0x8c564b, ["u_core.g_line[*].u_track"]),
+    # The trackers' per-window hold of their registers sits in the core's own scope
+    ("trackers", 0x8c564b, ["u_core.g_line[*].u_track", "u_core.u_track_hold_gate", "u_core"]),
     ("output path", 0xe377c2, ["u_core.u_packer", "u_core.u_obuf", "u_core.u_olink"]),
     ("control and test", 0x17becf, ["u_core.u_cfg", "u_core.u_shot", "u_core.u_tap", "u_core.u_mbist",
                                     "u_core.u_scan_out_mux", "u_core.u_reset_sync_core",
