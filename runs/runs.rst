@@ -111,6 +111,15 @@ linked from its name.
      - 6 tracks
      - 0
      - 643,237
+   * - :doc:`drain_signoff`
+     - 181d568
+     - GDS, sign-off
+     - +1.064
+     - 0.000
+     - +0.064
+     - 1 track
+     - 0
+     - 648,824
 
-Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks` and
-:doc:`partial_power`.
+Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks`,
+:doc:`partial_power` and :doc:`sram_energy`.

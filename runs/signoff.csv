@@ -1,17 +1,19 @@
 name,figure,value
+paut_chip,bench_drain_header_cycles_max,12
+paut_chip,bench_drain_header_cycles_min,4
 paut_chip,bench_frame_cycles,4
 paut_chip,bench_frame_latency_cycles,21
-paut_chip,cell_area_um2,643237
-paut_chip,core_area_um2,2.9318e+06
+paut_chip,cell_area_um2,648824
+paut_chip,core_area_um2,2.94486e+06
 paut_chip,die_area_um2,6.5536e+06
-paut_chip,excepted_endpoints,26348
+paut_chip,excepted_endpoints,26564
 paut_chip,exceptions,32
-paut_chip,hold_slack_ns,0.068007
+paut_chip,hold_slack_ns,0.06438
 paut_chip,max_delays_ns,98.7
 paut_chip,multicycles,3
 paut_chip,period_ns,8.7
-paut_chip,power_mw,55.5232
-paut_chip,setup_slack_ns,1.01411
-paut_chip,synth_cells,24806
-paut_chip,timed_endpoints,76828
-paut_chip,wire_length_um,2.21993e+06
+paut_chip,power_mw,55.7336
+paut_chip,setup_slack_ns,1.06365
+paut_chip,synth_cells,24984
+paut_chip,timed_endpoints,77696
+paut_chip,wire_length_um,2.21903e+06
