@@ -10,60 +10,68 @@ of 96 pads.
 
 The routed chip, and its placement coloured by unit.
 
-**Status: not signed off.** The sign-off command passes: `make signoff` rebuilt the chip from an empty build folder
-at commit 6c802c5 to a routed, filled and sealed GDS, and the command's whole run ended in `SIGNOFF PASS` with 29
-checks passed, the die-area goal included. One of the specification's budgets is missed, so the chip is not signed
-off with every budget met. The partial load (one line, eight elements) draws 50.6% of full-load power at the slow
-corner against 45%, since it now runs on the workload's own schedule of back-to-back windows. Its two running delay
-lanes alone come to 26 points, and the link receiver and the clock root run in every window. Three changes were
-tried (root and read-register gates, register-group gates, a clock trunk), and the miss stands in `signoff/pending`
-with its figures and cause. Every other own check passed in the same call. A second `make signoff` in a clean
-clone at commit 62b7bf3, with the hand-off views, the pin list and the later testbench, repeated every layout figure
-exactly (`runs/clean_checkout.rst`).
+**Status: not signed off.** The sign-off command passes: `make signoff` in a clean clone at commit 181d568 rebuilt
+the chip from an empty build folder and an empty home to a routed, filled and sealed GDS, and the command's whole
+run ended in `SIGNOFF PASS` with 28 checks passed, the die-area goal included (`runs/drain_signoff.rst`). One of the
+specification's budgets is missed, so the chip is not signed off with every budget met: the partial load (one line,
+eight elements) draws 49.7% of full-load power at the slow corner against 45%, on the workload's own schedule of
+back-to-back windows. The units whose work follows the enabled elements and lines come to 44.5% of their own full
+load by themselves, and the link receiver, which runs in every window, takes the ratio to 47.7%
+(`runs/partial_power.rst`, `runs/sram_energy.rst`). The miss stands in `signoff/pending`, and a decision on the
+budget is asked for there. Every other own check passed in the same call.
+
+Closed since the run at 6c802c5: a register packet committed while a window drains no longer changes that window's
+packet (the `drain` run, design review T11), the power check counts the SRAMs' accesses one by one (T9), the
+hand-off parasitics come from the kit's extraction rules and sign-off reads the kit's own cell Liberty (T10). Open:
+the partial-load budget. Release 1.0 is not made, because it needs a whole run with every own check passing.
 
 ## Targets and results
 
-Every figure below comes from that one `make signoff` call at commit 6c802c5, recorded in
-`runs/closure_signoff.rst`, unless the row names another run.
+Every figure below comes from that one `make signoff` call at commit 181d568, recorded in
+`runs/drain_signoff.rst`, unless the row names another run.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.014 ns (func and mbist, slow corner) | sign-off `slack` |
-| Hold, every mode and corner | no negative slack | +0.068 ns (shift and capture, fast corner) | sign-off `slack` |
+| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.064 ns (func and mbist, slow corner) | sign-off `slack` |
+| Hold, every mode and corner | no negative slack | +0.064 ns (shift and capture, fast corner) | sign-off `slack` |
 | Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off |
 | Latency beyond programmed delays | at most 24 cycles | 21 | bench `workload`, sign-off |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 (testbench and white-box bench). In the clean-checkout run at 62b7bf3: 29 of 30 and 20 of 20, the testbench alone 26 of 30 and 18 of 20 | sign-off `mutants` |
-| RTL coverage | 90% of lines and branches | 99.5% of lines, 96.8% of branches | sign-off `coverage` |
-| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,806 synthesized, 23,760 logic cells | sign-off `size` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 26 of 30 and 18 of 20 | sign-off `mutants` |
+| RTL coverage | 90% of lines and branches | 99.5% of lines, 97.1% of branches (the testbench alone 99.0%, 96.2%) | sign-off `coverage` |
+| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,984 synthesized, 23,986 logic cells | sign-off `size` |
 | Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` |
-| Starting utilization | 53% | 52.9% (58.5% routed) | own floorplan check, sign-off |
+| Starting utilization | 53% | 52.8% (58.4% routed) | own floorplan check, sign-off |
 | Clock insertion from the pad | at most 3.5 ns | 2.88 ns, slow corner, extracted wires | own clock tree check |
-| Clock skew | at most 0.6 ns | 0.42 ns over 5,262 flop and SRAM clock pins | own clock tree check |
+| Clock skew | at most 0.6 ns | 0.47 ns over 5,334 flop and SRAM clock pins | own clock tree check |
 | Link port registers | within 300 ps of their mean | pass at every corner | sign-off `clocks` |
-| Flops behind clock gates | at least 90% | 97.1% (5,886 of 6,063) | own gated-flop check |
-| Idle power / full load, slow, typical, fast | at most 15% | 12.8%, 12.3%, 12.0% | own power check |
-| Partial load / full load, slow, typical, fast | at most 45% | **50.6%, 50.4%, 50.2%, missed** | own power check |
-| Full-load power, typical | | 55.5 mW with pads, 42.0 mW without | sign-off `power`, own power check |
-| Static IR drop | at most 2% at 1.25 x full load | 0.35% | sign-off `ir` |
+| Flops behind clock gates | at least 90% | 97.1% (5,958 of 6,135) | own gated-flop check |
+| Idle power / full load, slow, typical, fast | at most 15% | 9.8%, 9.4%, 9.0% | own power check |
+| Partial load / full load, slow, typical, fast | at most 45% | **49.7%, 49.6%, 49.4%, missed** | own power check |
+| Full-load power, typical | | 57.3 mW of core and SRAMs, 14.2 mW of pads (the sign-off command's own figure: 55.7 mW with the pads) | own power check, sign-off `power` |
+| Static IR drop | at most 2% at 1.25 x full load | 0.32% at the sign-off command's power | sign-off `ir` |
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test |
 
 Power of the core cells and SRAMs on VDD, with the pads apart, from the final netlist's simulated activity and each
-corner's parasitics in the same run. The supply current step at a window's edges is in `doc/integration.rst`.
+corner's parasitics in the same run. The SRAMs' internal power is their accesses counted one by one and priced by
+their Liberty (`runs/sram_energy.rst`). The supply current step at a window's edges is in `doc/integration.rst`.
 
 | Load | Slow, core | Slow, pads | Typical, core | Typical, pads | Fast, core | Fast, pads |
 | --- | --- | --- | --- | --- | --- | --- |
-| Idle | 4.49 mW | 7.48 mW | 5.16 mW | 9.30 mW | 6.22 mW | 11.40 mW |
-| Partial load | 17.76 mW | 9.24 mW | 21.17 mW | 11.48 mW | 26.09 mW | 14.09 mW |
-| Full load | 35.08 mW | 11.45 mW | 41.99 mW | 14.24 mW | 51.99 mW | 17.47 mW |
+| Idle | 4.66 mW | 7.46 mW | 5.37 mW | 9.27 mW | 6.47 mW | 11.37 mW |
+| Partial load | 23.70 mW | 9.21 mW | 28.41 mW | 11.46 mW | 35.32 mW | 14.06 mW |
+| Full load | 47.66 mW | 11.43 mW | 57.34 mW | 14.21 mW | 71.57 mW | 17.44 mW |
 
 ## Known limits
 
 - The partial-load budget is missed, as above (`runs/partial_power.rst`).
-- The sign-off command counts only the testbench at a release, where the bar is 26 of 30. In the run of 6c802c5 the
-  testbench alone caught 25. A stopped-clock reset test added after it brings the testbench alone to 26 of 30 in the
-  clean-checkout run at 62b7bf3, which meets the bar with nothing to spare. The white-box bench, which
+- The sign-off command counts only the testbench at a release, where the bar is 26 of 30. The testbench alone
+  catches 26 of 30 in the run at 181d568, which meets the bar with nothing to spare. The white-box bench, which
   reaches inside the chip, catches most of the rest but counts only outside a release.
+- The sign-off command's power figure (55.7 mW at typical with the pads) is its own estimate, and its static drop is
+  judged at that figure. The own power check, which counts the SRAMs' accesses one by one, gives 57.3 mW of core and
+  SRAMs alone; how the command reaches its figure was not examined. Scaled to the counted power, the drop would be
+  about 0.45%, against 1.6% (an estimate, not a run).
 - The SRAMs' abstracts carry no antenna values, so neither the router's antenna repair nor the sign-off command's
   antenna check sees the gates behind the SRAMs' input pins. This is a limit of the kit's views.
 - The slow and fast parasitics are the typical extraction scaled, because the kit's extraction rules hold one
