@@ -61,7 +61,9 @@ Power
 
 The table gives the power of the core cells and SRAMs on VDD, and of the pads apart, for the three loads of the
 specification at each corner. Each figure is estimated from the activity of a simulation of the final netlist, with
-the extracted parasitics of that corner, in the ``make signoff`` run at commit 6c802c5 (``runs/closure_signoff.rst``).
+the extracted parasitics of that corner, in the ``make signoff`` run at commit 181d568 (``runs/drain_signoff.rst``).
+The SRAMs' internal power is their accesses counted one by one from the simulation and priced by their Liberty
+(``runs/sram_energy.rst``).
 Idle streams frames with no receive window, partial load is one line and eight elements, and full load is all 16
 elements and four lines, both on the same schedule of back-to-back windows. The partial load misses its budget of
 45% of full load.
@@ -78,26 +80,26 @@ elements and four lines, both on the same schedule of back-to-back windows. The 
      - Core, fast
      - Pads, fast
    * - Idle
-     - 4.49 mW
-     - 7.48 mW
-     - 5.16 mW
-     - 9.30 mW
-     - 6.22 mW
-     - 11.40 mW
+     - 4.66 mW
+     - 7.46 mW
+     - 5.37 mW
+     - 9.27 mW
+     - 6.47 mW
+     - 11.37 mW
    * - Partial load
-     - 17.76 mW
-     - 9.24 mW
-     - 21.17 mW
-     - 11.48 mW
-     - 26.09 mW
-     - 14.09 mW
+     - 23.70 mW
+     - 9.21 mW
+     - 28.41 mW
+     - 11.46 mW
+     - 35.32 mW
+     - 14.06 mW
    * - Full load
-     - 35.08 mW
-     - 11.45 mW
-     - 41.99 mW
-     - 14.24 mW
-     - 51.99 mW
-     - 17.47 mW
+     - 47.66 mW
+     - 11.43 mW
+     - 57.34 mW
+     - 14.21 mW
+     - 71.57 mW
+     - 17.44 mW
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). Pad power is that of the pad
 cells' own models with the constraints' output loads, and does not include the board. The chip saves power by
@@ -111,7 +113,7 @@ Current step at a receive window
 When a receive window opens, the delay lanes, line MACs and trackers start behind their clock gates, and when it
 closes they stop again after the pipeline drains. ``make supply-step`` cuts the full-load activity of the same run
 into slices of two core cycles around the opening of the first window and the closing of the sixth, and estimates
-the core power of each slice.
+the core power of each slice, with the SRAMs' accesses in each slice counted as in the power table.
 
 .. list-table::
    :header-rows: 1
@@ -121,31 +123,33 @@ the core power of each slice.
      - Typical
      - Fast
    * - Core power before the first window
-     - 9.2 mW
-     - 11.2 mW
+     - 11.4 mW
+     - 13.9 mW
    * - Core power over back-to-back windows
-     - 57.2 mW
-     - 71.3 mW
+     - 68.5 mW
+     - 85.4 mW
    * - Core power after the windows
-     - 4.5 mW
-     - 5.5 mW
+     - 5.6 mW
+     - 6.8 mW
    * - Step in VDD current, windows against after
-     - 43.9 mA
-     - 49.8 mA
+     - 52.4 mA
+     - 59.5 mA
    * - Step in each of the five VDD pads
-     - 8.8 mA
-     - 10.0 mA
+     - 10.5 mA
+     - 11.9 mA
    * - Largest change between two slices (17.4 ns)
-     - 44.0 mW, 2.1 mA/ns
-     - 56.0 mW, 2.4 mA/ns
+     - 28.6 mW, 1.4 mA/ns
+     - 35.2 mW, 1.5 mA/ns
 
-The current does not jump to its window level at once. When the window opens, it rises from about 7 mW to 36 mW in
-the first slice, as the slot timing, crossbar and lanes start, and reaches its full level over about 36 cycles while
-the lanes' pipelines and the line former fill. When the window closes it falls over about 30 cycles as the pipeline
-drains. The largest change between two slices, 2.1 mA/ns on VDD at the typical corner, is no larger than the changes
-between the cycles of a slot inside a window, which swing between about 35 and 86 mW. Shared over five VDD pads, that
-is about 0.4 mA/ns in each, or 0.4 mV across each nanohenry of bond wire and package in that pad's path. The board's
-decoupling sees an average step of 44 to 50 mA at each window edge, repeated with every shot.
+The current does not jump to its window level at once. When the window opens, it rises from about 7 mW to 36 mW over
+the first two slices, as the slot timing, crossbar and lanes start, and reaches its full level over about 36 cycles
+while the lanes' pipelines and the line former fill. When the window closes it falls over about 30 cycles as the
+pipeline drains. The largest change between two slices, 1.4 mA/ns on VDD at the typical corner, is no larger than
+the changes between the slices inside a window, which swing between about 35 and 90 mW. Shared over five VDD pads,
+that is about 0.3 mA/ns in each, or 0.3 mV across each nanohenry of bond wire and package in that pad's path. The
+board's decoupling sees an average step of 52 to 60 mA at each window edge, repeated with every shot. The figures
+before commit 909edff took the timer's estimate of the SRAMs, which gives about half of each access, and read a step
+of 44 to 50 mA.
 
 The gates that open the lanes and lines are the main source of the step, as clock gating and ungating are in
 "Di/dt Mitigation Method in Power Delivery Design & Analysis" (section "di/dt Mitigation concept"). Here the
@@ -360,7 +364,18 @@ sign-off command times what the flow built: ``signoff run --only timing`` on thi
 hold +0.045 ns, the read-back's figures. The hand-off carries no Liberty of the cells, so an integrator times it with
 whatever revision of the kit they use. The sign-off command's figures in the README are the ones that count.
 
-The clock tree and power checks also read the hand-off SPEF. Their figures in the README were made with the
-router's extraction, and they were not run again on the OpenRCX views.
+In the ``make signoff`` run at commit 181d568 (``runs/drain_signoff.rst``), where the sign-off command read the
+kit's Liberty too, the read-back gave the command's worst setup and hold slack exactly:
+
+.. code-block:: text
+
+   handoff check: slow func setup +1.064 ns, hold +0.267 ns, 0 loaded nets unannotated (192 unloaded drivers and 70 port-to-pad nets allowed), 0 unconstrained endpoints (1 forwarded clock ports allowed), timing view with 70 pins
+   handoff check: fast shift setup +6.683 ns, hold +0.064 ns, ...
+   handoff check: abstract paut_chip 2560.000 x 2560.000 um with 74 pins, physical netlist of 110156 cells (77197 fill) with the same 74 ports
+   handoff check: gds top cell paut_chip, bounding box (0.000, 0.000) to (2560.000, 2560.000) um, 2560.000 x 2560.000 um, 605 cells, 58 layers
+   handoff check: 14 of 14 read-backs passed
+
+The clock tree and power checks also read the hand-off SPEF. Their figures in the README come from that run, on the
+OpenRCX views.
 
 The read-back takes about a minute on four cores, and writing the views under a minute.

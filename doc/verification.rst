@@ -159,8 +159,9 @@ Known weaknesses
 ----------------
 
 The sign-off command's mutants, with the testbench and the white-box bench together, leave one survivor among the 30
-drawn over all modules and none among the 20 in control logic (29 of 30 and 20 of 20, in the clean-checkout ``make signoff``
-at commit 62b7bf3). The testbench alone catches 26 of 30 and 18 of 20 in that draw, which meets the
+drawn over all modules and none among the 20 in control logic (29 of 30 and 20 of 20, in the clean-checkout
+``make signoff`` runs at commits 62b7bf3 and 181d568, which drew the same mutants). The testbench alone catches 26 of
+30 and 18 of 20 in that draw, which meets the
 bars of 26 and 14 that the sign-off command applies to it alone at a release, with no margin over all modules. Five
 mutants are caught by the white-box bench alone, each through a clock gate or a fail bit that the pins do not show:
 the D2 bit of the fail map's mask (``mbist_faults``), the root gate enable of line MAC 0 and the read enable of the
