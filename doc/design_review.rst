@@ -155,8 +155,9 @@ plusarg.
        same schedule. On the workload's schedule the signed-off layout gave 52.1% against 45%
      - high
      - The partial case runs the workload's schedule with elements 0 to 7 and line 0. Register-group gates in shot
-       control, the packer, the line memories' read addresses and the disabled trackers bring it to about 50.6%.
-       The target is still missed and stays in the pending list: the two running delay lanes alone are 26 points
+       control, the packer, the line memories' read addresses and the disabled trackers brought it to 50.6%, and
+       49.7% with the SRAMs' accesses counted (T9). The target is still missed and stays in the pending list: the
+       units that follow the load come to 44.5% by themselves, and the link receiver adds 3 points
      - own power check, bench ``partial``, ``signoff/pending``
    * - T3
      - The specification puts the grid on Metal5, but Metal5 lay only over the SRAMs and the rows reached TopMetal1
