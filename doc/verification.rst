@@ -132,7 +132,9 @@ Checks on netlists
    * - Check
      - Method
    * - Equivalence
-     - The placed netlist is proved equal to the RTL in functional mode
+     - The placed netlist (in CI) and the final netlist (in ``make signoff``) are proved equal to the RTL in
+       functional mode, every compare point included. The sign-off command's own ``rtl`` check leaves about 300 of
+       its compare points, the lanes' interpolation registers, to random simulation; this proof covers them
    * - Gate-level testbench
      - The sign-off command runs every testbench run on the synthesized and the final netlist from random starts
    * - Scan shift

@@ -20,11 +20,13 @@ final=(
   CHECK_CLOCK_SPEF=build/handoff/paut_chip_slow.spef
   CHECKS_BUILD=build/checks_final
   PINOUT_DEF=build/flow/final.def
+  EQUIVALENCE_STAGE=final
 )
 
 steps=(
   "signoff-rebuild"
   "handoff"
+  "equivalence"
   "check-floorplan"
   "check-gated-flops"
   "check-scan-shift"
