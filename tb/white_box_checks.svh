@@ -83,6 +83,156 @@ function automatic void report_gate_closing();
   end
 endfunction
 
+// Tracker registers through each window
+// A window works with the registers that stood when its trigger was accepted, up to its status word. A packet may
+// commit in the drain, while the trackers still work on the window's last samples, so each tracker's enable and
+// tracking inputs must equal the registers at the trigger from the window's first line sample at the trackers to
+// the cycle in which tracker 0 gives the window's record. Tracker 0 forms a record in every window, whatever the
+// line enables.
+localparam int HOLD_LINES = 4;
+
+typedef struct {
+  int number;
+  logic [3:0] line_enable;
+  logic [17:0] threshold;
+  logic [13:0] gate_start;
+  logic [13:0] gate_length;
+  logic [13:0] blank;
+  logic [3:0] envelope_shift;
+} hold_setting_t;
+
+hold_setting_t hold_pending[$];
+hold_setting_t hold_expected;
+bit hold_active = 1'b0;
+bit hold_last_seen = 1'b0;
+int hold_age = 0;
+int hold_last_age = 0;
+int hold_accepted = 0;
+int hold_windows = 0;
+longint unsigned hold_cycles = 0;
+bit [5:0] hold_reported [HOLD_LINES];
+
+// Probe the inputs of each tracker
+logic [HOLD_LINES-1:0] hold_line_enable;
+logic [17:0] hold_threshold [HOLD_LINES];
+logic [13:0] hold_gate_start [HOLD_LINES];
+logic [13:0] hold_gate_length [HOLD_LINES];
+logic [13:0] hold_blank [HOLD_LINES];
+logic [3:0] hold_envelope_shift [HOLD_LINES];
+
+for (genvar line = 0; line < HOLD_LINES; line++) begin : g_hold_probe
+  assign hold_line_enable[line] = dut.u_core.g_line[line].u_track.line_enable;
+  assign hold_threshold[line] = dut.u_core.g_line[line].u_track.threshold;
+  assign hold_gate_start[line] = dut.u_core.g_line[line].u_track.gate_start;
+  assign hold_gate_length[line] = dut.u_core.g_line[line].u_track.gate_length;
+  assign hold_blank[line] = dut.u_core.g_line[line].u_track.blank;
+  assign hold_envelope_shift[line] = dut.u_core.g_line[line].u_track.envelope_shift;
+end
+
+// Report one input that differs from the registers at the trigger, once per window, tracker and input
+function automatic void hold_compare(input int line, input int field, input string name, input logic [17:0] seen,
+                                     input logic [17:0] expected);
+  string after;
+  if (seen === expected || hold_reported[line][field]) return;
+  hold_reported[line][field] = 1'b1;
+  after = $sformatf("%0d cycles after the first line sample", hold_age);
+  if (hold_last_seen) after = {after, $sformatf(", %0d after the last", hold_age - hold_last_age)};
+  fail($sformatf("tracker hold: window %0d, tracker %0d, %s is %0h, expected %0h from the trigger, %s",
+                 hold_expected.number, line, name, seen, expected, after));
+endfunction
+
+// Drop the windows at a core reset, which in test mode may come and go while clk stands still
+always @(negedge dut.u_core.core_rst_n) begin
+  hold_pending.delete();
+  hold_active = 1'b0;
+end
+
+// Compare every tracker's inputs in one cycle of the window
+function automatic void hold_step();
+  for (int line = 0; line < HOLD_LINES; line++) begin
+    hold_compare(line, 0, "line_enable", 18'(hold_line_enable[line]), 18'(hold_expected.line_enable[line]));
+    hold_compare(line, 1, "threshold", hold_threshold[line], hold_expected.threshold);
+    hold_compare(line, 2, "gate_start", 18'(hold_gate_start[line]), 18'(hold_expected.gate_start));
+    hold_compare(line, 3, "gate_length", 18'(hold_gate_length[line]), 18'(hold_expected.gate_length));
+    hold_compare(line, 4, "blank", 18'(hold_blank[line]), 18'(hold_expected.blank));
+    hold_compare(line, 5, "envelope_shift", 18'(hold_envelope_shift[line]), 18'(hold_expected.envelope_shift));
+  end
+  hold_cycles++;
+  if (dut.u_core.line_valid === 1'b1 && dut.u_core.line_last === 1'b1) begin
+    hold_last_seen = 1'b1;
+    hold_last_age = hold_age;
+  end
+  hold_age++;
+endfunction
+
+always @(negedge clk) begin
+  bit starting;
+  if (dut.u_core.core_rst_n !== 1'b1 || scan_en !== 1'b0 || pins_paused || finished) begin
+    hold_pending.delete();
+    hold_active = 1'b0;
+  end
+  else begin
+    starting = (dut.u_core.line_valid === 1'b1 && dut.u_core.line_first === 1'b1);
+
+    // Check the window up to the cycle of tracker 0's record
+    // The trackers take the next window's registers with its first line sample, so a record in that same cycle
+    // ends the check one cycle early.
+    if (hold_active && !starting) hold_step();
+    if (hold_active && dut.u_core.g_line[0].u_track.record_valid === 1'b1) begin
+      if (!hold_last_seen) fail($sformatf("tracker hold: window %0d has a record before its last line sample",
+                                          hold_expected.number));
+      hold_active = 1'b0;
+      hold_windows++;
+    end
+
+    // Start the window with its first line sample
+    if (starting) begin
+      if (hold_active) begin
+        fail($sformatf("tracker hold: window %0d has no record before the next first line sample",
+                       hold_expected.number));
+      end
+      if (hold_pending.size() == 0) begin
+        fail("tracker hold: a first line sample at the trackers with no accepted trigger");
+        hold_active = 1'b0;
+      end
+      else begin
+        hold_expected = hold_pending.pop_front();
+        hold_active = 1'b1;
+        hold_last_seen = 1'b0;
+        hold_age = 0;
+        foreach (hold_reported[line]) hold_reported[line] = '0;
+        hold_step();
+      end
+    end
+
+    // Take the registers as the trigger is accepted
+    if (dut.u_core.u_shot.trigger_accept === 1'b1) begin
+      hold_setting_t setting;
+      hold_accepted++;
+      setting.number = hold_accepted;
+      setting.line_enable = dut.u_core.u_cfg.line_enable;
+      setting.threshold = dut.u_core.u_cfg.threshold;
+      setting.gate_start = dut.u_core.u_cfg.gate_start;
+      setting.gate_length = dut.u_core.u_cfg.gate_length;
+      setting.blank = dut.u_core.u_cfg.blank;
+      setting.envelope_shift = dut.u_core.u_cfg.envelope_shift;
+      hold_pending.push_back(setting);
+    end
+  end
+end
+
+function automatic void report_tracker_hold();
+  if (hold_active || hold_pending.size() != 0) begin
+    fail($sformatf("tracker hold: %0d accepted windows did not reach their record",
+                   hold_pending.size() + int'(hold_active)));
+  end
+  if ((windows_done > 0 || hold_accepted > 0) && hold_windows == 0) begin
+    fail("tracker hold: windows ran, but none was checked from its first line sample to its record");
+  end
+  $display("tracker hold: %0d of %0d accepted windows checked over %0d cycles, %0d trackers with 6 inputs each",
+           hold_windows, hold_accepted, hold_cycles, HOLD_LINES);
+endfunction
+
 // Idle stream
 // From the first frame of the idle stream on, no lane, line or tracker root gate and no SRAM read gate may pass a
 // clock edge. The stream starts more than 60 cycles after the last packet, when its zone 0 reload is over.
