@@ -84,7 +84,8 @@ stage = "layout"
 reason = "the scan flops and chains are put in by the layout flow; functional mode holds scan_en and test_mode low"
 
 # The white-box bench: the testbench with its checks inside the chip, which bind to the kit's clock gate cells and SRAM
-# models. It runs the idle stream, the windows whose root gates must close, scan mode and the stuck-bit memory tests.
+# models. It runs the idle stream, the windows whose root gates must close, the drain whose trackers must keep the
+# window's registers, scan mode and the stuck-bit memory tests.
 [[extra_bench]]
 top = "paut_tb"
 files = ["tb/gate_monitor.sv", "tb/sram_fault.sv", "tb/paut_tb.sv"]
@@ -94,6 +95,7 @@ plusargs = [
   "+test=idle +case=idle",
   "+test=workload +case=workload",
   "+test=laws +case=laws",
+  "+test=drain +case=drain",
   "+test=jtag_mbist",
   "+test=test_mode",
   "+test=mbist_faults",
