@@ -88,7 +88,9 @@ endfunction
 // commit in the drain, while the trackers still work on the window's last samples, so each tracker's enable and
 // tracking inputs must equal the registers at the trigger from the window's first line sample at the trackers to
 // the cycle in which tracker 0 gives the window's record. Tracker 0 forms a record in every window, whatever the
-// line enables.
+// line enables. The check reads RTL signals by name, so it is built only with WHITE_BOX_RTL defined as well. The
+// sign-off command's mutant runs simulate a netlist in which only cells keep their names.
+`ifdef WHITE_BOX_RTL
 localparam int HOLD_LINES = 4;
 
 typedef struct {
@@ -232,6 +234,8 @@ function automatic void report_tracker_hold();
   $display("tracker hold: %0d of %0d accepted windows checked over %0d cycles, %0d trackers with 6 inputs each",
            hold_windows, hold_accepted, hold_cycles, HOLD_LINES);
 endfunction
+
+`endif
 
 // Idle stream
 // From the first frame of the idle stream on, no lane, line or tracker root gate and no SRAM read gate may pass a
