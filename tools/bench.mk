@@ -61,12 +61,13 @@ $(BENCH_BUILD)/verilator/paut_tb: $(BENCH_SOURCES) $(BENCH_PAD_MODELS) design.js
 	  || { tail -n 30 $(BENCH_BUILD)/verilator/build.log; exit 1; }
 
 # Build the white-box bench, with the bench folder on the include path
+# WHITE_BOX_RTL adds the checks that read RTL signals by name, which the sign-off command's mutant netlist lacks.
 $(BENCH_BUILD)/verilator/paut_white_box_tb: $(WHITE_BOX_TB_FILES) tb/white_box_checks.svh $(BENCH_RTL_FILES) \
 	$(BENCH_KIT_FILES) $(BENCH_PAD_MODELS) signoff/paut_chip.toml
 	@mkdir -p $(BENCH_BUILD)/verilator
 	@echo "verilator: building the white-box bench, log in $(BENCH_BUILD)/verilator/white_box_build.log"
-	@verilator --binary --timing -DFUNCTIONAL -DWHITE_BOX -Itb -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-	  -j $(BENCH_JOBS) --top-module paut_tb --Mdir $(BENCH_BUILD)/verilator/white_box_obj -o $(abspath $@) \
+	@verilator --binary --timing -DFUNCTIONAL -DWHITE_BOX -DWHITE_BOX_RTL -Itb -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-MODDUP -j $(BENCH_JOBS) --top-module paut_tb --Mdir $(BENCH_BUILD)/verilator/white_box_obj -o $(abspath $@) \
 	  $(WHITE_BOX_TB_FILES) $(BENCH_RTL_FILES) $(BENCH_KIT_FILES) $(BENCH_PAD_MODELS) -v $(BENCH_KIT_PADS) \
 	  > $(BENCH_BUILD)/verilator/white_box_build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_BUILD)/verilator/white_box_build.log; exit 1; }
@@ -95,7 +96,8 @@ bench-sim: $(BENCH_SOURCES) $(WHITE_BOX_TB_FILES) tb/white_box_checks.svh design
 	for run in $(BENCH_RUNS) $(addprefix white_box/,$(WHITE_BOX_RUNS)); do \
 	  test=$${run#white_box/}; sources="$(BENCH_SOURCES)"; cache=cache; \
 	  if [ "$$run" != "$$test" ]; then \
-	    sources="-DWHITE_BOX -Itb $(WHITE_BOX_TB_FILES) $(BENCH_RTL_FILES) $(BENCH_KIT_FILES)"; cache=white_box_cache; \
+	    sources="-DWHITE_BOX -DWHITE_BOX_RTL -Itb $(WHITE_BOX_TB_FILES) $(BENCH_RTL_FILES) $(BENCH_KIT_FILES)"; \
+	    cache=white_box_cache; \
 	  fi; \
 	  log=$(BENCH_BUILD)/sim/$${run/\//_}.log; \
 	  echo "$$run: running, log in $$log"; \
