@@ -80,14 +80,17 @@ nothing leaves the chip while ``rst_n`` is low.
 White-box bench
 ---------------
 
-Some properties of the design cannot be seen at the pins: which clocks run, and which SRAM reports a fault. The
-white-box bench checks them. It is the same testbench compiled with ``WHITE_BOX`` defined, together with two bench
-files that bind into the kit's models and not into the RTL. ``tb/gate_monitor.sv`` watches every clock gate cell
-(``sg13g2_slgcp_1``), its enable, its test enable and the edges of its gated clock. ``tb/sram_fault.sv`` places a
-stuck-bit injector in each SRAM model, which the bench can turn on for one SRAM at a time. Both find the instances
-by name, which the netlists keep, so the bench needs no change for a netlist. The sign-off configuration lists it as
-an extra bench, because the main testbench must not reach inside the chip, so its runs count for coverage and
-mutants but not at a release. ``make bench-verilator`` and ``make bench-sim`` run it after the testbench.
+Some properties of the design cannot be seen at the pins: which clocks run, which SRAM reports a fault, and which
+registers the trackers work with. The white-box bench checks them. It is the same testbench compiled with
+``WHITE_BOX`` defined, together with two bench files that bind into the kit's models and not into the RTL.
+``tb/gate_monitor.sv`` watches every clock gate cell (``sg13g2_slgcp_1``), its enable, its test enable and the
+edges of its gated clock. ``tb/sram_fault.sv`` places a stuck-bit injector in each SRAM model, which the bench can
+turn on for one SRAM at a time. Both find the instances by name, which the netlists keep. The check of the
+trackers' registers reads RTL signals by their hierarchical names (the trackers' inputs, the outputs of the
+configuration registers and the shot control's trigger acceptance), so it is built only with ``WHITE_BOX_RTL``
+defined and cannot run on a netlist. The sign-off configuration lists it as an extra bench, because the main
+testbench must not reach inside the chip, so its runs count for coverage and mutants but not at a release. ``make
+bench-verilator`` and ``make bench-sim`` run it after the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +102,15 @@ mutants but not at a release. ``make bench-verilator`` and ``make bench-sim`` ru
      - From the first frame of the idle stream on, no clock edge at any lane, line MAC or tracker root gate or any
        SRAM read gate (4 lane, 4 line and 8 tracker gates, 11 read gates). The stream starts more than 60 cycles after
        the last packet, when the zone 0 reload has ended
-   * - ``workload``, ``laws``, ``jtag_mbist``, ``test_mode``
+   * - ``workload``, ``laws``, ``drain``, ``jtag_mbist``, ``test_mode``
      - After each window, every lane, line MAC and tracker root gate has its enable low from cycle 24 after
        ``rx_active`` falls, until the next trigger, packet, reset or memory test request
+   * - ``workload``, ``laws``, ``drain``, ``jtag_mbist``, ``test_mode``
+     - In each window, from its first line sample at the trackers to the cycle in which tracker 0 gives its record,
+       the line enable, THRESHOLD, GATE start and length, BLANK and ENVELOPE shift at the inputs of each of the four
+       trackers equal the configuration registers of the cycle in which the window's trigger was accepted. A run
+       fails if windows closed at the pins but none was checked to its record, or if an accepted window reached no
+       record. A reset or ``scan_en`` drops the windows in progress
    * - ``test_mode``
      - After the two windows, ``scan_en`` is held high for 32 core cycles with ``tck`` running, and each of the 154
        clock gates must pass at least one edge. The pin checks stop there, since every register then takes its input
@@ -269,10 +278,48 @@ the last line sample, the last envelope word and the records. A write early in t
 frames are still before the line former, needs a header that may still find the window open, and the model rejects
 such a case as timing-dependent. CONTROL, WINDOW and APERTURE are not written in a drain.
 
-The run is in the sign-off command's bench list in ``design.json`` since it passes, and ``make bench-verilator`` and
-``make bench-sim`` run it. The tracking registers written in a drain (after window 6) changed no word on the earlier
-RTL either, so the run does not show the trackers' new hold at work; only the line enables do. Its bad input is ``tests/cases/checks/drain_early``, whose words are those of a chip that applies each write to the
-draining window. The run fails on word 0 of that case, a header with lines 0 and 1 where the chip sends line 0 alone.
+The run is in the sign-off command's bench list in ``design.json`` since it passes, and ``make bench-verilator``
+and ``make bench-sim`` run it. The tracking registers written in a drain (after window 6) changed no word on the
+earlier RTL either, so at the pins the run shows the trackers' hold only through the line enables. Its bad input is
+``tests/cases/checks/drain_early``, whose words are those of a chip that applies each write to the draining window.
+The run fails on word 0 of that case, a header with lines 0 and 1 where the chip sends line 0 alone.
+
+The white-box bench runs the same case and checks the trackers' hold inside the chip (see `White-box bench`_). In
+its ``drain`` run the writes after windows 1, 2, 3 and 7 reach the registers 212 to 216 cycles after the window's
+first line sample at the trackers, before its last one. Those after windows 4, 5 and 6 reach them 1 to 4 cycles
+after the last line sample, up to the cycle of tracker 0's record. The white-box ``drain`` run in Verilator was
+shown failing on two copies of the RTL, each with one change to ``rtl/paut_core.sv``, built in the build folder and
+not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Copy of the RTL
+     - Testbench, ``drain``
+     - White-box bench, ``drain``
+   * - The trackers connected straight to the registers, as before commit 42d9013
+     - Fails at word 43, the last envelope word of window 3, because trackers 1 to 3 stop before its last samples
+     - Fails on the line enables in windows 1 to 5 and 7, and on THRESHOLD, GATE and BLANK in window 6. The run
+       stops at its limit of 30 errors
+   * - The line enables held, THRESHOLD, GATE, BLANK and ENVELOPE passed straight from the registers
+     - Passes, 129 words
+     - Fails with 20 errors, all in window 6: each of the five tracking inputs at each of the four trackers
+
+On the second copy the first and last errors read::
+
+    ERROR at 20993.1 ns, cycle 2413: tracker hold: window 6, tracker 0, threshold is dac, expected 1388 from the trigger, 217 cycles after the first line sample, 1 after the last
+    ERROR at 21019.2 ns, cycle 2416: tracker hold: window 6, tracker 3, envelope_shift is 7, expected 8 from the trigger, 220 cycles after the first line sample, 4 after the last
+
+THRESHOLD 5000 (``1388``) becomes 3500 (``dac``) one cycle after the last line sample, in time for that sample's
+echo test. No output word of the case changes, so the testbench passes. The hold of the tracking registers is now
+checked, though only by the white-box bench. Its check reads RTL signal names and is built only with
+``WHITE_BOX_RTL`` defined, which ``make bench-verilator`` and ``make bench-sim`` set and the sign-off command's
+extra bench does not, because its mutant runs see a netlist in which only cells keep their names. So no mutant of
+the sign-off command's draw can be caught by this check. A run of its design, bench, coverage and mutants checks at
+commit 02a48dc, with ``drain`` added to the white-box runs, gave the counts of the earlier runs: 29 of 30 and 20 of
+20 with both benches, 26 and 18 by the testbench alone, and the frame assembler's payload count, described above,
+as the one survivor. The commands for both copies are listed with the other bad inputs of the design checks.
 
 The white-box bench finds the clock gates and SRAM models by instance name. It was run on the RTL only. The netlist
 memory test shows fail reporting for one SRAM of each type (D2, L1 and O0), not for all 11.
