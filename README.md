@@ -96,7 +96,7 @@ and Python 3, and the synthesis, layout, simulation and equivalence tools named 
 | `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
 | `make signoff` | Everything from nothing to GDS, the sign-off command's whole run and the own checks (about an hour, most of it the DRC) |
 | `make equivalence` | Proves the placed netlist equal to the RTL, or the final one with `EQUIVALENCE_STAGE=final` as `make signoff` does |
-| `make bench-verilator`, `make bench-sim` | The testbench's twelve runs and the white-box bench's six, in Verilator and in the simulator |
+| `make bench-verilator`, `make bench-sim` | The testbench's twelve runs and the white-box bench's seven, in Verilator and in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
 
 `make ci` checks the reference model and that the committed cases match it, prices a hand-made SRAM activity as the
