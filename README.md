@@ -18,7 +18,9 @@ eight elements) draws 49.7% of full-load power at the slow corner against 45%, o
 back-to-back windows. The units whose work follows the enabled elements and lines come to 44.5% of their own full
 load by themselves, and the link receiver, which runs in every window, takes the ratio to 47.7%
 (`runs/partial_power.rst`, `runs/sram_energy.rst`). The miss stands in `signoff/pending`, and a decision on the
-budget is asked for there. Every other own check passed in the same call.
+budget is asked for there. Every other own check passed in the same call. A second `make signoff` in a clean clone
+at commit 0ce22fb, which adds a white-box check and the proof that the final netlist equals the RTL, repeated every
+figure of that run, with the sign-off command's record check passing (`runs/repeat_signoff.rst`).
 
 Closed since the run at 6c802c5: a register packet committed while a window drains no longer changes that window's
 packet (the `drain` run, design review T11), the power check counts the SRAMs' accesses one by one (T9), the
