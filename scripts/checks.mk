@@ -64,7 +64,7 @@ CHECKS = check-gated-flops check-scan-shift check-reset-x check-mbist check-powe
 	check-verilator-benches
 
 .PHONY: checks check-gated-flops check-scan-table check-power check-clock-tree check-verilator-benches supply-step \
-	check-sram-energy
+	check-sram-energy power-units
 
 # Run every check and count the results
 checks:
@@ -111,6 +111,12 @@ check-power: $(POWER_IDLE_VCD) $(POWER_PARTIAL_VCD) $(POWER_FULL_VCD)
 	  $(addprefix --lef ,$(CHECKS_LEFS)) $(POWER_CORNER_OPTIONS) --sdc $(FLOW_SDC) --jobs $(POWER_JOBS) \
 	  --output $(CHECKS_BUILD)/power/report --idle-limit $(IDLE_LIMIT) --partial-limit $(PARTIAL_LIMIT) \
 	  --openroad $(OPENROAD)
+
+# Split the power check's partial and full loads by unit at the slow corner, beside the share of each unit's work
+# that the partial load needs
+power-units:
+	$(PYTHON) scripts/partial_units.py $(POWER_NETLIST) --report $(CHECKS_BUILD)/power/report \
+	  $(addprefix --liberty ,$(CHECKS_SLOW_LIBERTY))
 
 # Price the SRAM transitions of a small hand-made VCD: a write, a read and an idle edge of the focal-law memory's
 # element store. The slow Liberty gives 0.0300 + 0.0051 (enables rise), 35.0454 (write), 0.0004 + 0.0041 (write

@@ -401,6 +401,17 @@ def main():
                 if gate_netlist.unit_of(instance) == "(top)" and unit != "(top)":
                     attributed[corner, run] += power
 
+    # Keep every core instance's power, for a split by unit or cell beyond the table below
+    with open(output / "instances.csv", "w") as table:
+        table.write("corner,run,instance,master,unit,power_mw\n")
+        for corner, loads in powers.items():
+            for run, instances in loads.items():
+                for instance, power in sorted(instances.items()):
+                    if instance not in pads:
+                        table.write(f"{corner},{run},{instance},{masters.get(instance, '')},"
+                                    f"{owners.get(instance, '(top)')},{1e3 * power:.6f}\n")
+    print(f"power ratio: wrote the power of every core instance to {output / 'instances.csv'}")
+
     # Print one table in milliwatts, a column group for each corner
     if powers:
         shown = list(powers)

@@ -33,6 +33,7 @@ steps=(
   "check-reset-x"
   "check-mbist"
   "check-power"
+  "power-units"
   "supply-step"
   "check-clock-tree"
   "check-pinout"
