@@ -154,11 +154,13 @@ plusarg.
      - The partial load ran fewer and shorter windows than the full load, so the two loads were not compared at the
        same schedule. On the workload's schedule the signed-off layout gave 52.1% against 45%
      - high
-     - The partial case runs the workload's schedule with elements 0 to 7 and line 0. Register-group gates in shot
-       control, the packer, the line memories' read addresses and the disabled trackers brought it to 50.6%, and
-       49.7% with the SRAMs' accesses counted (T9). The target is still missed and stays in the pending list: the
-       units that follow the load come to 44.5% by themselves, and the link receiver adds 3 points
-     - own power check, bench ``partial``, ``signoff/pending``
+     - The partial case runs the workload's schedule with elements 0 to 7 and line 0. Three attempts missed the
+       budget: root and read-register gates, register-group gates in shot control, the packer, the line memories'
+       read addresses and the disabled trackers, and a clock trunk with the root gates at their sinks' centroids.
+       The best figure is 49.7% at the slow corner (``make signoff`` at 181d568, with the SRAMs' accesses counted,
+       T9). The architecture sets the limit: with every unit at the share of its work that the partial load needs,
+       the chip would draw 47.0%, since the delay stage alone takes 28.7 points. The miss stays listed
+     - own power check, bench ``partial``, ``signoff/pending``, record "Partial load on the workload's schedule"
    * - T3
      - The specification puts the grid on Metal5, but Metal5 lay only over the SRAMs and the rows reached TopMetal1
        through via stacks alone

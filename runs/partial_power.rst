@@ -119,7 +119,112 @@ loads, the slow corner's ratio would still be (17.76 - 2.54) / (35.08 - 2.58) = 
 
 A cheaper delay line per element would not close it either, as this record first concluded. The running lanes draw
 50% of their full-load power, and the rest of the chip taken together draws about as much, so the ratio stays near
-50% whatever a lane costs. With the SRAMs' accesses counted one by one (``runs/sram_energy.rst``) the figures are
-49.7%, 49.6% and 49.4%, and the units whose work follows the enabled elements and lines come to 44.7% of their own
-full load at the slow corner. The link receiver alone then takes the ratio to 47.7%, so the budget on this schedule
-leaves no room for any logic that runs in every window.
+50% whatever a lane costs.
+
+What limits the partial load, by unit
+-------------------------------------
+
+Three different attempts have now missed the budget: the root and read-register gates (``runs/gated_roots.rst``),
+the register-group gates above, and the clock trunk with the root gates at their sinks' centroids
+(``runs/clock_trunk.rst``). The table below splits the partial and full loads of the ``make signoff`` run at 0ce22fb
+(``runs/repeat_signoff.rst``, the same figures as at 181d568) by unit at the slow corner. The power check was run
+again on that run's netlist, parasitics and simulations to keep each instance's power, with the SRAMs' accesses
+counted one by one, and ``make power-units`` (``scripts/partial_units.py``) printed the table. The 50 buffers that
+carry the core clock from its pad to the clock gates and the ungated flops make up the ungated clock root, and each
+other cell without a hierarchical name is counted in the unit that it feeds.
+
+The needed share is the part of the unit's full-load work that the partial load still has to do, counted from the
+RTL's work in the two runs. The RTL reads and writes only the words of enabled elements, lines and sub-apertures, so
+for the SRAMs it is their counted accesses. The lanes' logic follows the enabled elements (8 of 16), and the line
+MACs and trackers the enabled lines (1 of 4). The link receiver takes every beat of the same link schedule in both
+runs, and control, test and the clock root run in every cycle.
+
+.. list-table:: Slow corner, core cells and SRAMs, run at 0ce22fb
+   :header-rows: 1
+   :widths: 20 11 11 12 12 34
+
+   * - Unit
+     - Full, mW
+     - Partial, mW
+     - Measured
+     - Needed
+     - Basis of the needed share
+   * - Link receiver
+     - 2.552
+     - 2.519
+     - 98.7%
+     - 100%
+     - every beat of the same link schedule
+   * - Crossbar
+     - 0.891
+     - 0.778
+     - 87.4%
+     - 50.0%
+     - 8 of 16 channels
+   * - Delay stage
+     - 27.309
+     - 13.990
+     - 51.2%
+     - 50.0%
+     - SRAM accesses (14,352 of 28,720), 70% of its power; lanes of 8 of 16 elements
+   * - Law memory
+     - 1.854
+     - 0.850
+     - 45.8%
+     - 42.7%
+     - SRAM accesses (1,032 of 2,416): the same 256 law writes, and the words of enabled elements and lines
+   * - Line former
+     - 10.536
+     - 2.975
+     - 28.2%
+     - 22.9%
+     - SRAM accesses (3,584 of 17,712), 44% of its power; MACs of 1 of 4 lines
+   * - Trackers
+     - 2.571
+     - 0.738
+     - 28.7%
+     - 25.0%
+     - 1 of 4 lines
+   * - Output path
+     - 0.506
+     - 0.416
+     - 82.3%
+     - 91.3%
+     - 252 of 276 output words
+   * - Control and test
+     - 0.523
+     - 0.518
+     - 99.0%
+     - 100%
+     - every window and packet
+   * - Ungated clock root
+     - 0.915
+     - 0.915
+     - 100%
+     - 100%
+     - every cycle
+   * - Chip
+     - 47.658
+     - 23.699
+     - 49.7%
+     - 47.0%
+     - each unit at its needed share
+
+If every unit drew only its needed share of its full load, the partial load would be 47.0% of full load, still
+above the 45% budget. The architecture and the load's definition therefore set the limit on this schedule, not the
+implementation. The delay stage draws 57% of the full load and needs half of its work for eight of sixteen elements,
+which alone is 28.7 points of the budget's 45. The link receiver, control and test and the clock root run in every
+window whatever the load and take another 8.4 points. The remaining units would have to fit in 8.0 points, and they
+need 10.0 at their shares.
+
+The implementation adds 2.7 points above the needed shares: the line former 0.56 mW above its share, the delay stage
+0.33 mW and the crossbar 0.33 mW, which registers all 16 channels of every frame and stops only the lanes without
+an enabled element. The line former's and the delay stage's excess was not split further. Removing all of it would
+bring the figure to 47.0%, not to 45%. The output path draws less than its share because a word that finds the
+output buffer's memory empty skips it for the two-word output queue, so the memory had 24 accesses in the full load
+and none in the partial.
+
+Meeting 45% on the workload's schedule would take an architecture in which the delay stage's work falls with the
+enabled lines as well as the elements, or a link receiver and control that stop between frames. That is the
+starting point of the next power work. The miss stays listed in ``signoff/pending`` with the best figure, 49.7% at
+the slow corner.
