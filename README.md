@@ -6,30 +6,13 @@ aperture, follows the back-wall echoes on each line and sends wall-thickness rec
 8-bit output link. It is a full chip on IHP SG13G2: a 115 MHz core of about 25,000 cells and 11 SRAMs inside a ring
 of 96 pads.
 
-<img src="doc/images/layout.png" alt="Routed chip" width="320"> <img src="doc/images/placement_units.png" alt="Placement by unit" width="420">
+<img src="doc/images/layout.png" alt="Routed chip" width="360">
 
-The routed chip, and its placement coloured by unit.
-
-**Status: not signed off.** The sign-off command passes: `make signoff` in a clean clone at commit 181d568 rebuilt
-the chip from an empty build folder and an empty home to a routed, filled and sealed GDS, and the command's whole
-run ended in `SIGNOFF PASS` with 28 checks passed, the die-area goal included (`runs/drain_signoff.rst`). One of the
-specification's budgets is missed, so the chip is not signed off with every budget met: the partial load (one line,
-eight elements) draws 49.7% of full-load power at the slow corner against 45%, on the workload's own schedule of
-back-to-back windows. The units whose work follows the enabled elements and lines come to 44.5% of their own full
-load by themselves, and the link receiver, which runs in every window, takes the ratio to 47.7%
-(`runs/partial_power.rst`, `runs/sram_energy.rst`). The miss stands in `signoff/pending`, and a decision on the
-budget is asked for there. Every other own check passed in the same call. A second `make signoff` in a clean clone
-at commit 0ce22fb, which adds a white-box check and the proof that the final netlist equals the RTL, repeated every
-figure of that run, with the sign-off command's record check passing (`runs/repeat_signoff.rst`).
-
-Closed since the run at 6c802c5: a register packet committed while a window drains no longer changes that window's
-packet (the `drain` run, design review T11), the power check counts the SRAMs' accesses one by one (T9), the
-hand-off parasitics come from the kit's extraction rules and sign-off reads the kit's own cell Liberty (T10). Open:
-the partial-load budget. Release 1.0 is not made, because it needs a whole run with every own check passing.
+The routed chip, from `make layout-image`. Its placement coloured by unit is `doc/images/placement_units.png`.
 
 ## Targets and results
 
-Every figure below comes from that one `make signoff` call at commit 181d568, recorded in
+Every figure below comes from one `make signoff` call in a clean clone at commit 181d568, recorded in
 `runs/drain_signoff.rst`, unless the row names another run.
 
 | Target | Specification | Measured | Source |
@@ -63,6 +46,26 @@ their Liberty (`runs/sram_energy.rst`). The supply current step at a window's ed
 | Idle | 4.66 mW | 7.46 mW | 5.37 mW | 9.27 mW | 6.47 mW | 11.37 mW |
 | Partial load | 23.70 mW | 9.21 mW | 28.41 mW | 11.46 mW | 35.32 mW | 14.06 mW |
 | Full load | 47.66 mW | 11.43 mW | 57.34 mW | 14.21 mW | 71.57 mW | 17.44 mW |
+
+## Status
+
+**Not signed off.** The chip is not signed off with every budget met. One budget of the specification is missed:
+the partial load (one line, eight elements) draws 49.7% of full-load power at the slow corner against 45%, 4.7
+points over (49.6% typical, 49.4% fast), on the workload's own schedule of back-to-back windows. The architecture
+sets this limit, not the implementation: with every unit at the share of its full-load work that the partial load
+needs, the chip would draw 47.0%. The delay stage draws 57% of the full load and needs half of its work for eight of
+sixteen elements, which alone is 28.7 points, and the link receiver, control and the clock root, which run in every
+window, add 8.4 (`runs/partial_power.rst`). Three attempts missed it: root and read-register gates, register-group
+gates, and a clock trunk with the root gates at their sinks. The miss stands in `signoff/pending` with that figure.
+
+Closed: the sign-off command's whole run ends in `SIGNOFF PASS` (setup, hold, DRC, LVS, IR drop, antennas, crossings,
+equivalence, the testbench on the RTL and the netlists, coverage and mutants), and every other own check passes
+(idle power, clock gating, clock insertion and skew, scan shift, reset, the memory test on the final netlist, the
+final netlist's equivalence proof and the hand-off views' read-back). Open: the partial-load budget.
+
+The figures come from `make signoff` in a clean clone at commit 181d568 (`runs/drain_signoff.rst`), which ended in
+`SIGNOFF PASS` with every own check passing except the partial load. A second clean-clone run at commit 0ce22fb
+repeated every figure, with the sign-off command's record check passing (`runs/repeat_signoff.rst`).
 
 ## Known limits
 
