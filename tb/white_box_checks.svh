@@ -237,6 +237,94 @@ endfunction
 
 `endif
 
+// Beat register of the frame assembler
+// Idle beats are ignored, so the assembler's beat register may take only the beats that carry a start or a packet's
+// payload, one clock edge each. The bench follows the beats at the pins as the link input rules read them, and each
+// start or payload beat allows one edge of the register's gate (u_beat_gate) within BEAT_LOAD_CYCLES core cycles
+// after its second half is driven. A frame's continuation goes to the frame register and allows none. Beats dropped
+// in a reset leave allowances unused, and these expire.
+localparam int BEAT_LOAD_CYCLES = 16;
+int beat_gate = -1;
+bit beat_gate_looked = 1'b0;
+bit beat_frame_open = 1'b0;
+int beat_payload_left = 0;
+longint unsigned beat_allowed[$];
+longint unsigned beat_gate_last = 0;
+longint unsigned beat_loads = 0;
+longint unsigned beat_edges = 0;
+longint unsigned beat_latest = 0;
+bit beat_reset_seen = 1'b0;
+
+// Find the gate once the monitors have enrolled
+function automatic void find_beat_gate();
+  beat_gate_looked = 1'b1;
+  foreach (gate_monitor_pkg::names[index]) begin
+    if (gate_monitor_pkg::name_has(gate_monitor_pkg::names[index], "u_assembler") &&
+        gate_monitor_pkg::name_has(gate_monitor_pkg::names[index], "u_beat_gate")) begin
+      if (beat_gate >= 0) fail("beat register: two gates named u_beat_gate in the frame assembler");
+      beat_gate = index;
+    end
+  end
+  if (beat_gate < 0) fail("beat register: no gate u_beat_gate in the frame assembler");
+  else beat_gate_last = gate_monitor_pkg::edges[beat_gate];
+endfunction
+
+// Classify a beat as it is driven
+function automatic void note_link_beat(input logic [81:0] beat);
+  bit loads;
+  loads = 1'b0;
+  if (beat[80]) begin
+    loads = 1'b1;
+    beat_frame_open = !beat[81];
+    beat_payload_left = beat[81] ? (int'(beat[10:8]) + 2) / 2 : 0;
+  end
+  else if (beat_frame_open) begin
+    beat_frame_open = 1'b0;
+  end
+  else if (beat_payload_left > 0) begin
+    loads = 1'b1;
+    beat_payload_left--;
+  end
+  if (loads) begin
+    beat_allowed.push_back(core_cycle);
+    beat_loads++;
+  end
+endfunction
+
+always @(negedge clk) begin
+  longint unsigned seen;
+  if (!beat_gate_looked) find_beat_gate();
+  if (rst_n === 1'b0) beat_reset_seen = 1'b1;
+  if (beat_gate >= 0) begin
+    seen = gate_monitor_pkg::edges[beat_gate];
+
+    // Drop the allowances that have expired
+    while (beat_allowed.size() != 0 && core_cycle - beat_allowed[0] > BEAT_LOAD_CYCLES) void'(beat_allowed.pop_front());
+
+    // Match each new edge to a start or payload beat
+    if (beat_reset_seen && rst_n === 1'b1 && scan_en === 1'b0 && !pins_paused && !finished) begin
+      for (longint unsigned edge_count = beat_gate_last; edge_count < seen; edge_count++) begin
+        beat_edges++;
+        if (beat_allowed.size() == 0) begin
+          fail($sformatf("beat register: clock edge with no start or payload beat in the last %0d cycles",
+                         BEAT_LOAD_CYCLES));
+        end
+        else begin
+          if (core_cycle - beat_allowed[0] > beat_latest) beat_latest = core_cycle - beat_allowed[0];
+          void'(beat_allowed.pop_front());
+        end
+      end
+    end
+    beat_gate_last = seen;
+  end
+end
+
+function automatic void report_beat_register();
+  if (beat_loads > 0 && beat_edges == 0) fail("beat register: start and payload beats sent, but no clock edge seen");
+  $display("beat register: %0d clock edges for %0d start and payload beats, the latest %0d cycles after its beat",
+           beat_edges, beat_loads, beat_latest);
+endfunction
+
 // Idle stream
 // From the first frame of the idle stream on, no lane, line or tracker root gate and no SRAM read gate may pass a
 // clock edge. The stream starts more than 60 cycles after the last packet, when its zone 0 reload is over.
