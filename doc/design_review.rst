@@ -187,9 +187,9 @@ plusarg.
      - low
      - A white-box bench binds to the clock gate cells and SRAM models: a stuck bit in each SRAM in turn, every gate
        running with ``scan_en`` high, root gates closed 24 cycles after each window and silent in idle. The payload
-       count changes no output, as the verification plan explains. A reset with the clocks stopped in test mode shows
-       the missing reset
-     - sign-off ``mutants`` with the extra bench (29 of 30, 20 of 20; the testbench alone 26 of 30), bench
+       count changes no output, as the verification plan explains, and the white-box bench catches it at the frame
+       assembler's beat register. A reset with the clocks stopped in test mode shows the missing reset
+     - sign-off ``mutants`` with the extra bench (30 of 30, 20 of 20; the testbench alone 26 of 30), bench
        ``reset`` and ``test_mode`` with the clocks stopped
    * - T7
      - The netlist memory test showed fail reporting for L1 only

@@ -80,8 +80,8 @@ nothing leaves the chip while ``rst_n`` is low.
 White-box bench
 ---------------
 
-Some properties of the design cannot be seen at the pins: which clocks run, which SRAM reports a fault, and which
-registers the trackers work with. The white-box bench checks them. It is the same testbench compiled with
+Some properties of the design cannot be seen at the pins: which clocks run, which SRAM reports a fault, which link
+beats the frame assembler keeps, and which registers the trackers work with. The white-box bench checks them. It is the same testbench compiled with
 ``WHITE_BOX`` defined, together with two bench files that bind into the kit's models and not into the RTL.
 ``tb/gate_monitor.sv`` watches every clock gate cell (``sg13g2_slgcp_1``), its enable, its test enable and the
 edges of its gated clock. ``tb/sram_fault.sv`` places a stuck-bit injector in each SRAM model, which the bench can
@@ -120,6 +120,12 @@ bench-verilator`` and ``make bench-sim`` run it after the testbench.
        select word, which must pass with no fail bit. Last, a run with D2 selected whose request falls and rises
        again 15 us in, with D2 left out of the new select word. The run must ignore that edge and show D2's fail bit
        alone
+   * - Every run
+     - The bench reads the beats that it drives as the link input rules do. Each start beat, and each payload beat
+       that a header announces, allows one clock edge of the frame assembler's beat register (its gate
+       ``u_beat_gate``) within 16 core cycles after the beat's second half is driven. An edge with no such beat
+       fails the run, so an idle beat, also one that follows a packet's last payload beat, must load nothing.
+       ``mbist_faults`` sends no beats
 
 The bound of 24 cycles comes from the latency. Frame ``W-1`` is accepted in the cycle before ``rx_active`` falls,
 its line sample is formed 20 cycles after acceptance (19 after the fall), and the last envelope word is written
@@ -130,6 +136,11 @@ cycle 23. The root gates are ``u_lane_gate`` of each delay lane, ``u_line_gate``
 
 In ``test_mode``, 152 of the 154 gates pass edges with their functional enable low, so their test enable alone
 opens them. The stuck bits alternate between 0 and 1 and lie at a different word and bit in each SRAM.
+
+The beat register takes a frame's start beat, a packet's header and its payload beats, each in the cycle in which
+the core reads it from the link FIFO. In the runs on the RTL that edge comes at most 5 cycles after the bench drives
+the beat's second half (4 in test mode), so the bound of 16 cycles leaves room for a frame that waits in the FIFO.
+Beats that a reset drops leave their allowance unused until it expires.
 
 Checks on netlists
 ------------------
@@ -169,15 +180,57 @@ Each of the project's checks is shown failing on a bad input kept in ``tests/cas
 Known weaknesses
 ----------------
 
-The sign-off command's mutants, with the testbench and the white-box bench together, leave one survivor among the 30
-drawn over all modules and none among the 20 in control logic (29 of 30 and 20 of 20, in the clean-checkout
-``make signoff`` runs at commits 62b7bf3 and 181d568, which drew the same mutants). The testbench alone catches 26 of
-30 and 18 of 20 in that draw, which meets the
-bars of 26 and 14 that the sign-off command applies to it alone at a release, with no margin over all modules. Five
-mutants are caught by the white-box bench alone, each through a clock gate or a fail bit that the pins do not show:
-the D2 bit of the fail map's mask (``mbist_faults``), the root gate enable of line MAC 0 and the read enable of the
-line-law memory (``idle``), the test enable of a configuration slot gate (``test_mode``) and the busy count of delay
-lane 0 (``workload``). The last two of these are in control logic.
+The sign-off command's mutants, with the testbench and the white-box bench together, leave no survivor among the 30
+drawn over all modules or the 20 in control logic (30 of 30 and 20 of 20 in the run of its design, bench, coverage
+and mutants checks at commit e918b8e). The draw is the one of the clean-checkout ``make signoff`` runs at commits
+62b7bf3 and 181d568, where the count was 29 of 30. The testbench alone catches 26 of 30 and 18 of 20, which meets
+the bars of 26 and 14 that the sign-off command applies to it alone at a release, with no margin over all modules.
+
+The six mutants that the testbench misses were each worked through the RTL, and none can change an output word,
+status word, JTAG value or pin under any stimulus that :doc:`interface` defines. So no test at the pins was added
+for them. The white-box bench catches each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 52 16
+
+   * - No.
+     - Change
+     - Why no pin test can catch it
+     - White-box run
+   * - 1
+     - D2's bit of the fail map's mask stuck at 0
+     - The bit matters only when D2 fails its March C- test, and a fault-free SRAM never fails it. The core refuses
+       triggers and drops packets for the whole run, so no traffic at the pins can disturb the test
+     - ``mbist_faults``
+   * - 15
+     - The root gate enable of line MAC 0 stuck at 1
+     - Every register of the line MAC sits behind a second gate with its own enable (law load, pipeline or output),
+       so a root gate that never closes changes only the clock power
+     - ``drain``
+   * - 17
+     - The test enable at the cell of configuration slot 0's gate stuck at 0
+     - It acts only while ``scan_en`` is high. The specification gives no function at the pins in scan shift, and
+       the chains that decide the pins there exist in the netlist alone
+     - ``test_mode``
+   * - 30
+     - Bit 0 of the frame assembler's payload count inverted in its decrement
+     - Idle beats after a packet are passed on as packet beats, which the configuration registers ignore (see below)
+     - every run
+   * - 92 (control)
+     - The line-law memory's enable stuck at 1 in its read-pending flag
+     - The read data register is then clocked in every cycle without a write and loads the word that the macro's
+       output already holds. The law bus takes that register only in the cycle after a read, when it holds the read
+       word either way, so only power differs
+     - ``idle``
+   * - 97 (control)
+     - Bit 0 of delay lane 0's busy count stuck at 1 in its decrement
+     - The count stops at 6, so lane 0 stays clocked after its first frame. In a window with sub-aperture 0
+       disabled its sum register takes sums that the line former neither writes nor reads, so only power differs
+     - ``drain``
+
+In the sign-off command's table, 15 and 97 are caught first by the root gates of ``drain``, which must close 24
+cycles after each window, 92 by the idle stream's SRAM read gates, and 17 by the gates that ``scan_en`` must open.
 
 Mutant 110 in control logic held the controller's idle-state condition at 1 where a run starts, so a rising edge of
 the request inside a run took the select word again. It survived the same draw before the second-edge check of
@@ -197,15 +250,21 @@ the synchronizers are bypassed, so a reset while ``clk`` stands still releases t
 flag, the core never becomes idle and a memory test waits for good. It needs the stop in exactly that cycle, which
 the 20-cycle latency and the steady frame interval of test mode give.
 
-The one survivor is the frame assembler's payload count (``payload_left_q``), with bit 0 inverted in its decrement.
-The count then never reaches zero, so every beat without a start bit up to the next start beat is passed on as a
-packet beat, where the count should stop after the payload beats that the header announces. The configuration
-registers count the payload beats again from the header's count field and ignore every packet beat after the last
-one. The extra beats also load the assembler's beat register, which the next start beat loads again before a frame
-uses it. No output changes. The ``jtag_mbist`` run sends such beats with data after a register packet and checks
-that ``mux_sel`` keeps the packet's value. Fewer payload beats than the header announces cannot arrive, because the
-link sends a beat in every cycle and a beat without the start bit continues the packet. A packet cut off by a start
-beat is dropped and counted, which the ``packets`` run checks.
+Mutant 30, the frame assembler's payload count (``payload_left_q``) with bit 0 inverted in its decrement, survived
+every bench before the check of the beat register. The count then never reaches zero, so every beat without a start
+bit up to the next start beat is passed on as a packet beat, where the count should stop after the payload beats
+that the header announces. The configuration registers count the payload beats again from the header's count field
+and ignore every packet beat after the last one. The extra beats also load the assembler's beat register, which the
+next start beat loads again before a frame uses it. No output changes. The ``jtag_mbist`` run sends such beats with
+data after a register packet and checks that ``mux_sel`` keeps the packet's value. Fewer payload beats than the
+header announces cannot arrive, because the link sends a beat in every cycle and a beat without the start bit
+continues the packet. A packet cut off by a start beat is dropped and counted, which the ``packets`` run checks.
+
+The specification says that idle beats are ignored, so the white-box bench now holds the beat register to the beats
+that carry something (see `White-box bench`_). A copy of the RTL with the mutant's change, built outside the
+repository, fails each of the six white-box runs that send beats, first at an idle beat soon after the first packets
+(cycle 1173 of ``jtag_mbist``, cycle 51 of ``laws``). The same runs pass on the RTL. The check works through the
+clock gate monitor, so the sign-off command's mutant runs on a netlist see it too.
 
 The specification's reset table gives the state that ``rst_n`` low sets, and the stopped-clock checks hold the pins
 to that state (``rx_active`` low, ``mux_sel`` zero, ``out_valid`` and ``out_start`` low, ``out_data`` zero) while

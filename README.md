@@ -38,7 +38,7 @@ Every figure below comes from that one `make signoff` call at commit 181d568, re
 | Hold, every mode and corner | no negative slack | +0.064 ns (shift and capture, fast corner) | sign-off `slack` |
 | Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off |
 | Latency beyond programmed delays | at most 24 cycles | 21 | bench `workload`, sign-off |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 26 of 30 and 18 of 20 | sign-off `mutants` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 with the white-box bench (function checks at e918b8e); the testbench alone 26 of 30 and 18 of 20 | sign-off `mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% of lines, 97.1% of branches (the testbench alone 99.0%, 96.2%) | sign-off `coverage` |
 | Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,984 synthesized, 23,986 logic cells | sign-off `size` |
 | Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` |
@@ -69,7 +69,8 @@ their Liberty (`runs/sram_energy.rst`). The supply current step at a window's ed
 - The partial-load budget is missed, as above (`runs/partial_power.rst`).
 - The sign-off command counts only the testbench at a release, where the bar is 26 of 30. The testbench alone
   catches 26 of 30 in the run at 181d568, which meets the bar with nothing to spare. The white-box bench, which
-  reaches inside the chip, catches most of the rest but counts only outside a release.
+  reaches inside the chip, catches the other four, none of which can change an output at the pins (verification
+  plan, Known weaknesses), but it counts only outside a release.
 - The sign-off command's power figure (55.7 mW at typical with the pads) is its own estimate, and its static drop is
   judged at that figure. The own power check, which counts the SRAMs' accesses one by one, gives 57.3 mW of core and
   SRAMs alone; how the command reaches its figure was not examined. Scaled to the counted power, the drop would be
