@@ -81,12 +81,12 @@ White-box bench
 ---------------
 
 Some properties of the design cannot be seen at the pins: which clocks run, which SRAM reports a fault, which link
-beats the frame assembler keeps, and which registers the trackers work with. The white-box bench checks them. It is the same testbench compiled with
-``WHITE_BOX`` defined, together with two bench files that bind into the kit's models and not into the RTL.
-``tb/gate_monitor.sv`` watches every clock gate cell (``sg13g2_slgcp_1``), its enable, its test enable and the
-edges of its gated clock. ``tb/sram_fault.sv`` places a stuck-bit injector in each SRAM model, which the bench can
-turn on for one SRAM at a time. Both find the instances by name, which the netlists keep. The check of the
-trackers' registers reads RTL signals by their hierarchical names (the trackers' inputs, the outputs of the
+beats the frame assembler keeps, and which registers the trackers work with. The white-box bench checks them. It is
+the same testbench compiled with ``WHITE_BOX`` defined, together with two bench files that bind into the kit's models
+and not into the RTL. ``tb/gate_monitor.sv`` watches every clock gate cell (``sg13g2_slgcp_1``), its enable, its test
+enable and the edges of its gated clock. ``tb/sram_fault.sv`` places a stuck-bit injector in each SRAM model, which
+the bench can turn on for one SRAM at a time. Both find the instances by name, which the netlists keep. The check of
+the trackers' registers reads RTL signals by their hierarchical names (the trackers' inputs, the outputs of the
 configuration registers and the shot control's trigger acceptance), so it is built only with ``WHITE_BOX_RTL``
 defined and cannot run on a netlist. The sign-off configuration lists it as an extra bench, because the main
 testbench must not reach inside the chip, so its runs count for coverage and mutants but not at a release. ``make
