@@ -99,6 +99,7 @@ and Python 3, and the synthesis, layout, simulation and equivalence tools named 
 | `make synth`, `make place` | Synthesis, then floorplan, power grid, scan and placement |
 | `make gds`, `make handoff` | The routed, filled and sealed GDS, and the hand-off views in `build/handoff`, each read back once (`doc/integration.rst`) |
 | `make pinout` | Writes the board team's pin list, `doc/pinout.rst` and `doc/pinout.csv`, from the final layout's pads |
+| `make power-units` | Splits the partial and full loads by unit at the slow corner after `check-power`, beside the share of each unit's work that the partial load needs |
 | `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
 | `make signoff` | Everything from nothing to GDS, the sign-off command's whole run and the own checks (about an hour, most of it the DRC) |
 | `make equivalence` | Proves the placed netlist equal to the RTL, or the final one with `EQUIVALENCE_STAGE=final` as `make signoff` does |
