@@ -12,7 +12,7 @@ paut_chip,hold_slack_ns,0.06438
 paut_chip,max_delays_ns,98.7
 paut_chip,multicycles,3
 paut_chip,period_ns,8.7
-paut_chip,power_mw,55.7336
+paut_chip,power_mw,71.4486
 paut_chip,setup_slack_ns,1.06365
 paut_chip,synth_cells,24984
 paut_chip,timed_endpoints,77696

@@ -74,8 +74,16 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The timer weighs an SRAM's access energy by the product of its enables' probabilities, as though they were
+# independent, and so gives about half of each access. The power check counts the accesses one by one. Each macro
+# here gets the difference, averaged over its instances, in the workload at the typical corner (make signoff at
+# 0ce22fb: 11.645, 2.618 and 1.455 mW over the four delay, four line and three 1P memories), so that the static drop
+# is judged at the counted power.
 [power]
 workload = "test=workload,case=workload"
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 2.911
+macro_mw.RM_IHPSG13_2P_256x16_c2_bm_bist = 0.654
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.485
 
 # scan
 [[inserted]]
