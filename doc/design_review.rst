@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
-plan. Each finding below was shown with a failing case. Findings R1 to R14 came from the first review, and S1 to S6
-from a second reading of the plan. T1 to T8 came from a reading of the signed-off design's scripts, constraints and
-records, and each was then run. T9 and T10 came from a reading of that design's power and hand-off reports, and T11
-from a test written for a weakness that the verification plan listed. The table gives the fix that the
-specification and the RTL carry, and the test or run that covers it. Bench runs are named by their ``+test``
-plusarg.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan.
+Each finding below was shown with a failing case. Findings R1 to R14 came from the first review, and S1 to S6 from a
+second reading of the plan. T1 to T8 came from a reading of the signed-off design's scripts, constraints and records,
+and each was then run. T9, T10 and T12 came from a reading of that design's power and hand-off reports, and T11 from
+a test written for a weakness that the verification plan listed. The table gives the fix that the specification and
+the RTL carry, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +231,10 @@ plusarg.
        registers from the window's first line sample to its end. The specification states that a window keeps the
        registers of its trigger up to its status word
      - bench ``drain``
+   * - T12
+     - The sign-off command's power figure gave the SRAMs the timer's estimate, 15.05 mW at typical where their
+       counted accesses draw 30.73 mW, so its static drop was judged at 41.5 mW of core instead of 57.3 mW
+     - low
+     - The sign-off configuration adds the difference to each SRAM (``macro_mw``), averaged over each macro's
+       instances. The command then gives 57.26 mW of core and 0.456% of drop, against 1.6%
+     - sign-off ``power`` and ``ir``, record "SRAM access energy counted transition by transition"

@@ -101,3 +101,45 @@ come to (14.202 + 3.189 + 0.807 + 1.081) / (27.586 + 10.814 + 2.644 + 2.087) = 4
 link receiver, which assembles the link's frames whatever the load, adds 2.5 mW to both loads, and with it alone
 the ratio would be 47.7%. The budget of 45% on the workload's schedule therefore leaves no room for any logic that
 runs in every window, and the miss does not depend on how the SRAMs are counted.
+
+The sign-off command's power at the counted energy
+--------------------------------------------------
+
+The sign-off command's report of the run at 0ce22fb gives the SRAMs 15.05 mW in the workload at the typical corner,
+the same figure as the timer's estimate in the power check, which weighs each access by its enables as though they
+were independent. Its ``power`` figure (55.73 mW with 14.19 mW of pads) and the static drop that it judges at that
+figure therefore carried about half of the SRAMs' access energy.
+
+The sign-off configuration now adds the missing part to each SRAM with the command's ``macro_mw`` setting: the
+counted power less the timer's, per instance in the typical workload of that run, averaged over each macro's
+instances. The counted figures differ little between the instances of the delay and line memories (2.87 to 2.95 mW
+and 0.65 to 0.66 mW added), and the three single-port memories get 0.485 mW each where the two law memories need
+0.73 and 0.69 mW and the output buffer 0.04 mW. ``signoff run --only power,ir --record`` on the layout of that run
+then gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off command, typical corner
+     - Before
+     - After
+   * - SRAMs
+     - 15.05 mW
+     - 30.77 mW
+   * - Power with the pads
+     - 55.73 mW
+     - 71.45 mW
+   * - Core and SRAMs (without the 14.19 mW of pads)
+     - 41.54 mW
+     - 57.26 mW
+   * - Static drop, VDD
+     - 0.325%
+     - 0.456%
+   * - Static drop, VSS
+     - 0.278%
+     - 0.393%
+
+The core figure now agrees with the power check's 57.34 mW to 0.1%, and the drop stays within the specification's
+1.6% at the workload's power. The added powers are fixed numbers, so they must be renewed from the power check if
+the RTL, the workload or the memories change.

@@ -32,8 +32,8 @@ Every figure below comes from one `make signoff` call in a clean clone at commit
 | Flops behind clock gates | at least 90% | 97.1% (5,958 of 6,135) | own gated-flop check |
 | Idle power / full load, slow, typical, fast | at most 15% | 9.8%, 9.4%, 9.0% | own power check |
 | Partial load / full load, slow, typical, fast | at most 45% | **49.7%, 49.6%, 49.4%, missed** | own power check |
-| Full-load power, typical | | 57.3 mW of core and SRAMs, 14.2 mW of pads (the sign-off command's own figure: 55.7 mW with the pads) | own power check, sign-off `power` |
-| Static IR drop | at most 2% at 1.25 x full load | 0.32% at the sign-off command's power | sign-off `ir` |
+| Full-load power, typical | | 57.3 mW of core and SRAMs, 14.2 mW of pads (the sign-off command: 71.4 mW with the pads, run on the layout of 0ce22fb, `runs/sram_energy.rst`) | own power check, sign-off `power` |
+| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.46% on VDD, 0.39% on VSS, at 71.4 mW (layout of 0ce22fb, `runs/sram_energy.rst`) | sign-off `ir` |
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test |
 
@@ -74,10 +74,10 @@ repeated every figure, with the sign-off command's record check passing (`runs/r
   catches 26 of 30 in the run at 181d568, which meets the bar with nothing to spare. The white-box bench, which
   reaches inside the chip, catches the other four, none of which can change an output at the pins (verification
   plan, Known weaknesses), but it counts only outside a release.
-- The sign-off command's power figure (55.7 mW at typical with the pads) is its own estimate, and its static drop is
-  judged at that figure. The own power check, which counts the SRAMs' accesses one by one, gives 57.3 mW of core and
-  SRAMs alone; how the command reaches its figure was not examined. Scaled to the counted power, the drop would be
-  about 0.45%, against 1.6% (an estimate, not a run).
+- The sign-off command gives the SRAMs the timer's estimate, about half of their counted access energy. The
+  sign-off configuration adds the difference to each SRAM (design review T12), averaged over each macro's instances
+  and fixed at the figures of the run at 0ce22fb, so it must be renewed when the RTL or the workload changes. The
+  static drop then spreads that power evenly over a macro's instances.
 - The SRAMs' abstracts carry no antenna values, so neither the router's antenna repair nor the sign-off command's
   antenna check sees the gates behind the SRAMs' input pins. This is a limit of the kit's views.
 - The slow and fast parasitics are the typical extraction scaled, because the kit's extraction rules hold one
