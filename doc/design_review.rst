@@ -156,8 +156,8 @@ the RTL carry, and the test or run that covers it. Bench runs are named by their
      - The partial case runs the workload's schedule with elements 0 to 7 and line 0. Three attempts missed the
        budget: root and read-register gates, register-group gates in shot control, the packer, the line memories'
        read addresses and the disabled trackers, and a clock trunk with the root gates at their sinks' centroids.
-       The best figure is 49.7% at the slow corner (``make signoff`` at 181d568, with the SRAMs' accesses counted,
-       T9). The architecture sets the limit: with every unit at the share of its work that the partial load needs,
+       The best figure is 49.7% at the slow corner (``make signoff`` at 181d568 and at e8f1f4c, release 1.0, with the
+       SRAMs' accesses counted, T9). The architecture sets the limit: with every unit at the share of its work that the partial load needs,
        the chip would draw 47.0%, since the delay stage alone takes 28.7 points. The miss stays listed
      - own power check, bench ``partial``, ``signoff/pending``, record "Partial load on the workload's schedule"
    * - T3

@@ -61,7 +61,8 @@ Power
 
 The table gives the power of the core cells and SRAMs on VDD, and of the pads apart, for the three loads of the
 specification at each corner. Each figure is estimated from the activity of a simulation of the final netlist, with
-the extracted parasitics of that corner, in the ``make signoff`` run at commit 181d568 (``runs/drain_signoff.rst``).
+the extracted parasitics of that corner, in the ``make signoff`` run of release 1.0 at commit e8f1f4c
+(``runs/release_signoff.rst``), which repeated the figures of the run at 181d568.
 The SRAMs' internal power is their accesses counted one by one from the simulation and priced by their Liberty
 (``runs/sram_energy.rst``).
 Idle streams frames with no receive window, partial load is one line and eight elements, and full load is all 16
@@ -367,7 +368,8 @@ hold +0.045 ns, the read-back's figures. The hand-off carries no Liberty of the 
 whatever revision of the kit they use. The sign-off command's figures in the README are the ones that count.
 
 In the ``make signoff`` run at commit 181d568 (``runs/drain_signoff.rst``), where the sign-off command read the
-kit's Liberty too, the read-back gave the command's worst setup and hold slack exactly:
+kit's Liberty too, the read-back gave the command's worst setup and hold slack exactly, as it did again in the run of
+release 1.0 at e8f1f4c:
 
 .. code-block:: text
 

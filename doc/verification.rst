@@ -182,9 +182,11 @@ Known weaknesses
 
 The sign-off command's mutants, with the testbench and the white-box bench together, leave no survivor among the 30
 drawn over all modules or the 20 in control logic (30 of 30 and 20 of 20 in the run of its design, bench, coverage
-and mutants checks at commit e918b8e). The draw is the one of the clean-checkout ``make signoff`` runs at commits
-62b7bf3 and 181d568, where the count was 29 of 30. The testbench alone catches 26 of 30 and 18 of 20, which meets
+and mutants checks at commit e918b8e, and again in the ``make signoff`` run of release 1.0 at e8f1f4c). The draw is
+the one of the clean-checkout ``make signoff`` runs at commits 62b7bf3 and 181d568, where the count was 29 of 30. The testbench alone catches 26 of 30 and 18 of 20, which meets
 the bars of 26 and 14 that the sign-off command applies to it alone at a release, with no margin over all modules.
+The release run at e8f1f4c (``signoff run --release``) proved mutant 15 equivalent at the pins and drew mutant 33 in
+its place, which the ``saturation`` run catches, so the testbench alone caught 27 of 30 and 18 of 20 there.
 
 The six mutants that the testbench misses were each worked through the RTL, and none can change an output word,
 status word, JTAG value or pin under any stimulus that :doc:`interface` defines. So no test at the pins was added

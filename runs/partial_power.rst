@@ -127,7 +127,8 @@ What limits the partial load, by unit
 Three different attempts have now missed the budget: the root and read-register gates (``runs/gated_roots.rst``),
 the register-group gates above, and the clock trunk with the root gates at their sinks' centroids
 (``runs/clock_trunk.rst``). The table below splits the partial and full loads of the ``make signoff`` run at 0ce22fb
-(``runs/repeat_signoff.rst``, the same figures as at 181d568) by unit at the slow corner. The power check was run
+(``runs/repeat_signoff.rst``, the same figures as at 181d568) by unit at the slow corner. The ``make signoff`` run
+of release 1.0 at e8f1f4c printed the same table as its own step (``runs/release_signoff.rst``). The power check was run
 again on that run's netlist, parasitics and simulations to keep each instance's power, with the SRAMs' accesses
 counted one by one, and ``make power-units`` (``scripts/partial_units.py``) printed the table. The 50 buffers that
 carry the core clock from its pad to the clock gates and the ungated flops make up the ungated clock root, and each

@@ -129,6 +129,15 @@ linked from its name.
      - 1 track
      - 0
      - 648,824
+   * - :doc:`release_signoff`
+     - e8f1f4c
+     - GDS, sign-off, release
+     - +1.064
+     - 0.000
+     - +0.064
+     - 1 track
+     - 0
+     - 648,824
 
 Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks`,
 :doc:`partial_power` and :doc:`sram_energy`.

@@ -12,30 +12,30 @@ The routed chip, from `make layout-image`. Its placement coloured by unit is `do
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` call in a clean clone at commit 181d568, recorded in
-`runs/drain_signoff.rst`, unless the row names another run.
+Every figure below comes from the `make signoff` call of release 1.0, in a clean clone at commit e8f1f4c
+(`runs/release_signoff.rst`), which each row names as its run.
 
-| Target | Specification | Measured | Source |
-| --- | --- | --- | --- |
-| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.064 ns (func and mbist, slow corner) | sign-off `slack` |
-| Hold, every mode and corner | no negative slack | +0.064 ns (shift and capture, fast corner) | sign-off `slack` |
-| Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off |
-| Latency beyond programmed delays | at most 24 cycles | 21 | bench `workload`, sign-off |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 with the white-box bench (function checks at e918b8e); the testbench alone 26 of 30 and 18 of 20 | sign-off `mutants` |
-| RTL coverage | 90% of lines and branches | 99.5% of lines, 97.1% of branches (the testbench alone 99.0%, 96.2%) | sign-off `coverage` |
-| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,984 synthesized, 23,986 logic cells | sign-off `size` |
-| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` |
-| Starting utilization | 53% | 52.8% (58.4% routed) | own floorplan check, sign-off |
-| Clock insertion from the pad | at most 3.5 ns | 2.88 ns, slow corner, extracted wires | own clock tree check |
-| Clock skew | at most 0.6 ns | 0.47 ns over 5,334 flop and SRAM clock pins | own clock tree check |
-| Link port registers | within 300 ps of their mean | pass at every corner | sign-off `clocks` |
-| Flops behind clock gates | at least 90% | 97.1% (5,958 of 6,135) | own gated-flop check |
-| Idle power / full load, slow, typical, fast | at most 15% | 9.8%, 9.4%, 9.0% | own power check |
-| Partial load / full load, slow, typical, fast | at most 45% | **49.7%, 49.6%, 49.4%, missed** | own power check |
-| Full-load power, typical | | 57.3 mW of core and SRAMs, 14.2 mW of pads (the sign-off command: 71.4 mW with the pads, run on the layout of 0ce22fb, `runs/sram_energy.rst`) | own power check, sign-off `power` |
-| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.46% on VDD, 0.39% on VSS, at 71.4 mW (layout of 0ce22fb, `runs/sram_energy.rst`) | sign-off `ir` |
-| DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` |
-| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test |
+| Target | Specification | Measured | Check | Run |
+| --- | --- | --- | --- | --- |
+| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.064 ns (func and mbist, slow corner) | sign-off `slack` | e8f1f4c |
+| Hold, every mode and corner | no negative slack | +0.064 ns (shift and capture, fast corner) | sign-off `slack` | e8f1f4c |
+| Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off | e8f1f4c |
+| Latency beyond programmed delays | at most 24 cycles | 21 | bench `workload`, sign-off | e8f1f4c |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 26 of 30 and 18 of 20, and 27 of 30 in the release run's draw | sign-off `mutants` | e8f1f4c |
+| RTL coverage | 90% of lines and branches | 99.5% of lines, 97.1% of branches (the testbench alone 99.0%, 96.2%) | sign-off `coverage` | e8f1f4c |
+| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,984 synthesized, 23,986 logic cells | sign-off `size` | e8f1f4c |
+| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` | e8f1f4c |
+| Starting utilization | 53% | 52.8% (58.4% routed) | own floorplan check, sign-off | e8f1f4c |
+| Clock insertion from the pad | at most 3.5 ns | 2.88 ns, slow corner, extracted wires | own clock tree check | e8f1f4c |
+| Clock skew | at most 0.6 ns | 0.47 ns over 5,334 flop and SRAM clock pins | own clock tree check | e8f1f4c |
+| Link port registers | within 300 ps of their mean | pass at every corner | sign-off `clocks` | e8f1f4c |
+| Flops behind clock gates | at least 90% | 97.1% (5,958 of 6,135) | own gated-flop check | e8f1f4c |
+| Idle power / full load, slow, typical, fast | at most 15% | 9.8%, 9.4%, 9.0% | own power check | e8f1f4c |
+| Partial load / full load, slow, typical, fast | at most 45% | **49.7%, 49.6%, 49.4%, missed** | own power check | e8f1f4c |
+| Full-load power, typical |  | 57.3 mW of core and SRAMs, 14.2 mW of pads (the sign-off command: 71.4 mW with the pads) | own power check, sign-off `power` | e8f1f4c |
+| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.46% on VDD, 0.39% on VSS, at the sign-off command's 71.4 mW | sign-off `ir` | e8f1f4c |
+| DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` | e8f1f4c |
+| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | e8f1f4c |
 
 Power of the core cells and SRAMs on VDD, with the pads apart, from the final netlist's simulated activity and each
 corner's parasitics in the same run. The SRAMs' internal power is their accesses counted one by one and priced by
@@ -49,31 +49,52 @@ their Liberty (`runs/sram_energy.rst`). The supply current step at a window's ed
 
 ## Status
 
-**Not signed off.** The chip is not signed off with every budget met. One budget of the specification is missed:
-the partial load (one line, eight elements) draws 49.7% of full-load power at the slow corner against 45%, 4.7
-points over (49.6% typical, 49.4% fast), on the workload's own schedule of back-to-back windows. The architecture
-sets this limit, not the implementation: with every unit at the share of its full-load work that the partial load
-needs, the chip would draw 47.0%. The delay stage draws 57% of the full load and needs half of its work for eight of
-sixteen elements, which alone is 28.7 points, and the link receiver, control and the clock root, which run in every
-window, add 8.4 (`runs/partial_power.rst`). Three attempts missed it: root and read-register gates, register-group
-gates, and a clock trunk with the root gates at their sinks. The miss stands in `signoff/pending` with that figure.
+**Release 1.0, not signed off.** Release 1.0 is commit e8f1f4c, tagged `v1.0`. The chip is not signed off with every
+budget met. One budget of the specification is missed: the partial load (one line, eight elements) draws 49.7% of
+full-load power at the slow corner against 45%, 4.7 points over (49.6% typical, 49.4% fast), on the workload's own
+schedule of back-to-back windows. The architecture sets this limit, not the implementation: with every unit at the
+share of its full-load work that the partial load needs, the chip would draw 47.0%. The delay stage draws 57% of the
+full load and needs half of its work for eight of sixteen elements, which alone is 28.7 points, and the link
+receiver, control and the clock root, which run in every window, add 8.4 (`runs/partial_power.rst`). Three attempts
+missed it: root and read-register gates, register-group gates, and a clock trunk with the root gates at their sinks.
+The miss stands in `signoff/pending` with that figure.
 
-Closed: the sign-off command's whole run ends in `SIGNOFF PASS` (setup, hold, DRC, LVS, IR drop, antennas, crossings,
-equivalence, the testbench on the RTL and the netlists, coverage and mutants), and every other own check passes
-(idle power, clock gating, clock insertion and skew, scan shift, reset, the memory test on the final netlist, the
-final netlist's equivalence proof and the hand-off views' read-back). Open: the partial-load budget.
+`make signoff` in a clean clone at e8f1f4c ended as follows (`runs/release_signoff.rst`):
 
-The figures come from `make signoff` in a clean clone at commit 181d568 (`runs/drain_signoff.rst`), which ended in
-`SIGNOFF PASS` with every own check passing except the partial load. A second clean-clone run at commit 0ce22fb
-repeated every figure, with the sign-off command's record check passing (`runs/repeat_signoff.rst`).
+```text
+SIGNOFF PASS paut_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+signoff: check-power FAILED in 241 s
+signoff: failed steps: check-power
+12 passed, 1 failed
+```
+
+The twelve own steps that passed are the rebuild with the sign-off command's whole run, the hand-off views with
+their 14 read-backs, the final netlist's equivalence proof, the floorplan, gated-flop, scan-shift, reset, memory-test
+and clock-tree checks, the split of the partial load by unit, the supply step and the pin list. The power check
+failed on the partial load alone, and passed idle at every corner. The sign-off command's release run on the same
+layout (`signoff run --release`), at which only the testbench counts for coverage and mutants, printed:
+
+```text
+PASS  mutants      2 of 2 items passed, 224 s
+SIGNOFF PASS paut_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+```
+
+At the release bars the testbench alone caught 27 of 30 mutants and 18 of 20 in control logic, and covered 99.0% of
+lines and 96.2% of branches. The sign-off command does not read the own steps, so the partial-load miss is in
+neither verdict.
+
+Closed: setup, hold, DRC, LVS, IR drop, antennas, crossings, equivalence, the testbench on the RTL and the netlists,
+coverage and mutants, idle power, clock gating, clock insertion and skew, scan shift, reset, the memory test on the
+final netlist and the hand-off. Open: the partial-load budget.
 
 ## Known limits
 
 - The partial-load budget is missed, as above (`runs/partial_power.rst`).
-- The sign-off command counts only the testbench at a release, where the bar is 26 of 30. The testbench alone
-  catches 26 of 30 in the run at 181d568, which meets the bar with nothing to spare. The white-box bench, which
-  reaches inside the chip, catches the other four, none of which can change an output at the pins (verification
-  plan, Known weaknesses), but it counts only outside a release.
+- The sign-off command counts only the testbench at a release, where the bar is 26 of 30. In the draw of the
+  `make signoff` call the testbench alone catches 26 of 30, with nothing to spare, and the release run, which proved
+  one of the misses equivalent and drew another, passed at 27 of 30. The white-box bench, which reaches inside the
+  chip, catches the rest, none of which can change an output at the pins (verification plan, Known weaknesses), but
+  it counts only outside a release.
 - The sign-off command gives the SRAMs the timer's estimate, about half of their counted access energy. The
   sign-off configuration adds the difference to each SRAM (design review T12), averaged over each macro's instances
   and fixed at the figures of the run at 0ce22fb, so it must be renewed when the RTL or the workload changes. The
