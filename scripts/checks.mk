@@ -64,7 +64,7 @@ CHECKS = check-gated-flops check-scan-shift check-reset-x check-mbist check-powe
 	check-verilator-benches
 
 .PHONY: checks check-gated-flops check-scan-table check-power check-clock-tree check-verilator-benches supply-step \
-	check-sram-energy power-units
+	check-sram-energy power-units power-estimate
 
 # Run every check and count the results
 checks:
@@ -116,6 +116,12 @@ check-power: $(POWER_IDLE_VCD) $(POWER_PARTIAL_VCD) $(POWER_FULL_VCD)
 # that the partial load needs
 power-units:
 	$(PYTHON) scripts/partial_units.py $(POWER_NETLIST) --report $(CHECKS_BUILD)/power/report \
+	  $(addprefix --liberty ,$(CHECKS_SLOW_LIBERTY))
+
+# Estimate the partial-load power plan, change by change, in both loads at the slow corner from the power check's
+# instance table and VCDs, without changing the design
+power-estimate:
+	$(PYTHON) scripts/partial_estimate.py $(POWER_NETLIST) --report $(CHECKS_BUILD)/power/report \
 	  $(addprefix --liberty ,$(CHECKS_SLOW_LIBERTY))
 
 # Price the SRAM transitions of a small hand-made VCD: a write, a read and an idle edge of the focal-law memory's

@@ -86,7 +86,11 @@ def clock_root(design, start):
 
 def access_counts(vcd, scope, memories, tables):
     """Reads and writes of each SRAM in a VCD, from the clock edges that the Liberty prices as accesses."""
-    events = macro_energy.count_events(vcd, scope, memories, tables)[0]
+    return count_accesses(macro_energy.count_events(vcd, scope, memories, tables)[0], memories, tables)
+
+
+def count_accesses(events, memories, tables):
+    """Reads and writes of each SRAM from its counted clock edges."""
     counts = collections.Counter()
     for (instance, bit, index, rising), number in events.items():
         if not rising or "BIST" in bit or not bit.endswith("CLK"):
