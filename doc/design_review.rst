@@ -5,8 +5,12 @@ The plan was reviewed before design work by readers who had no part in it and ha
 Each finding below was shown with a failing case. Findings R1 to R14 came from the first review, and S1 to S6 from a
 second reading of the plan. T1 to T8 came from a reading of the signed-off design's scripts, constraints and records,
 and each was then run. T9, T10 and T12 came from a reading of that design's power and hand-off reports, and T11 from
-a test written for a weakness that the verification plan listed. The table gives the fix that the specification and
-the RTL carry, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+a test written for a weakness that the verification plan listed. P1 to P5 came from a review of the power plan for
+release 1.1 (record "Fourth attempt: the release 1.1 power plan, estimated"), and U1 to U12 from a reading of that
+plan's estimate and of its delay lanes' change, given the requirements, the specification and the plan only. The
+estimate did not reach 44.5%, so none of the plan's RTL changes was made, and the rows P2 to P5 and U9 to U12 name
+the case that would cover them. The table gives the fix that the specification and the RTL carry, and the test or
+run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +161,10 @@ the RTL carry, and the test or run that covers it. Bench runs are named by their
        budget: root and read-register gates, register-group gates in shot control, the packer, the line memories'
        read addresses and the disabled trackers, and a clock trunk with the root gates at their sinks' centroids.
        The best figure is 49.7% at the slow corner (``make signoff`` at 181d568 and at e8f1f4c, release 1.0, with the
-       SRAMs' accesses counted, T9). The architecture sets the limit: with every unit at the share of its work that the partial load needs,
-       the chip would draw 47.0%, since the delay stage alone takes 28.7 points. The miss stays listed
+       SRAMs' accesses counted, T9). The architecture sets the limit: with every unit at the share of its work that
+       the partial load needs, the chip would draw 47.0%, since the delay stage alone takes 28.7 points. A fourth
+       attempt, the power plan for release 1.1 (P1 to P5), was estimated before any RTL change at 47.1% (46.8% to
+       47.5%), so it was not made. The miss stays listed
      - own power check, bench ``partial``, ``signoff/pending``, record "Partial load on the workload's schedule"
    * - T3
      - The specification puts the grid on Metal5, but Metal5 lay only over the SRAMs and the rows reached TopMetal1
@@ -238,3 +244,105 @@ the RTL carry, and the test or run that covers it. Bench runs are named by their
      - The sign-off configuration adds the difference to each SRAM (``macro_mw``), averaged over each macro's
        instances. The command then gives 57.26 mW of core and 0.456% of drop, against 1.6%
      - sign-off ``power`` and ``ir``, record "SRAM access energy counted transition by transition"
+   * - P1
+     - The plan's savings came to 2.1 to 2.2 mW against 2.25 mW needed, and the clock root's and control's savings
+       come off the full load too, which leaves 45.5% or more
+     - serious
+     - Every saving is counted in both loads, and the delay lanes' words of two new samples are added. The RTL is
+       changed only if the estimate reaches 44.5% at the slow corner. It gives 47.1%, so the RTL was not changed
+     - ``make power-estimate``, record "Fourth attempt: the release 1.1 power plan, estimated"
+   * - P2
+     - With a channel mask on the link side, a register packet between shots that moves the aperture start leaves the
+       old mask in force when the next frame, which becomes frame 0, is written into the FIFO
+     - serious
+     - The link FIFO and the frame assembler load every field outside windows and through the last frames of a
+       window. The mask is used on ``link_clk`` only under an enable synchronized from ``clk``, with an assertion
+       in the synchronizer wrapper that the word is stable. Not made
+     - would be a white-box case with such a packet and the earliest trigger, frame 0 against the model
+   * - P3
+     - Stopping the MBIST logic on ``clk`` loses a request, and a gate that follows the synchronized request stops a
+       run when ``trst_n`` clears it
+     - serious
+     - The request synchronizer and edge detector stay on the running clock, and the controller's gate opens on the
+       detected edge. The RTL already works this way, and the estimate leaves them ungated
+     - netlist memory test, bench ``jtag_mbist``
+   * - P4
+     - Gates per group of four channels load 11 of 16 channels on average over the partial case's windows
+     - serious
+     - One gate per 10-bit channel field. Its saving is counted from the fields that each register loads, 0.59 mW
+     - ``make power-estimate``
+   * - P5
+     - The mask word that drives gate enables on ``link_clk`` changes while beats are written, so it cannot take a
+       static-signal exception, and the testbench is locked
+     - minor
+     - A qualified crossing with ``set_max_delay`` of one core period, and the assertion in the RTL wrapper. Not made
+     - would be the sign-off ``crossings`` check and the assertion in every bench run
+   * - U1
+     - The estimate's ranges took the same end in both loads, so its "most saving" column gave the highest ratio
+     - medium
+     - The ratio's range takes the most partial saving with the least full saving, and the reverse: 46.8% to 47.5%
+     - ``make power-estimate``
+   * - U2
+     - The split of each unit's excess set stopped lanes at -1.363 mW and running lanes at +1.399 mW against the
+       unit's single share, which hid the causes. Most of the excess runs alike in both loads
+     - high
+     - Each class of instances is judged against its own needed share. Only 0.27 mW has a cause in the partial load
+       alone, against the plan's 1.0 to 1.4 mW
+     - ``make power-estimate``, record "Fourth attempt"
+   * - U3
+     - The clock root's saving did not say where the 177 ungated flops are, and priced the root buffers as shared
+       evenly by their sinks
+     - low
+     - The flops are listed by clock and unit (38 on ``clk``, 97 on ``link_clk``, 42 on ``tck``), 8 can be gated,
+       and the root buffers' saving ranges from nothing to the even share
+     - ``make power-estimate``
+   * - U4
+     - The saving of the law bus and stopped-lane rows included power that the same instances draw in idle
+     - low
+     - Those rows count only the power above idle
+     - ``make power-estimate``
+   * - U5
+     - The stopped lanes' registers were counted both in the excess and in the delay lanes' change
+     - low
+     - The delay lanes' rows take the running lanes only in the partial load
+     - ``make power-estimate``
+   * - U6
+     - The beat register holds only start beats, channels 0 to 7, so its masked share depends on the aperture start
+       and is not one half
+     - low
+     - Masked fields are counted per window from its aperture start, 22% to 26% of its loads
+     - ``make power-estimate``
+   * - U7
+     - The gates of the write holding registers, and the registers that the lane's fixes add, were not priced
+     - low
+     - 32 gates and prefetch registers are priced. The port-B scheduler is not
+     - ``make power-estimate``
+   * - U8
+     - The plan's range of 44.4% to 45.3% does not follow from its own table, whose middle gives 45.4% and ends 43.3%
+       and 47.6%
+     - medium
+     - The estimate, 47.1% (46.8% to 47.5%), replaces the plan's range as the fourth attempt
+     - record "Fourth attempt"
+   * - U9
+     - At the first weighted frame of a window the lane took x[-1] from the word held from the previous window, where
+       the specification takes zero
+     - high
+     - x[n-1] is forced to zero when n is 0. Not made
+     - would be a case of back-to-back windows at the largest delays with nonzero fractions, against the model
+   * - U10
+     - With a delay of one sample and n even, x[n] comes from the write holding register and no word is read, so the
+       next frame used a stale held word
+     - high
+     - The word is read in the next frame, one slot after it is written, and the estimate counts that read. Not made
+     - ``make power-estimate``; would be a case with every element at a delay of one sample across a zone change
+   * - U11
+     - A delay change at a zone boundary can need up to seven reads in one slot of a lane, against four port-B cycles
+     - high
+     - Words are fetched ahead of the slot from the next bank's delays, which changes the law banks' timing. The
+       estimate counts these slots (24 partial, 90 full). Not made
+     - ``make power-estimate``; would be white-box cases of zone changes at every delay parity and jump
+   * - U12
+     - A select or prefetch stage in the lane changes the latency of 20 cycles that the specification states exactly
+     - medium
+     - The specification and the model would take the new latency, still within 24 cycles. Not made
+     - would be the bench's latency check

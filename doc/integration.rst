@@ -68,8 +68,8 @@ The SRAMs' internal power is their accesses counted one by one from the simulati
 Idle streams frames with no receive window, partial load is one line and eight elements, and full load is all 16
 elements and four lines, both on the same schedule of back-to-back windows. The partial load misses its budget of
 45% of full load by 4.7 points at the slow corner. Even with every unit at the share of its work that the partial
-load needs, it would draw 47.0%, so you should plan the supply for the figures below and not for the budget
-(``runs/partial_power.rst``).
+load needs, it would draw 47.0%, and a further power plan was estimated at 47.1% and not made, so you should plan
+the supply for the figures below and not for the budget (``runs/partial_power.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -229,3 +229,130 @@ Meeting 45% on the workload's schedule would take an architecture in which the d
 enabled lines as well as the elements, or a link receiver and control that stop between frames. That is the
 starting point of the next power work. The miss stays listed in ``signoff/pending`` with the best figure, 49.7% at
 the slow corner.
+
+Fourth attempt: the release 1.1 power plan, estimated
+------------------------------------------------------
+
+The power plan for release 1.1 has four changes, to be made only if their estimate reaches 44.5% at the slow
+corner:
+
+#. one clock gate per 10-bit channel field in the link FIFO entries, the frame assembler and the crossbar, so that
+   inside a window only the channels of enabled elements load. The link side keeps loading every field outside
+   windows and through the last frames of a window, under a mask enable synchronized from ``clk``;
+#. each unit's excess over its needed share (the table above) removed at its cause;
+#. the ungated flops on the core clock's root and the test logic on ``clk`` moved behind gates, with the MBIST
+   request synchronizer and its edge detector kept on the running clock;
+#. delay lanes whose words hold two new samples, (x[2m], x[2m+1]), written once every two frames, and read once while
+   the read index stays in the word, the other sample held in a register.
+
+``make power-estimate`` (``scripts/partial_estimate.py``) prices each change from the instance table of the run at
+0ce22fb above, whose figures the release run at e8f1f4c repeated, and from the SRAM accesses counted in the same
+VCDs. It changes nothing in the design. A saving is the part of today's power that the change removes, counted in
+both loads, and a cost is priced from the power of the registers or gates that it copies. The reference model
+replays the partial and workload cases with each window's laws and gives the delay lanes' accesses as they are
+today exactly as the VCDs count them (7,056 reads and 7,296 writes in the partial load, 14,128 and 14,592 in the
+full load), and then as they would be. Where a share is not fixed by a count, the row has a range, and the ratio's
+range takes the most partial saving with the least full saving and the reverse.
+
+.. code-block:: text
+
+   partial estimate: delay lanes, partial: now 7056 reads and 7296 writes (as counted in the VCD); then 3676 reads
+     and 3648 writes; 50 frames need two reads, 264 take x[n] from the write holding register, 24 slots of a lane
+     need more than four reads (at most 6)
+   partial estimate: delay lanes, full: now 14128 reads and 14592 writes (as counted in the VCD); then 7372 reads
+     and 7296 writes; 168 frames need two reads, 1032 take x[n] from the write holding register, 90 slots of a lane
+     need more than four reads (at most 7)
+   partial estimate: lowest ratio: partial 17.542 mW, full 37.518 mW, 46.76%
+   partial estimate: central ratio: partial 17.634 mW, full 37.432 mW, 47.11%
+   partial estimate: highest ratio: partial 17.726 mW, full 37.346 mW, 47.46%
+   partial estimate: the central estimate does not reach 44.5% at the slow corner (47.11%, between 46.76% and 47.46%)
+
+.. list-table:: Slow corner, core cells and SRAMs, change in mW against 23.699 (partial) and 47.658 (full)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Change
+     - Partial
+     - Full
+   * - Channel-field gates (1): FIFO entries -0.308 (-0.278 to -0.339), holding register -0.134, crossbar -0.128,
+       beat register -0.054, 104 gates and the synchronizer +0.032
+     - -0.592 (-0.558 to -0.627)
+     - +0.033
+   * - Excess at its cause (2): law bus on the law registers of the stopped lanes -0.088 and disabled lines -0.106,
+       registers of stopped lanes -0.043, line strobe to three idle trackers -0.038
+     - -0.274
+     - +0.002
+   * - Clock root (3): eight test-result flops behind a gate -0.033, root buffers 0 to -0.062
+     - -0.064 (-0.033 to -0.095)
+     - -0.064 (-0.033 to -0.095)
+   * - Delay lanes (4): SRAM accesses -4.704 (full -9.365), previous-sample, write-data and read-data registers
+       -0.576 (full -1.170), 320 held-word flops, 32 gates, a select and prefetch registers +0.144 (full +0.339)
+     - -5.135 (-5.110 to -5.161)
+     - -10.197 (-10.144 to -10.250)
+   * - All four
+     - 17.634 (17.542 to 17.726)
+     - 37.432 (37.346 to 37.518)
+   * - Ratio
+     - 47.1% (46.8% to 47.5%)
+     -
+
+The estimate does not reach 44.5%, so the RTL was not changed and release 1.0 stands. Without the delay lanes the
+first three changes would give 47.8%. The lanes' change saves 5.1 mW of the partial load and 10.2 mW of the full
+load, 50.4% of its full saving, which is just above the ratio that the other changes leave, so it lowers the ratio by
+only 0.7 points.
+
+The plan had expected 1.0 to 1.4 mW from the units' excess and 0.3 to 0.5 mW at the clock root. The split by cause
+shows why neither is there. Within each unit the instances fall into classes, each with the share of its own full
+load that the partial load needs: the running lanes, line and tracker need all of theirs, the stopped ones none,
+and the control that sequences every lane, line or channel (counters, phase registers, stage gates and their clock
+and fanout buffers) runs alike in both loads. Against these shares the line former's 0.560 mW of excess is:
+
+.. code-block:: text
+
+       partial     full  needs  excess  cause
+         1.020    4.596    22%  +0.000  SRAM accesses, each one needed
+         0.023    1.931     0%  +0.023  disabled lines and trackers
+         0.606    1.820    23%  +0.189  combinational logic and the buffers that it drives, not split further
+         0.638    0.779   100%  -0.141  running lanes, line and tracker
+         0.182    0.652    50%  -0.144  sub-aperture sums: 2 of 4 written, their addresses and enables
+         0.134    0.371     0%  +0.134  law bus toggling the law registers of stopped lanes and disabled lines (change 2)
+         0.363    0.363   100%  -0.001  control shared by every lane, line or channel, with its clock and fanout buffers
+         0.009    0.009    25%  +0.007  line strobe carried to all four trackers (change 2)
+                                +0.493  how the work is spread over the causes, against the unit's single share
+
+Most of the excess is the single share itself: control that runs alike in both loads, and sub-aperture sums of two
+of four sub-apertures, are needed whole, while the unit's share counts them at 22.9%. The same holds for the delay
+stage (+0.202 of its +0.340) and the crossbar (+0.167 of +0.333, and its frame register is change 1). The law
+memory's +0.058 is all share: its control draws less in the partial load than in the full (-0.172), and its SRAM's
+256 law writes, which cost more than reads, are the same in both loads. Only the law bus, the stopped lanes'
+registers and the tracker strobe draw power in the partial load that it does not need, 0.27 mW in all. Removing the
+shared control, as far as it could be removed, would lower both loads alike. The configuration registers
+(0.303 mW), the link clock multiplexer (0.096 mW) and shot control (0.25 mW) also draw the same in both loads, and no
+change of the plan touches them. Even taken out of both loads entirely, on top of the four changes, they would leave
+46.2%.
+
+Of the 177 flops behind no gate, 38 are on ``clk``, 97 on ``link_clk`` (82 capture flops, the FIFO's write side
+and its synchronizers) and 42 on ``tck``. On ``clk`` the FIFO's read pointer and write-pointer synchronizers, the
+trigger and reset synchronizers, the MBIST request synchronizer and edge detector, the slot phase, the output clock
+divider and the SRAM wrappers' read-pending flops must see every edge. Only the SRAM wrappers' seven BIST fail
+flops and the MBIST hold flop can be gated, 33 uW.
+
+A reading of the estimate and of the delay lanes' change, given the requirements, the specification and the plan
+only, raised the points in ``doc/design_review.rst`` (U1 to U12). The estimate above takes in U1 to U7 and U10: the
+ratio range crosses the loads, the split uses each class's own share, the saving of change 2 is taken above idle,
+the stopped lanes' registers are counted once, the beat register's masked fields are counted per window from the
+aperture start, the added gates and prefetch registers are priced, and with a delay of one sample the word is read
+in the frame after it is written. The reading gave its own figure as 47.0%, 46.8% to 47.1%. The lane's change as
+written also had faults that would have changed results (U9 to U11) and a latency at odds with the specification
+(U12). The estimate now counts U11: at a zone change up to seven reads fall in one slot of a lane, against four
+cycles of port B, so the words must be fetched ahead of the slot. The port-B scheduler that this needs is not
+priced.
+
+The estimate's own checks were each seen to fail once on a wrong case folder. With the workload's commands given as
+the partial case it stopped with ``ERROR: the partial case does not enable one channel of each pair (j, j + 8)``,
+and with the partial case's commands given as the workload, with ``ERROR: full: the replay gives 7056 reads and
+7296 writes, the VCD 14128 and 14592``.
+
+What the fourth attempt leaves: the partial load stays at 49.7% at the slow corner, the best figure, and with all four
+changes it would be about 47.1%. Meeting 45% would take about 0.8 mW more off the partial load alone after them, and
+the split finds no cause that draws it. The miss stays listed in ``signoff/pending``.

@@ -49,15 +49,19 @@ their Liberty (`runs/sram_energy.rst`). The supply current step at a window's ed
 
 ## Status
 
-**Release 1.0, not signed off.** Release 1.0 is commit e8f1f4c, tagged `v1.0`. The chip is not signed off with every
-budget met. One budget of the specification is missed: the partial load (one line, eight elements) draws 49.7% of
+**Release 1.0, not signed off.** Release 1.0 is commit e8f1f4c. The chip is not signed off with every budget met. One budget of the specification is missed: the partial load (one line, eight elements) draws 49.7% of
 full-load power at the slow corner against 45%, 4.7 points over (49.6% typical, 49.4% fast), on the workload's own
 schedule of back-to-back windows. The architecture sets this limit, not the implementation: with every unit at the
 share of its full-load work that the partial load needs, the chip would draw 47.0%. The delay stage draws 57% of the
 full load and needs half of its work for eight of sixteen elements, which alone is 28.7 points, and the link
 receiver, control and the clock root, which run in every window, add 8.4 (`runs/partial_power.rst`). Three attempts
 missed it: root and read-register gates, register-group gates, and a clock trunk with the root gates at their sinks.
-The miss stands in `signoff/pending` with that figure.
+A fourth, the power plan for release 1.1, was estimated before any RTL change (`make power-estimate`). Its four
+changes are channel-field clock gates on the link side and in the crossbar, each unit's excess removed at its cause,
+the test flops on the clock root behind a gate, and delay-lane words of two new samples. Together they would give
+47.1% (46.8% to 47.5%) at the slow corner, and the plan set 44.5% as the bar for making any of them, so none was
+made and release 1.0 stands. Most of each unit's excess is control that runs alike in both loads, and halving the delay lanes' SRAM
+accesses lowers both loads nearly in proportion. The miss stands in `signoff/pending` with the measured figure.
 
 `make signoff` in a clean clone at e8f1f4c ended as follows (`runs/release_signoff.rst`):
 
@@ -83,13 +87,16 @@ At the release bars the testbench alone caught 27 of 30 mutants and 18 of 20 in 
 lines and 96.2% of branches. The sign-off command does not read the own steps, so the partial-load miss is in
 neither verdict.
 
+Release 1.1 was not made, because its plan's estimate missed the budget (`runs/partial_power.rst`, fourth attempt).
+
 Closed: setup, hold, DRC, LVS, IR drop, antennas, crossings, equivalence, the testbench on the RTL and the netlists,
 coverage and mutants, idle power, clock gating, clock insertion and skew, scan shift, reset, the memory test on the
 final netlist and the hand-off. Open: the partial-load budget.
 
 ## Known limits
 
-- The partial-load budget is missed, as above (`runs/partial_power.rst`).
+- The partial-load budget is missed, as above (`runs/partial_power.rst`). After the fourth attempt's four changes
+  about 0.8 mW would still have to come off the partial load alone, and the split by cause finds no such power.
 - The sign-off command counts only the testbench at a release, where the bar is 26 of 30. In the draw of the
   `make signoff` call the testbench alone catches 26 of 30, with nothing to spare, and the release run, which proved
   one of the misses equivalent and drew another, passed at 27 of 30. The white-box bench, which reaches inside the
@@ -121,6 +128,7 @@ and Python 3, and the synthesis, layout, simulation and equivalence tools named 
 | `make gds`, `make handoff` | The routed, filled and sealed GDS, and the hand-off views in `build/handoff`, each read back once (`doc/integration.rst`) |
 | `make pinout` | Writes the board team's pin list, `doc/pinout.rst` and `doc/pinout.csv`, from the final layout's pads |
 | `make power-units` | Splits the partial and full loads by unit at the slow corner after `check-power`, beside the share of each unit's work that the partial load needs |
+| `make power-estimate` | Prices the release 1.1 power plan, change by change, in both loads at the slow corner after `check-power`, without changing the design |
 | `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
 | `make signoff` | Everything from nothing to GDS, the sign-off command's whole run and the own checks (about an hour, most of it the DRC) |
 | `make equivalence` | Proves the placed netlist equal to the RTL, or the final one with `EQUIVALENCE_STAGE=final` as `make signoff` does |
