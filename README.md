@@ -49,19 +49,20 @@ their Liberty (`runs/sram_energy.rst`). The supply current step at a window's ed
 
 ## Status
 
-**Release 1.0, not signed off.** Release 1.0 is commit e8f1f4c. The chip is not signed off with every budget met. One budget of the specification is missed: the partial load (one line, eight elements) draws 49.7% of
-full-load power at the slow corner against 45%, 4.7 points over (49.6% typical, 49.4% fast), on the workload's own
-schedule of back-to-back windows. The architecture sets this limit, not the implementation: with every unit at the
-share of its full-load work that the partial load needs, the chip would draw 47.0%. The delay stage draws 57% of the
-full load and needs half of its work for eight of sixteen elements, which alone is 28.7 points, and the link
-receiver, control and the clock root, which run in every window, add 8.4 (`runs/partial_power.rst`). Three attempts
-missed it: root and read-register gates, register-group gates, and a clock trunk with the root gates at their sinks.
-A fourth, the power plan for release 1.1, was estimated before any RTL change (`make power-estimate`). Its four
-changes are channel-field clock gates on the link side and in the crossbar, each unit's excess removed at its cause,
-the test flops on the clock root behind a gate, and delay-lane words of two new samples. Together they would give
-47.1% (46.8% to 47.5%) at the slow corner, and the plan set 44.5% as the bar for making any of them, so none was
-made and release 1.0 stands. Most of each unit's excess is control that runs alike in both loads, and halving the delay lanes' SRAM
-accesses lowers both loads nearly in proportion. The miss stands in `signoff/pending` with the measured figure.
+**Release 1.0, not signed off.** Release 1.0 is commit e8f1f4c. The chip is not signed off with every budget met. One
+budget of the specification is missed: the partial load (one line, eight elements) draws 49.7% of full-load power at the
+slow corner against 45%, 4.7 points over (49.6% typical, 49.4% fast), on the workload's own schedule of back-to-back
+windows. The architecture sets this limit, not the implementation: with every unit at the share of its full-load work
+that the partial load needs, the chip would draw 47.0%. The delay stage draws 57% of the full load and needs half of its
+work for eight of sixteen elements, which alone is 28.7 points, and the link receiver, control and the clock root, which
+run in every window, add 8.4 (`runs/partial_power.rst`). Three attempts missed it: root and read-register gates,
+register-group gates, and a clock trunk with the root gates at their sinks. A fourth, the power plan for release 1.1,
+was estimated before any RTL change (`make power-estimate`). Its four changes are channel-field clock gates on the link
+side and in the crossbar, each unit's excess removed at its cause, the test flops on the clock root behind a gate, and
+delay-lane words of two new samples. Together they would give 47.1% (46.8% to 47.5%) at the slow corner, and the plan
+set 44.5% as the bar for making any of them, so none was made and release 1.0 stands. Most of each unit's excess is
+control that runs alike in both loads, and halving the delay lanes' SRAM accesses lowers both loads nearly in
+proportion. The miss stands in `signoff/pending` with the measured figure.
 
 `make signoff` in a clean clone at e8f1f4c ended as follows (`runs/release_signoff.rst`):
 
@@ -87,7 +88,8 @@ At the release bars the testbench alone caught 27 of 30 mutants and 18 of 20 in 
 lines and 96.2% of branches. The sign-off command does not read the own steps, so the partial-load miss is in
 neither verdict.
 
-Release 1.1 was not made, because its plan's estimate missed the budget (`runs/partial_power.rst`, fourth attempt).
+Release 1.1 was not made, because its plan's estimate did not reach 44.5% (`runs/partial_power.rst`, fourth
+attempt).
 
 Closed: setup, hold, DRC, LVS, IR drop, antennas, crossings, equivalence, the testbench on the RTL and the netlists,
 coverage and mutants, idle power, clock gating, clock insertion and skew, scan shift, reset, the memory test on the
