@@ -20,7 +20,7 @@ Every figure below comes from the `make signoff` call of release 1.0, in a clean
 | Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.064 ns (func and mbist, slow corner) | sign-off `slack` | e8f1f4c |
 | Hold, every mode and corner | no negative slack | +0.064 ns (shift and capture, fast corner) | sign-off `slack` | e8f1f4c |
 | Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off | e8f1f4c |
-| Latency beyond programmed delays | at most 24 cycles | 21 | bench `workload`, sign-off | e8f1f4c |
+| Latency beyond programmed delays | at most 24 cycles | 21 at the pins, the bench's bound of the specified 20, since the output pins add 0 or 1 cycle | bench `workload`, sign-off | e8f1f4c |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 26 of 30 and 18 of 20, and 27 of 30 in the release run's draw | sign-off `mutants` | e8f1f4c |
 | RTL coverage | 90% of lines and branches | 99.5% of lines, 97.1% of branches (the testbench alone 99.0%, 96.2%) | sign-off `coverage` | e8f1f4c |
 | Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,984 synthesized, 23,986 logic cells | sign-off `size` | e8f1f4c |
