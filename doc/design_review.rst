@@ -247,14 +247,14 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
    * - P1
      - The plan's savings came to 2.1 to 2.2 mW against 2.25 mW needed, and the clock root's and control's savings
        come off the full load too, which leaves 45.5% or more
-     - serious
+     - high
      - Every saving is counted in both loads, and the delay lanes' words of two new samples are added. The RTL is
        changed only if the estimate reaches 44.5% at the slow corner. It gives 47.1%, so the RTL was not changed
      - ``make power-estimate``, record "Fourth attempt: the release 1.1 power plan, estimated"
    * - P2
      - With a channel mask on the link side, a register packet between shots that moves the aperture start leaves the
        old mask in force when the next frame, which becomes frame 0, is written into the FIFO
-     - serious
+     - high
      - The link FIFO and the frame assembler load every field outside windows and through the last frames of a
        window. The mask is used on ``link_clk`` only under an enable synchronized from ``clk``, with an assertion
        in the synchronizer wrapper that the word is stable. Not made
@@ -262,19 +262,19 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
    * - P3
      - Stopping the MBIST logic on ``clk`` loses a request, and a gate that follows the synchronized request stops a
        run when ``trst_n`` clears it
-     - serious
+     - high
      - The request synchronizer and edge detector stay on the running clock, and the controller's gate opens on the
        detected edge. The RTL already works this way, and the estimate leaves them ungated
      - netlist memory test, bench ``jtag_mbist``
    * - P4
      - Gates per group of four channels load 11 of 16 channels on average over the partial case's windows
-     - serious
+     - high
      - One gate per 10-bit channel field. Its saving is counted from the fields that each register loads, 0.59 mW
      - ``make power-estimate``
    * - P5
      - The mask word that drives gate enables on ``link_clk`` changes while beats are written, so it cannot take a
        static-signal exception, and the testbench is locked
-     - minor
+     - low
      - A qualified crossing with ``set_max_delay`` of one core period, and the assertion in the RTL wrapper. Not made
      - would be the sign-off ``crossings`` check and the assertion in every bench run
    * - U1
