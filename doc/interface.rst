@@ -225,8 +225,9 @@ slot and the link delivers one every 4.6 cycles.
 Configuration registers
 -----------------------
 
-Registers are written only by committed register packets (type 0), so they change only between receive windows. They
-cannot be read back. A write to a register number that is not listed has no effect. Every register resets to zero.
+Registers are written only by committed register packets (type 0), so they change only between receive windows. From
+release 1.2 they can be read back through the TAP (see `Configuration read-back`_); release 1.0 cannot read them. A
+write to a register number that is not listed has no effect. Every register resets to zero.
 
 A window works with the registers as they were when its trigger was accepted, up to its status word. A register packet
 can be committed after ``rx_active`` falls while the window's last frames are still in the pipeline, which takes up to
@@ -456,7 +457,7 @@ The JTAG TAP starts the memory test (MBIST) of the 11 SRAMs and reads its result
    * - 0x1
      - IDCODE
      - 32
-     - Reads 0x10C2A001. Selected after a TAP reset
+     - Reads 0x20C2A001 (release 1.0: 0x10C2A001). Selected after a TAP reset
    * - 0x8
      - MBIST_CTRL
      - 12
@@ -465,6 +466,11 @@ The JTAG TAP starts the memory test (MBIST) of the 11 SRAMs and reads its result
      - MBIST_STATUS
      - 14
      - [0] busy, [1] done, [2] fail, [13:3] fail of each SRAM. Capture only
+   * - 0xA
+     - CONFIG_READ
+     - 34
+     - Configuration read-back, from release 1.2 (in release 1.0 this code selects BYPASS). See
+       `Configuration read-back`_
    * - 0xF
      - BYPASS
      - 1
@@ -487,6 +493,51 @@ which holds the controller.
 A rising edge of the request that reaches the core clock domain while a run is in progress (busy high) is ignored.
 That run keeps the select word that it took at its start and reports on those SRAMs alone, and no second run follows.
 
+Configuration read-back
+-----------------------
+
+From release 1.2 the eight configuration registers can be read through the TAP with the CONFIG_READ instruction.
+Each scan of its data register asks for one register and returns the answer to the scan before it.
+
+.. list-table:: CONFIG_READ data register (34 bits, bit 0 is shifted out first)
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Name
+     - Function
+   * - [2:0]
+     - number
+     - Shifted in: the register asked for, taken at Update-DR. Captured: the number of the register in ``value``
+   * - [3]
+     - ready
+     - Captured: 1 when the core has answered the latest request
+   * - [33:4]
+     - value
+     - Captured: the register's 30 bits, at the bit positions of its register packet word
+
+A scan that shifts in number ``k`` requests register ``k`` at its Update-DR. The core copies the register into a
+snapshot, with its number, and then acknowledges. A later Capture-DR of CONFIG_READ loads the snapshot's number, ready
+and value. While ready is 0 the number and value are captured as 0, and you capture again. When ready is 1, the value
+always belongs to the register whose number is captured with it, so you compare that number with the one you asked
+for.
+
+The value is the committed register as stored. A WINDOW quads field written below 4 reads as 4. Bits that the
+register does not store read as 0, so ENABLES returns line enables only for lines below ``NUM_LINES`` (all four
+line bits at ``NUM_LINES`` = 4, and nothing at bit 20 or above). A register packet committed while a window drains
+is read back at once, although the draining window still uses the registers of its own trigger.
+
+To read registers ``k0, k1, ...``, select CONFIG_READ and run one DR scan for each register, with one more at the
+end: each scan shifts in the next number and shifts out the answer to the number before. With ``clk`` at 115 MHz and
+``tck`` at 20 MHz or slower, ready is always 1 when the Capture-DR comes at least three ``tck`` cycles after the
+Update-DR, as in Update-DR, Run-Test/Idle, Select-DR-Scan, Capture-DR. With two cycles (Update-DR, Select-DR-Scan,
+Capture-DR) the request has not been answered yet, and ready reads 0 whenever the request before it was answered.
+
+The request crosses to the core clock through a two-flop synchronizer, and the acknowledge returns through another.
+The core answers within four ``clk`` cycles of the Update-DR, and the TAP sees the acknowledge two ``tck`` rising
+edges later. In scan shift and capture the read-back has no function. A memory test keeps the registers, and
+read-back works while it runs.
+
 Resets
 ------
 
@@ -499,9 +550,17 @@ Resets
    * - ``rst_n`` low
      - Resets the core and link domains: registers to zero, laws invalid, no window, FIFO empty on both sides, output
        link idle, ``mux_sel`` zero, counts zero, MBIST done and fail cleared. The TAP and the MBIST request are not
-       affected, and no memory test starts at its release. SRAM contents are kept but not trusted: laws must be written again
+       affected, and no memory test starts at its release. SRAM contents are kept but not trusted: laws must be written again.
+       From release 1.2 it also clears the read-back snapshot (number 0, value 0) and its acknowledge, and no request
+       is answered while the core is in reset. A request made before or during the reset is answered once the core
+       leaves it. If no request is pending, ready reads 1 with number 0 and value 0, which is register 0's reset
+       value. A Capture-DR of CONFIG_READ in the ``tck`` cycle in which ``rst_n`` falls is not defined: read again
+       after a core reset
    * - ``trst_n`` low, or the TAP's Test-Logic-Reset state
-     - Resets the TAP alone and clears the MBIST request. A run in progress completes. The core is not affected
+     - Resets the TAP alone and clears the MBIST request. A run in progress completes. The core is not affected.
+       From release 1.2 it also clears the read-back request and number, which the core takes as a request for
+       register 0 if its acknowledge was set. The first CONFIG_READ capture after the reset then returns ready 1,
+       with register 0 or with the snapshot of the last request answered before the reset
    * - Release
      - Each domain leaves reset through its own two-flop synchronizer. The link FIFO write side accepts beats from the
        third ``link_clk`` rising edge after ``rst_n`` rises, and the read side from the third ``clk`` edge
@@ -550,3 +609,12 @@ Requests that meet
        until the idle cycle
    * - MBIST request and trigger in the same cycle
      - The trigger is taken first if its synchronized edge arrives in or before the idle cycle
+   * - Configuration read during a register packet commit
+     - The snapshot takes the register as it stands in the core cycle of the answer: its old value before the
+       commit writes it and its new value after. Either way the value is whole, with ready 1 only after the snapshot
+       is taken
+   * - Configuration read during a window or its drain
+     - Answered as usual. The value is the committed register, which after a commit in the drain differs from the
+       copy that the draining window uses
+   * - Configuration read during a memory test
+     - Answered as usual. The memory test keeps the registers
