@@ -15,6 +15,7 @@ include flow/flow.mk
 -include tools/bench.mk
 -include tools/equivalence.mk
 -include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: help ci signoff pinout check-pinout cases check-cases check-model signoff-function signoff-early clean
 
