@@ -18,15 +18,15 @@ CHECKS_SIM = timeout $(CHECKS_SIM_SECONDS) $(SIMULATOR) sim -DFUNCTIONAL -nospec
 # so it runs beside the chain table.
 check-scan-shift: $(CHECKS_BUILD)/scan/scan_chains.svh
 	set -o pipefail; cd $(CHECKS_BUILD)/scan && \
-	$(CHECKS_SIM) --top scan_shift_tb --cache cache -I . $(abspath tb/netlist/scan_shift_tb.sv) \
+	$(CHECKS_SIM) --top scan_shift_tb --cache cache -I . $(abspath $(CHECKS_TB)/netlist/scan_shift_tb.sv) \
 	  $(abspath $(SCAN_NETLIST)) $(CHECKS_SIM_KIT) 2>&1 | tee scan_shift.log
 	@grep -qx 'SCAN SHIFT PASS' $(CHECKS_BUILD)/scan/scan_shift.log
 
 # Apply both resets to the synthesized netlist from X and watch the control outputs
 check-reset-x:
 	@mkdir -p $(CHECKS_BUILD)/reset_x
-	set -o pipefail; $(CHECKS_SIM) --top reset_x_tb --cache $(CHECKS_BUILD)/reset_x/cache -Itb/netlist \
-	  tb/netlist/reset_x_tb.sv $(RESET_X_NETLIST) $(RESET_X_MODELS) $(CHECKS_SIM_KIT) 2>&1 \
+	set -o pipefail; $(CHECKS_SIM) --top reset_x_tb --cache $(CHECKS_BUILD)/reset_x/cache -I$(CHECKS_TB)/netlist \
+	  $(CHECKS_TB)/netlist/reset_x_tb.sv $(RESET_X_NETLIST) $(RESET_X_MODELS) $(CHECKS_SIM_KIT) 2>&1 \
 	  | tee $(CHECKS_BUILD)/reset_x/reset_x.log
 	@grep -qx 'RESET X PASS' $(CHECKS_BUILD)/reset_x/reset_x.log
 
@@ -37,7 +37,7 @@ check-mbist:
 	@test -n "$(MBIST_FAULTS)" || { echo "mbist: ERROR: MBIST_FAULTS lists no stuck-bit run"; exit 1; }
 	@set -o pipefail; start=$$(date +%s); \
 	echo "mbist: all SRAMs good, log in $(CHECKS_BUILD)/mbist/good.log"; \
-	$(CHECKS_SIM) --top mbist_tb --cache $(CHECKS_BUILD)/mbist/cache -Itb/netlist tb/netlist/mbist_tb.sv \
+	$(CHECKS_SIM) --top mbist_tb --cache $(CHECKS_BUILD)/mbist/cache -I$(CHECKS_TB)/netlist $(CHECKS_TB)/netlist/mbist_tb.sv \
 	  $(MBIST_NETLIST) $(MBIST_MODELS) $(CHECKS_SIM_KIT) > $(CHECKS_BUILD)/mbist/good.log 2>&1; \
 	grep -v '^- ' $(CHECKS_BUILD)/mbist/good.log | grep -E '^(mbist: status|MBIST|ERROR)'; \
 	echo "mbist: all SRAMs good: run took $$(( $$(date +%s) - start )) s"; \
@@ -49,8 +49,8 @@ check-mbist:
 	  echo "mbist: stuck bit in $$instance (fail bit $$index, $$model), log in $$log"; \
 	  $(PYTHON) scripts/swap_model.py $(MBIST_NETLIST) "$$instance" $$model \
 	    $(CHECKS_BUILD)/mbist/fault_$$index.v || { failed=$$((failed + 1)); continue; }; \
-	  $(CHECKS_SIM) --top mbist_tb --cache $(CHECKS_BUILD)/mbist/cache -Itb/netlist tb/netlist/mbist_tb.sv \
-	    $(CHECKS_BUILD)/mbist/fault_$$index.v tb/netlist/$$model.sv $(CHECKS_SIM_KIT) +expect_fail=$$index \
+	  $(CHECKS_SIM) --top mbist_tb --cache $(CHECKS_BUILD)/mbist/cache -I$(CHECKS_TB)/netlist $(CHECKS_TB)/netlist/mbist_tb.sv \
+	    $(CHECKS_BUILD)/mbist/fault_$$index.v $(CHECKS_TB)/netlist/$$model.sv $(CHECKS_SIM_KIT) +expect_fail=$$index \
 	    > $$log 2>&1; \
 	  grep -v '^- ' $$log | grep -E '^(mbist: status|MBIST|ERROR)'; \
 	  echo "mbist: fail bit $$index: run took $$(( $$(date +%s) - start )) s"; \
@@ -61,9 +61,9 @@ check-mbist:
 
 # Rerun a bench run on the netlist for its activity. The bench writes no files, so the simulator dumps the VCD, and
 # the activity counts only if the run passes.
-$(CHECKS_BUILD)/power/%.vcd: $(POWER_NETLIST) tb/paut_tb.sv tests/cases/%/commands.hex
+$(CHECKS_BUILD)/power/%.vcd: $(POWER_NETLIST) $(CHECKS_TB)/paut_tb.sv tests/cases/%/commands.hex
 	@mkdir -p $(@D)
-	set -o pipefail; $(CHECKS_SIM) --top paut_tb --cache $(CHECKS_BUILD)/power/cache tb/paut_tb.sv $(POWER_NETLIST) \
+	set -o pipefail; $(CHECKS_SIM) --top paut_tb --cache $(CHECKS_BUILD)/power/cache $(CHECKS_TB)/paut_tb.sv $(POWER_NETLIST) \
 	  $(CHECKS_SIM_KIT) -vcd $@.part +test=$* +case=$* 2>&1 | tee $(CHECKS_BUILD)/power/$*.log | grep -v '^window'
 	@grep -v '^- ' $(CHECKS_BUILD)/power/$*.log | tail -n 1 | grep -qx 'BENCH PASS'
 	@mv $@.part $@
