@@ -684,7 +684,7 @@ foreach inst $new_insts {
   }
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+flow_repair_timing_in_place -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 

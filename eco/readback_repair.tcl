@@ -66,11 +66,10 @@ foreach name [dict keys $eco_cells] {
     }
   }
 }
-set options [list -hold_margin $::env(REPAIR_HOLD_MARGIN) -skip_cell_moves -skip_placing_again]
 if {$::env(REPAIR_SETUP)} {
-  repair_timing -setup_margin $::env(SETUP_MARGIN) {*}$options
+  flow_repair_timing_in_place -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(REPAIR_HOLD_MARGIN)
 } else {
-  repair_timing -hold {*}$options
+  flow_repair_timing_in_place -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 }
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]

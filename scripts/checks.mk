@@ -30,7 +30,9 @@ CHECKS_FAST_LIBERTY = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V
 	$(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
 	$(foreach macro,$(SRAM_MACROS),$(CHECKS_KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
-# Inputs of each check, to be pointed at the final netlist and database when they exist
+# Inputs of each check, to be pointed at the final netlist and database when they exist, and the testbench folder,
+# which an ECO's checks take from its patched copy
+CHECKS_TB ?= tb
 GATED_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 SCAN_NETLIST ?= $(FLOW_BUILD)/3_2_scan_stitch.v
 SCAN_CHAIN_LIST ?= $(FLOW_BUILD)/3_2_scan_chains.txt
@@ -51,6 +53,7 @@ POWER_SPEF_FAST ?=
 CHECK_CLOCK_DEF ?= $(FLOW_BUILD)/3_4_detail_place.def
 CHECK_CLOCK_SPEF ?=
 CHECK_CLOCK_SDC ?= $(FLOW_SDC)
+CHECK_CLOCK_REPORT_SINKS ?=
 
 # Targets of the specification
 GATED_TARGET ?= 90
@@ -170,12 +173,12 @@ check-clock-tree:
 	CLOCK_PORT=clk CLOCK_DEF=$(CHECK_CLOCK_DEF) CLOCK_SPEF=$(CHECK_CLOCK_SPEF) CLOCK_SDC=$(CHECK_CLOCK_SDC) \
 	CLOCK_LEFS="$(CHECKS_LEFS)" CLOCK_LIBERTY="$(CHECKS_SLOW_LIBERTY)" \
 	CLOCK_MAX_INSERTION=$(CHECK_CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CHECK_CLOCK_MAX_SKEW) \
-	CLOCK_MAX_FANOUT=$(CHECK_CLOCK_MAX_FANOUT) \
+	CLOCK_MAX_FANOUT=$(CHECK_CLOCK_MAX_FANOUT) CLOCK_REPORT_SINKS="$(CHECK_CLOCK_REPORT_SINKS)" \
 	$(OPENROAD) -no_init -exit scripts/clock_tree.tcl
 
 # Cell models for Verilator, from the kit's Liberty. The clock gate cell has no function that the reader takes, so
 # its model is the bench's own.
-CHECKS_VERILATOR_CELLS = $(CHECKS_BUILD)/cells/sg13g2_cells.v tb/netlist/sg13g2_slgcp_1.sv
+CHECKS_VERILATOR_CELLS = $(CHECKS_BUILD)/cells/sg13g2_cells.v $(CHECKS_TB)/netlist/sg13g2_slgcp_1.sv
 
 $(CHECKS_BUILD)/cells/sg13g2_cells.v: $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 	@mkdir -p $(@D)
@@ -183,7 +186,7 @@ $(CHECKS_BUILD)/cells/sg13g2_cells.v: $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_st
 	@echo "cells: wrote $@"
 
 # Build the netlist benches in Verilator, and run the two that two states can judge
-CHECKS_VERILATOR_KIT = tb/models/*.v -v $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+CHECKS_VERILATOR_KIT = $(CHECKS_TB)/models/*.v -v $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
 	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(foreach macro,$(SRAM_MACROS),$(CHECKS_KIT)/sg13g2_sram/verilog/$(macro).v)
@@ -196,7 +199,7 @@ check-verilator-benches: $(CHECKS_BUILD)/scan/scan_chains.svh $(CHECKS_BUILD)/ce
 	  top=$${bench%%:*}; netlist=$${bench#*:}; \
 	  echo "verilator: building $$top on $$netlist, log in $(CHECKS_BUILD)/verilator/$$top.build.log"; \
 	  $(CHECKS_VERILATOR) --top-module $$top --Mdir $(CHECKS_BUILD)/verilator/$$top -o $$top \
-	    -I$(CHECKS_BUILD)/scan -Itb/netlist tb/netlist/$$top.sv $$netlist $(CHECKS_VERILATOR_CELLS) \
+	    -I$(CHECKS_BUILD)/scan -I$(CHECKS_TB)/netlist $(CHECKS_TB)/netlist/$$top.sv $$netlist $(CHECKS_VERILATOR_CELLS) \
 	    $(CHECKS_VERILATOR_KIT) > $(CHECKS_BUILD)/verilator/$$top.build.log 2>&1 \
 	    || { tail -n 20 $(CHECKS_BUILD)/verilator/$$top.build.log; exit 1; }; \
 	done

@@ -171,6 +171,26 @@ if {[llength $gate_latencies]} {
 }
 puts "clock tree: widest clock net $widest_net drives $widest_count loads"
 
+# Report the sinks that a pattern names, such as an ECO's new registers, beside the others' spread
+if {[info exists ::env(CLOCK_REPORT_SINKS)] && $::env(CLOCK_REPORT_SINKS) ne ""} {
+  set named {}
+  set others {}
+  foreach entry $sink_latencies {
+    set name [string map {\\ {}} [lindex $entry 1]]
+    if {[lsearch -exact [lmap pattern $::env(CLOCK_REPORT_SINKS) {string match $pattern $name}] 1] >= 0} {
+      lappend named $entry
+    } else {
+      lappend others $entry
+    }
+  }
+  if {![llength $named]} {
+    clock_error "no sink matches $::env(CLOCK_REPORT_SINKS)"
+  }
+  puts [format "clock tree: %d sinks of %s from %.3f to %.3f ns; the other %d sinks from %.3f to %.3f ns" \
+          [llength $named] $::env(CLOCK_REPORT_SINKS) [lindex $named 0 0] [lindex $named end 0] \
+          [llength $others] [lindex $others 0 0] [lindex $others end 0]]
+}
+
 # Judge the tree, whose figures mean nothing while the clock nets are unbuffered
 if {$widest_count > $max_fanout} {
   puts [format "clock tree: insertion %.3f ns and skew %.3f ns over unbuffered nets" $insertion $skew]
