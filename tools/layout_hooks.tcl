@@ -33,8 +33,3 @@ proc flow_routed_repair {setup_margin hold_margin slew_margin cap_margin} {
   repair_routed_timing -rounds 1 -setup_margin $setup_margin -hold_margin $hold_margin \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
-
-# Repair timing without moving any cell or placing the die again, as an ECO on a locked layout needs
-proc flow_repair_timing_in_place {args} {
-  repair_timing {*}$args -skip_cell_moves -skip_placing_again
-}
