@@ -27,6 +27,9 @@ endif
 
 eco-synth: $(ECO_FLOW)/1_synth.v
 
+# The ECO's layout stages, which a sub-make that points FLOW_BUILD at the ECO's folder leaves to the flow's rules
+ifneq ($(FLOW_BUILD),$(ECO_FLOW))
+
 # ECO settings: the start, the gates beside which new gates hang, the units beside which new registers are placed,
 # the fanout limit of the kit's cells, the clock buffer of the tree, and the distance around the ECO's cells in which
 # fillers make room for repair (um)
@@ -42,7 +45,8 @@ ECO_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_LIBERTY = $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(ECO_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(ECO_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-ECO_ENV = FLOW_BUILD=$(ECO_FLOW) ECO_START=$(ECO_START) ECO_PATCH_LIST=$(ECO_FLOW)/e_0_patch.tcl \
+ECO_HOOKS ?= tools/eco_hooks.tcl
+ECO_ENV = FLOW_BUILD=$(ECO_FLOW) ECO_HOOKS=$(ECO_HOOKS) ECO_START=$(ECO_START) ECO_PATCH_LIST=$(ECO_FLOW)/e_0_patch.tcl \
   ECO_SCAN_CHAINS_START=$(BUILD_DIR)/flow/3_2_scan_chains.txt ECO_GATE_TAPS="$(ECO_GATE_TAPS)" \
   ECO_PLACE_ANCHORS="$(ECO_PLACE_ANCHORS)" ECO_FANOUT_LIMIT=$(ECO_FANOUT_LIMIT) ECO_REPAIR_ROOM=$(ECO_REPAIR_ROOM) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER)
 
@@ -64,14 +68,15 @@ $(ECO_FLOW)/e_0_patch.json: $(BUILD_DIR)/flow/1_synth.v $(ECO_FLOW)/1_synth.v ec
 eco-diff: $(ECO_FLOW)/e_0_patch.json
 
 # Copy the cones into release 1.0's routed database, place, hang clocks, stitch scan, repair and route the edit
-$(ECO_FLOW)/e_1_edit.odb: $(ECO_START) $(ECO_FLOW)/e_0_patch.json eco/readback_edit.tcl eco/readback_procs.tcl $(FLOW_COMMON)
+$(ECO_FLOW)/e_1_edit.odb: $(ECO_START) $(ECO_FLOW)/e_0_patch.json eco/readback_edit.tcl eco/readback_procs.tcl $(ECO_HOOKS) \
+  $(FLOW_COMMON)
 	$(call eco_layout,eco/readback_edit.tcl,e_1_edit)
 
 eco-edit: $(ECO_FLOW)/e_1_edit.odb
 
 # Repair the new logic on extracted wires in functional mode, then hold in scan shift and capture, where the new
 # flops join the chains
-ECO_REPAIR_COMMON = eco/readback_repair.tcl eco/readback_procs.tcl $(FLOW_COMMON)
+ECO_REPAIR_COMMON = eco/readback_repair.tcl eco/readback_procs.tcl $(ECO_HOOKS) $(FLOW_COMMON)
 
 $(ECO_FLOW)/e_2_func_repair.odb: $(ECO_FLOW)/e_1_edit.odb $(ECO_REPAIR_COMMON)
 	$(call eco_layout,eco/readback_repair.tcl,e_2_func_repair,REPAIR_FROM=e_1_edit REPAIR_STAGE=e_2_func_repair \
@@ -101,6 +106,21 @@ $(ECO_FLOW)/paut_chip.gds: $(ECO_FLOW)/paut_chip_merged.gds flow/gds_fill.py
 .PHONY: eco-final eco-gds
 eco-final: $(ECO_FLOW)/final.odb
 eco-gds: $(ECO_FLOW)/paut_chip.gds
+
+endif
+
+# Write the ECO's hand-off views with the flow's rules, and read them back
+ECO_HANDOFF_DIR ?= $(ECO_BUILD)/handoff
+
+.PHONY: eco-handoff eco-equivalence
+eco-handoff: $(ECO_FLOW)/final.odb $(ECO_FLOW)/paut_chip.gds
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	  HANDOFF_CHECK_DIR=$(ECO_BUILD)/handoff_check -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/paut_chip.gds handoff
+
+# Prove the ECO's final netlist equal to the patched RTL in functional mode
+eco-equivalence: $(ECO_FLOW)/final.odb
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) RTL_LIST=$(ECO_SOURCE)/rtl.f EQUIVALENCE_STAGE=final \
+	  EQUIVALENCE_DIR=$(abspath $(realpath $(BUILD_DIR)))/eco/equivalence -o $(ECO_FLOW)/final.odb equivalence
 
 # The sign-off command on the sources of the patched copy, as CI runs it
 ECO_SIGNOFF_CONFIG ?= signoff/paut_chip_eco.toml

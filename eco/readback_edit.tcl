@@ -3,6 +3,7 @@
 set flow_corners {slow fast}
 source flow/open.tcl
 source eco/readback_procs.tcl
+source $::env(ECO_HOOKS)
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
