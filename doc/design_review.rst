@@ -9,7 +9,8 @@ a test written for a weakness that the verification plan listed. P1 to P5 came f
 release 1.1 (record "Fourth attempt: the release 1.1 power plan, estimated"), and U1 to U12 from a reading of that
 plan's estimate and of its delay lanes' change, given the requirements, the specification and the plan only. The
 estimate did not reach 44.5%, so none of the plan's RTL changes was made, and the rows P2 to P5 and U9 to U12 name
-the case that would cover them. The table gives the fix that the specification and the RTL carry, and the test or
+the case that would cover them. E1 to E5 came from a review of the plan for release 1.2, the configuration read-back
+made as an ECO on release 1.0's routed database. The table gives the fix that the specification and the RTL carry, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
@@ -346,3 +347,41 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - medium
      - The specification and the model would take the new latency, still within 24 cycles. Not made
      - would be the bench's latency check
+   * - E1
+     - The snapshot's gate drives 34 flops through a level of buffers, about 0.45 ns at the slow corner. Hung on a
+       leaf of release 1.0's locked tree, the new sinks would arrive up to 0.45 ns after its latest sink, past the
+       0.6 ns skew
+     - high
+     - The gate hangs from the net that feeds the configuration unit's register gate, a node earlier than the
+       leaves, and its five buffers each drive at most eight flops. The clock check prints the new sinks beside the
+       others' spread
+     - ``make eco-clock-placed`` before routing and ``check-clock-tree`` on the ECO's layout, record "Release 1.2:
+       configuration read-back"
+   * - E2
+     - The plan asked for every locked limit and also for the partial load within 0.1 point of 49.7%, which is over
+       the 45% limit, and for release 1.0 to keep signing off, which its own checks never did
+     - high
+     - Every locked limit that release 1.0 meets. The partial-load miss carries into the pending list with release
+       1.2's figure and the four attempts. Release 1.0 reproduces its own result: SIGNOFF PASS from the command and
+       its own checks with the one listed miss
+     - ``make signoff``, both configurations
+   * - E3
+     - The frozen placement check fails each filler that the ECO removes, refill counts as added cells, the router
+       reroutes neighbours of changed nets, and a repair that resizes a release 1.0 cell moves it
+     - high
+     - New cells take the place of runs of fillers, and fillers are placed again around them. Every release 1.0
+       cell is locked and left untouched by repair. The bound on rerouted nets comes from a trial ECO route
+     - sign-off ``frozen`` and ``goals`` on the ECO's layout
+   * - E4
+     - With a last-seen copy that ``rst_n`` does not reset, a request pending at a core reset is never answered
+     - low
+     - The core compares the synchronized request with its acknowledge, which ``rst_n`` resets. There is no
+       last-seen copy
+     - bench ``config_read``: ``rst_n`` in the middle of a request, and a read in the first cycles after release
+   * - E5
+     - ``rst_n`` clears the snapshot asynchronously and not all at once, so a capture 0.1 ns later could read ready 1
+       with one register's number and part of another's value
+     - low
+     - The specification states that a capture in the ``tck`` cycle in which ``rst_n`` falls is not defined, and
+       that the host reads again after a core reset
+     - bench ``config_read``: a read after a core reset returns the reset value with ready

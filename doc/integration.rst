@@ -183,7 +183,7 @@ bit first, and every shift ends in Run-Test/Idle.
      - IDCODE is selected
    * - 2
      - Shift the 32-bit data register
-     - 0x10C2A001
+     - 0x20C2A001 from release 1.2 (release 1.0: 0x10C2A001)
    * - 3
      - Load instruction 0x8 (MBIST_CTRL) and shift 12 bits: bit 0 at 1 (request), bits 11 to 1 the SRAM select
        (0x7FF for all)
@@ -199,6 +199,40 @@ bit first, and every shift ends in Run-Test/Idle.
 A passing chip reads the status 0b00000000000010 (done, no fail). The instruction register captures 0b0001 in every
 instruction shift, which checks the scan path. The run record "Memory test on the final netlist" gives the log of
 this sequence on the final netlist, with each SRAM type failing once.
+
+Configuration read-back
+-----------------------
+
+From release 1.2 a board test can read the eight configuration registers through the TAP, with instruction 0xA
+(CONFIG_READ) and its 34-bit data register: bits 2 to 0 the register number, bit 3 ready, bits 33 to 4 the value in
+the layout of the register packet's word. Each scan shifts in the next number and shifts out the answer to the scan
+before it, so reading registers 0 to 7 takes nine scans. With ``clk`` running and ``tck`` at up to 20 MHz, put one
+Run-Test/Idle cycle between each Update-DR and the next Capture-DR, and ready always reads 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Step
+     - TAP operation
+     - Result
+   * - 1
+     - Load instruction 0xA (CONFIG_READ)
+     - The instruction register captures 0b0001
+   * - 2
+     - Shift 34 bits with bits 2 to 0 at 0, then Update-DR and one Run-Test/Idle cycle
+     - Register 0 is asked for. The bits shifted out answer an earlier scan
+   * - 3
+     - For k = 1 to 7: shift 34 bits with bits 2 to 0 at k, then Update-DR and one Run-Test/Idle cycle
+     - Bits 2 to 0 shifted out read k - 1, bit 3 reads 1, and bits 33 to 4 hold register k - 1
+   * - 4
+     - Shift 34 bits once more, with any number
+     - Bits 2 to 0 read 7, with ready and register 7
+
+A captured number that differs from the one asked for, or ready at 0, means that the core was in reset or its clock
+stopped: read again. After ``rst_n``, every register reads 0. A register packet sent to the chip between the scans
+is seen in the next answer once the packet has committed, so a board test can send a packet and then read it back
+without running a window.
 
 Hand-off views
 --------------

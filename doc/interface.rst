@@ -511,7 +511,7 @@ Each scan of its data register asks for one register and returns the answer to t
      - Shifted in: the register asked for, taken at Update-DR. Captured: the number of the register in ``value``
    * - [3]
      - ready
-     - Captured: 1 when the core has answered the latest request
+     - Captured: 1 when the core's acknowledge equals the request bit, normally once the latest request is answered
    * - [33:4]
      - value
      - Captured: the register's 30 bits, at the bit positions of its register packet word
@@ -533,6 +533,8 @@ end: each scan shifts in the next number and shifts out the answer to the number
 Update-DR, as in Update-DR, Run-Test/Idle, Select-DR-Scan, Capture-DR. With two cycles (Update-DR, Select-DR-Scan,
 Capture-DR) the request has not been answered yet, and ready reads 0 whenever the request before it was answered.
 
+The request is a bit that each Update-DR of CONFIG_READ flips and that a TAP reset clears. The core answers by
+copying it into its acknowledge, and ready is 1 while the acknowledge, as the TAP sees it, equals the request bit.
 The request crosses to the core clock through a two-flop synchronizer, and the acknowledge returns through another.
 The core answers within four ``clk`` cycles of the Update-DR, and the TAP sees the acknowledge two ``tck`` rising
 edges later. In scan shift and capture the read-back has no function. A memory test keeps the registers, and
@@ -551,11 +553,15 @@ Resets
      - Resets the core and link domains: registers to zero, laws invalid, no window, FIFO empty on both sides, output
        link idle, ``mux_sel`` zero, counts zero, MBIST done and fail cleared. The TAP and the MBIST request are not
        affected, and no memory test starts at its release. SRAM contents are kept but not trusted: laws must be written again.
-       From release 1.2 it also clears the read-back snapshot (number 0, value 0) and its acknowledge, and no request
-       is answered while the core is in reset. A request made before or during the reset is answered once the core
-       leaves it. If no request is pending, ready reads 1 with number 0 and value 0, which is register 0's reset
-       value. A Capture-DR of CONFIG_READ in the ``tck`` cycle in which ``rst_n`` falls is not defined: read again
-       after a core reset
+       From release 1.2 it also clears the read-back snapshot (number 0, value 0) and the core's acknowledge, and
+       the core takes no snapshot while it is in reset. The TAP keeps its request bit (see `Configuration
+       read-back`_), and sees the cleared acknowledge from the third ``tck`` rising edge after ``rst_n`` falls.
+       From then on, if that bit is 1, ready reads 0 until the core has left reset and answered the last request,
+       with its number and the register's reset value. If it is 0, ready reads 1 with number 0 and value 0,
+       register 0's reset value, and a request for another register made before or during the reset is not
+       answered, which the captured number shows. A Capture-DR of CONFIG_READ in the ``tck`` cycle in which
+       ``rst_n`` falls is not defined, and one on the next two edges can still show ready as it was. After a core
+       reset, make a new request and check the captured number
    * - ``trst_n`` low, or the TAP's Test-Logic-Reset state
      - Resets the TAP alone and clears the MBIST request. A run in progress completes. The core is not affected.
        From release 1.2 it also clears the read-back request and number, which the core takes as a request for
