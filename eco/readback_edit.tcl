@@ -648,7 +648,8 @@ if {[llength $remaining]} {
   set file [open $build/eco_scan_chains.txt w]
   foreach line $chain_lines {
     puts $file $line
-    if {$line eq "cell $after"} {
+    lassign $line word value
+    if {$word eq "cell" && $value eq $after} {
       foreach inst $order {
         puts $file "cell [$inst getName]"
       }
