@@ -12,7 +12,7 @@ CHECKS_SIM_KIT = $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(foreach macro,$(SRAM_MACROS),$(CHECKS_KIT)/sg13g2_sram/verilog/$(macro).v)
 CHECKS_SIM = timeout $(CHECKS_SIM_SECONDS) $(SIMULATOR) sim -DFUNCTIONAL -nospecify
 
-.PHONY: check-scan-shift check-reset-x check-mbist
+.PHONY: check-scan-shift check-reset-x check-mbist check-readback
 
 # Shift through every chain of the stitched netlist. The simulator looks for includes in its working folder first,
 # so it runs beside the chain table.
@@ -58,6 +58,16 @@ check-mbist:
 	done; \
 	echo "mbist: $$failed of $(words $(MBIST_FAULTS)) stuck-bit runs failed"; \
 	test $$failed -eq 0
+
+# Send register packets at the pins and read every configuration register back through the TAP, on a netlist of
+# release 1.2, whose patched testbench holds this bench
+check-readback:
+	@mkdir -p $(CHECKS_BUILD)/readback
+	@test -f $(CHECKS_TB)/netlist/readback_tb.sv || { echo "readback: ERROR: $(CHECKS_TB) has no read-back bench"; exit 1; }
+	set -o pipefail; $(CHECKS_SIM) --top readback_tb --cache $(CHECKS_BUILD)/readback/cache -I$(CHECKS_TB)/netlist \
+	  $(CHECKS_TB)/netlist/readback_tb.sv $(READBACK_NETLIST) $(CHECKS_SIM_KIT) 2>&1 \
+	  | tee $(CHECKS_BUILD)/readback/readback.log | grep -v '^- '
+	@grep -v '^- ' $(CHECKS_BUILD)/readback/readback.log | tail -n 1 | grep -qx 'READBACK PASS'
 
 # Rerun a bench run on the netlist for its activity. The bench writes no files, so the simulator dumps the VCD, and
 # the activity counts only if the run passes.
