@@ -17,13 +17,13 @@ include flow/flow.mk
 -include scripts/checks.mk
 include eco/eco.mk
 
-.PHONY: help ci signoff pinout check-pinout cases check-cases check-model signoff-function signoff-early clean
+.PHONY: help ci signoff layout-rebuild pinout check-pinout cases check-cases check-model signoff-function signoff-early clean
 
 help:
 	@echo "make ci              the checks that run on every landing"
 	@echo "make synth           synthesis of paut_chip"
 	@echo "make place           floorplan, power grid, scan and placement"
-	@echo "make signoff         the full build from nothing, the sign-off command and the own checks"
+	@echo "make signoff         the full build from nothing, the sign-off command and the own checks, both releases"
 	@echo "make cases           regenerate the test cases from the reference model"
 
 # Regenerate and check the model's cases
@@ -58,7 +58,13 @@ PINOUT_DEF ?= $(FLOW_BUILD)/3_4_detail_place.def
 check-pinout: $(PINOUT_DEF) scripts/pin_list.py flow/pad_plan.py
 	$(PYTHON) scripts/pin_list.py $(PINOUT_DEF) doc/pinout.rst doc/pinout.csv --check
 
-# Rebuild the chip from nothing to GDS, run the sign-off command and the project's own checks on the final layout
+# Rebuild release 1.0's layout from nothing
+layout-rebuild:
+	rm -rf $(FLOW_BUILD)
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/paut_chip.gds $(FLOW_BUILD)/final.odb
+
+# Rebuild release 1.0 and the release 1.2 ECO from nothing to GDS, run the sign-off command on both and the project's
+# own checks on both final layouts
 signoff:
 	scripts/run_signoff.sh
 

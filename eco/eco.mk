@@ -35,7 +35,7 @@ ifneq ($(FLOW_BUILD),$(ECO_FLOW))
 # fillers make room for repair (um)
 ECO_START ?= $(BUILD_DIR)/flow/final.odb
 ECO_GATE_TAPS ?= u_core.u_readback.u_snapshot_gate.u_cell=u_core.u_cfg.u_register_gate.u_cell \
-  u_core.u_tap.u_read_gate.u_cell=u_core.u_tap.u_control_gate.u_cell
+  u_core.u_tap.u_request_gate.u_cell=u_core.u_tap.u_control_gate.u_cell
 ECO_PLACE_ANCHORS ?= u_core.u_readback.*=u_core.u_cfg.* u_core.u_tap.*=u_core.u_tap.*
 ECO_FANOUT_LIMIT ?= 8
 ECO_REPAIR_ROOM ?= 6
@@ -125,7 +125,7 @@ eco-equivalence: $(ECO_FLOW)/final.odb
 # The sign-off command on the sources of the patched copy, as CI runs it
 ECO_SIGNOFF_CONFIG ?= signoff/paut_chip_eco.toml
 
-.PHONY: signoff-eco-function signoff-eco-run
+.PHONY: signoff-eco-function signoff-eco-run signoff-eco-release
 
 signoff-eco-function: $(ECO_SOURCE)/design.json
 	@mkdir -p $(BUILD_DIR)/ci
@@ -143,3 +143,14 @@ $(ECO_FLOW)/frozen.toml: $(ECO_FLOW)/e_1_edit.odb eco/frozen_table.py
 .PHONY: eco-frozen-table
 eco-frozen-table: $(ECO_FLOW)/frozen.toml
 	cp $< signoff/paut_chip_eco.frozen.toml
+
+# The release bars on the ECO: nothing may be open
+signoff-eco-release: $(ECO_FLOW)/paut_chip.gds $(ECO_FLOW)/final.odb
+	@mkdir -p $(BUILD_DIR)/signoff
+	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/paut_chip_eco_release
+
+# Check the new sinks' arrivals against the others' spread on the edit's placement estimates
+.PHONY: eco-clock-placed
+eco-clock-placed: $(ECO_FLOW)/e_1_edit.odb
+	$(MAKE) --no-print-directory check-clock-tree CHECK_CLOCK_DEF=$(ECO_FLOW)/e_1_edit.def CHECK_CLOCK_SPEF= \
+	  CHECK_CLOCK_REPORT_SINKS="u_core.u_readback.*"

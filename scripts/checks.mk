@@ -41,6 +41,7 @@ RESET_X_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 RESET_X_MODELS ?=
 MBIST_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 MBIST_MODELS ?=
+READBACK_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 # Stuck-bit runs of the memory test, one for each SRAM type, as FAIL_BIT:MODEL:INSTANCE
 MBIST_FAULTS ?= 2:stuck_bit_sram_2p_512x32:u_core.u_delay.g_lane[2].u_lane.u_ram.u_macro \
 	5:stuck_bit_sram_2p_256x16:u_core.u_line.g_sum[1].u_ram.u_macro \

@@ -9,6 +9,7 @@ steps=(
   "check-cases"
   "check-sram-energy"
   "signoff-function"
+  "signoff-eco-function"
   "place"
   "equivalence"
   "signoff-early"
