@@ -9,19 +9,6 @@ diff -ruN a/design.json b/design.json
      "rtl/shot_control.sv",
      "rtl/aperture_xbar.sv",
      "rtl/delay_lane.sv",
-@@ -82,7 +83,11 @@
-       "+test=reset +case=reset",
-       "+test=drain +case=drain",
-       "+test=jtag_mbist",
--      "+test=test_mode"
-+      "+test=test_mode",
-+      "+test=config_read",
-+      "+test=config_read_traffic",
-+      "+test=config_read_core_reset",
-+      "+test=config_read_tap_reset"
-     ]
-   },
-   "spec": "doc/interface.rst",
 diff -ruN a/rtl/config_readback.sv b/rtl/config_readback.sv
 --- a/rtl/config_readback.sv
 +++ b/rtl/config_readback.sv
@@ -531,7 +518,7 @@ diff -ruN a/tb/paut_tb.sv b/tb/paut_tb.sv
      test_clocking = (test_name == "test_mode");
      $display("run %s: clk %0.2f ns, link_clk %0.2f ns, tck %0.2f ns", test_name, clk_period, link_period,
               tck_period);
-@@ -1514,6 +1515,758 @@
+@@ -1514,6 +1515,782 @@
      test_mode_window("test-mode window after rst_n with clk stopped");
    endtask
  
@@ -1275,6 +1262,30 @@ diff -ruN a/tb/paut_tb.sv b/tb/paut_tb.sv
 +    $display("%0d captures checked, %0d with ready", read_captures, ready_captures);
 +  endtask
 +
++  // Reset both domains as at power-on
++  task automatic read_chip_reset();
++    trst_n = 1'b0;
++    rst_n = 1'b0;
++    repeat (10) @(posedge clk);
++    #(clk_period / 4.0);
++    rst_n = 1'b1;
++    trst_n = 1'b1;
++    send_idle(10);
++  endtask
++
++  // Run the four read-back sequences one after the other, each from a reset of both domains. The sign-off command
++  // takes at most twelve runs, which release 1.0 fills, so the sequences run inside the TAP's run.
++  task automatic run_config_read_all();
++    read_chip_reset();
++    run_config_read();
++    read_chip_reset();
++    run_config_read_traffic();
++    read_chip_reset();
++    run_config_read_core_reset();
++    read_chip_reset();
++    run_config_read_tap_reset();
++  endtask
++
 +  task automatic run_config_read_test();
 +    case (test_name)
 +      "config_read": run_config_read();
@@ -1290,7 +1301,15 @@ diff -ruN a/tb/paut_tb.sv b/tb/paut_tb.sv
    // Run selection
    initial begin : main
      wait (settings_ready);
-@@ -1539,6 +2292,9 @@
+@@ -1532,6 +2309,7 @@
+ 
+     if (test_name == "jtag_mbist") begin
+       run_jtag_mbist();
++      run_config_read_all();
+     end
+     else if (test_name == "test_mode") begin
+       run_test_mode();
+@@ -1539,6 +2317,9 @@
        check_scan_clocks();
  `endif
      end
