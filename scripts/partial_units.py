@@ -21,7 +21,7 @@ GROUPS = [
     ("line former", ["u_core.u_line"]),
     ("trackers", ["u_core.g_line[*].u_track", "u_core.u_track_hold_gate"]),
     ("output path", ["u_core.u_packer", "u_core.u_obuf", "u_core.u_olink", "u_core.u_scan_out_mux"]),
-    ("control and test", ["u_core.u_cfg", "u_core.u_shot", "u_core.u_tap", "u_core.u_mbist",
+    ("control and test", ["u_core.u_cfg", "u_core.u_readback", "u_core.u_shot", "u_core.u_tap", "u_core.u_mbist",
                           "u_core.u_reset_sync_core", "u_core", "(top)"]),
 ]
 CLOCK_ROOT = "ungated clock root"
