@@ -17,3 +17,21 @@ paut_chip,setup_slack_ns,1.06365
 paut_chip,synth_cells,24984
 paut_chip,timed_endpoints,77696
 paut_chip,wire_length_um,2.21903e+06
+paut_chip_eco,bench_drain_header_cycles_max,12
+paut_chip_eco,bench_drain_header_cycles_min,4
+paut_chip_eco,bench_frame_cycles,4
+paut_chip_eco,bench_frame_latency_cycles,21
+paut_chip_eco,cell_area_um2,653819
+paut_chip_eco,core_area_um2,2.94486e+06
+paut_chip_eco,die_area_um2,6.5536e+06
+paut_chip_eco,excepted_endpoints,27320
+paut_chip_eco,exceptions,32
+paut_chip_eco,hold_slack_ns,0.058433
+paut_chip_eco,max_delays_ns,98.7
+paut_chip_eco,multicycles,3
+paut_chip_eco,period_ns,8.7
+paut_chip_eco,power_mw,71.5052
+paut_chip_eco,setup_slack_ns,1.06365
+paut_chip_eco,synth_cells,25248
+paut_chip_eco,timed_endpoints,78202
+paut_chip_eco,wire_length_um,2.29825e+06
