@@ -154,3 +154,10 @@ signoff-eco-release: $(ECO_FLOW)/paut_chip.gds $(ECO_FLOW)/final.odb
 eco-clock-placed: $(ECO_FLOW)/e_1_edit.odb
 	$(MAKE) --no-print-directory check-clock-tree CHECK_CLOCK_DEF=$(ECO_FLOW)/e_1_edit.def CHECK_CLOCK_SPEF= \
 	  CHECK_CLOCK_REPORT_SINKS="u_core.u_readback.*"
+
+# Draw the ECO's added cells and rerouted nets over release 1.0's layout
+.PHONY: eco-image
+eco-image: doc/images/eco_readback.png
+
+doc/images/eco_readback.png: $(ECO_FLOW)/final.odb eco/eco_image.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON) eco/eco_image.py $(BUILD_DIR)/flow/final.def $(ECO_FLOW)/final.def --output $@
