@@ -65,6 +65,17 @@ You select a run with ``+test=NAME``. Each run ends with ``BENCH PASS`` or stops
        laws are rewritten, ``rst_n`` and ``trst_n`` alone with the request held high, a second request edge inside
        a run without D2 that adds D2 to the select word, and each reset in mid-traffic
      - R6, R8, R14, S5, S6
+   * - ``jtag_mbist``, release 1.2
+     - After the memory test, four read-back sequences, each from a reset of both domains: every register after
+       reset and after packets (quads below 4, bits at and above 20 of ENABLES, unused bits, address wrap), 64
+       back-to-back reads at three ``tck`` cycles from Update-DR to Capture-DR with ready and 64 at two without;
+       reads in windows, across commits in the drain and during a memory test; ``rst_n`` around a request, in
+       reset and in the first ``tck`` edges after release, for both values of the request bit; ``trst_n`` and
+       Test-Logic-Reset around a request. Every capture with ready must carry the value of the register whose
+       number it carries. The sequences are also runs of their own (``config_read``, ``config_read_traffic``,
+       ``config_read_core_reset``, ``config_read_tap_reset``), which the sign-off configuration does not list,
+       because it takes at most twelve runs. The white-box build leaves them out
+     - E4, E5
    * - ``test_mode``
      - Test mode with ``link_clk`` stopped and the link pins driven on ``clk``: configuration and two windows. Then
        ``rst_n`` falls and rises while ``clk`` stands still in the cycle in which line sample 4 of a window is
@@ -165,6 +176,9 @@ Checks on netlists
      - All 11 SRAMs tested through the JTAG pins on the netlist, then once more for each SRAM type with a stuck bit
        in one of its SRAMs (D2, L1 and O0). Each of these runs must find the faulty SRAM at its own bit of the fail
        map and at no other
+   * - Configuration read-back, release 1.2
+     - Register packets sent at the pins of the ECO's final netlist, and all eight registers read back through the
+       TAP, before and after the packets (``tb/netlist/readback_tb.sv`` of the patched copy)
    * - Power ratio
      - Idle and partial-load power against full load at the slow, typical and fast corners. The idle, partial and
        workload runs are simulated once on the netlist, and each corner reads their activity with its own Liberty and
