@@ -105,7 +105,7 @@ $(ECO_FLOW)/paut_chip.gds: $(ECO_FLOW)/paut_chip_merged.gds flow/gds_fill.py
 
 .PHONY: eco-final eco-gds
 eco-final: $(ECO_FLOW)/final.odb
-eco-gds: $(ECO_FLOW)/paut_chip.gds
+eco-gds: $(ECO_FLOW)/paut_chip.gds $(ECO_FLOW)/frozen.toml
 
 endif
 
@@ -132,7 +132,7 @@ signoff-eco-function: $(ECO_SOURCE)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/ci/eco_function
 
 # The whole sign-off of the ECO's layout
-signoff-eco-run: $(ECO_FLOW)/paut_chip.gds $(ECO_FLOW)/final.odb
+signoff-eco-run: $(ECO_FLOW)/paut_chip.gds $(ECO_FLOW)/final.odb $(ECO_FLOW)/frozen.toml
 	@mkdir -p $(BUILD_DIR)/signoff
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/paut_chip_eco $(SIGNOFF_ARGS)
 
@@ -145,7 +145,7 @@ eco-frozen-table: $(ECO_FLOW)/frozen.toml
 	cp $< signoff/paut_chip_eco.frozen.toml
 
 # The release bars on the ECO: nothing may be open
-signoff-eco-release: $(ECO_FLOW)/paut_chip.gds $(ECO_FLOW)/final.odb
+signoff-eco-release: $(ECO_FLOW)/paut_chip.gds $(ECO_FLOW)/final.odb $(ECO_FLOW)/frozen.toml
 	@mkdir -p $(BUILD_DIR)/signoff
 	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/paut_chip_eco_release
 

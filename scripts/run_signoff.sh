@@ -104,7 +104,7 @@ run_step() {
 run_step build/signoff/layout-rebuild.log layout-rebuild
 
 # Then run the two releases side by side, each step after the one before it, so one failure hides no other. The
-# ECO's release run goes beside its own checks, since both only read its layout.
+# ECO's release run starts once its layout is built and goes beside its sign-off, since both only read the layout.
 if [ "$(cat build/signoff/layout-rebuild.result)" = "pass" ]; then
   (
     for step in "${steps[@]}"; do
@@ -114,7 +114,7 @@ if [ "$(cat build/signoff/layout-rebuild.result)" = "pass" ]; then
   (
     for step in "${eco_steps[@]}"; do
       run_step "build/signoff/eco/$step.log" "$step" "${eco_final[@]}"
-      if [ "$step" = "signoff-eco-run" ]; then
+      if [ "$step" = "eco-clock-placed" ]; then
         run_step build/signoff/eco/signoff-eco-release.log signoff-eco-release "${eco_final[@]}" \
           > build/signoff/eco/release_run.out 2>&1 &
       fi
