@@ -376,12 +376,15 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - With a last-seen copy that ``rst_n`` does not reset, a request pending at a core reset is never answered
      - low
      - The core compares the synchronized request with its acknowledge, which ``rst_n`` resets. There is no
-       last-seen copy
-     - bench ``config_read``: ``rst_n`` in the middle of a request, and a read in the first cycles after release
+       last-seen copy. A request met by a core reset is then answered when the request bit is 1. With the bit at 0
+       the reset snapshot answers, with number 0, as the specification states
+     - bench ``jtag_mbist``, its read-back sequence ``config_read_core_reset``: ``rst_n`` in the middle of a request,
+       for both values of the request bit, and reads in the first ``tck`` edges after release
    * - E5
      - ``rst_n`` clears the snapshot asynchronously and not all at once, so a capture 0.1 ns later could read ready 1
        with one register's number and part of another's value
      - low
      - The specification states that a capture in the ``tck`` cycle in which ``rst_n`` falls is not defined, and
        that the host reads again after a core reset
-     - bench ``config_read``: a read after a core reset returns the reset value with ready
+     - bench ``jtag_mbist``, its read-back sequence ``config_read_core_reset``: reads after a core reset return the
+       reset value with ready

@@ -138,6 +138,15 @@ linked from its name.
      - 1 track
      - 0
      - 648,824
+   * - :doc:`eco_readback` (release 1.2)
+     - 92d596d
+     - ECO, GDS, sign-off, release
+     - +1.064
+     - 0.000
+     - +0.058
+     - 37 edges over adjusted capacity
+     - 0
+     - 653,819
 
 Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks`,
 :doc:`partial_power` and :doc:`sram_energy`.

@@ -4,7 +4,8 @@ Mridangam-PAUT is the receive chip of a phased-array ultrasonic corrosion-mappin
 of 10-bit samples at 25 MS/s over a 40-bit DDR link, forms four receive lines with dynamic focusing from a 16-element
 aperture, follows the back-wall echoes on each line and sends wall-thickness records and an 8-bit envelope over an
 8-bit output link. It is a full chip on IHP SG13G2: a 115 MHz core of about 25,000 cells and 11 SRAMs inside a ring
-of 96 pads.
+of 96 pads. Release 1.2 adds a read-back of the configuration registers through the JTAG TAP, made as a functional
+ECO on release 1.0's routed layout (`runs/eco_readback.rst`, picture `doc/images/eco_readback.png`).
 
 <img src="doc/images/layout.png" alt="Routed chip" width="360">
 
@@ -12,88 +13,92 @@ The routed chip, from `make layout-image`. Its placement coloured by unit is `do
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` call of release 1.0, in a clean clone at commit e8f1f4c
-(`runs/release_signoff.rst`), which each row names as its run.
+Every figure below comes from the `make signoff` call of release 1.2, in a clean clone at commit 92d596d
+(`runs/eco_readback.rst`), which rebuilt release 1.0's layout from nothing and the ECO from it, and ran the
+sign-off command and the own checks on both. Release 1.0's figures are in `runs/release_signoff.rst`.
 
-| Target | Specification | Measured | Check | Run |
+| Target | Specification | Release 1.2 | Check | Run |
 | --- | --- | --- | --- | --- |
-| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.064 ns (func and mbist, slow corner) | sign-off `slack` | e8f1f4c |
-| Hold, every mode and corner | no negative slack | +0.064 ns (shift and capture, fast corner) | sign-off `slack` | e8f1f4c |
-| Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off | e8f1f4c |
-| Latency beyond programmed delays | at most 24 cycles | 21 at the pins, the bench's bound of the specified 20, since the output pins add 0 or 1 cycle | bench `workload`, sign-off | e8f1f4c |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 26 of 30 and 18 of 20, and 27 of 30 in the release run's draw | sign-off `mutants` | e8f1f4c |
-| RTL coverage | 90% of lines and branches | 99.5% of lines, 97.1% of branches (the testbench alone 99.0%, 96.2%) | sign-off `coverage` | e8f1f4c |
-| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,984 synthesized, 23,986 logic cells | sign-off `size` | e8f1f4c |
-| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` | e8f1f4c |
-| Starting utilization | 53% | 52.8% (58.4% routed) | own floorplan check, sign-off | e8f1f4c |
-| Clock insertion from the pad | at most 3.5 ns | 2.88 ns, slow corner, extracted wires | own clock tree check | e8f1f4c |
-| Clock skew | at most 0.6 ns | 0.47 ns over 5,334 flop and SRAM clock pins | own clock tree check | e8f1f4c |
-| Link port registers | within 300 ps of their mean | pass at every corner | sign-off `clocks` | e8f1f4c |
-| Flops behind clock gates | at least 90% | 97.1% (5,958 of 6,135) | own gated-flop check | e8f1f4c |
-| Idle power / full load, slow, typical, fast | at most 15% | 9.8%, 9.4%, 9.0% | own power check | e8f1f4c |
-| Partial load / full load, slow, typical, fast | at most 45% | **49.7%, 49.6%, 49.4%, missed** | own power check | e8f1f4c |
-| Full-load power, typical |  | 57.3 mW of core and SRAMs, 14.2 mW of pads (the sign-off command: 71.4 mW with the pads) | own power check, sign-off `power` | e8f1f4c |
-| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.46% on VDD, 0.39% on VSS, at the sign-off command's 71.4 mW | sign-off `ir` | e8f1f4c |
-| DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` | e8f1f4c |
-| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | e8f1f4c |
+| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.064 ns (func and mbist, slow corner) | sign-off `slack` | 92d596d |
+| Hold, every mode and corner | no negative slack | +0.058 ns (fast corner) | sign-off `slack` | 92d596d |
+| Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off | 92d596d |
+| Latency beyond programmed delays | at most 24 cycles | 21 at the pins, the bench's bound of the specified 20, since the output pins add 0 or 1 cycle | bench `workload`, sign-off | 92d596d |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 26 of 30 and 18 of 20 | sign-off `mutants` | 92d596d |
+| RTL coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches (the testbench alone 99.0%, 96.3%) | sign-off `coverage` | 92d596d |
+| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 25,248 synthesized, 24,169 logic cells | sign-off `size` | 92d596d |
+| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` | 92d596d |
+| Release 1.0 cells kept in place | none moved (ECO goal) | 0 moved, 0 resized, 102 dead cells removed | sign-off `frozen`, `goals` | 92d596d |
+| Cells added, nets rerouted | at most 450 and 1,000 (ECO goals) | 408 logic cells, 846 nets | sign-off `goals` | 92d596d |
+| Clock insertion from the pad | at most 3.5 ns | 2.91 ns, slow corner, extracted wires | own clock tree check | 92d596d |
+| Clock skew | at most 0.6 ns | 0.49 ns over 5,370 flop and SRAM clock pins; the 36 new sinks at 2.63 to 2.71 ns | own clock tree check | 92d596d |
+| Link port registers | within 300 ps of their mean | pass at every corner | sign-off `clocks` | 92d596d |
+| Flops behind clock gates | at least 90% | 97.1% (5,998 of 6,179) | own gated-flop check | 92d596d |
+| Idle power / full load, slow, typical, fast | at most 15% | 9.9%, 9.4%, 9.1% | own power check | 92d596d |
+| Partial load / full load, slow, typical, fast | at most 45% | **49.8%, 49.6%, 49.4%, missed** (release 1.0: 49.7%) | own power check | 92d596d |
+| Full-load power, typical |  | 57.4 mW of core and SRAMs (the sign-off command: 71.5 mW with the pads) | own power check, sign-off `power` | 92d596d |
+| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.46% at the sign-off command's 71.5 mW | sign-off `ir` | 92d596d |
+| DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` | 92d596d |
+| Equivalence | the final netlist equal to the patched RTL | proved | sign-off `equiv`, own proof | 92d596d |
+| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | 92d596d |
+| Configuration read-back on the final netlist | every register reads back | pass, before and after register packets | own read-back check | 92d596d |
 
 Power of the core cells and SRAMs on VDD, with the pads apart, from the final netlist's simulated activity and each
 corner's parasitics in the same run. The SRAMs' internal power is their accesses counted one by one and priced by
-their Liberty (`runs/sram_energy.rst`). The supply current step at a window's edges is in `doc/integration.rst`.
+their Liberty (`runs/sram_energy.rst`). The core figures are release 1.2's. The pads' figures are release 1.0's
+(`runs/release_signoff.rst`), whose pads, pins and workloads the ECO keeps. The supply current step at a window's
+edges is in `doc/integration.rst`.
 
 | Load | Slow, core | Slow, pads | Typical, core | Typical, pads | Fast, core | Fast, pads |
 | --- | --- | --- | --- | --- | --- | --- |
-| Idle | 4.66 mW | 7.46 mW | 5.37 mW | 9.27 mW | 6.47 mW | 11.37 mW |
-| Partial load | 23.70 mW | 9.21 mW | 28.41 mW | 11.46 mW | 35.32 mW | 14.06 mW |
-| Full load | 47.66 mW | 11.43 mW | 57.34 mW | 14.21 mW | 71.57 mW | 17.44 mW |
+| Idle | 4.70 mW | 7.46 mW | 5.42 mW | 9.27 mW | 6.52 mW | 11.37 mW |
+| Partial load | 23.75 mW | 9.21 mW | 28.47 mW | 11.46 mW | 35.39 mW | 14.06 mW |
+| Full load | 47.71 mW | 11.43 mW | 57.40 mW | 14.21 mW | 71.64 mW | 17.44 mW |
 
 ## Status
 
-**Release 1.0, not signed off.** Release 1.0 is commit e8f1f4c. The chip is not signed off with every budget met. One
-budget of the specification is missed: the partial load (one line, eight elements) draws 49.7% of full-load power at the
-slow corner against 45%, 4.7 points over (49.6% typical, 49.4% fast), on the workload's own schedule of back-to-back
-windows. The architecture sets this limit, not the implementation: with every unit at the share of its full-load work
-that the partial load needs, the chip would draw 47.0%. The delay stage draws 57% of the full load and needs half of its
-work for eight of sixteen elements, which alone is 28.7 points, and the link receiver, control and the clock root, which
-run in every window, add 8.4 (`runs/partial_power.rst`). Three attempts missed it: root and read-register gates,
-register-group gates, and a clock trunk with the root gates at their sinks. A fourth, the power plan for release 1.1,
-was estimated before any RTL change (`make power-estimate`). Its four changes are channel-field clock gates on the link
-side and in the crossbar, each unit's excess removed at its cause, the test flops on the clock root behind a gate, and
-delay-lane words of two new samples. Together they would give 47.1% (46.8% to 47.5%) at the slow corner, and the plan
-set 44.5% as the bar for making any of them, so none was made and release 1.0 stands. Most of each unit's excess is
-control that runs alike in both loads, and halving the delay lanes' SRAM accesses lowers both loads nearly in
-proportion. The miss stands in `signoff/pending` with the measured figure.
+**Release 1.2, not signed off.** Release 1.2 is commit 92d596d. It adds the configuration read-back (interface
+specification, Configuration read-back) as a functional ECO on release 1.0's routed database, and its sign-off
+configuration `signoff/paut_chip_eco.toml` holds the same locked limits, a frozen table and goals of its own. Like
+release 1.0, the chip is not signed off with every budget met: the partial load (one line, eight elements) draws
+49.8% of full-load power at the slow corner against 45% (49.6% typical, 49.4% fast), within 0.1 point of release
+1.0's 49.7%, since the read-back's logic is idle in every workload. The miss stands in `signoff/pending`.
 
-`make signoff` in a clean clone at e8f1f4c ended as follows (`runs/release_signoff.rst`):
+`make signoff` in a clean clone at 92d596d ended as follows (`runs/eco_readback.rst`). It rebuilt release 1.0's
+layout from nothing, then ran release 1.0's steps and release 1.2's side by side:
 
 ```text
 SIGNOFF PASS paut_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
-signoff: check-power FAILED in 241 s
-signoff: failed steps: check-power
-12 passed, 1 failed
+SIGNOFF PASS paut_chip_eco: 32 passed; not applicable: levels, faults
+SIGNOFF PASS paut_chip_eco: 32 passed; not applicable: levels, faults        (signoff run --release)
+signoff: failed steps: check-power eco/check-power
+28 passed, 2 failed
 ```
 
-The twelve own steps that passed are the rebuild with the sign-off command's whole run, the hand-off views with
-their 14 read-backs, the final netlist's equivalence proof, the floorplan, gated-flop, scan-shift, reset, memory-test
-and clock-tree checks, the split of the partial load by unit, the supply step and the pin list. The power check
-failed on the partial load alone, and passed idle at every corner. The sign-off command's release run on the same
-layout (`signoff run --release`), at which only the testbench counts for coverage and mutants, printed:
+Every own step passed on both layouts but the power check, which failed on the partial load alone in each and
+passed idle at every corner. On the ECO's layout these are the hand-off views with their read-backs, the equivalence
+proof against the patched RTL, the check of the new sinks before routing, and the gated-flop, scan-shift, reset,
+memory-test, read-back, clock-tree and pin-list checks, the split by unit and the supply step. The sign-off
+command's release run on the ECO ran beside its whole run and passed.
 
-```text
-PASS  mutants      2 of 2 items passed, 224 s
-SIGNOFF PASS paut_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
-```
+At the release bars of the ECO's release run the testbench alone caught 27 of 30 mutants and 18 of 20 in control
+logic, and covered 99.0% of lines and 96.3% of branches. The sign-off command does not read the own steps, so the
+partial-load miss is in no verdict.
 
-At the release bars the testbench alone caught 27 of 30 mutants and 18 of 20 in control logic, and covered 99.0% of
-lines and 96.2% of branches. The sign-off command does not read the own steps, so the partial-load miss is in
-neither verdict.
-
-Release 1.1 was not made, because its plan's estimate did not reach 44.5% (`runs/partial_power.rst`, fourth
-attempt).
+**Release 1.0** (commit e8f1f4c) reproduced its own result in the same call: the sign-off command's whole run ended
+in SIGNOFF PASS, its record check matched the figures recorded at e8f1f4c, and its own checks passed but the power
+check on the partial load (`runs/release_signoff.rst`). Its partial-load miss has one cause, the architecture: with
+every unit at the share of its full-load work that the partial load needs, the chip would draw 47.0%. The delay
+stage draws 57% of the full load and needs half of its work for eight of sixteen elements, which alone is 28.7
+points, and the link receiver, control and the clock root, which run in every window, add 8.4
+(`runs/partial_power.rst`). Three attempts missed it: root and read-register gates, register-group gates, and a
+clock trunk with the root gates at their sinks. A fourth, the power plan for release 1.1, was estimated before any
+RTL change (`make power-estimate`) at 47.1% (46.8% to 47.5%) at the slow corner, above the 44.5% that the plan set
+as its bar, so release 1.1 was not made.
 
 Closed: setup, hold, DRC, LVS, IR drop, antennas, crossings, equivalence, the testbench on the RTL and the netlists,
-coverage and mutants, idle power, clock gating, clock insertion and skew, scan shift, reset, the memory test on the
-final netlist and the hand-off. Open: the partial-load budget.
+coverage and mutants, idle power, clock gating, clock insertion and skew (the ECO's new sinks inside release 1.0's
+spread), scan shift, reset, the memory test and the read-back on the final netlist, the ECO's frozen table and
+goals, and the hand-off of both releases. Open: the partial-load budget.
 
 ## Known limits
 
@@ -113,10 +118,19 @@ final netlist and the hand-off. Open: the partial-load budget.
 - The slow and fast parasitics are the typical extraction scaled, because the kit's extraction rules hold one
   corner.
 - The remaining weaknesses of the verification are listed in `doc/verification.rst`.
+- Release 1.2's read-back sequences run inside the `jtag_mbist` run, because the sign-off command takes at most
+  twelve bench runs and release 1.0 has twelve. The white-box build leaves them out: on the RTL as the mutant run
+  reads it, its gate monitor found the root gates open 24 cycles after the read-back windows, which the plain RTL
+  run does not show. Read-back in scan mode, at other clock ratios than 8.70 ns against 50 ns, and a core reset with
+  the clock stopped are not tested.
+- The ECO's netlist comparison settles a pin by every input pattern only where its cone has 16 leaves or fewer, and
+  by 4,096 random patterns elsewhere (1,153 pins, none in the TAP). The sign-off command's `equiv` check then proves
+  the ECO's final netlist equal to the patched copy's synthesized netlist, and its `rtl` check and the own proof
+  compare it with the patched RTL.
 
 The RTL is frozen. Its last change is at commit 42d9013, which keeps a window's line enables and tracking registers
-through its drain, as the `drain` run showed was needed. From there on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit message.
+through its drain, as the `drain` run showed was needed. Release 1.2 leaves `rtl/`, `constraints/`, `flow/` and the
+locked testbench as they are: its change is the patch `eco/readback.patch`, which make applies to a copy.
 
 ## Using the repository
 
@@ -132,14 +146,18 @@ and Python 3, and the synthesis, layout, simulation and equivalence tools named 
 | `make power-units` | Splits the partial and full loads by unit at the slow corner after `check-power`, beside the share of each unit's work that the partial load needs |
 | `make power-estimate` | Prices the release 1.1 power plan, change by change, in both loads at the slow corner after `check-power`, without changing the design |
 | `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
-| `make signoff` | Everything from nothing to GDS, the sign-off command's whole run and the own checks (about an hour, most of it the DRC) |
+| `make signoff` | Everything from nothing to GDS for both releases, the sign-off command's whole run on each, the ECO's release run and the own checks on both layouts (about two hours, most of it the DRC) |
+| `make eco-gds`, `make eco-handoff` | Release 1.2: the patched copy in `build/eco/src`, its synthesis, the netlist comparison, the ECO stages on release 1.0's routed database and the GDS, then its hand-off views |
+| `make signoff-eco-function` | The release 1.2 configuration's lock, design and bench checks on the patched copy, as CI runs them |
+| `make eco-image` | Draws the ECO's added cells and rerouted nets, `doc/images/eco_readback.png` |
 | `make equivalence` | Proves the placed netlist equal to the RTL, or the final one with `EQUIVALENCE_STAGE=final` as `make signoff` does |
 | `make bench-verilator`, `make bench-sim` | The testbench's twelve runs and the white-box bench's seven, in Verilator and in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
 
 `make ci` checks the reference model and that the committed cases match it, prices a hand-made SRAM activity as the
 power check does, runs `signoff run --only
-lock,design,bench,coverage,mutants` on the sources, builds through detailed placement (the flow stops on an
+lock,design,bench,coverage,mutants` on the sources and `--only lock,design,bench` on release 1.2's patched copy,
+builds through detailed placement (the flow stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), proves the
 placed netlist equal to the RTL, runs `signoff run --early` on the placed DEF, checks the floorplan and scan targets
 and compares the committed pin list with the placed pads. It ends with a line `N passed, N failed`.
@@ -155,6 +173,7 @@ and compares the committed pin list with the placed pads. It ends with a line `N
 | `constraints/` | One SDC per mode: func, shift, capture, mbist |
 | `flow/` | The layout stages and their Python planners |
 | `scripts/` | The project's own checks and CI steps |
-| `signoff/` | The sign-off configuration, the locked limits and the pending list |
+| `eco/` | Release 1.2: the patch of RTL and testbench, the netlist comparison and the ECO's stages on release 1.0's routed database |
+| `signoff/` | The sign-off configurations of release 1.0 and of the release 1.2 ECO, the locked limits and the pending list |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names the project's tools |
