@@ -146,7 +146,7 @@ and Python 3, and the synthesis, layout, simulation and equivalence tools named 
 | `make power-units` | Splits the partial and full loads by unit at the slow corner after `check-power`, beside the share of each unit's work that the partial load needs |
 | `make power-estimate` | Prices the release 1.1 power plan, change by change, in both loads at the slow corner after `check-power`, without changing the design |
 | `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
-| `make signoff` | Everything from nothing to GDS for both releases, the sign-off command's whole run on each, the ECO's release run and the own checks on both layouts (about two hours, most of it the DRC) |
+| `make signoff` | Everything from nothing to GDS for both releases, the sign-off command's whole run on each, the ECO's release run and the own checks on both layouts (about an hour and a half, most of it the DRC) |
 | `make eco-gds`, `make eco-handoff` | Release 1.2: the patched copy in `build/eco/src`, its synthesis, the netlist comparison, the ECO stages on release 1.0's routed database and the GDS, then its hand-off views |
 | `make signoff-eco-function` | The release 1.2 configuration's lock, design and bench checks on the patched copy, as CI runs them |
 | `make eco-image` | Draws the ECO's added cells and rerouted nets, `doc/images/eco_readback.png` |
