@@ -62,57 +62,21 @@ read_view read_spef $spef
 read_view read_sdc $sdc
 puts "handoff check: read $netlist, $spef and $sdc, with the cells' Liberty from $cell_liberty"
 
-# Check that every net with a load carries parasitics. A driver whose net has no load (the unused read port of a
-# two-port SRAM) has no wire to extract, as at sign-off, which asks this of loaded nets alone. Nor has the net from a
-# port to its pad, because the port's pin lies on the pad's own pin, and the extraction leaves it out.
+# Check that every driver's net carries parasitics. The hand-off SPEF also lists the nets without wires (from a port
+# to its pad, and the unused SRAM read-port outputs), so no net is excused.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
   fail "the parasitic annotation report has no counts of unannotated drivers:\n$text"
 }
+set names [lmap line [split $text "\n"] {expr {[string match " *" $line] ? [string trim $line] : [continue]}}]
+if {$unannotated > 0} {
+  fail "$unannotated drivers have no parasitics, such as [lrange $names 0 9]"
+}
 if {$partial > 0} {
-  puts $text
-  fail "$partial drivers have parasitics on part of their net only"
-}
-set unloaded 0
-set pad_ports 0
-set unannotated {}
-foreach line [split $text "\n"] {
-  if {![string match " *" $line]} {
-    continue
-  }
-  set name [string trim $line]
-  set pin [get_pins -quiet $name]
-  if {$pin ne ""} {
-    set net [get_nets -quiet -of_objects $pin]
-  } elseif {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet $name]
-  } else {
-    fail "the unannotated driver $name is not found in the netlist"
-  }
-  if {$net eq ""} {
-    lappend unannotated $name
-    continue
-  }
-  set net_pins [get_pins -quiet -of_objects $net]
-  set net_ports [get_ports -quiet -of_objects $net]
-  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
-      && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
-    incr unloaded
-  } elseif {[llength $net_pins] == 1 && [llength $net_ports] == 1
-      && [get_name [[get_lib_cells -of_objects [get_cells -of_objects $net_pins]] liberty_library]] eq $pads} {
-    incr pad_ports
-  } else {
-    lappend unannotated $name
-  }
-}
-if {$unloaded + $pad_ports + [llength $unannotated] != $listed} {
-  fail "the parasitic annotation report lists $listed drivers, of which [expr {$unloaded + $pad_ports + [llength $unannotated]}] were read"
-}
-if {[llength $unannotated]} {
-  fail "[llength $unannotated] drivers of loaded nets have no parasitics, such as [lrange $unannotated 0 9]"
+  fail "$partial drivers have parasitics on part of their net only, such as [lrange $names 0 9]"
 }
 
 # Check the constraints as the flow does: no missing clock, loop or clash
@@ -172,5 +136,5 @@ if {$pins ne $ports} {
   fail "the pins of $chip_lib differ from the netlist's ports ([llength $pins] against [llength $ports])"
 }
 
-puts [format "handoff check: %s %s setup %+.3f ns, hold %+.3f ns, %d loaded nets unannotated (%d unloaded drivers and %d port-to-pad nets allowed), %d unconstrained endpoints (%d forwarded clock ports allowed), timing view with %d pins" \
-  $corner $mode [expr {$setup * 1e9}] [expr {$hold * 1e9}] [llength $unannotated] $unloaded $pad_ports [llength $open] [llength $accepted] [llength $pins]]
+puts [format "handoff check: %s %s setup %+.3f ns, hold %+.3f ns, every driver annotated, %d unconstrained endpoints (%d forwarded clock ports allowed), timing view with %d pins" \
+  $corner $mode [expr {$setup * 1e9}] [expr {$hold * 1e9}] [llength $open] [llength $accepted] [llength $pins]]
