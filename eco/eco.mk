@@ -9,13 +9,16 @@ ECO_COPIED_FILES := $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
 
 .PHONY: eco-source eco-synth
 
-# Copy the frozen sources and apply the patch
+# Copy the frozen sources and apply the patch. The copy is made beside the last one and synchronized by content, so
+# that a file which comes out the same keeps its date and the ECO's stages behind it stay built.
 $(ECO_SOURCE)/design.json: $(ECO_PATCH) $(ECO_COPIED_FILES) eco/copy_design.py
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -rp $(ECO_COPIED) $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch --quiet < $(ECO_PATCH)
-	$(PYTHON) eco/copy_design.py $(ECO_SOURCE)
+	rm -rf $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new $(ECO_SOURCE)
+	cp -rp $(ECO_COPIED) $(ECO_SOURCE).new/
+	patch -d $(ECO_SOURCE).new -p1 --forward --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	$(PYTHON) eco/copy_design.py $(ECO_SOURCE).new $(ECO_SOURCE)
+	rsync -r --checksum --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
+	rm -rf $(ECO_SOURCE).new
 
 eco-source: $(ECO_SOURCE)/design.json
 
