@@ -12,6 +12,7 @@ SOURCE_DATES := $(shell $(PYTHON) scripts/keep_mtimes.py)
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/handoff_ports.mk
 -include tools/bench.mk
 -include tools/equivalence.mk
 -include scripts/checks.mk
