@@ -17,6 +17,7 @@ include scripts/handoff_ports.mk
 -include tools/equivalence.mk
 -include scripts/checks.mk
 include eco/eco.mk
+include eco/spares.mk
 
 .PHONY: help ci signoff layout-rebuild pinout check-pinout cases check-cases check-model signoff-function signoff-early clean
 
