@@ -34,9 +34,13 @@ CHECKS_FAST_LIBERTY = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V
 # which an ECO's checks take from its patched copy
 CHECKS_TB ?= tb
 GATED_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+# Flops that the gated share leaves out and counts apart, as globs, such as a layout's spare flops
+GATED_APART ?=
 SCAN_NETLIST ?= $(FLOW_BUILD)/3_2_scan_stitch.v
 SCAN_CHAIN_LIST ?= $(FLOW_BUILD)/3_2_scan_chains.txt
 SCAN_EXCLUDE ?= u_core.u_tap.*
+# Flops that the chain table leaves out, as globs: the TAP's, and a later layout's spare flops
+SCAN_TABLE_EXCLUDE ?= $(SCAN_EXCLUDE)
 RESET_X_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 RESET_X_MODELS ?=
 MBIST_NETLIST ?= $(FLOW_BUILD)/1_synth.v
@@ -55,6 +59,8 @@ CHECK_CLOCK_DEF ?= $(FLOW_BUILD)/3_4_detail_place.def
 CHECK_CLOCK_SPEF ?=
 CHECK_CLOCK_SDC ?= $(FLOW_SDC)
 CHECK_CLOCK_REPORT_SINKS ?=
+# Clock pins that the insertion and skew leave out and report apart, such as a layout's spare cells'
+CHECK_CLOCK_APART_SINKS ?=
 
 # Targets of the specification
 GATED_TARGET ?= 90
@@ -84,7 +90,7 @@ checks:
 # Count the flops behind clock gates
 check-gated-flops:
 	$(PYTHON) scripts/gated_flops.py $(GATED_NETLIST) $(addprefix --liberty ,$(CHECKS_TYPICAL_LIBERTY)) \
-	  --target $(GATED_TARGET)
+	  --target $(GATED_TARGET) $(if $(GATED_APART),--apart $(foreach pattern,$(GATED_APART),'$(pattern)'))
 
 # Check the chain list against the stitched netlist and write the shift bench's table
 check-scan-table: $(CHECKS_BUILD)/scan/scan_chains.svh
@@ -93,7 +99,7 @@ $(CHECKS_BUILD)/scan/scan_chains.svh: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) scripts
 	scripts/gate_netlist.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/scan_chain_table.py $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) \
-	  $(addprefix --liberty ,$(CHECKS_TYPICAL_LIBERTY)) --exclude '$(SCAN_EXCLUDE)' --output $@
+	  $(addprefix --liberty ,$(CHECKS_TYPICAL_LIBERTY)) --exclude $(foreach pattern,$(SCAN_TABLE_EXCLUDE),'$(pattern)') --output $@
 
 # Estimate idle and partial power against full load from the netlist's simulated activity, at every corner. The
 # runs are simulated once, and the corners differ in their Liberty and parasitics alone. The SRAMs' internal power is
@@ -175,7 +181,7 @@ check-clock-tree:
 	CLOCK_LEFS="$(CHECKS_LEFS)" CLOCK_LIBERTY="$(CHECKS_SLOW_LIBERTY)" \
 	CLOCK_MAX_INSERTION=$(CHECK_CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CHECK_CLOCK_MAX_SKEW) \
 	CLOCK_MAX_FANOUT=$(CHECK_CLOCK_MAX_FANOUT) CLOCK_REPORT_SINKS="$(CHECK_CLOCK_REPORT_SINKS)" \
-	$(OPENROAD) -no_init -exit scripts/clock_tree.tcl
+	CLOCK_APART_SINKS="$(CHECK_CLOCK_APART_SINKS)" $(OPENROAD) -no_init -exit scripts/clock_tree.tcl
 
 # Cell models for Verilator, from the kit's Liberty. The clock gate cell has no function that the reader takes, so
 # its model is the bench's own.

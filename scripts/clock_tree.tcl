@@ -151,6 +151,50 @@ foreach iterm [[$port getNet] getITerms] {
 # Judge skew over the sinks, the flop and SRAM clock pins. A clock gate's own pin is a node of the tree and leads
 # its registers by the depth of its subtree, so the gates are reported apart.
 set latencies [lsort -real -index 0 $latencies]
+
+# Set apart the clock pins that a pattern names, such as spare cells', and count those that the tree does not reach
+proc matches_apart {name} {
+  if {![info exists ::env(CLOCK_APART_SINKS)]} {
+    return 0
+  }
+  set name [string map {\\ {}} $name]
+  foreach pattern $::env(CLOCK_APART_SINKS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+if {[info exists ::env(CLOCK_APART_SINKS)] && $::env(CLOCK_APART_SINKS) ne ""} {
+  set apart [lmap entry $latencies {expr {[matches_apart [lindex $entry 1]] ? $entry : [continue]}}]
+  set latencies [lmap entry $latencies {expr {[matches_apart [lindex $entry 1]] ? [continue] : $entry}}]
+  set on_tree {}
+  foreach entry $apart {
+    dict set on_tree [lindex $entry 1] 1
+  }
+  set off_tree 0
+  foreach inst [$block getInsts] {
+    if {![matches_apart [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || !([get_property $pin is_register_clock] || ([get_property [get_cells [$inst getName]] is_clock_gate]
+          && [get_property $pin direction] eq "input" && [get_property $pin is_clock]))} {
+        continue
+      }
+      if {![dict exists $on_tree $name]} {
+        incr off_tree
+      }
+    }
+  }
+  puts "clock tree: [llength $apart] clock pins of $::env(CLOCK_APART_SINKS) on the tree and $off_tree off it,\
+        set apart from the figures below"
+  foreach entry $apart {
+    puts [format "clock tree: apart %.3f ns at %s (%s)" {*}$entry]
+  }
+}
 set sink_latencies [lmap entry $latencies {expr {[lindex $entry 2] eq "gate" ? [continue] : $entry}}]
 set gate_latencies [lmap entry $latencies {expr {[lindex $entry 2] eq "gate" ? $entry : [continue]}}]
 if {![llength $sink_latencies]} {

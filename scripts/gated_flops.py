@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import pathlib
 import sys
 
@@ -16,6 +17,7 @@ def main():
     parser.add_argument("netlist", help="flat gate-level Verilog netlist")
     parser.add_argument("--liberty", action="append", required=True, help="Liberty file of cells, pads or SRAMs")
     parser.add_argument("--target", type=float, default=90.0, help="least gated share in percent")
+    parser.add_argument("--apart", nargs="*", default=[], help="flops counted apart from the functional ones (globs)")
     args = parser.parse_args()
 
     # Read the cells and the netlist
@@ -34,10 +36,15 @@ def main():
         print("gated flops: ERROR: the netlist holds no flip-flop")
         return 2
 
-    # Trace each clock pin to its roots
+    # Trace each clock pin to its roots, and count the flops that a pattern sets apart, such as spares, on their own
     units = collections.defaultdict(lambda: [0, 0])
     ungated_roots = collections.Counter()
+    apart = collections.Counter()
     for instance, clock_pin, _ in flops:
+        pattern = next((pattern for pattern in args.apart if fnmatch.fnmatchcase(instance.name, pattern)), None)
+        if pattern is not None:
+            apart[pattern] += 1
+            continue
         net = design.pin_net(instance, clock_pin)
         roots = design.trace_clock(net) if net else [("undriven", f"{instance.name}/{clock_pin}", False)]
         gated = all(kind == "gate" for kind, _, _ in roots)
@@ -61,12 +68,14 @@ def main():
     if len(ungated_roots) > 12:
         print(f"gated flops: {len(ungated_roots) - 12} more ungated roots")
 
-    # Judge the whole chip
+    # Judge the whole chip on its functional flops
+    for pattern in args.apart:
+        print(f"gated flops: {apart[pattern]} flops of {pattern} counted apart, outside the share")
     total = sum(count for count, _ in units.values())
     gated = sum(gated for _, gated in units.values())
     share = 100.0 * gated / total
     verdict = "PASS" if share >= args.target else "FAIL"
-    print(f"gated flops: {verdict}: {gated} of {total} flip-flops ({share:.1f}%) behind clock gates, "
+    print(f"gated flops: {verdict}: {gated} of {total} functional flip-flops ({share:.1f}%) behind clock gates, "
           f"target at least {args.target:.0f}%")
     return 0 if verdict == "PASS" else 1
 

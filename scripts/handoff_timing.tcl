@@ -79,9 +79,16 @@ if {$partial > 0} {
   fail "$partial drivers have parasitics on part of their net only, such as [lrange $names 0 9]"
 }
 
-# Check the constraints as the flow does: no missing clock, loop or clash
+# Check the constraints as the flow does: no missing clock, loop or clash. A register clock pin that a tie cell holds
+# at a constant, as a spare flop's is, has no clock by design, and is counted apart.
+source scripts/tied_clocks.tcl
+set tie_cells [expr {[info exists ::env(HANDOFF_TIE_CELLS)] ? $::env(HANDOFF_TIE_CELLS) : {^sg13g2_tie(lo|hi)$}}]
+lassign [split_unclocked_pins $tie_cells] held unclocked
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] register clock pins have no clock, such as [lrange $unclocked 0 9]"
+}
 sta::redirect_string_begin
-check_setup -verbose -no_clock -multiple_clock -generated_clocks -loops
+check_setup -verbose -multiple_clock -generated_clocks -loops
 set text [string trim [sta::redirect_string_end]]
 if {$text ne ""} {
   fail "the constraints leave gaps:\n$text"
@@ -136,5 +143,5 @@ if {$pins ne $ports} {
   fail "the pins of $chip_lib differ from the netlist's ports ([llength $pins] against [llength $ports])"
 }
 
-puts [format "handoff check: %s %s setup %+.3f ns, hold %+.3f ns, every driver annotated, %d unconstrained endpoints (%d forwarded clock ports allowed), timing view with %d pins" \
-  $corner $mode [expr {$setup * 1e9}] [expr {$hold * 1e9}] [llength $open] [llength $accepted] [llength $pins]]
+puts [format "handoff check: %s %s setup %+.3f ns, hold %+.3f ns, every driver annotated, %d unconstrained endpoints (%d forwarded clock ports allowed), %d register clock pins held by tie cells, timing view with %d pins" \
+  $corner $mode [expr {$setup * 1e9}] [expr {$hold * 1e9}] [llength $open] [llength $accepted] [llength $held] [llength $pins]]

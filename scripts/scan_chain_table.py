@@ -55,7 +55,7 @@ def main():
     parser.add_argument("netlist", help="flat netlist with the scan chains stitched")
     parser.add_argument("chains", help="chain list: chain, in, cell and out lines")
     parser.add_argument("--liberty", action="append", required=True, help="Liberty file of cells, pads or SRAMs")
-    parser.add_argument("--exclude", default="u_core.u_tap.*", help="flops that no chain holds (glob)")
+    parser.add_argument("--exclude", nargs="+", default=["u_core.u_tap.*"], help="flops that no chain holds (globs)")
     parser.add_argument("--output", required=True, help="SystemVerilog include to write")
     args = parser.parse_args()
 
@@ -83,7 +83,18 @@ def main():
             placed[name] = (chain["chain"], position)
             if name not in flops:
                 errors.append(f"chain {chain['chain']} lists {name}, which is no flip-flop of the netlist")
-    unchained = [name for name in flops if name not in placed and not fnmatch.fnmatchcase(name, args.exclude)]
+    left_out = {pattern: 0 for pattern in args.exclude}
+    unchained = []
+    for name in flops:
+        if name in placed:
+            continue
+        pattern = next((pattern for pattern in args.exclude if fnmatch.fnmatchcase(name, pattern)), None)
+        if pattern is None:
+            unchained.append(name)
+        else:
+            left_out[pattern] += 1
+    for pattern, number in left_out.items():
+        print(f"scan table: {number} flops left out of the chains by {pattern}")
     for name in unchained[:10]:
         errors.append(f"{name} is on no chain")
     if len(unchained) > 10:
