@@ -25,7 +25,8 @@ help:
 	@echo "make ci              the checks that run on every landing"
 	@echo "make synth           synthesis of paut_chip"
 	@echo "make place           floorplan, power grid, scan and placement"
-	@echo "make signoff         the full build from nothing, the sign-off command and the own checks, both releases"
+	@echo "make signoff         the full build from nothing, the sign-off command and the own checks on release 1.3"
+	@echo "                     (SIGNOFF_RELEASES=all: on releases 1.0, 1.2 and 1.3)"
 	@echo "make cases           regenerate the test cases from the reference model"
 
 # Regenerate and check the model's cases
@@ -65,10 +66,12 @@ layout-rebuild:
 	rm -rf $(FLOW_BUILD)
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/paut_chip.gds $(FLOW_BUILD)/final.odb
 
-# Rebuild release 1.0 and the release 1.2 ECO from nothing to GDS, run the sign-off command on both and the project's
-# own checks on both final layouts
+# Rebuild release 1.0, release 1.2's ECO and release 1.3's spares from nothing to GDS, compare the first two with their
+# records, and run the sign-off command and the own checks on release 1.3, or with SIGNOFF_RELEASES=all on all three
+SIGNOFF_RELEASES ?= 1.3
+
 signoff:
-	scripts/run_signoff.sh
+	SIGNOFF_RELEASES="$(SIGNOFF_RELEASES)" scripts/run_signoff.sh
 
 # Run every check of a landing
 ci:

@@ -44,6 +44,9 @@ define spare_layout
 	set -o pipefail; $(SPARE_ENV) $(3) $(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(SPARE_FLOW)/logs/$(2).log
 endef
 
+# The layout stages, which a sub-make that points FLOW_BUILD at the spares' folder leaves to the flow's rules
+ifneq ($(FLOW_BUILD),$(SPARE_FLOW))
+
 .PHONY: spares-insert
 $(SPARE_FLOW)/s_1_spares.odb: $(SPARE_START) eco/spares_insert.tcl eco/readback_procs.tcl $(FLOW_COMMON)
 	$(call spare_layout,eco/spares_insert.tcl,s_1_spares)
@@ -51,7 +54,8 @@ $(SPARE_FLOW)/s_1_spares.odb: $(SPARE_START) eco/spares_insert.tcl eco/readback_
 spares-insert: $(SPARE_FLOW)/s_1_spares.odb
 
 # Check and write the final database, DEF and netlist
-$(SPARE_FLOW)/final.odb: $(SPARE_FLOW)/s_1_spares.odb eco/spares_final.tcl scripts/tied_clocks.tcl $(FLOW_COMMON)
+$(SPARE_FLOW)/final.odb: $(SPARE_FLOW)/s_1_spares.odb eco/spares_final.tcl eco/spares_constraints.tcl scripts/tied_clocks.tcl \
+  $(FLOW_COMMON)
 	$(call spare_layout,eco/spares_final.tcl,s_9_final)
 
 # Merge and fill the GDS with the flow's scripts
@@ -66,6 +70,30 @@ $(SPARE_FLOW)/paut_chip.gds: $(SPARE_FLOW)/paut_chip_merged.gds flow/gds_fill.py
 .PHONY: spares-final spares-gds
 spares-final: $(SPARE_FLOW)/final.odb
 spares-gds: $(SPARE_FLOW)/paut_chip.gds
+
+endif
+
+# In the hand-off's sub-make, write the timing views and the modes' constraints with the spares' own reading of the
+# constraints, in place of the flow's rules, whose reading stops at the spare flops' tie-held clock pins
+ifeq ($(FLOW_BUILD),$(SPARE_FLOW))
+SPARE_VIEW_COMMON = eco/spares_constraints.tcl scripts/tied_clocks.tcl $(FLOW_COMMON)
+
+define spare_timing_view
+$(HANDOFF_DIR)/paut_chip_$(1).lib: $(HANDOFF_DIR)/paut_chip_$(1).spef eco/spares_view.tcl $(SPARE_VIEW_COMMON)
+	$$(call run_layout,eco/spares_view.tcl,8_2_timing_view_$(1),HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$(1))
+endef
+
+define spare_mode_sdc
+$(HANDOFF_DIR)/paut_chip.$(1).sdc: $(FLOW_BUILD)/final.odb constraints/paut_chip.$(1).sdc eco/spares_mode_sdc.tcl \
+  $(SPARE_VIEW_COMMON)
+	mkdir -p $(HANDOFF_DIR)
+	$$(call run_layout,eco/spares_mode_sdc.tcl,8_3_sdc_$(1),HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$(1) \
+	  FLOW_SDC=constraints/paut_chip.$(1).sdc)
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call spare_timing_view,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call spare_mode_sdc,$(mode))))
+endif
 
 # The spare list, a hand-off view, and its check of the ties
 SPARE_HANDOFF_DIR ?= $(SPARE_BUILD)/handoff
@@ -100,8 +128,13 @@ spares-handoff: $(SPARE_FLOW)/final.odb $(SPARE_FLOW)/paut_chip.gds $(SPARE_HAND
 	$(MAKE) --no-print-directory FLOW_BUILD=$(SPARE_FLOW) HANDOFF_DIR=$(SPARE_HANDOFF_DIR) \
 	  HANDOFF_CHECK_DIR=$(SPARE_BUILD)/handoff_check -o $(SPARE_FLOW)/final.odb -o $(SPARE_FLOW)/paut_chip.gds handoff
 
-# Prove the final netlist equal to release 1.2's patched RTL in functional mode
-spares-equivalence: $(SPARE_FLOW)/final.odb
+# Prove the final netlist equal to release 1.2's patched RTL in functional mode, with release 1.2's synthesis stages as
+# hints, since the netlist is release 1.2's
+$(SPARE_FLOW)/1_synth_stages: $(ECO_FLOW)/1_synth.v
+	rm -rf $@
+	cp -r $(ECO_FLOW)/1_synth_stages $@
+
+spares-equivalence: $(SPARE_FLOW)/final.odb $(SPARE_FLOW)/1_synth_stages
 	$(MAKE) --no-print-directory FLOW_BUILD=$(SPARE_FLOW) RTL_LIST=$(ECO_SOURCE)/rtl.f EQUIVALENCE_STAGE=final \
 	  EQUIVALENCE_DIR=$(abspath $(realpath $(BUILD_DIR)))/spares/equivalence -o $(SPARE_FLOW)/final.odb equivalence
 

@@ -2,63 +2,14 @@
 
 set flow_corners {slow fast}
 source flow/open.tcl
-source scripts/tied_clocks.tcl
+source eco/spares_constraints.tcl
 read_db $build/s_1_spares.odb
 set ::clock_tree_built 1
 set reports $build/reports
 
-# Read the constraints, and stop on a name that matches nothing
-utl::teeStringBegin
-read_sdc $::env(FLOW_SDC)
-set text [utl::teeStringEnd]
-set warnings [lsearch -all -inline -regexp [split $text "\n"] {\[(WARNING|ERROR) STA}]
-if {[llength $warnings]} {
-  flow_error "the constraints do not read clean:\n[join $warnings \n]"
-}
+# Read the constraints with the spare flops' clock pins counted apart
+read_spare_constraints
 set_propagated_clock [all_clocks]
-
-# Check clocks, loops and endpoints as the flow does, with the spare flops' clock pins, which tie cells hold low,
-# counted apart
-lassign [split_unclocked_pins {^sg13g2_tie(lo|hi)$}] held unclocked
-if {[llength $unclocked]} {
-  flow_error "[llength $unclocked] register clock pins have no clock, such as [lrange $unclocked 0 9]"
-}
-set outside [lsearch -all -inline -not -glob [lmap name $held {string map {\\ {}} $name}] spare_*]
-if {[llength $outside]} {
-  flow_error "tie cells hold [llength $outside] clock pins outside the spares, such as [lrange $outside 0 9]"
-}
-puts "spares final: [llength $held] spare flop clock pins held low by tie cells"
-utl::teeStringBegin
-check_setup -verbose -multiple_clock -generated_clocks -loops
-set text [string trim [utl::teeStringEnd]]
-if {$text ne ""} {
-  flow_error "the constraints leave gaps:\n$text"
-}
-set sources {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend sources [get_full_name $source]
-  }
-}
-utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints
-set text [utl::teeStringEnd]
-set open {}
-foreach line [split $text "\n"] {
-  set name [string trim $line]
-  if {![string match "  *" $line] || $name in $sources} {
-    continue
-  }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
-    continue
-  }
-  lappend open $name
-}
-if {[llength $open]} {
-  flow_error "[llength $open] endpoints are unconstrained, such as [lrange $open 0 9]"
-}
-puts "spares final: $::env(FLOW_SDC) read clean"
 
 # Check cells, wires and supplies once more
 check_placement -verbose

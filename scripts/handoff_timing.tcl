@@ -72,8 +72,23 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
   fail "the parasitic annotation report has no counts of unannotated drivers:\n$text"
 }
 set names [lmap line [split $text "\n"] {expr {[string match " *" $line] ? [string trim $line] : [continue]}}]
-if {$unannotated > 0} {
-  fail "$unannotated drivers have no parasitics, such as [lrange $names 0 9]"
+
+# An output pin on no net, such as a spare cell's, has no net to annotate, and is counted apart
+set open_outputs 0
+set missing {}
+foreach name $names {
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    incr open_outputs
+  } else {
+    lappend missing $name
+  }
+}
+if {$unannotated > 0 && [llength $names] != $unannotated} {
+  fail "the parasitic annotation report counts $unannotated unannotated drivers and lists [llength $names]"
+}
+if {[llength $missing]} {
+  fail "[llength $missing] drivers have no parasitics, such as [lrange $missing 0 9]"
 }
 if {$partial > 0} {
   fail "$partial drivers have parasitics on part of their net only, such as [lrange $names 0 9]"
@@ -143,5 +158,6 @@ if {$pins ne $ports} {
   fail "the pins of $chip_lib differ from the netlist's ports ([llength $pins] against [llength $ports])"
 }
 
-puts [format "handoff check: %s %s setup %+.3f ns, hold %+.3f ns, every driver annotated, %d unconstrained endpoints (%d forwarded clock ports allowed), %d register clock pins held by tie cells, timing view with %d pins" \
-  $corner $mode [expr {$setup * 1e9}] [expr {$hold * 1e9}] [llength $open] [llength $accepted] [llength $held] [llength $pins]]
+puts [format "handoff check: %s %s setup %+.3f ns, hold %+.3f ns, every driver on a net annotated (%d open outputs), %d unconstrained endpoints (%d forwarded clock ports allowed), %d register clock pins held by tie cells, timing view with %d pins" \
+  $corner $mode [expr {$setup * 1e9}] [expr {$hold * 1e9}] $open_outputs [llength $open] [llength $accepted] [llength $held] \
+  [llength $pins]]
