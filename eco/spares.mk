@@ -165,3 +165,11 @@ release-compare-1.2: $(ECO_FLOW)/final.odb $(ECO_FLOW)/paut_chip.gds
 release-compare-probe: $(ECO_FLOW)/final.odb $(ECO_FLOW)/paut_chip.gds
 	$(PYTHON) scripts/release_compare_probe.py $(RELEASE_DIGESTS) 1.2 $(ECO_FLOW)/final.def $(ECO_FLOW)/paut_chip.gds \
 	  $(BUILD_DIR)/release_probe
+
+# Draw the spare groups and the rerouted nets over release 1.2's layout
+.PHONY: spares-image
+spares-image: doc/images/spare_cells.png
+
+doc/images/spare_cells.png: $(SPARE_FLOW)/final.odb eco/spares_image.py eco/eco_image.py
+	QT_QPA_PLATFORM=offscreen PYTHONPATH=eco $(PYTHON) eco/spares_image.py $(ECO_FLOW)/final.def $(SPARE_FLOW)/final.def \
+	  --output $@
