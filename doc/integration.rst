@@ -234,6 +234,27 @@ stopped: read again. After ``rst_n``, every register reads 0. A register packet 
 is seen in the next answer once the packet has committed, so a board test can send a packet and then read it back
 without running a window.
 
+Spare cells
+-----------
+
+From release 1.3 the rows hold 56 groups of spare cells, so that a fix found after the base layers are made can be
+wired in metal alone. Each group holds two ``sdfrbpq_1`` flops, one ``slgcp_1`` clock gate, three each of
+``nand2_1`` and ``nor2_1``, two ``inv_1``, one ``inv_4``, two each of ``a21oi_1`` and ``a22oi_1``, one each of
+``o21ai_1``, ``mux2_1``, ``xor2_1``, ``xnor2_1`` and ``buf_4``, and seven ``tielo`` cells. Every logic cell has a
+spare of each type within 250 um (Manhattan). A spare is named ``spare_G_TYPE_N``, with its group ``G`` and its
+number ``N`` within the group, and the tie cells ``spare_G_tielo_N`` drive the nets ``spare_G_tie_N``.
+
+Every input of a spare is tied low by a tie cell of its group, at most eight inputs to a tie, and every output is
+open, so a spare draws leakage alone. The flops' clock and reset pins are tied low too. A timer that lists register
+clock pins without a clock names these 112 pins, and the hand-off read-back counts them apart (see below).
+
+The hand-off list ``paut_chip_spares.csv`` gives each spare pin with its cell, type, group, place (x and y of the
+cell's centre, in um) and what it is tied to. To find the nearest free spare of a type for a fix at a point, take
+the rows of that type whose output is still ``open`` and sort them by Manhattan distance from the point, or ask the
+database the same (``[ord::get_db_block] getInsts``, names matching ``spare_*_TYPE_*``, by ``getBBox``). To use a
+spare, disconnect its inputs from the tie nets, connect them and its output, and route in metal only. A tie cell
+whose inputs are all taken can stay. ``make check-spare-reach`` gives each type's worst distance on a layout.
+
 Hand-off views
 --------------
 
@@ -268,7 +289,7 @@ handoff-check``.
    * - Parasitics
      - ``paut_chip_slow.spef``, ``paut_chip_typ.spef``, ``paut_chip_fast.spef``
      - slow, typical, fast
-     - OpenSTA: every loaded net annotated, but for the nets from the ports to their pads
+     - OpenSTA: every driver on a net annotated
    * - Liberty timing model of the ports (functional mode)
      - ``paut_chip_slow.lib``, ``paut_chip_typ.lib``, ``paut_chip_fast.lib``
      - slow, typical, fast
@@ -285,19 +306,34 @@ session with several corners loaded gives a fast model the slow clock-to-output.
 
 The parasitics are extracted once by OpenRCX in OpenROAD, from the final DEF with the kit's rules
 (``IHP_rcx_patterns.rules``), as sign-off extracts them. The typical SPEF equals the one of the sign-off command's
-run on the same layout, apart from its header. The rules file holds a single, typical model, so no corner can be
+run on the same layout, apart from its header and the nets without wires that are added to it (see below). The rules file holds a single, typical model, so no corner can be
 extracted on its own. The slow and fast SPEF scale every capacitance of the typical extraction by 1.12 and 0.88 and
 keep its resistance, which is how the sign-off timing derives those corners. The kit's min and max rules beside it
 are not used, because sign-off does not time with them. Note that resistance therefore does not follow the corner
 in any of these views. The router's own extraction is not used here, because it gives more capacitance than OpenRCX
 (Tools, section "Known behaviour").
 
+OpenRCX writes no net that has no wire. Two kinds of net have none, and a step after the extraction
+(``scripts/spef_add_nets.py``) adds them to the typical SPEF before the other corners are scaled from it, so that
+every net of the logic netlist is in each SPEF:
+
+- The 70 nets from a signal port to its pad. The port's shape is the pad pin itself, so the net has 0 ohm between
+  the two, and the step checks that shape against the pad pin in the DEF first. On the port it puts the capacitance
+  of the bond pad and of the bridge to the pad pin, which the GDS merge draws outside the pad and which neither the
+  DEF nor the pad's Liberty holds: 0.109 pF at the typical corner, extracted by Magic from the kit's bond pad cell as
+  the merge draws it. Your timer then sees a board driver load the bond pad and the pad's input, and an output pad
+  drive the board's load and the bond pad.
+- The 192 unused read-port outputs (``A_DOUT``) of the eight two-port SRAMs, each one pin on a net without load or
+  wire, which get a total capacitance of 0.
+
+The spares' outputs are on no net at all, so no SPEF can annotate them. The read-back counts such pins apart.
+
 The read-back times each corner and mode in an OpenSTA session of its own. It fails on a missing or empty view, a
-read that fails or warns, a loaded net without parasitics, an unconstrained endpoint or no timed path. Three
-exceptions are allowed: the ``out_clk`` port, which is a forwarded clock's source, the 192 unused read-port outputs
-(``A_DOUT``) of the eight two-port SRAMs, whose nets have no load and no wire, and the 70 nets from a port to its pad,
-which join by pin shapes alone and which OpenRCX leaves out. A truncated SPEF, or one without the net behind a pad's
-core pin, makes it fail, as ``tests/cases/checks`` describes.
+read that fails or warns, a driver on a net without parasitics, a register clock pin without a clock, an
+unconstrained endpoint or no timed path. Three cases are counted apart and printed: the ``out_clk`` port, which is
+a forwarded clock's source, output pins on no net (the 1,176 spare outputs of release 1.3), and register clock pins
+that a tie cell holds at a constant (the 112 spare flops of release 1.3). A SPEF without one net, such as ``clk``,
+makes it fail, as ``tests/cases/checks`` describes.
 
 The read-back reads the cells' Liberty from the kit (``libs.ref``), as the flow and, since commit f43b724, the
 sign-off command do. You can point ``HANDOFF_CELL_LIBERTY`` at another folder of the same files, such as the older

@@ -349,3 +349,65 @@ which is routed on Metal4 and Metal5.
        (6.7%) and 18 rows (3.7%) are the next choices. 14 rows keeps the straps under 5% of Metal5.
 
 The measured drop and the routing before and after the Metal5 straps are in ``runs/``.
+
+Spare cells
+-----------
+
+Release 1.3 adds groups of spare cells to release 1.2's routed layout, so that a fix found after the base layers
+are made can be wired in metal alone. A group holds 21 cells and the tie cells that hold their inputs low. The mix
+follows release 1.2's synthesized netlist (25,178 cells) and the cells that release 1.0's synthesis script can
+produce, since a later patch is mapped with that script and the layout then swaps its flops for scan flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - A group
+     - Reason
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - The layout's own flop: the synthesized ``dfrbpq_1`` (24.5% of cells) with its scan input, asynchronous reset
+       and Q alone
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - The only clock gate that synthesis uses, with a test enable; ``lgcp_1`` is on the script's dont-use list and
+       would stay shut in shift with its enable low
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 3 each
+     - Two-input gates and their inverted-input forms are 8.6% and 8.2% of the cells, and either builds any function
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 2, 1
+     - Inverters are 9.2% of the cells; the larger one drives a long net or a fanout
+   * - ``sg13g2_a22oi_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2, 2, 1
+     - The AND-OR-invert family is 20.2% of the cells and ``o21ai`` 8.3%, the most common complex gates
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - Adders and comparators: 7.9% of the cells
+   * - ``sg13g2_mux2_1``
+     - 1
+     - A select between an old and a new value, the most common form of a register fix
+   * - ``sg13g2_buf_4``
+     - 1
+     - A repeater for a rerouted long net
+   * - ``sg13g2_tielo``
+     - 7
+     - 53 inputs at most 8 to a tie, which is the cells' Liberty fanout limit
+
+The reach sets the count. Every logic cell must have a spare of each type within 250 um (Manhattan), so that a fix
+adds no long wire. A checkerboard grid at 200 um pitch reaches 200 um from its points, and the points are planned
+for a reach of 215 um, which leaves 35 um for the group's move onto fillers and its own spread. A point goes where
+the plan needs it to reach logic that no other point reaches, starting from one point at the centre of each control
+unit's cells (shot control, configuration with the read-back, TAP, MBIST controller, link parser, output packer and
+the four trackers). Points stay out of the SRAM halos, the gaps between SRAMs side by side and 50 um around the
+clock root, and a point without room moves to the nearest logic that has it. Each group then goes into the runs of
+fillers of three adjacent rows within 40 um of its point, and the rows are filled again around it. This gives 56
+groups and 1,568 cells (1,176 spares and 392 ties), 4.3% of the cell count, and the reach check on the final layout
+finds 239 um at worst.
+
+Every input is tied low, so that no gate floats and every output is constant, and the outputs stay open. The spare
+flops' clock and reset pins are tied low too, so that they hold 0 and take no clock power. The one-group trial in
+``runs/spare_cells.rst`` found that the sign-off command's constrained check takes such a clock pin as a constant.
+A spare gate clocked from the tree with its enable low would not have helped: the timer takes the gated clock as
+stopped, and lists the flops behind it as unclocked in the same way.
