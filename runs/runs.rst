@@ -147,6 +147,15 @@ linked from its name.
      - 37 edges over adjusted capacity
      - 0
      - 653,819
+   * - :doc:`spare_cells` (release 1.3)
+     - a6cc576
+     - spares, GDS, sign-off, release
+     - +1.064
+     - 0.000
+     - +0.059
+     - tie nets routed incrementally
+     - 0
+     - 675,360
 
 Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks`,
 :doc:`partial_power` and :doc:`sram_energy`.
