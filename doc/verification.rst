@@ -74,7 +74,8 @@ You select a run with ``+test=NAME``. Each run ends with ``BENCH PASS`` or stops
        Test-Logic-Reset around a request. Every capture with ready must carry the value of the register whose
        number it carries. The sequences are also runs of their own (``config_read``, ``config_read_traffic``,
        ``config_read_core_reset``, ``config_read_tap_reset``), which the sign-off configuration does not list,
-       because it takes at most twelve runs. The white-box build leaves them out
+       because it takes at most twelve runs. The white-box build runs them as well, and its gate monitor checks
+       that the root gates close after each read-back window
      - E4, E5
    * - ``test_mode``
      - Test mode with ``link_clk`` stopped and the link pins driven on ``clk``: configuration and two windows. Then

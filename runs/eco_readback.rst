@@ -275,8 +275,9 @@ Not run, and weaknesses
 
 - The partial load stays over the specification's 45%, at 49.8%, as ``signoff/pending`` lists. The ECO was not
   meant to change it.
-- The read-back sequences are not in the white-box build (see above), and read-back in scan mode, at clock ratios
-  other than 8.70 ns against 50 ns, and a core reset with the clock stopped are not simulated.
+- The read-back sequences were not in the white-box build (see above). A later run found the cause in the
+  testbench and put them back (run record "Read-back sequences in the white-box build"). Read-back in scan mode, at
+  clock ratios other than 8.70 ns against 50 ns, and a core reset with the clock stopped are not simulated.
 - The first five broken copies in the table were run on the RTL before the TAP's request gate got its present name,
   which changes no function. The other three were run on the present RTL.
 - The netlist comparison settles 1,153 pins outside the TAP by random patterns alone. The sign-off command's

@@ -158,4 +158,5 @@ linked from its name.
      - 675,360
 
 Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks`,
-:doc:`partial_power` and :doc:`sram_energy`.
+:doc:`partial_power` and :doc:`sram_energy`. :doc:`white_box_readback` puts release 1.2's read-back sequences into
+the white-box build.

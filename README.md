@@ -119,10 +119,9 @@ goals, and the hand-off of both releases. Open: the partial-load budget.
   corner.
 - The remaining weaknesses of the verification are listed in `doc/verification.rst`.
 - Release 1.2's read-back sequences run inside the `jtag_mbist` run, because the sign-off command takes at most
-  twelve bench runs and release 1.0 has twelve. The white-box build leaves them out: on the RTL as the mutant run
-  reads it, its gate monitor found the root gates open 24 cycles after the read-back windows, which the plain RTL
-  run does not show. Read-back in scan mode, at other clock ratios than 8.70 ns against 50 ns, and a core reset with
-  the clock stopped are not tested.
+  twelve bench runs and release 1.0 has twelve. They run in the white-box build too, whose gate monitor checks the
+  read-back windows (run record "Read-back sequences in the white-box build"). Read-back in scan mode, at other clock
+  ratios than 8.70 ns against 50 ns, and a core reset with the clock stopped are not tested.
 - The ECO's netlist comparison settles a pin by every input pattern only where its cone has 16 leaves or fewer, and
   by 4,096 random patterns elsewhere (1,153 pins, none in the TAP). The sign-off command's `equiv` check then proves
   the ECO's final netlist equal to the patched copy's synthesized netlist, and its `rtl` check and the own proof
