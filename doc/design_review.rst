@@ -10,7 +10,9 @@ release 1.1 (record "Fourth attempt: the release 1.1 power plan, estimated"), an
 plan's estimate and of its delay lanes' change, given the requirements, the specification and the plan only. The
 estimate did not reach 44.5%, so none of the plan's RTL changes was made, and the rows P2 to P5 and U9 to U12 name
 the case that would cover them. E1 to E5 came from a review of the plan for release 1.2, the configuration read-back
-made as an ECO on release 1.0's routed database. The table gives the fix that the specification and the RTL carry, and the test or
+made as an ECO on release 1.0's routed database. The review of release 1.3's plan, spare cells added to release
+1.2's routed layout, numbered its findings S1 to S5; they are written 1.3-S1 to 1.3-S5 here, apart from the second
+reading's S1 to S6. F1 and F2 are findings on release 1.2 that release 1.3 closes. The table gives the fix that the specification and the RTL carry, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
@@ -388,3 +390,60 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        that the host reads again after a core reset
      - bench ``jtag_mbist``, its read-back sequence ``config_read_core_reset``: reads after a core reset return the
        reset value with ready
+   * - 1.3-S1
+     - Spare flops with their clock pins tied low are listed by the timer's ``check_setup`` as unclocked register
+       pins, and a check that needs a clean ``check_setup`` fails on them
+     - serious
+     - A one-group trial before the insertion: the clock pin tied low, then a spare gate with its enable low, then no
+       spare flops. The sign-off command's constrained check took the tied pin as a constant (33 of 33 items), and
+       the gate with its enable low stopped the clock in the same way. The spare flops are tied low, and the own
+       checks count register clock pins that a tie cell holds apart from missing clocks, failing on any other
+     - the trial in record "Release 1.3: spare cells"; the sign-off command's ``constrained`` and ``timing`` checks and
+       the hand-off read-back on release 1.3's layout
+   * - 1.3-S2
+     - 25 to 35 groups at a 250 um pitch leave logic beyond 250 um once a group moves onto fillers
+     - serious
+     - The reach sets the count: a checkerboard grid at 200 um planned for a reach of 215 um, one group at each
+       control unit's centre, a move of at most 40 um. 56 groups; the worst distance is 239 um
+     - ``make check-spare-reach`` on the final layout, and ``make check-spare-probe``, which sees it fail without
+       group 30
+   * - 1.3-S3
+     - ``lgcp_1`` is on synthesis's dont-use list and stays shut in shift with its enable low, so a later patch could
+       not use it
+     - serious
+     - Each group holds an ``slgcp_1``, the gate that synthesis maps to, with its enable, test enable and clock tied
+       low
+     - the spare list's types (``paut_chip_spares.csv``) against the synthesis script's dont-use list
+   * - 1.3-S4
+     - No digest of release 1.0's and 1.2's layouts was recorded, and the GDS writer stamps the time into each file
+     - serious
+     - Final DEF digests from fresh rebuilds of e8f1f4c and 92d596d in ``runs/release_digests.csv``, and GDS digests
+       with the library and structure timestamps cleared
+     - ``make release-compare-1.0`` and ``release-compare-1.2`` in ``make signoff``, and ``make
+       release-compare-probe``, which sees the comparison fail on a DEF with one cell moved
+   * - 1.3-S5
+     - The scan chain table fails on every flop on no chain but the TAP's, so the spare flops stop it
+     - minor
+     - The table takes a list of exclusions and prints how many flops each leaves out: 94 by the TAP's and 112, two a
+       group, by ``spare_*``
+     - ``check-scan-shift`` on release 1.3's layout
+   * - F1
+     - The white-box build left the read-back sequences out, because on the RTL as the mutant run reads it the gate
+       monitor found root gates open 24 cycles after the read-back windows, which the plain RTL run was said not
+       to show
+     - medium
+     - The two readings do not differ: the white-box build fails the same way on the plain RTL, and the earlier
+       comparison had used the testbench without ``WHITE_BOX``, which has no gate monitor. The cause is a race in
+       the patch's testbench: in two drain commits the register packet's header was queued 1.1 ns before the
+       falling ``clk`` edge on which the gate check of the drain starts and clears its packet flag, so the check
+       missed the packet and failed on its law load. The drain task now queues the header 0.75 ``clk`` periods after
+       ``rx_active`` falls, in the same link beat, and the white-box build runs the sequences. Nothing in the design
+       is involved; the patch's RTL hunks are unchanged
+     - the white-box ``jtag_mbist`` run with the sequences in the sign-off command's ``coverage`` and ``mutants``
+       checks (baseline with no mutant on); run record "Read-back sequences in the white-box build"
+   * - F2
+     - The hand-off SPEF left 70 port-to-pad nets without parasitics, and the read-back excused them
+     - medium
+     - Every net of the logic netlist is in each SPEF: the port-to-pad nets with 0 ohm and the bond pad's 0.109 pF,
+       the unused SRAM outputs with 0. The read-back excuses no net, and counts output pins on no net apart
+     - the hand-off read-back, which fails on a SPEF without ``clk`` (``tests/cases/checks``)
