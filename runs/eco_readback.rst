@@ -282,9 +282,9 @@ Not run, and weaknesses
   which changes no function. The other three were run on the present RTL.
 - The netlist comparison settles 1,153 pins outside the TAP by random patterns alone. The sign-off command's
   ``equiv`` check proves the ECO's final netlist equal to the patched copy's synthesized netlist, and its ``rtl``
-  check and the own eqcheck proof compare it with the patched RTL.
+  check and the own equivalence proof compare it with the patched RTL.
 - Both releases' power checks find 70 loaded nets without parasitics in the hand-off SPEF, the nets from the chip's
   ports to their pads, which join by pin shapes alone.
 - The incremental global route left 37 gcell edges over the adjusted capacity, all with free tracks, and detailed
   routing ended with no violation.
-- laypnr's own commands for small edits (``tools/README.rst``) were not tried.
+- The layout tool's own commands for small edits (``tools/README.rst``) were not tried.
