@@ -396,8 +396,10 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - serious
      - A one-group trial before the insertion: the clock pin tied low, then a spare gate with its enable low, then no
        spare flops. The sign-off command's constrained check took the tied pin as a constant (33 of 33 items), and
-       the gate with its enable low stopped the clock in the same way. The spare flops are tied low, and the own
-       checks count register clock pins that a tie cell holds apart from missing clocks, failing on any other
+       the gate with its enable low stopped the clock in the same way. The timer's ``check_setup`` lists the pins
+       in both forms, so neither passed the own checks as they stood, and the plan's order would have ended with no
+       spare flops. The flops are kept, tied low, and the own checks count register clock pins that a tie cell holds
+       apart from missing clocks, failing on any other: a departure from the plan, listed in the record
      - the trial in record "Release 1.3: spare cells"; the sign-off command's ``constrained`` and ``timing`` checks and
        the hand-off read-back on release 1.3's layout
    * - 1.3-S2
