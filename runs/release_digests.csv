@@ -3,3 +3,5 @@ release,commit,view,digest,rebuild
 1.0,e8f1f4c,gds,4a30f7c7ea3b7cd0b93696720d81207fd72d92f884c01a2e20b053337f7ec0a5,fresh clone of e8f1f4c and of 92d596d
 1.2,92d596d,def,2279e9fed98e392eb0323bda3e6f50d45fa5184c8c224d7734ad57aee88a710e,fresh clone of 92d596d
 1.2,92d596d,gds,0961a8960fda219c2d4bab1a0cadd1fc12c12c3d07657f7d1ba3c0399f5e61d9,fresh clone of 92d596d
+1.3,3bc343d,def,ebb15a5ec2bf6b22135a841b5d6bf2258d349df2f465f849608b8f88c03ccd60,fresh clone of 3bc343d (make signoff)
+1.3,3bc343d,gds,5dcf9d28b93648ed396be8824487830ed74a394a78f234e63285934c7ef26f9b,fresh clone of 3bc343d (make signoff)

@@ -148,7 +148,7 @@ linked from its name.
      - 0
      - 653,819
    * - :doc:`spare_cells` (release 1.3)
-     - a6cc576
+     - 3bc343d
      - spares, GDS, sign-off, release
      - +1.064
      - 0.000

@@ -243,42 +243,52 @@ whole run and the release run:
 make signoff
 ------------
 
-``make signoff`` ran on the working tree at a6cc576 (release 1.3's layout and check scripts; this record was written
-after it), into an empty build folder on a new machine. It rebuilt release 1.0's layout from nothing in
-5 minutes, compared it with its record, ran release 1.2's ECO from it (5 minutes to GDS), compared that, ran the
-comparison's probe, and added the spares (5 minutes to GDS). Then the sign-off command's whole run and its release
-run on ``signoff/paut_chip_spares.toml`` went side by side with the own steps on release 1.3's layout. The whole
-run's DRC, with the kit's extra rules, was its last check to end, 74 minutes after the run's start, and the call
-took 98 minutes.
+Release 1.3 is commit 3bc343d. ``make signoff`` ran in a fresh clone of it, with an empty build folder and an empty
+home. It rebuilt release 1.0's layout from nothing in 6 minutes and found it equal to its record, ran release 1.2's
+ECO from it (5 minutes to GDS) and found it equal to its record, ran the comparison's probe, and added the spares
+(4 minutes to GDS). Release 1.3's final DEF and GDS came out byte for byte as in a rebuild from nothing in the
+working tree's build at 1237d87, which differs from 3bc343d in documents alone (DEF SHA-256 ebb15a5e..., GDS with
+its timestamps cleared 5dcf9d28..., now in ``runs/release_digests.csv``). Every own step on release 1.3's layout
+then passed but the power check:
 
 .. code-block:: text
 
-   signoff: layout-rebuild passed in 314 s
-   signoff: release-compare-1.0 passed in 21 s
-   signoff: eco-gds passed in 321 s
-   signoff: release-compare-1.2 passed in 17 s
+   signoff: layout-rebuild passed in 370 s
+   signoff: release-compare-1.0 passed in 16 s
+   signoff: eco-gds passed in 301 s
+   signoff: release-compare-1.2 passed in 16 s
    signoff: release-compare-probe passed in 51 s
-   signoff: spares-gds passed in 275 s
-   signoff: spares-handoff passed in 258 s
-   signoff: spares-equivalence passed in 28 s
-   signoff: check-gated-flops passed in 7 s
-   signoff: check-scan-shift passed in 22 s
-   signoff: check-reset-x passed in 8 s
-   signoff: check-mbist passed in 35 s
-   signoff: check-readback passed in 9 s
-   signoff: check-power FAILED in 673 s
-   signoff: power-units passed in 191 s
-   signoff: supply-step passed in 1032 s
-   signoff: check-clock-tree passed in 31 s
-   signoff: check-pinout passed in 4 s
-   signoff: check-spare-reach passed in 15 s
-   signoff: check-spare-probe passed in 27 s
-   signoff: signoff-spares-run passed in 4578 s
+   signoff: spares-gds passed in 214 s
+   signoff: spares-handoff passed in 199 s
+   signoff: spares-equivalence passed in 24 s
+   signoff: check-gated-flops passed in 8 s
+   signoff: check-scan-shift passed in 15 s
+   signoff: check-reset-x passed in 7 s
+   signoff: check-mbist passed in 22 s
+   signoff: check-readback passed in 7 s
+   signoff: check-power FAILED in 536 s
+   signoff: power-units passed in 197 s
+   signoff: supply-step passed in 2408 s
+   signoff: check-clock-tree passed in 49 s
+   signoff: check-pinout passed in 6 s
+   signoff: check-spare-reach passed in 29 s
+   signoff: check-spare-probe passed in 35 s
+   signoff: signoff-spares-run FAILED in 2034 s
+   signoff: signoff-spares-release FAILED in 1893 s
+
+The two sign-off steps failed because the machine ran out of memory: a ``make signoff SIGNOFF_RELEASES=all`` had
+been started beside it in the working tree's build, and with seven sign-off runs at once the kernel killed three of
+their processes, two of them this call's. Every check that had ended by then had passed (the whole run's last
+line before it was killed: ``PASS  ir  2 of 2 items passed, 1078 s``). The ``SIGNOFF_RELEASES=all`` call was
+stopped, so it has not been run to its end for this release, and the two sign-off steps were run again alone, with
+``make signoff-spares-run`` and ``make signoff-spares-release`` in the same clone and build:
+
+.. code-block:: text
+
+   make signoff-spares-release: 31 minutes
    SIGNOFF PASS paut_chip_spares: 31 passed; not applicable: rebuilt, levels, faults
-   signoff: signoff-spares-release passed in 2376 s
+   make signoff-spares-run: 62 minutes
    SIGNOFF PASS paut_chip_spares: 31 passed; not applicable: rebuilt, levels, faults
-   signoff: failed steps: spares/check-power
-   21 passed, 1 failed
 
 The power check failed on the partial load alone, 49.8% at the slow corner, as ``signoff/pending`` lists, and
 passed idle at every corner. The scan shift passed through all eight chains, with 94 flops left out by the TAP's
@@ -288,6 +298,29 @@ session. The memory test found a stuck bit in D2, L1 and O0, and the read-back c
 back on the final netlist. The pin list came out as committed.
 
 At the release run's bars, where only the testbench counts, it caught 27 of 30 mutants and 18 of 20 in control
+logic, and covered 98.98% of lines and 96.29% of branches, as for release 1.2. In the whole run the testbench and
+the white-box bench, which now runs the read-back sequences (F1), caught 30 of 30 and 20 of 20 and covered 99.5% of lines and 97.4% of branches. Both
+runs' record checks matched the figures in ``runs/signoff.csv``: setup +1.0637 ns, hold +0.0588 ns, 71.51 mW,
+675,360 um² of cells, 2.312 m of wire.
+
+Working tree at a6cc576
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the release commit, ``make signoff`` ran on the working tree at a6cc576 (release 1.3's layout and check
+scripts, before the testbench's fix of F1 and this record), into an empty build folder on a new machine. Its layout
+and own steps gave the same figures as the clean clone's, and both sign-off runs passed:
+
+.. code-block:: text
+
+   signoff: signoff-spares-run passed in 4578 s
+   SIGNOFF PASS paut_chip_spares: 31 passed; not applicable: rebuilt, levels, faults
+   signoff: signoff-spares-release passed in 2376 s
+   SIGNOFF PASS paut_chip_spares: 31 passed; not applicable: rebuilt, levels, faults
+   signoff: failed steps: spares/check-power
+   21 passed, 1 failed
+
+The whole run's DRC, with the kit's extra rules, was its last check to end, 74 minutes after the run's start. At
+that run's release bars, where only the testbench counts, it caught 27 of 30 mutants and 18 of 20 in control
 logic, and covered 98.98% of lines and 96.29% of branches, as for release 1.2. Outside a release the testbench and
 the white-box bench caught 30 of 30 and 20 of 20, and covered 99.49% and 97.40%.
 

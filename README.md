@@ -16,38 +16,39 @@ The routed chip, from `make layout-image`. Its placement coloured by unit is `do
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` call of release 1.3's scripts, on the working tree at a6cc576 with
-an empty build folder (`runs/spare_cells.rst`), which rebuilt release 1.0's layout from nothing, release 1.2's ECO
-from it and release 1.3's spares from that, compared the first two with their records, and ran the sign-off command
-and the own checks on release 1.3. Release 1.2's figures are in `runs/eco_readback.rst`, release 1.0's in
+Every figure below comes from the `make signoff` call of release 1.3, in a clean clone at commit 3bc343d with an
+empty build folder and an empty home (`runs/spare_cells.rst`), which rebuilt release 1.0's layout from nothing,
+release 1.2's ECO from it and release 1.3's spares from that, compared the first two with their records, and ran the
+own checks on release 1.3; its two sign-off steps were run again alone in the same build after the machine ran out
+of memory (below). Release 1.2's figures are in `runs/eco_readback.rst`, release 1.0's in
 `runs/release_signoff.rst`.
 
 | Target | Specification | Release 1.3 | Check | Run |
 | --- | --- | --- | --- | --- |
-| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.064 ns (func and mbist, slow corner), as release 1.2 | sign-off `slack` | a6cc576 |
-| Hold, every mode and corner | no negative slack | +0.059 ns (fast corner; release 1.2 +0.058 ns) | sign-off `slack` | a6cc576 |
-| Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off | a6cc576 |
-| Latency beyond programmed delays | at most 24 cycles | 21 at the pins, the bench's bound of the specified 20, since the output pins add 0 or 1 cycle | bench `workload`, sign-off | a6cc576 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 27 of 30 and 18 of 20 | sign-off `mutants` | a6cc576 |
-| RTL coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches (the testbench alone 99.0%, 96.3%) | sign-off `coverage` | a6cc576 |
-| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 25,248 synthesized, 24,169 logic cells, and 1,568 spare and tie cells | sign-off `size`, `frozen` | a6cc576 |
-| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` | a6cc576 |
-| Release 1.2 cells kept in place | none moved, removed or resized (goals) | 0, 0, 0 | sign-off `frozen`, `goals` | a6cc576 |
-| Cells added, nets rerouted | exactly the 1,568 placed spare and tie cells, at most 700 nets (goals) | 1,568 cells, 641 nets | sign-off `goals` | a6cc576 |
-| Spare reach | a spare of each type within 250 um of every logic cell | 238.9 um at worst (`inv_4`), 56 groups | own reach check | a6cc576 |
-| Releases 1.0 and 1.2 rebuilt | equal to their records | final DEF and GDS digests equal (`runs/release_digests.csv`) | own release comparison | a6cc576 |
-| Clock insertion from the pad | at most 3.5 ns | 2.99 ns, slow corner, extracted wires and the bond pad (release 1.2 on the same extraction: 2.99 ns) | own clock tree check | a6cc576 |
-| Clock skew | at most 0.6 ns | 0.495 ns over release 1.2's 5,370 flop and SRAM clock pins (release 1.2: 0.494 ns); the 168 spare clock pins tied, off the tree | own clock tree check | a6cc576 |
-| Link port registers | within 300 ps of their mean | pass at every corner | sign-off `clocks` | a6cc576 |
-| Flops behind clock gates | at least 90% | 97.1% (5,998 of 6,179), the 112 spare flops counted apart | own gated-flop check | a6cc576 |
-| Idle power / full load, slow, typical, fast | at most 15% | 9.9%, 9.4%, 9.1% | own power check | a6cc576 |
-| Partial load / full load, slow, typical, fast | at most 45% | **49.8%, 49.6%, 49.4%, missed** (release 1.2 the same, release 1.0 49.7%) | own power check | a6cc576 |
-| Full-load power, typical |  | 57.4 mW of core and SRAMs (the sign-off command: 71.5 mW with the pads; leakage 0.0107 mW, release 1.2 0.0105 mW) | own power check, sign-off `power` | a6cc576 |
-| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.46% at the sign-off command's 71.5 mW | sign-off `ir` | a6cc576 |
-| DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` | a6cc576 |
-| Equivalence | the final netlist equal to the patched RTL | proved | sign-off `equiv`, own proof | a6cc576 |
-| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | a6cc576 |
-| Configuration read-back on the final netlist | every register reads back | pass, before and after register packets | own read-back check | a6cc576 |
+| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.064 ns (func and mbist, slow corner), as release 1.2 | sign-off `slack` | 3bc343d |
+| Hold, every mode and corner | no negative slack | +0.059 ns (fast corner; release 1.2 +0.058 ns) | sign-off `slack` | 3bc343d |
+| Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off | 3bc343d |
+| Latency beyond programmed delays | at most 24 cycles | 21 at the pins, the bench's bound of the specified 20, since the output pins add 0 or 1 cycle | bench `workload`, sign-off | 3bc343d |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 27 of 30 and 18 of 20 | sign-off `mutants` | 3bc343d |
+| RTL coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches (the testbench alone 99.0%, 96.3%) | sign-off `coverage` | 3bc343d |
+| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 25,248 synthesized, 24,169 logic cells, and 1,568 spare and tie cells | sign-off `size`, `frozen` | 3bc343d |
+| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` | 3bc343d |
+| Release 1.2 cells kept in place | none moved, removed or resized (goals) | 0, 0, 0 | sign-off `frozen`, `goals` | 3bc343d |
+| Cells added, nets rerouted | exactly the 1,568 placed spare and tie cells, at most 700 nets (goals) | 1,568 cells, 641 nets | sign-off `goals` | 3bc343d |
+| Spare reach | a spare of each type within 250 um of every logic cell | 238.9 um at worst (`inv_4`), 56 groups | own reach check | 3bc343d |
+| Releases 1.0 and 1.2 rebuilt | equal to their records | final DEF and GDS digests equal (`runs/release_digests.csv`) | own release comparison | 3bc343d |
+| Clock insertion from the pad | at most 3.5 ns | 2.99 ns, slow corner, extracted wires and the bond pad (release 1.2 on the same extraction: 2.99 ns) | own clock tree check | 3bc343d |
+| Clock skew | at most 0.6 ns | 0.495 ns over release 1.2's 5,370 flop and SRAM clock pins (release 1.2: 0.494 ns); the 168 spare clock pins tied, off the tree | own clock tree check | 3bc343d |
+| Link port registers | within 300 ps of their mean | pass at every corner | sign-off `clocks` | 3bc343d |
+| Flops behind clock gates | at least 90% | 97.1% (5,998 of 6,179), the 112 spare flops counted apart | own gated-flop check | 3bc343d |
+| Idle power / full load, slow, typical, fast | at most 15% | 9.9%, 9.4%, 9.1% | own power check | 3bc343d |
+| Partial load / full load, slow, typical, fast | at most 45% | **49.8%, 49.6%, 49.4%, missed** (release 1.2 the same, release 1.0 49.7%) | own power check | 3bc343d |
+| Full-load power, typical |  | 57.4 mW of core and SRAMs (the sign-off command: 71.5 mW with the pads; leakage 0.0107 mW, release 1.2 0.0105 mW) | own power check, sign-off `power` | 3bc343d |
+| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.46% at the sign-off command's 71.5 mW | sign-off `ir` | 3bc343d |
+| DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` | 3bc343d |
+| Equivalence | the final netlist equal to the patched RTL | proved | sign-off `equiv`, own proof | 3bc343d |
+| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | 3bc343d |
+| Configuration read-back on the final netlist | every register reads back | pass, before and after register packets | own read-back check | 3bc343d |
 
 Power of the core cells and SRAMs on VDD, with the pads apart, from the final netlist's simulated activity and each
 corner's parasitics in the same run. The SRAMs' internal power is their accesses counted one by one and priced by
@@ -63,42 +64,46 @@ window's edges is in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.3, not signed off.** It adds 1,176 spare cells in 56 groups and their 392 tie cells to release 1.2's
+**Release 1.3, not signed off.** Release 1.3 is commit 3bc343d. It adds 1,176 spare cells in 56 groups and their 392 tie cells to release 1.2's
 routed database, and its sign-off configuration `signoff/paut_chip_spares.toml` holds the same locked limits,
 release 1.2's crossings, a frozen table that keeps every release 1.2 cell, net and clock sink, and goals of its own.
 As in releases 1.0 and 1.2, the chip is not signed off with every budget met: the partial load (one line, eight
 elements) draws 49.8% of full-load power at the slow corner against 45% (49.6% typical, 49.4% fast), as in release
 1.2, since the spares draw leakage alone. The miss stands in `signoff/pending`.
 
-`make signoff` on the working tree at a6cc576 ended as follows (`runs/spare_cells.rst`):
+`make signoff` in a clean clone at 3bc343d rebuilt release 1.0 and release 1.2 and found both equal to their records,
+added the spares, and ran the own steps on release 1.3's layout. Every own step passed but the power check, which
+failed on the partial load alone and passed idle at every corner. These are the hand-off views with their
+read-backs and the spare list, the equivalence proof against release 1.2's patched RTL, the gated-flop, scan-shift,
+reset, memory-test, read-back, clock-tree and pin-list checks, the split by unit, the supply step, and the spares'
+reach check and its probe. Its two sign-off steps were killed when the machine ran out of memory, because a second
+`make signoff` had been started beside it, and were then run again alone in the same clone and build
+(`runs/spare_cells.rst`):
 
 ```text
-SIGNOFF PASS paut_chip_spares: 31 passed; not applicable: rebuilt, levels, faults
-SIGNOFF PASS paut_chip_spares: 31 passed; not applicable: rebuilt, levels, faults        (signoff run --release)
-signoff: failed steps: spares/check-power
-21 passed, 1 failed
+signoff: failed steps: spares/check-power spares/signoff-spares-release spares/signoff-spares-run
+19 passed, 3 failed                                                                       (make signoff)
+SIGNOFF PASS paut_chip_spares: 31 passed; not applicable: rebuilt, levels, faults        (make signoff-spares-run)
+SIGNOFF PASS paut_chip_spares: 31 passed; not applicable: rebuilt, levels, faults        (make signoff-spares-release)
 ```
 
-It rebuilt release 1.0 and release 1.2 and found both equal to their records, added the spares, and ran the sign-off
-command's whole run and its release run on release 1.3 side by side with the own steps. Every own step passed but
-the power check, which failed on the partial load alone and passed idle at every corner. These are the hand-off
-views with their read-backs and the spare list, the equivalence proof against release 1.2's patched RTL, the
-gated-flop, scan-shift, reset, memory-test, read-back, clock-tree and pin-list checks, the split by unit, the supply
-step, and the spares' reach check and its probe. At the release run's bars the testbench alone caught 27 of 30
-mutants and 18 of 20 in control logic, and covered 99.0% of lines and 96.3% of branches. The sign-off command does
-not read the own steps, so the partial-load miss is in no verdict.
+At the release run's bars the testbench alone caught 27 of 30 mutants and 18 of 20 in control logic, and covered
+99.0% of lines and 96.3% of branches; with the white-box bench, which now runs the read-back sequences too, the
+whole run caught 30 of 30 and 20 of 20 and covered 99.5% of lines and 97.4% of branches. The sign-off command does not read the own steps, so
+the partial-load miss is in no verdict. An earlier `make signoff` on the working tree at a6cc576, before F1's
+testbench fix, ended with both sign-off runs passing and the same own-step results.
 
-**Release 1.2** (commit 92d596d) and **release 1.0** (commit e8f1f4c) rebuilt in the same call to final DEFs and
-GDS equal to the digests recorded from fresh clones of those commits. Their sign-off records stand in
+**Release 1.2** (commit 92d596d) and **release 1.0** (commit e8f1f4c) rebuilt in the same call to final DEFs and GDS
+equal to the digests recorded from fresh clones of those commits. Their sign-off records stand in
 `runs/eco_readback.rst` and `runs/release_signoff.rst`; `make signoff SIGNOFF_RELEASES=all` repeats their sign-off
-runs and own checks beside release 1.3's. Release 1.0's partial-load miss has one cause, the architecture: with
-every unit at the share of its full-load work that the partial load needs, the chip would draw 47.0%. The delay
-stage draws 57% of the full load and needs half of its work for eight of sixteen elements, which alone is 28.7
-points, and the link receiver, control and the clock root, which run in every window, add 8.4
-(`runs/partial_power.rst`). Three attempts missed it: root and read-register gates, register-group gates, and a
-clock trunk with the root gates at their sinks. A fourth, the power plan for release 1.1, was estimated before any
-RTL change (`make power-estimate`) at 47.1% (46.8% to 47.5%) at the slow corner, above the 44.5% that the plan set
-as its bar, so release 1.1 was not made.
+runs and own checks beside release 1.3's, but it was not run to its end for this release (Known limits). Release
+1.0's partial-load miss has one cause, the architecture: with every unit at the share of its full-load work that the
+partial load needs, the chip would draw 47.0%. The delay stage draws 57% of the full load and needs half of its work
+for eight of sixteen elements, which alone is 28.7 points, and the link receiver, control and the clock root, which
+run in every window, add 8.4 (`runs/partial_power.rst`). Three attempts missed it: root and read-register gates,
+register-group gates, and a clock trunk with the root gates at their sinks. A fourth, the power plan for release
+1.1, was estimated before any RTL change (`make power-estimate`) at 47.1% (46.8% to 47.5%) at the slow corner, above
+the 44.5% that the plan set as its bar, so release 1.1 was not made.
 
 Closed: setup, hold, DRC, LVS, IR drop, antennas, crossings, equivalence, the testbench on the RTL and the netlists,
 coverage and mutants, idle power, clock gating, clock insertion and skew (the spare clock pins tied, off the tree),
@@ -134,6 +139,9 @@ the partial-load budget.
   that uses one must put it on a chain in the same change or leave it untested. The own checks count a register
   clock pin that a tie cell holds apart from a missing clock and fail on any other, so a real register whose clock
   a tie cell held would pass them; release 1.2's netlist has none.
+- `make signoff SIGNOFF_RELEASES=all` starts five sign-off runs side by side. Started beside another `make signoff`
+  on this 47 GB machine, seven runs at once ran out of memory; the call was stopped and has not been run to its end
+  for release 1.3. Alone it may still need more memory than the machine has.
 - The spare reach is measured between cell origins; a fix's real wire also depends on the routing between the two
   cells.
 - The ECO's netlist comparison settles a pin by every input pattern only where its cone has 16 leaves or fewer, and
