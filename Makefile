@@ -18,6 +18,7 @@ include scripts/handoff_ports.mk
 -include scripts/checks.mk
 include eco/eco.mk
 include eco/spares.mk
+include eco/metal.mk
 
 .PHONY: help ci signoff layout-rebuild pinout check-pinout cases check-cases check-model signoff-function signoff-early clean
 
