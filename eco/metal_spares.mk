@@ -28,3 +28,12 @@ check-spare-probe-metal: $(METAL_FLOW)/final.odb
 	  --edit $(METAL_EDIT) --work $(METAL_BUILD)/spare_probe \
 	  --reach --lef $(SPARE_LEFS) --limit $(SPARE_REACH_LIMIT) --types $(SPARE_TYPES) \
 	  --list --lef $(SPARE_LEFS) --fanout-limit $(SPARE_FANOUT_LIMIT)
+
+# Draw the used spares and the changed nets' wires over release 1.4's layout, with a detail around the change
+.PHONY: metal-image
+metal-image: doc/images/metal_revision.png
+
+doc/images/metal_revision.png: $(METAL_FLOW)/final.odb $(METAL_START) eco/metal_image.py eco/eco_image.py \
+  eco/spares_image.py scripts/spare_list.py
+	QT_QPA_PLATFORM=offscreen PYTHONPATH=eco $(PYTHON) eco/metal_image.py $(METAL_START_DEF) $(METAL_FLOW)/final.def \
+	  --edit $(METAL_EDIT) --output $@
