@@ -19,6 +19,7 @@ include scripts/handoff_ports.mk
 include eco/eco.mk
 include eco/spares.mk
 include eco/metal.mk
+include eco/metal_spares.mk
 
 .PHONY: help ci signoff layout-rebuild pinout check-pinout cases check-cases check-model signoff-function signoff-early clean
 

@@ -97,6 +97,13 @@ $(METAL_FLOW)/m_9_compare.log: $(METAL_FLOW)/final.odb eco/splice_def.py
 
 metal-compare: $(METAL_FLOW)/m_9_compare.log
 
+# See the comparison fail on a copy of the final DEF with one held net moved by a track
+.PHONY: metal-compare-probe
+metal-compare-probe: $(METAL_FLOW)/m_9_compare.log
+	@mkdir -p $(METAL_BUILD)/probe
+	$(PYTHON) eco/splice_def.py probe --start $(METAL_START_DEF) --final $(METAL_FLOW)/final.def \
+	  --changed $(METAL_FLOW)/m_1_changed.txt --output $(METAL_BUILD)/probe/moved_net.def
+
 # Check before the GDS that the clock tree reads release 1.3's insertion and skew, on the hand-off's extraction
 $(METAL_FLOW)/m_9_clock.log: $(METAL_FLOW)/final.odb $(METAL_HANDOFF_DIR)/paut_chip_slow.spef scripts/clock_tree.tcl
 	set -o pipefail; $(MAKE) --no-print-directory check-clock-tree CHECK_CLOCK_DEF=$(METAL_START_DEF) \
@@ -132,11 +139,26 @@ endif
 # In the hand-off's sub-make, write the timing views and the modes' constraints with the spares' reading of the
 # constraints, as release 1.3 does
 ifeq ($(FLOW_BUILD),$(METAL_FLOW))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call spare_timing_view,$(corner))))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call spare_mode_sdc,$(mode))))
+METAL_VIEW_COMMON = eco/spares_constraints.tcl scripts/tied_clocks.tcl $(FLOW_COMMON)
+
+define metal_timing_view
+$(HANDOFF_DIR)/paut_chip_$(1).lib: $(HANDOFF_DIR)/paut_chip_$(1).spef eco/spares_view.tcl $(METAL_VIEW_COMMON)
+	$$(call run_layout,eco/spares_view.tcl,8_2_timing_view_$(1),HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$(1))
+endef
+
+define metal_mode_sdc
+$(HANDOFF_DIR)/paut_chip.$(1).sdc: $(FLOW_BUILD)/final.odb constraints/paut_chip.$(1).sdc eco/spares_mode_sdc.tcl \
+  $(METAL_VIEW_COMMON)
+	mkdir -p $(HANDOFF_DIR)
+	$$(call run_layout,eco/spares_mode_sdc.tcl,8_3_sdc_$(1),HANDOFF_DIR=$(HANDOFF_DIR) VIEW_MODE=$(1) \
+	  FLOW_SDC=constraints/paut_chip.$(1).sdc)
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call metal_timing_view,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call metal_mode_sdc,$(mode))))
 endif
 
-# The hand-off views, and the slow SPEF alone for the clock check before the GDS
+# The hand-off views with the spare list, and the slow SPEF alone for the clock check before the GDS
 
 ifneq ($(FLOW_BUILD),$(METAL_FLOW))
 $(METAL_HANDOFF_DIR)/paut_chip_slow.spef: $(METAL_FLOW)/final.odb
@@ -144,7 +166,7 @@ $(METAL_HANDOFF_DIR)/paut_chip_slow.spef: $(METAL_FLOW)/final.odb
 endif
 
 .PHONY: metal-handoff metal-equivalence
-metal-handoff: $(METAL_FLOW)/final.odb $(METAL_FLOW)/paut_chip.gds
+metal-handoff: $(METAL_FLOW)/final.odb $(METAL_FLOW)/paut_chip.gds $(METAL_HANDOFF_DIR)/paut_chip_spares.csv
 	$(MAKE) --no-print-directory FLOW_BUILD=$(METAL_FLOW) HANDOFF_DIR=$(METAL_HANDOFF_DIR) \
 	  HANDOFF_CHECK_DIR=$(METAL_BUILD)/handoff_check -o $(METAL_FLOW)/final.odb -o $(METAL_FLOW)/paut_chip.gds handoff
 
@@ -166,3 +188,9 @@ signoff-metal-run: $(METAL_FLOW)/paut_chip.gds $(METAL_FLOW)/final.odb $(METAL_F
 signoff-metal-release: $(METAL_FLOW)/paut_chip.gds $(METAL_FLOW)/final.odb $(METAL_FLOW)/1_synth.v
 	@mkdir -p $(BUILD_DIR)/signoff
 	signoff run $(METAL_SIGNOFF_CONFIG) --release --out $(BUILD_DIR)/signoff/paut_chip_metal_release
+
+# The release 1.4 configuration's lock, design and bench checks on the patched copy, as CI runs them
+.PHONY: signoff-metal-function
+signoff-metal-function: $(METAL_SOURCE)/design.json
+	@mkdir -p $(BUILD_DIR)/ci
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/ci/metal_function

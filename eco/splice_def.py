@@ -161,6 +161,39 @@ def compare(arguments):
     return 0
 
 
+def probe(arguments):
+    changed = set(read_names(arguments.changed))
+    lines, sections = read_sections(arguments.final)
+
+    # Move one routing point of the first held net with wires by one Metal2 track
+    for name in sections["NETS"]["order"]:
+        if name in changed:
+            continue
+        first, last = sections["NETS"]["statements"][name]
+        for number in range(first, last + 1):
+            match = re.search(r"(ROUTED|NEW) (\S+) \( (\d+) ", lines[number])
+            if match:
+                moved = int(match.group(3)) + 480
+                lines[number] = lines[number][:match.start(3)] + str(moved) + lines[number][match.end(3):]
+                break
+        else:
+            continue
+        break
+    else:
+        raise Unreadable(f"{arguments.final} has no routed net outside the change")
+    with open(arguments.output, "w") as file:
+        file.write("\n".join(lines))
+    print(f"probe: moved a routing point of {name} in {arguments.output}")
+
+    # Expect the comparison to fail on that net alone
+    arguments.final = arguments.output
+    if compare(arguments) == 0:
+        print("probe: FAIL, the comparison passed a DEF with a held net moved")
+        return 1
+    print(f"probe: PASS, the comparison fails on the moved net {name}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="splice changed nets' wiring into a DEF, or compare two DEFs by net")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -173,9 +206,14 @@ def main():
     check.add_argument("--start", required=True)
     check.add_argument("--final", required=True)
     check.add_argument("--changed", required=True)
+    moved = commands.add_parser("probe", help="see the comparison fail on a copy with one held net moved")
+    moved.add_argument("--start", required=True)
+    moved.add_argument("--final", required=True)
+    moved.add_argument("--changed", required=True)
+    moved.add_argument("--output", required=True, help="the copy to write")
     arguments = parser.parse_args()
     try:
-        return splice(arguments) if arguments.command == "splice" else compare(arguments)
+        return {"splice": splice, "compare": compare, "probe": probe}[arguments.command](arguments)
     except Unreadable as error:
         print(f"splice: ERROR: {error}")
         return 2

@@ -10,6 +10,7 @@ steps=(
   "check-sram-energy"
   "signoff-function"
   "signoff-eco-function"
+  "signoff-metal-function"
   "place"
   "equivalence"
   "signoff-early"
