@@ -12,7 +12,9 @@ estimate did not reach 44.5%, so none of the plan's RTL changes was made, and th
 the case that would cover them. E1 to E5 came from a review of the plan for release 1.2, the configuration read-back
 made as an ECO on release 1.0's routed database. The review of release 1.3's plan, spare cells added to release
 1.2's routed layout, numbered its findings S1 to S5; they are written 1.3-S1 to 1.3-S5 here, apart from the second
-reading's S1 to S6. F1 and F2 are findings on release 1.2 that release 1.3 closes. The table gives the fix that the specification and the RTL carry, and the test or
+reading's S1 to S6. F1 and F2 are findings on release 1.2 that release 1.3 closes. M1 to M5 came from a review of the plan for
+release 1.4, the first metal-only revision on release 1.3's base layers, and G1 to G5 are findings on release 1.3
+that release 1.4 closes. The table gives the fix that the specification and the RTL carry, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
@@ -449,3 +451,46 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - Every net of the logic netlist is in each SPEF: the port-to-pad nets with 0 ohm and the bond pad's 0.109 pF,
        the unused SRAM outputs with 0. The read-back excuses no net, and counts output pins on no net apart
      - the hand-off read-back, which fails on a SPEF without ``clk`` (``tests/cases/checks``)
+   * - M1
+     - A spare flop hung on a leaf behind a clock gate (the read-back snapshot gate opens one edge per JTAG read), with
+       D tied and Q open, passes every figure while it almost never clocks, and no path to it is timed
+     - serious
+     - The trial's leaf is reached from the root through buffers alone. The trial's flop toggles, Q through a spare
+       inverter to D, and Q loads a spare input, so setup and hold are timed on a real path
+     - the trial's gate-level simulation, the flop held in reset and toggling on every ``clk`` edge after core reset
+       (``runs/spare_flop_trial.rst``)
+   * - M2
+     - A frozen table that keeps ``clock_tree`` with no ``except`` fails any fix that moves a spare clock pin onto the
+       tree, so the trial could not be judged by the configuration that a register fix would use
+     - medium
+     - The release connects no spare clock pin and keeps ``clock_tree`` with no ``except``. The trial's own copy of
+       the configuration lists exactly the spare clock pins that it connects, and keeps ``base_layers``
+     - the sign-off command's ``frozen`` check on release 1.4 (6 of 6 items) and on the trial, ``base_layers`` and
+       ``clock_tree`` as separate items
+   * - M3
+     - The IDCODE decode and the Capture-DR select reach all 34 capture bits as buffer trees split at the fanout
+       limit of 8, so joining a leaf net with 8 loads makes 9 and fails the electrical check, while no buffer may be
+       added
+     - medium
+     - Each new input taps a node with 7 loads or fewer, or a spare ``buf_4`` branches it. The mapping prints each
+       tapped net's loads and stops above 8
+     - the mapping's report (``eco_net_198`` 5 loads, 6 after the edit; ``eco_net_227`` 1, 2 after); the sign-off
+       command's ``electrical`` check on release 1.4
+   * - M4
+     - The incremental router moves neighbours and clock wires (release 1.3 touched 392 nets and rerouted 641), and
+       the ``clock_tree`` item compares cells, places and sinks, not wires, while no cell repair is allowed
+     - medium
+     - Every net but the changed ones is held as fixed special wiring in a scratch session, and the changed nets'
+       wiring is spliced into the edited DEF. An own comparison allows only the changed nets to differ from release
+       1.3's DEF, and the clock tree check before the GDS must read release 1.3's figures
+     - ``nets_rerouted`` goal of exactly 5 in the sign-off command; ``make metal-compare`` and its probe; the clock
+       check before the GDS (2.986 ns and 0.495 ns in both releases); the base-layer XOR
+   * - M5
+     - A spare ``slgcp_1`` on a leaf adds about 0.18 to 0.20 ns at slow, and only about 0.1 ns lies above the latest
+       sink within the 0.6 ns skew. The hand-off SPEF's spread sits about 0.14 ns above the flow's extraction, so
+       figures taken from the two can hide a skew miss
+     - medium
+     - The gate hangs from a node about one gate delay ahead of the leaves, never a leaf. The trial measures the flop
+       and all 5,370 sinks in one session on one extraction and gives the range of leaf arrivals in which each way
+       fits
+     - the trial's clock and hold report (``runs/spare_flop_trial.rst``)

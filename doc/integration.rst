@@ -183,7 +183,7 @@ bit first, and every shift ends in Run-Test/Idle.
      - IDCODE is selected
    * - 2
      - Shift the 32-bit data register
-     - 0x20C2A001 from release 1.2 (release 1.0: 0x10C2A001)
+     - 0x30C2A001 from release 1.4 (releases 1.2 and 1.3: 0x20C2A001, release 1.0: 0x10C2A001)
    * - 3
      - Load instruction 0x8 (MBIST_CTRL) and shift 12 bits: bit 0 at 1 (request), bits 11 to 1 the SRAM select
        (0x7FF for all)
@@ -254,6 +254,33 @@ the rows of that type whose output is still ``open`` and sort them by Manhattan 
 database the same (``[ord::get_db_block] getInsts``, names matching ``spare_*_TYPE_*``, by ``getBBox``). To use a
 spare, disconnect its inputs from the tie nets, connect them and its output, and route in metal only. A tie cell
 whose inputs are all taken can stay. ``make check-spare-reach`` gives each type's worst distance on a layout.
+
+From release 1.4 the list has a last column ``use``, ``free`` or ``used``, and a used spare's pins give the nets
+that they joined or drive. Release 1.4 uses one ``nand2_1``, ``spare_3_nand2_1_3``.
+
+Making a metal fix
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 made the first metal-only change, and the next fix goes through the same stages (``eco/metal.mk``):
+
+1. Write the RTL change as a patch on the copy that release 1.4 builds (``build/metal/src``), and raise IDCODE's
+   version field by one in the TAP, the testbench and the netlist bench. ``make metal-synth`` synthesizes the copy
+   as the equivalence reference.
+2. Write the gate change against release 1.4's final netlist as a change file like ``eco/idcode_change.json``: the
+   new gates with their spare type and input nets, the pins that move onto the new nets, and the cells that the
+   change expects to find. Tap buffer-tree nodes that have 7 loads or fewer, or branch through a spare ``buf_4``.
+3. ``make metal-map`` chooses the spares and writes the edit as pin connections. ``make metal-route`` applies it to
+   the start database and routes the changed nets alone, every other net held. ``make metal-gds`` checks that only
+   the changed nets differ and that the clock tree reads the start's insertion and skew, then writes the GDS.
+4. Point ``METAL_START``, ``METAL_START_DEF`` and ``METAL_SPARES`` at the release that the fix starts from, and the
+   sign-off configuration's ``[frozen]`` start at its final DEF. Set the ``nets_rerouted`` goal to the count of
+   changed nets (``m_1_changed.txt``).
+5. ``make signoff`` then runs the sign-off command, the base-layer XOR, the spare list with its reach, and the
+   own checks on the new layout.
+
+A fix that needs a register can use a spare flop only if it can be clocked in metal. The trial in
+``runs/spare_flop_trial.rst`` gives the ways and where on the die each fits. A fix that clocks a spare lists the
+spare clock pins that it connects under ``except`` in its frozen table, with the reason.
 
 Hand-off views
 --------------

@@ -457,7 +457,7 @@ The JTAG TAP starts the memory test (MBIST) of the 11 SRAMs and reads its result
    * - 0x1
      - IDCODE
      - 32
-     - Reads 0x20C2A001 (release 1.0: 0x10C2A001). Selected after a TAP reset
+     - Reads 0x30C2A001 (release 1.2 and 1.3: 0x20C2A001, release 1.0: 0x10C2A001). Selected after a TAP reset
    * - 0x8
      - MBIST_CTRL
      - 12
@@ -475,6 +475,11 @@ The JTAG TAP starts the memory test (MBIST) of the 11 SRAMs and reads its result
      - BYPASS
      - 1
      - Bypass. Every other code also selects BYPASS
+
+IDCODE's bits 27 to 0 hold the part number 0x0C2A, the manufacturer field 0x000 and bit 0 high. Bits 31 to 28 hold
+the version, which tells apart parts that a tester or the instrument's software must treat differently: 1 for
+release 1.0, 2 for releases 1.2 and 1.3, which share their function, and 3 for release 1.4, the first revision made
+in metal alone on release 1.3's base layers. Each later metal revision raises the version by one.
 
 SRAM select and fail bits are in this order: 0 to 3 the delay memories D0 to D3, 4 to 7 the line memories L0 to L3,
 8 the element-law memory C0, 9 the line-law memory C1, 10 the output buffer O0.

@@ -411,3 +411,57 @@ flops' clock and reset pins are tied low too, so that they hold 0 and take no cl
 ``runs/spare_cells.rst`` found that the sign-off command's constrained check takes such a clock pin as a constant.
 A spare gate clocked from the tree with its enable low would not have helped: the timer takes the gated clock as
 stopped, and lists the flops behind it as unclocked in the same way.
+
+A derivative that places its groups anew should move each grid point onto the logic's edge before the group is fit.
+Six of release 1.3's groups (35, 42, 47, 48, 49 and 51 in ``doc/images/spare_cells.png``) sit in empty rows beyond
+the last logic cells. They count for the reach, but a fix wired from one of them runs a longer wire than one from a
+group at the edge, so the grid point should go to the nearest row run with logic on both sides within the snap
+limit.
+
+Metal revisions
+---------------
+
+Release 1.3's base layers are the tapeout candidate, and later changes go into the metal masks alone. Release 1.4 is
+the first such revision. Its one functional change is the one that every metal revision carries: IDCODE's version
+field goes from 2 to 3 (0x30C2A001), so that a tester and the instrument's software can tell the revision from the
+part that shares its base layers.
+
+A change is written against release 1.3's final netlist, gate by gate, in the types that the groups hold, as a file
+of new gates and moved pins (``eco/idcode_change.json``). The file names the cells and nets that it expects to find,
+and the mapping stops if the netlist differs. The RTL change is a patch on a copy of release 1.2's patched sources,
+and the copy's synthesis with release 1.0's script is the equivalence reference. The layout's netlist is never
+synthesized again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Rule
+   * - Mapping
+     - Each new gate takes the nearest free spare of its type, measured as the sum of Manhattan distances to the cells
+       that it connects, from the groups within 250 um of the changed unit's cells first. The edit is written as pin
+       connections, one a row
+   * - Loads
+     - A tapped net may end with at most 8 loads, the cells' fanout limit. A node of a buffer tree with 7 loads or
+       fewer is tapped, or a spare ``buf_4`` branches it. The mapping prints each tapped net's loads and stops above
+       the limit
+   * - Cells
+     - No cell is added, removed, moved or resized. A tie cell that drives nothing after the edit stays, and so does
+       a gate whose output loses its last load
+   * - Routing
+     - Only the changed nets are routed. Every other net is held as fixed special wiring in a scratch session, and the
+       changed nets' wiring is spliced into the edited DEF, so that no other wire moves. An antenna or timing problem
+       is solved by the route or by another spare
+   * - Checks before the GDS
+     - The final DEF differs from release 1.3's in the changed nets alone, and the clock tree reads release 1.3's
+       insertion and skew on the same extraction
+   * - GDS
+     - The same merge and fill. The front fill (Activ and GatPoly) depends on the base layers only, so it comes out
+       equal, and the metal fill is drawn again around the new wires. A layer-by-layer XOR against release 1.3
+       fails on any difference below Metal1 and lists the metal and via masks that change
+
+Release 1.4's change sets bit 28 of the TAP's data register in Capture-DR under IDCODE. Bit 29 already captures 1
+through a nand2 of its read-back and shift term and the net that is low in Capture-DR under IDCODE (6 loads after
+the edit). Bit 28 captured through an inverter of its own term, so a spare nand2 of the same two nets takes the
+inverter's place at the flop's D pin, and the inverter is left without a load.

@@ -161,7 +161,10 @@ endif
 # The hand-off views with the spare list, and the slow SPEF alone for the clock check before the GDS
 
 ifneq ($(FLOW_BUILD),$(METAL_FLOW))
+# The sub-make takes final.odb as given, so that the flow's own final stage stays out, and so the typical SPEF is
+# removed here to be extracted again from a new final.odb
 $(METAL_HANDOFF_DIR)/paut_chip_slow.spef: $(METAL_FLOW)/final.odb
+	rm -f $(METAL_HANDOFF_DIR)/paut_chip_typ.spef
 	$(MAKE) --no-print-directory FLOW_BUILD=$(METAL_FLOW) HANDOFF_DIR=$(METAL_HANDOFF_DIR) -o $(METAL_FLOW)/final.odb $@
 endif
 
