@@ -123,6 +123,33 @@ check-spare-probe: $(SPARE_FLOW)/final.odb
 	  --reach --lef $(SPARE_LEFS) --limit $(SPARE_REACH_LIMIT) --types $(SPARE_TYPES) \
 	  --list --lef $(SPARE_LEFS) --fanout-limit $(SPARE_FANOUT_LIMIT)
 
+# See the hand-off read-back fail where a tie cell holds the clock pin of a register outside the spares: a functional
+# register clocked from a spare tie net, and a spare flop under another name, whose data pins are tied as well, so
+# only the name tells it from a spare. Both copies of the views are written at run time.
+TIED_CLOCK_REGISTER ?= u_core.u_shot.rx_active_q$$_DFFE_PN0P_
+TIED_CLOCK_NET ?= spare_30_tie_4
+TIED_CLOCK_SPARE ?= spare_30_sdfrbpq_1_2
+TIED_CLOCK_NAME ?= tied_30_sdfrbpq_1_2
+TIED_CLOCK_PROBE = $(BUILD_DIR)/checks/bad/handoff_tied
+
+.PHONY: check-tied-clock-probe
+check-tied-clock-probe:
+	$(PYTHON) tests/cases/checks/tied_clock_handoff.py $(SPARE_HANDOFF_DIR) $(TIED_CLOCK_PROBE)_register \
+	  --move '$(TIED_CLOCK_REGISTER)' $(TIED_CLOCK_NET)
+	$(PYTHON) tests/cases/checks/tied_clock_handoff.py $(SPARE_HANDOFF_DIR) $(TIED_CLOCK_PROBE)_spare \
+	  --rename $(TIED_CLOCK_SPARE) $(TIED_CLOCK_NAME)
+	@for case in register:'$(TIED_CLOCK_REGISTER)' spare:$(TIED_CLOCK_NAME); do \
+	  views=$(TIED_CLOCK_PROBE)_$${case%%:*}; \
+	  if $(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$$views HANDOFF_CHECK_DIR=$${views}_check \
+	    HANDOFF_CORNERS=slow HANDOFF_MODES=func; then \
+	    echo "tied clock probe: FAIL: the read-back passed $${case#*:} with its clock pin on a tie net"; exit 1; fi; \
+	  grep -qF "tie cells hold 1 register clock pins outside spare_*, such as $${case#*:}/CLK" \
+	    $${views}_check/timing_slow_func.log \
+	    || { echo "tied clock probe: FAIL: the read-back of $$views stopped for another reason"; exit 1; }; \
+	done
+	@echo 'tied clock probe: PASS: the read-back refused the tie-held clock pins of $(TIED_CLOCK_REGISTER) and' \
+	  "$(TIED_CLOCK_NAME)"
+
 # Write the hand-off views with the flow's rules and read them back, with the spare list beside them
 spares-handoff: $(SPARE_FLOW)/final.odb $(SPARE_FLOW)/paut_chip.gds $(SPARE_HANDOFF_DIR)/paut_chip_spares.csv
 	$(MAKE) --no-print-directory FLOW_BUILD=$(SPARE_FLOW) HANDOFF_DIR=$(SPARE_HANDOFF_DIR) \

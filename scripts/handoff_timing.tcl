@@ -95,12 +95,27 @@ if {$partial > 0} {
 }
 
 # Check the constraints as the flow does: no missing clock, loop or clash. A register clock pin that a tie cell holds
-# at a constant, as a spare flop's is, has no clock by design, and is counted apart.
+# at a constant has no clock by design only on a spare flop, so it is counted apart there and fails anywhere else.
+# HANDOFF_HELD_CLOCKS lists the pins' globs, as the spares' own reading of the constraints takes them.
 source scripts/tied_clocks.tcl
 set tie_cells [expr {[info exists ::env(HANDOFF_TIE_CELLS)] ? $::env(HANDOFF_TIE_CELLS) : {^sg13g2_tie(lo|hi)$}}]
+set held_clocks [expr {[info exists ::env(HANDOFF_HELD_CLOCKS)] ? $::env(HANDOFF_HELD_CLOCKS) : {spare_*}}]
 lassign [split_unclocked_pins $tie_cells] held unclocked
 if {[llength $unclocked]} {
   fail "[llength $unclocked] register clock pins have no clock, such as [lrange $unclocked 0 9]"
+}
+set outside {}
+foreach name [lmap name $held {string map {\\ {}} $name}] {
+  set matched 0
+  foreach pattern $held_clocks {
+    set matched [expr {$matched || [string match $pattern $name]}]
+  }
+  if {!$matched} {
+    lappend outside $name
+  }
+}
+if {[llength $outside]} {
+  fail "tie cells hold [llength $outside] register clock pins outside $held_clocks, such as [join [lrange $outside 0 9] {, }]"
 }
 sta::redirect_string_begin
 check_setup -verbose -multiple_clock -generated_clocks -loops
@@ -158,6 +173,6 @@ if {$pins ne $ports} {
   fail "the pins of $chip_lib differ from the netlist's ports ([llength $pins] against [llength $ports])"
 }
 
-puts [format "handoff check: %s %s setup %+.3f ns, hold %+.3f ns, every driver on a net annotated (%d open outputs), %d unconstrained endpoints (%d forwarded clock ports allowed), %d register clock pins held by tie cells, timing view with %d pins" \
+puts [format "handoff check: %s %s setup %+.3f ns, hold %+.3f ns, every driver on a net annotated (%d open outputs), %d unconstrained endpoints (%d forwarded clock ports allowed), %d register clock pins held by tie cells on %s, timing view with %d pins" \
   $corner $mode [expr {$setup * 1e9}] [expr {$hold * 1e9}] $open_outputs [llength $open] [llength $accepted] [llength $held] \
-  [llength $pins]]
+  $held_clocks [llength $pins]]
