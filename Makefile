@@ -20,6 +20,7 @@ include eco/eco.mk
 include eco/spares.mk
 include eco/metal.mk
 include eco/metal_spares.mk
+include eco/base_layers.mk
 
 .PHONY: help ci signoff layout-rebuild pinout check-pinout cases check-cases check-model signoff-function signoff-early clean
 
@@ -68,12 +69,12 @@ layout-rebuild:
 	rm -rf $(FLOW_BUILD)
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/paut_chip.gds $(FLOW_BUILD)/final.odb
 
-# Rebuild release 1.0, release 1.2's ECO and release 1.3's spares from nothing to GDS, compare the first two with their
-# records, and run the sign-off command and the own checks on release 1.3, or with SIGNOFF_RELEASES=all on all three
-SIGNOFF_RELEASES ?= 1.3
+# Rebuild releases 1.0 to 1.3 from nothing to GDS and compare them with their records, build release 1.4 on them, and
+# run the sign-off command and the own checks on release 1.4. SIGNOFF_JOBS caps the sign-off runs at once.
+SIGNOFF_JOBS ?= 1
 
 signoff:
-	SIGNOFF_RELEASES="$(SIGNOFF_RELEASES)" scripts/run_signoff.sh
+	SIGNOFF_JOBS="$(SIGNOFF_JOBS)" scripts/run_signoff.sh
 
 # Run every check of a landing
 ci:

@@ -131,12 +131,13 @@ TIED_CLOCK_NET ?= spare_30_tie_4
 TIED_CLOCK_SPARE ?= spare_30_sdfrbpq_1_2
 TIED_CLOCK_NAME ?= tied_30_sdfrbpq_1_2
 TIED_CLOCK_PROBE = $(BUILD_DIR)/checks/bad/handoff_tied
+TIED_CLOCK_VIEWS ?= $(SPARE_HANDOFF_DIR)
 
 .PHONY: check-tied-clock-probe
 check-tied-clock-probe:
-	$(PYTHON) tests/cases/checks/tied_clock_handoff.py $(SPARE_HANDOFF_DIR) $(TIED_CLOCK_PROBE)_register \
+	$(PYTHON) tests/cases/checks/tied_clock_handoff.py $(TIED_CLOCK_VIEWS) $(TIED_CLOCK_PROBE)_register \
 	  --move '$(TIED_CLOCK_REGISTER)' $(TIED_CLOCK_NET)
-	$(PYTHON) tests/cases/checks/tied_clock_handoff.py $(SPARE_HANDOFF_DIR) $(TIED_CLOCK_PROBE)_spare \
+	$(PYTHON) tests/cases/checks/tied_clock_handoff.py $(TIED_CLOCK_VIEWS) $(TIED_CLOCK_PROBE)_spare \
 	  --rename $(TIED_CLOCK_SPARE) $(TIED_CLOCK_NAME)
 	@for case in register:'$(TIED_CLOCK_REGISTER)' spare:$(TIED_CLOCK_NAME); do \
 	  views=$(TIED_CLOCK_PROBE)_$${case%%:*}; \
@@ -180,7 +181,7 @@ signoff-spares-release: $(SPARE_FLOW)/paut_chip.gds $(SPARE_FLOW)/final.odb
 # Compare the rebuilt earlier releases with their recorded digests, and see the comparison fail on a moved cell
 RELEASE_DIGESTS ?= runs/release_digests.csv
 
-.PHONY: release-compare-1.0 release-compare-1.2 release-compare-probe
+.PHONY: release-compare-1.0 release-compare-1.2 release-compare-1.3 release-compare-probe
 release-compare-1.0: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/paut_chip.gds
 	$(PYTHON) scripts/release_compare.py --record $(RELEASE_DIGESTS) --release 1.0 --def $(FLOW_BUILD)/final.def \
 	  --gds $(FLOW_BUILD)/paut_chip.gds
@@ -188,6 +189,10 @@ release-compare-1.0: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/paut_chip.gds
 release-compare-1.2: $(ECO_FLOW)/final.odb $(ECO_FLOW)/paut_chip.gds
 	$(PYTHON) scripts/release_compare.py --record $(RELEASE_DIGESTS) --release 1.2 --def $(ECO_FLOW)/final.def \
 	  --gds $(ECO_FLOW)/paut_chip.gds
+
+release-compare-1.3: $(SPARE_FLOW)/final.odb $(SPARE_FLOW)/paut_chip.gds
+	$(PYTHON) scripts/release_compare.py --record $(RELEASE_DIGESTS) --release 1.3 --def $(SPARE_FLOW)/final.def \
+	  --gds $(SPARE_FLOW)/paut_chip.gds
 
 release-compare-probe: $(ECO_FLOW)/final.odb $(ECO_FLOW)/paut_chip.gds
 	$(PYTHON) scripts/release_compare_probe.py $(RELEASE_DIGESTS) 1.2 $(ECO_FLOW)/final.def $(ECO_FLOW)/paut_chip.gds \

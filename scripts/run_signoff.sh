@@ -4,94 +4,36 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Point the project's checks at the final layout
-final=(
-  GATED_NETLIST=build/flow/final.v
-  SCAN_NETLIST=build/flow/final.v
-  SCAN_CHAIN_LIST=build/flow/3_2_scan_chains.txt
-  RESET_X_NETLIST=build/flow/final.v
-  MBIST_NETLIST=build/flow/final.v
-  POWER_DEF=build/flow/final.def
-  POWER_NETLIST=build/flow/final.v
-  POWER_SPEF_SLOW=build/handoff/paut_chip_slow.spef
-  POWER_SPEF_TYPICAL=build/handoff/paut_chip_typ.spef
-  POWER_SPEF_FAST=build/handoff/paut_chip_fast.spef
-  CHECK_CLOCK_DEF=build/flow/final.def
-  CHECK_CLOCK_SPEF=build/handoff/paut_chip_slow.spef
-  CHECKS_BUILD=build/checks_final
-  PINOUT_DEF=build/flow/final.def
-  EQUIVALENCE_STAGE=final
-)
-
-# Point the same checks at the ECO's layout, its hand-off views and its patched testbench
-eco_final=(
-  GATED_NETLIST=build/eco/flow/final.v
-  SCAN_NETLIST=build/eco/flow/final.v
-  SCAN_CHAIN_LIST=build/eco/flow/eco_scan_chains.txt
-  RESET_X_NETLIST=build/eco/flow/final.v
-  MBIST_NETLIST=build/eco/flow/final.v
-  READBACK_NETLIST=build/eco/flow/final.v
-  POWER_DEF=build/eco/flow/final.def
-  POWER_NETLIST=build/eco/flow/final.v
-  POWER_SPEF_SLOW=build/eco/handoff/paut_chip_slow.spef
-  POWER_SPEF_TYPICAL=build/eco/handoff/paut_chip_typ.spef
-  POWER_SPEF_FAST=build/eco/handoff/paut_chip_fast.spef
-  CHECK_CLOCK_DEF=build/eco/flow/final.def
-  CHECK_CLOCK_SPEF=build/eco/handoff/paut_chip_slow.spef
-  CHECK_CLOCK_REPORT_SINKS="u_core.u_readback.*"
-  CHECKS_BUILD=build/checks_eco
-  CHECKS_TB=build/eco/src/tb
-  PINOUT_DEF=build/eco/flow/final.def
-)
-
-# Point the same checks at release 1.3's layout, with the spare cells counted apart
-spares_final=(
-  GATED_NETLIST=build/spares/flow/final.v
+# Point the project's checks at release 1.4's layout, with the spare cells counted apart
+metal_final=(
+  GATED_NETLIST=build/metal/flow/final.v
   GATED_APART="spare_*"
-  SCAN_NETLIST=build/spares/flow/final.v
+  SCAN_NETLIST=build/metal/flow/final.v
   SCAN_CHAIN_LIST=build/eco/flow/eco_scan_chains.txt
   SCAN_TABLE_EXCLUDE="u_core.u_tap.* spare_*"
-  RESET_X_NETLIST=build/spares/flow/final.v
-  MBIST_NETLIST=build/spares/flow/final.v
-  READBACK_NETLIST=build/spares/flow/final.v
-  POWER_DEF=build/spares/flow/final.def
-  POWER_NETLIST=build/spares/flow/final.v
-  POWER_SPEF_SLOW=build/spares/handoff/paut_chip_slow.spef
-  POWER_SPEF_TYPICAL=build/spares/handoff/paut_chip_typ.spef
-  POWER_SPEF_FAST=build/spares/handoff/paut_chip_fast.spef
-  CHECK_CLOCK_DEF=build/spares/flow/final.def
-  CHECK_CLOCK_SPEF=build/spares/handoff/paut_chip_slow.spef
+  RESET_X_NETLIST=build/metal/flow/final.v
+  MBIST_NETLIST=build/metal/flow/final.v
+  READBACK_NETLIST=build/metal/flow/final.v
+  POWER_DEF=build/metal/flow/final.def
+  POWER_NETLIST=build/metal/flow/final.v
+  POWER_SPEF_SLOW=build/metal/handoff/paut_chip_slow.spef
+  POWER_SPEF_TYPICAL=build/metal/handoff/paut_chip_typ.spef
+  POWER_SPEF_FAST=build/metal/handoff/paut_chip_fast.spef
+  CHECK_CLOCK_DEF=build/metal/flow/final.def
+  CHECK_CLOCK_SPEF=build/metal/handoff/paut_chip_slow.spef
   CHECK_CLOCK_APART_SINKS="spare_*"
-  CHECKS_BUILD=build/checks_spares
-  CHECKS_TB=build/eco/src/tb
-  PINOUT_DEF=build/spares/flow/final.def
+  CHECKS_BUILD=build/checks_metal
+  CHECKS_TB=build/metal/src/tb
+  PINOUT_DEF=build/metal/flow/final.def
+  TIED_CLOCK_VIEWS=build/metal/handoff
 )
 
-# Release 1.0: its layout rebuilt from nothing, the sign-off command's whole run, and every own check
-steps=(
-  "signoff-run"
-  "handoff"
-  "equivalence"
-  "check-floorplan"
-  "check-gated-flops"
-  "check-scan-shift"
-  "check-reset-x"
-  "check-mbist"
-  "check-power"
-  "power-units"
-  "supply-step"
-  "check-clock-tree"
-  "check-pinout"
-)
-
-# Release 1.2: the ECO from release 1.0's routed database (built above), its sign-off, and the same checks on its
-# layout
-eco_steps=(
-  "eco-gds"
-  "eco-clock-placed"
-  "signoff-eco-run"
-  "eco-handoff"
-  "eco-equivalence"
+# Release 1.4: its hand-off views and proof, the own checks on its layout, the base layers against release 1.3's,
+# and the spares that are left
+metal_steps=(
+  "metal-handoff"
+  "check-tied-clock-probe"
+  "metal-equivalence"
   "check-gated-flops"
   "check-scan-shift"
   "check-reset-x"
@@ -102,43 +44,38 @@ eco_steps=(
   "supply-step"
   "check-clock-tree"
   "check-pinout"
+  "check-base-layers"
+  "check-base-layers-probe"
+  "metal-spare-list"
+  "check-spare-reach-metal"
+  "check-spare-probe-metal"
 )
 
-# Release 1.3: the spares on release 1.2's routed database, its sign-off and release run, the same checks on its
-# layout, and the spares' own checks
-spares_steps=(
-  "spares-handoff"
-  "spares-equivalence"
-  "check-gated-flops"
-  "check-scan-shift"
-  "check-reset-x"
-  "check-mbist"
-  "check-readback"
-  "check-power"
-  "power-units"
-  "supply-step"
-  "check-clock-tree"
-  "check-pinout"
-  "check-spare-reach"
-  "check-spare-probe"
+# The sign-off command's whole run and release run on release 1.4, started in this order
+signoff_runs=(
+  "signoff-metal-run"
+  "signoff-metal-release"
 )
 
-# Which releases get the sign-off command's run and the own checks: release 1.3 alone, or all three where an earlier
-# release's record must be repeated. Every release's layout is rebuilt and compared either way.
-releases=${SIGNOFF_RELEASES:-1.3}
-[ "$releases" = all ] && releases="1.0 1.2 1.3"
-echo "signoff: sign-off runs and own checks for release $releases"
+# Sign-off runs at once. One runs alone unless make passes more.
+jobs=${SIGNOFF_JOBS:-1}
+if ! [[ "$jobs" =~ ^[1-9][0-9]*$ ]]; then
+  echo "signoff: SIGNOFF_JOBS must be a whole number of 1 or more, not '$jobs'"
+  exit 1
+fi
+echo "signoff: release 1.4, at most $jobs sign-off runs at once"
 
-mkdir -p build/signoff/eco build/signoff/spares
-rm -f build/signoff/*.result build/signoff/eco/*.result build/signoff/spares/*.result
+mkdir -p build/signoff/metal
+rm -f build/signoff/*.result build/signoff/*.peak build/signoff/metal/*.result build/signoff/metal/*.peak
 
-# Run one step with its settings, log it, and write its result beside the log: run_step LOG STEP SETTINGS...
+# Run one step with its settings under the memory sampler, log it, and write its result and peak beside the log:
+# run_step LOG STEP SETTINGS...
 run_step() {
   local log=$1 step=$2 start
   shift 2
   echo "signoff: make $step"
   start=$(date +%s)
-  if make --no-print-directory "$step" "$@" > "$log" 2>&1; then
+  if scripts/peak_memory.py --output "${log%.log}.peak" -- make --no-print-directory "$step" "$@" > "$log" 2>&1; then
     echo "pass" > "${log%.log}.result"
     echo "signoff: $step passed in $(( $(date +%s) - start )) s"
   else
@@ -149,61 +86,73 @@ run_step() {
   grep -h "^SIGNOFF " "$log" || true
 }
 
-# Rebuild release 1.0's layout from nothing, then release 1.2's ECO and release 1.3's spares on it, and compare the
-# two earlier releases with their recorded digests
-run_step build/signoff/layout-rebuild.log layout-rebuild
-built=$(cat build/signoff/layout-rebuild.result)
-for step in release-compare-1.0 eco-gds release-compare-1.2 release-compare-probe spares-gds; do
+# Rebuild release 1.0's layout from nothing, then release 1.2's ECO, release 1.3's spares and release 1.4's metal
+# revision on it, and compare the three earlier releases with their recorded digests
+build_steps=(
+  "layout-rebuild"
+  "release-compare-1.0"
+  "eco-gds"
+  "release-compare-1.2"
+  "release-compare-probe"
+  "spares-gds"
+  "release-compare-1.3"
+  "metal-gds"
+  "metal-synth"
+)
+
+# Stop at a layout that fails, and go on past a comparison that fails
+built=pass
+for step in "${build_steps[@]}"; do
   [ "$built" = pass ] || break
   run_step "build/signoff/$step.log" "$step"
-  [ "$step" = eco-gds ] || [ "$step" = spares-gds ] && built=$(cat "build/signoff/$step.result")
+  case $step in
+    layout-rebuild | eco-gds | spares-gds | metal-gds | metal-synth) built=$(cat "build/signoff/$step.result") ;;
+  esac
 done
 
-# Then run the releases side by side, each step after the one before it, so one failure hides no other. A release
-# run goes beside its sign-off, since both only read the layout.
+# Then run release 1.4's sign-off runs, no more than the cap at once, beside its own steps, each step after the one
+# before it, so one failure hides no other. Both sign-off runs and the own steps only read the layout.
 if [ "$built" = pass ]; then
-  if [[ " $releases " == *" 1.0 "* ]]; then
-    (
-      for step in "${steps[@]}"; do
-        run_step "build/signoff/$step.log" "$step" "${final[@]}"
-      done
-    ) > build/signoff/release_1.0.out 2>&1 &
-  fi
-  if [[ " $releases " == *" 1.2 "* ]]; then
-    (
-      for step in "${eco_steps[@]}"; do
-        [ "$step" = eco-gds ] && continue
-        run_step "build/signoff/eco/$step.log" "$step" "${eco_final[@]}"
-        if [ "$step" = "eco-clock-placed" ]; then
-          run_step build/signoff/eco/signoff-eco-release.log signoff-eco-release "${eco_final[@]}" \
-            > build/signoff/eco/release_run.out 2>&1 &
-        fi
-      done
-      wait
-    ) > build/signoff/release_1.2.out 2>&1 &
-  fi
-  if [[ " $releases " == *" 1.3 "* ]]; then
-    run_step build/signoff/spares/signoff-spares-release.log signoff-spares-release \
-      > build/signoff/spares/release_run.out 2>&1 &
-    run_step build/signoff/spares/signoff-spares-run.log signoff-spares-run > build/signoff/spares/signoff_run.out 2>&1 &
-    (
-      for step in "${spares_steps[@]}"; do
-        run_step "build/signoff/spares/$step.log" "$step" "${spares_final[@]}"
-      done
-    ) > build/signoff/release_1.3.out 2>&1 &
-  fi
+  (
+    running=0
+    for step in "${signoff_runs[@]}"; do
+      if [ "$running" -ge "$jobs" ]; then
+        wait -n
+        running=$((running - 1))
+      fi
+      run_step "build/signoff/metal/$step.log" "$step" > "build/signoff/metal/$step.out" 2>&1 &
+      running=$((running + 1))
+    done
+    wait
+  ) &
+  (
+    for step in "${metal_steps[@]}"; do
+      run_step "build/signoff/metal/$step.log" "$step" "${metal_final[@]}"
+    done
+  ) > build/signoff/release_1.4.out 2>&1 &
   wait
-  for release in 1.0 1.2 1.3; do
-    [[ " $releases " == *" $release "* ]] || continue
-    echo "signoff: release $release"
-    cat "build/signoff/release_$release.out"
+  echo "signoff: release 1.4"
+  cat build/signoff/release_1.4.out
+  for step in "${signoff_runs[@]}"; do
+    cat "build/signoff/metal/$step.out"
   done
-  cat build/signoff/eco/release_run.out build/signoff/spares/signoff_run.out build/signoff/spares/release_run.out \
-    2>/dev/null
 fi
 
+# List each step's peak memory in the order of the steps
+echo "signoff: peak memory of each step's processes"
+for step in "${build_steps[@]}" "${signoff_runs[@]/#/metal/}" "${metal_steps[@]/#/metal/}"; do
+  [ -f "build/signoff/$step.result" ] || continue
+  peak=build/signoff/$step.peak
+  if [ -f "$peak" ]; then
+    printf "signoff: %-36s %7s GiB after %5s s of %5s s\n" "$step" "$(sed -n 's/^peak_gib: //p' "$peak")" \
+      "$(sed -n 's/^peak_after_s: //p' "$peak")" "$(sed -n 's/^run_s: //p' "$peak")"
+  else
+    printf "signoff: %-36s no peak recorded\n" "$step"
+  fi
+done
+
 # Count the results
-results=(build/signoff/*.result build/signoff/eco/*.result build/signoff/spares/*.result)
+results=(build/signoff/*.result build/signoff/metal/*.result)
 passed=$(cat "${results[@]}" 2>/dev/null | grep -c '^pass$')
 failed=$(cat "${results[@]}" 2>/dev/null | grep -c '^fail$')
 failures=$(grep -l '^fail$' "${results[@]}" 2>/dev/null \
