@@ -104,8 +104,15 @@ metal-compare-probe: $(METAL_FLOW)/m_9_compare.log
 	$(PYTHON) eco/splice_def.py probe --start $(METAL_START_DEF) --final $(METAL_FLOW)/final.def \
 	  --changed $(METAL_FLOW)/m_1_changed.txt --output $(METAL_BUILD)/probe/moved_net.def
 
+# Extract release 1.3's layout with the hand-off's rules, for the clock check's reference, without its hand-off views
+ifneq ($(FLOW_BUILD),$(SPARE_FLOW))
+$(SPARE_HANDOFF_DIR)/paut_chip_slow.spef: $(SPARE_FLOW)/final.odb
+	$(MAKE) --no-print-directory FLOW_BUILD=$(SPARE_FLOW) HANDOFF_DIR=$(SPARE_HANDOFF_DIR) -o $(SPARE_FLOW)/final.odb $@
+endif
+
 # Check before the GDS that the clock tree reads release 1.3's insertion and skew, on the hand-off's extraction
-$(METAL_FLOW)/m_9_clock.log: $(METAL_FLOW)/final.odb $(METAL_HANDOFF_DIR)/paut_chip_slow.spef scripts/clock_tree.tcl
+$(METAL_FLOW)/m_9_clock.log: $(METAL_FLOW)/final.odb $(METAL_HANDOFF_DIR)/paut_chip_slow.spef \
+  $(SPARE_HANDOFF_DIR)/paut_chip_slow.spef scripts/clock_tree.tcl
 	set -o pipefail; $(MAKE) --no-print-directory check-clock-tree CHECK_CLOCK_DEF=$(METAL_START_DEF) \
 	  CHECK_CLOCK_SPEF=$(SPARE_HANDOFF_DIR)/paut_chip_slow.spef CHECK_CLOCK_APART_SINKS="spare_*" 2>&1 \
 	  | tee $(METAL_FLOW)/logs/m_9_clock_base.log
