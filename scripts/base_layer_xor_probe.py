@@ -58,8 +58,8 @@ def main():
     if before is None:
         print(f"base layer probe: ERROR: the top cell of {arguments.gds} has no shape on {arguments.layer}")
         return 2
-    print(f"base layer probe: moved the shape at ({before.left:.3f}, {before.bottom:.3f}) to ({before.right:.3f}, "
-          f"{before.top:.3f}) um by {arguments.step:g} um in {moved}", flush=True)
+    print(f"base layer probe: moved the shape spanning ({before.left:.3f}, {before.bottom:.3f}) to ({before.right:.3f}, "
+          f"{before.top:.3f}) um right by {arguments.step:g} um in {moved}", flush=True)
 
     # Run the check on the copy against the original
     command = [sys.executable, os.path.join(HERE, "base_layer_xor.py"), moved, arguments.gds] + check_options
