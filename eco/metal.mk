@@ -204,3 +204,21 @@ signoff-metal-release: $(METAL_FLOW)/paut_chip.gds $(METAL_FLOW)/final.odb $(MET
 signoff-metal-function: $(METAL_SOURCE)/design.json
 	@mkdir -p $(BUILD_DIR)/ci
 	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/ci/metal_function
+
+# Report the worst setup path of each group at slow in the hand-off views of releases 1.2, 1.3 and 1.4, and the load of
+# the link input net whose coupling to release 1.3's spare wiring slowed the worst link_clk path
+SETUP_PATH_NET ?= _00532_
+SETUP_PATH_VIEWS = $(ECO_HANDOFF_DIR) $(SPARE_HANDOFF_DIR) $(METAL_HANDOFF_DIR)
+
+.PHONY: setup-path-compare
+setup-path-compare:
+	@mkdir -p $(METAL_BUILD)/setup_path
+	@for views in $(SETUP_PATH_VIEWS); do \
+	  log=$(METAL_BUILD)/setup_path/$$(basename $$(dirname $$views)).log; \
+	  HANDOFF_DIR=$$views CHECK_CORNER=slow CHECK_MODE=func SRAM_MACROS="$(SRAM_MACROS)" \
+	    sta -no_splash -exit scripts/setup_path.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  grep -q "slack (" $$log || { echo "setup path: ERROR: no path in $$log"; exit 1; }; \
+	  echo "setup path: $$views"; \
+	  grep -E "^Startpoint|^Endpoint|slack \(|u_pad_link_data_7/p2c" $$log | sed 's/^/  /'; \
+	  $(PYTHON) scripts/spef_net.py $$views/paut_chip_slow.spef $(SETUP_PATH_NET) --top 3 || exit 1; \
+	done
