@@ -222,3 +222,20 @@ setup-path-compare:
 	  grep -E "^Startpoint|^Endpoint|slack \(|u_pad_link_data_7/p2c" $$log | sed 's/^/  /'; \
 	  $(PYTHON) scripts/spef_net.py $$views/paut_chip_slow.spef $(SETUP_PATH_NET) --top 3 || exit 1; \
 	done
+
+# Compare the power check's idle and partial-load ratios with release 1.3's, and see the comparison fail on a
+# reference moved by 0.2 points
+POWER_CHANGE_REFERENCE ?= slow:idle=9.9 slow:partial=49.8 typical:idle=9.4 typical:partial=49.6 fast:idle=9.1 \
+  fast:partial=49.4
+POWER_CHANGE_PROBE ?= slow:partial=49.6
+
+.PHONY: check-power-change check-power-change-probe
+check-power-change:
+	$(PYTHON) scripts/power_change.py $(CHECKS_BUILD)/power/report/instances.csv --reference $(POWER_CHANGE_REFERENCE)
+
+check-power-change-probe:
+	@$(PYTHON) scripts/power_change.py $(CHECKS_BUILD)/power/report/instances.csv --reference $(POWER_CHANGE_PROBE) \
+	  > $(CHECKS_BUILD)/power/change_probe.log; status=$$?; cat $(CHECKS_BUILD)/power/change_probe.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^power change: FAIL: slow: partial" $(CHECKS_BUILD)/power/change_probe.log; then \
+	    echo "power change probe: FAIL: a reference 0.2 points off was not refused"; exit 1; fi
+	@echo "power change probe: PASS: a reference 0.2 points off fails"

@@ -40,6 +40,8 @@ metal_steps=(
   "check-mbist"
   "check-readback"
   "check-power"
+  "check-power-change"
+  "check-power-change-probe"
   "power-units"
   "supply-step"
   "check-clock-tree"
