@@ -1,0 +1,4 @@
+# Spare flop trial bench in Poppy
+
+# Run a netlist bench from X: $(call trial_simulate,TOP,CACHE,DEFINES,FILES)
+trial_simulate = $(CHECKS_SIM) --top $(1) --cache $(2) $(addprefix -D,$(3)) $(4) $(CHECKS_SIM_KIT)
