@@ -140,6 +140,13 @@ puts [format "trial measure: %s: %d sinks of %s from %.3f ns (%s) to %.3f ns (%s
   $clock_port [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1] \
   [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
 
+# Write each sink's arrival, to compare layouts sink by sink
+set table [open $::env(TRIAL_SINKS) w]
+foreach entry $sinks {
+  puts $table [format "%s\t%.4f\t%s" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]]
+}
+close $table
+
 # Write the tree and the spare groups' flops and gates for the map
 set table [open $::env(TRIAL_TREE) w]
 puts $table "# net kind above loads driver_arrival sink_min sink_max places"
@@ -197,11 +204,32 @@ figure reset_loads $loads
 figure reset_transition [format %.4f $slew]
 puts [format "trial measure: %s: %s has %d loads, slowest transition %.3f ns" $label $reset $loads $slew]
 
+# Take the tapped net's own arrival: the latest of the leaf's other sinks, or the node's driver for a gate
+if {$gate eq ""} {
+  set others [lmap entry $sinks {expr {[lindex $entry 2] eq $tapped ? [lindex $entry 0] : [continue]}}]
+  if {![llength $others]} {
+    trial_error "$tapped drives no sink of $clock_port"
+  }
+  set reference [tcl::mathfunc::max {*}$others]
+  figure way leaf
+  puts [format "trial measure: %s: the leaf's %d other sinks arrive from %.3f to %.3f ns" $label [llength $others] \
+    [tcl::mathfunc::min {*}$others] $reference]
+} else {
+  set driver [[$block findNet $tapped] getFirstOutput]
+  set reference [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+  figure way gate
+  puts [format "trial measure: %s: %s drives %s at %.3f ns" $label [[$driver getInst] getName] $tapped $reference]
+}
+figure tap_arrival [format %.4f $reference]
+
 # Take the flop's clock arrival against the sinks, unless its clock pin is still held by a tie
 set clock_pin [get_pins $flop/CLK]
 set arrival [get_property $clock_pin arrival_max_rise]
 set verdict 0
 if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $clock}] $clock_port] < 0} {
+  if {$::env(TRIAL_CLOCKED)} {
+    trial_error "$flop has no clock arrival of $clock_port"
+  }
   puts "trial measure: $label: $flop has no clock arrival, its clock pin is held"
   figure flop_arrival none
 } else {
@@ -223,23 +251,14 @@ if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $cloc
   puts [format "trial measure: %s: the flop keeps the skew within the limit while it arrives from %.3f to %.3f ns" \
     $label [expr {[lindex $latest 0] - $skew_limit}] [expr {[lindex $earliest 0] + $skew_limit}]]
 
-  # Offset of the flop from the net it hangs from: the leaf's other sinks, or the gate's clock pin
-  if {$gate eq ""} {
-    set others [lmap entry $sinks {expr {[lindex $entry 2] eq $tapped ? [lindex $entry 0] : [continue]}}]
-    set reference [tcl::mathfunc::max {*}$others]
-    figure way leaf
-    puts [format "trial measure: %s: the leaf's %d other sinks arrive from %.3f to %.3f ns, the flop %+.3f ns from\
-      the latest" $label [llength $others] [tcl::mathfunc::min {*}$others] $reference [expr {$arrival - $reference}]]
-  } else {
-    set reference [get_property [get_pins $gate/CLK] arrival_max_rise]
+  if {$gate ne ""} {
+    set taken [get_property [get_pins $gate/CLK] arrival_max_rise]
     set gated [get_property [get_pins $gate/GCLK] arrival_max_rise]
-    figure way gate
-    figure gate_delay [format %.4f [expr {$gated - $reference}]]
-    puts [format "trial measure: %s: %s takes the clock at %.3f ns and gives it at %.3f ns, the flop %+.3f ns from the\
-      gate's clock pin" $label $gate $reference $gated [expr {$arrival - $reference}]]
+    figure gate_delay [format %.4f [expr {$gated - $taken}]]
+    puts [format "trial measure: %s: %s takes the clock at %.3f ns and gives it at %.3f ns" $label $gate $taken $gated]
   }
-  figure tap_arrival [format %.4f $reference]
   figure offset [format %.4f [expr {$arrival - $reference}]]
+  puts [format "trial measure: %s: the flop arrives %+.3f ns from the tapped net" $label [expr {$arrival - $reference}]]
 
   # Time the toggle path at each corner, and the reset's recovery and removal at the flop
   foreach {corner kind delay} {slow setup max fast setup max slow hold min fast hold min} {
@@ -287,8 +306,8 @@ foreach {name what} [list $tapped clock $reset reset] {
     set paths [find_timing_paths -to $pins -path_delay $delay -corner $corner]
     set slack [expr {[llength $paths] ? [format %.4f [get_property [lindex $paths 0] slack]] : "none"}]
     figure neighbours_${what}_${delay}_$corner $slack
-    puts "trial measure: $label: [llength $pins] other registers on $name, worst [expr {$delay eq "max" ? "setup" : "hold"}]\
-      slack at $corner $slack ns"
+    set kind [dict get {clock {max setup min hold} reset {max recovery min removal}} $what $delay]
+    puts "trial measure: $label: [llength $pins] other registers on $name, worst $kind slack at $corner $slack ns"
   }
 }
 close $summary

@@ -64,8 +64,14 @@ module spare_flop_trial_tb;
   int held = 0;
   int toggles = 0;
   int releases = 0;
+  int released_edges = 0;
   logic previous_q = 1'bx;
   logic previous_reset_n = 1'bx;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 20) $error("%s", message);
+  endfunction
 
   // Run the clocks at odd offsets so that their edges never meet
   initial forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
@@ -78,29 +84,36 @@ module spare_flop_trial_tb;
     forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
   end
 
+  // Count the clock edges since the reset pin was released. The core reset's synchronizer lets go after two.
+  always @(posedge clk) released_edges <= rst_n ? released_edges + 1 : 0;
+
   // Sample the flop in the middle of each core cycle, after the rising edge that clocks it
   always @(negedge clk) begin
     if (!rst_n) begin
       assert (flop_reset_n === 1'b0)
-        else begin errors++; $error("core reset asserted at the pin but the flop's reset pin is %b", flop_reset_n); end
+        else fail($sformatf("core reset asserted at the pin but the flop's reset pin is %b", flop_reset_n));
+    end
+    if (rst_n && released_edges > 3) begin
+      assert (flop_reset_n === 1'b1)
+        else fail($sformatf("core reset released %0d edges ago but the flop's reset pin is %b", released_edges,
+                            flop_reset_n));
     end
     if (flop_reset_n === 1'b0) begin
       held++;
       assert (flop_q === 1'b0)
-        else begin errors++; $error("flop in reset but Q is %b", flop_q); end
+        else fail($sformatf("flop in reset but Q is %b", flop_q));
     end else if (flop_reset_n === 1'b1 && previous_reset_n === 1'b0) begin
       releases++;
       assert (!$isunknown(flop_q))
-        else begin errors++; $error("Q is %b in the first cycle after the reset's release", flop_q); end
+        else fail($sformatf("Q is %b in the first cycle after the reset's release", flop_q));
     end else if (flop_reset_n === 1'b1 && previous_reset_n === 1'b1) begin
       assert (flop_q === ~previous_q && !$isunknown(flop_q))
-        else begin errors++; $error("Q is %b after %b, no toggle on this clock edge", flop_q, previous_q); end
+        else fail($sformatf("Q is %b after %b, no toggle on this clock edge", flop_q, previous_q));
       if (flop_q === ~previous_q) begin
         toggles++;
       end
     end else begin
-      errors++;
-      $error("the flop's reset pin is %b", flop_reset_n);
+      fail($sformatf("the flop's reset pin is %b", flop_reset_n));
     end
     previous_q = flop_q;
     previous_reset_n = flop_reset_n;
@@ -127,7 +140,7 @@ module spare_flop_trial_tb;
     $display("spare flop trial: %0d cycles held in reset, %0d releases, %0d toggles, %0d errors", held, releases,
              toggles, errors);
     assert (held >= 2 * HOLD_CYCLES && releases == 2 && toggles >= 2 * (RUN_CYCLES - 4))
-      else begin errors++; $error("too few held cycles, releases or toggles"); end
+      else fail("too few held cycles, releases or toggles");
     if (errors == 0) begin
       $display("SPARE FLOP TRIAL PASS");
     end else begin

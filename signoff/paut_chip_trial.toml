@@ -131,10 +131,15 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Exactly the seven nets that the edit list changes are routed again
+[[goal]]
+figure = "nets_rerouted"
+max = 7
+
 # The trial keeps release 1.3's cells, places, pins and clock tree. The one spare flop whose clock pin leaves its tie
-# for a leaf of the core clock's tree is the tree's only change.
+# for a leaf of the core clock's tree is the tree's only change, and the check names it by its instance.
 [frozen]
 start = "build/spares/flow/final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["spare_2_sdfrbpq_1_1/CLK"]
+except = ["spare_2_sdfrbpq_1_1"]
 reason = "the trial clocks the spare flop spare_2_sdfrbpq_1_1 from the leaf clknet_leaf_29__00504_ in metal alone, so the clock tree gains that one sink; every cell and place of release 1.3 stays"
