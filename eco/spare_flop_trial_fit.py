@@ -74,8 +74,6 @@ def main():
     nets, spares = read_tree(arguments.tree)
     leaf = read_summary(arguments.leaf[1])
     gate = read_summary(arguments.gate[1])
-    low = float(leaf["window_low"])
-    high = float(leaf["window_high"])
     lines = []
 
     def say(text):
@@ -85,25 +83,31 @@ def main():
     # Compare every sink's arrival with release 1.3's, and count the moves by size and by the leaf that moved most
     before, _ = read_sinks(arguments.sinks[0])
     for way, path in (("leaf", arguments.sinks[1]), ("gate", arguments.sinks[2])):
-        after, nets = read_sinks(path)
+        after, sink_nets = read_sinks(path)
         if set(after) != set(before):
             sys.exit(f"trial fit: {path} holds other sinks than {arguments.sinks[0]}")
         shifts = {pin: after[pin] - before[pin] for pin in before}
         counts = [sum(1 for shift in shifts.values() if abs(shift) >= step) for step in (0.001, 0.005, 0.020)]
         say(f"trial fit: {way} way: of {len(before)} sinks {counts[0]} moved by 1 ps or more, {counts[1]} by 5 ps, "
             f"{counts[2]} by 20 ps")
+        sizes = {}
+        for pin in shifts:
+            sizes[sink_nets[pin]] = sizes.get(sink_nets[pin], 0) + 1
         worst = {}
         for pin, shift in shifts.items():
-            if abs(shift) > abs(worst.get(nets[pin], (0.0, 0))[0]):
-                worst[nets[pin]] = (shift, sum(1 for other in shifts if nets[other] == nets[pin]))
+            if abs(shift) > abs(worst.get(sink_nets[pin], (0.0, 0))[0]):
+                worst[sink_nets[pin]] = (shift, sizes[sink_nets[pin]])
         for net, (shift, count) in sorted(worst.items(), key=lambda item: -abs(item[1][0]))[:6]:
             say(f"trial fit:   {net}: {count} sinks, the most {shift:+.3f} ns")
 
-    # Turn the flop's window into a window on the tapped net's arrival in release 1.3, before the edit loads it
-    say(f"trial fit: the flop keeps the skew within the limit from {low:.3f} to {high:.3f} ns")
+    # Turn each way's window for the flop into a window on the tapped net's arrival in release 1.3, before the edit
+    # loads it
     windows = {}
     for way, names, figures, reference in (("leaf", arguments.leaf, leaf, "the leaf's latest sink"),
                                            ("gate", arguments.gate, gate, "the node's driver")):
+        low = float(figures["window_low"])
+        high = float(figures["window_high"])
+        say(f"trial fit: {way} way: the flop keeps the skew within the limit from {low:.3f} to {high:.3f} ns")
         start = float(read_summary(names[0], ("tap_arrival",))["tap_arrival"])
         offset = float(figures["flop_arrival"]) - start
         windows[way] = (low - offset, high - offset)
@@ -117,8 +121,6 @@ def main():
               and windows["leaf"][0] <= net["sink_max"] <= windows["leaf"][1]]
     nodes = [net for net in free if net["kind"] == "node"
              and windows["gate"][0] <= net["driver"] <= windows["gate"][1]]
-    gated_leaves = [net for net in free if net["kind"] == "leaf"
-                    and windows["gate"][0] <= net["driver"] <= windows["gate"][1]]
     all_leaves = [net for net in nets if net["above"] == "pure" and net["kind"] == "leaf"]
     say(f"trial fit: {len(all_leaves)} leaves have only buffers and inverters above them, {len(leaves)} of them with "
         f"room and an arrival inside the leaf way's window")
@@ -126,7 +128,7 @@ def main():
         x, y = net["points"][0]
         say(f"trial fit:   leaf {net['name']} at ({x:.0f}, {y:.0f}) um, {net['loads']} loads, sinks by "
             f"{net['sink_max']:.3f} ns")
-    say(f"trial fit: {len(nodes)} nodes with room arrive inside the gate way's window, and {len(gated_leaves)} leaves")
+    say(f"trial fit: {len(nodes)} nodes with room arrive inside the gate way's window (leaves are never taken)")
     for net in sorted(nodes, key=lambda net: net["driver"]):
         x, y = net["points"][0]
         say(f"trial fit:   node {net['name']} at ({x:.0f}, {y:.0f}) um, {net['loads']} loads, {net['driver']:.3f} ns")

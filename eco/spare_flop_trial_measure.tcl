@@ -2,6 +2,7 @@
 
 set clock_port $::env(CLOCK_PORT)
 set skew_limit $::env(TRIAL_SKEW_LIMIT)
+set insertion_limit $::env(TRIAL_INSERTION_LIMIT)
 set load_limit $::env(TRIAL_LOAD_LIMIT)
 set label $::env(TRIAL_LABEL)
 
@@ -198,11 +199,21 @@ figure tapped_loads $loads
 figure tapped_transition [format %.4f $slew]
 puts [format "trial measure: %s: %s has %d loads (limit %d), slowest transition %.3f ns" $label $tapped $loads \
   $load_limit $slew]
+set verdict 0
+if {$loads > $load_limit} {
+  puts "trial measure: $label: FAIL: $tapped has $loads loads, over the limit of $load_limit"
+  set verdict 1
+}
 lassign [net_figures $reset] loads slew
 figure reset_net $reset
 figure reset_loads $loads
 figure reset_transition [format %.4f $slew]
-puts [format "trial measure: %s: %s has %d loads, slowest transition %.3f ns" $label $reset $loads $slew]
+puts [format "trial measure: %s: %s has %d loads (limit %d), slowest transition %.3f ns" $label $reset $loads \
+  $load_limit $slew]
+if {$loads > $load_limit} {
+  puts "trial measure: $label: FAIL: $reset has $loads loads, over the limit of $load_limit"
+  set verdict 1
+}
 
 # Take the tapped net's own arrival: the latest of the leaf's other sinks, or the node's driver for a gate
 if {$gate eq ""} {
@@ -225,7 +236,6 @@ figure tap_arrival [format %.4f $reference]
 # Take the flop's clock arrival against the sinks, unless its clock pin is still held by a tie
 set clock_pin [get_pins $flop/CLK]
 set arrival [get_property $clock_pin arrival_max_rise]
-set verdict 0
 if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $clock}] $clock_port] < 0} {
   if {$::env(TRIAL_CLOCKED)} {
     trial_error "$flop has no clock arrival of $clock_port"
@@ -240,6 +250,10 @@ if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $cloc
   if {$result eq "FAIL"} {
     set verdict 1
   }
+  set insertion_result [expr {$arrival > $insertion_limit ? "FAIL" : "PASS"}]
+  if {$insertion_result eq "FAIL"} {
+    set verdict 1
+  }
   figure flop_arrival [format %.4f $arrival]
   figure flop_transition [format %.4f [get_property $clock_pin slew_max_rise]]
   figure skew_with_flop [format %.4f $skew]
@@ -248,6 +262,8 @@ if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $cloc
   puts [format "trial measure: %s: %s clocked at %.3f ns, sinks with it from %.3f to %.3f ns" $label $flop $arrival \
     $first $last]
   puts [format "trial measure: %s: %s: skew with the flop %.3f ns, limit %.2f ns" $label $result $skew $skew_limit]
+  puts [format "trial measure: %s: %s: the flop's insertion %.3f ns, limit %.2f ns" $label $insertion_result $arrival \
+    $insertion_limit]
   puts [format "trial measure: %s: the flop keeps the skew within the limit while it arrives from %.3f to %.3f ns" \
     $label [expr {[lindex $latest 0] - $skew_limit}] [expr {[lindex $earliest 0] + $skew_limit}]]
 
@@ -268,7 +284,11 @@ if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $cloc
     }
     set slack [get_property [lindex $paths 0] slack]
     figure ${kind}_$corner [format %.4f $slack]
-    puts [format "trial measure: %s: toggle path %s slack at %s %.3f ns" $label $kind $corner $slack]
+    set result [expr {$slack < 0 ? "FAIL" : "PASS"}]
+    if {$result eq "FAIL"} {
+      set verdict 1
+    }
+    puts [format "trial measure: %s: %s: toggle path %s slack at %s %.3f ns" $label $result $kind $corner $slack]
   }
   puts "trial measure: $label: the toggle path at the slow corner"
   report_checks -from $clock_pin -to [get_pins $flop/D] -path_delay max -corner slow -format full_clock_expanded \
@@ -281,7 +301,11 @@ if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $cloc
     if {[llength $paths]} {
       set slack [get_property [lindex $paths 0] slack]
       figure ${kind}_$corner [format %.4f $slack]
-      puts [format "trial measure: %s: reset %s slack at %s %.3f ns" $label $kind $corner $slack]
+      set result [expr {$slack < 0 ? "FAIL" : "PASS"}]
+      if {$result eq "FAIL"} {
+        set verdict 1
+      }
+      puts [format "trial measure: %s: %s: reset %s slack at %s %.3f ns" $label $result $kind $corner $slack]
     } else {
       figure ${kind}_$corner none
       puts "trial measure: $label: no reset $kind path to $flop/RESET_B at the $corner corner"
@@ -307,7 +331,12 @@ foreach {name what} [list $tapped clock $reset reset] {
     set slack [expr {[llength $paths] ? [format %.4f [get_property [lindex $paths 0] slack]] : "none"}]
     figure neighbours_${what}_${delay}_$corner $slack
     set kind [dict get {clock {max setup min hold} reset {max recovery min removal}} $what $delay]
-    puts "trial measure: $label: [llength $pins] other registers on $name, worst $kind slack at $corner $slack ns"
+    set result [expr {$slack ne "none" && $slack < 0 ? "FAIL" : "PASS"}]
+    if {$result eq "FAIL"} {
+      set verdict 1
+    }
+    puts "trial measure: $label: $result: [llength $pins] other registers on $name, worst $kind slack at $corner\
+      $slack ns"
   }
 }
 close $summary
