@@ -22,6 +22,12 @@ include eco/metal.mk
 include eco/metal_spares.mk
 include eco/base_layers.mk
 
+# The spare flop trial stands outside the release. Its rules are read only for its own goals, so that neither make
+# signoff nor CI reaches it, and the sub-makes that build its layouts read the release's rules alone.
+ifneq ($(filter spare-flop-trial%,$(MAKECMDGOALS)),)
+include eco/spare_flop_trial.mk
+endif
+
 .PHONY: help ci signoff layout-rebuild pinout check-pinout cases check-cases check-model signoff-function signoff-early clean
 
 help:
@@ -31,6 +37,7 @@ help:
 	@echo "make signoff         the full build from nothing, the sign-off command and the own checks on release 1.3"
 	@echo "                     (SIGNOFF_RELEASES=all: on releases 1.0, 1.2 and 1.3)"
 	@echo "make cases           regenerate the test cases from the reference model"
+	@echo "make spare-flop-trial  one spare flop clocked in metal on release 1.3, outside the release (and -probe)"
 
 # Regenerate and check the model's cases
 cases:

@@ -67,14 +67,16 @@ $(eval $(call trial_spef,$(TRIAL_BUILD)))
 $(eval $(call trial_spef,$(TRIAL_GATE_BUILD)))
 
 # Measure a layout on its own extraction, both corners in one session, and fail if the flop must be clocked and is not:
-# $(call trial_measure,LABEL,DEF,SPEF_FOLDER,EDIT,SKEW_LIMIT,CLOCKED)
+# $(call trial_measure,LABEL,DEF,SPEF_FOLDER,EDIT,SKEW_LIMIT,CLOCKED[,LOAD_LIMIT])
 TRIAL_SKEW_LIMIT ?= $(CHECK_CLOCK_MAX_SKEW)
+TRIAL_INSERTION_LIMIT ?= $(CHECK_CLOCK_MAX_INSERTION)
 TRIAL_SINK_COUNT ?= 5370
 
 trial_measure = mkdir -p $(dir $(TRIAL_REPORTS)/$(1)) && set -o pipefail && $(TRIAL_VIEWS) \
   TRIAL_LIBERTY_SLOW="$(CHECKS_SLOW_LIBERTY)" TRIAL_LIBERTY_FAST="$(CHECKS_FAST_LIBERTY)" TRIAL_LABEL=$(1) \
   TRIAL_DEF=$(2) TRIAL_SPEF_SLOW=$(3)/paut_chip_slow.spef TRIAL_SPEF_FAST=$(3)/paut_chip_fast.spef TRIAL_EDIT=$(4) \
-  TRIAL_SKEW_LIMIT=$(5) TRIAL_CLOCKED=$(6) TRIAL_LOAD_LIMIT=$(TRIAL_LOAD_LIMIT) TRIAL_SINK_COUNT=$(TRIAL_SINK_COUNT) \
+  TRIAL_SKEW_LIMIT=$(strip $(5)) TRIAL_INSERTION_LIMIT=$(TRIAL_INSERTION_LIMIT) TRIAL_CLOCKED=$(6) \
+  TRIAL_LOAD_LIMIT=$(or $(7),$(TRIAL_LOAD_LIMIT)) TRIAL_SINK_COUNT=$(TRIAL_SINK_COUNT) \
   TRIAL_TREE=$(TRIAL_REPORTS)/$(1)_tree.tsv TRIAL_SINKS=$(TRIAL_REPORTS)/$(1)_sinks.tsv \
   TRIAL_SUMMARY=$(TRIAL_REPORTS)/$(1).tsv $(OPENROAD) -no_init -exit eco/spare_flop_trial_measure.tcl 2>&1 \
   | grep -v '^\[INFO\|^\[WARNING ORD-2056\|^  sg13g2_\|^  RM_' | tee $(TRIAL_REPORTS)/$(1).log
@@ -125,17 +127,16 @@ spare-flop-trial-sim: $(TRIAL_BUILD)/flow/final.odb $(TRIAL_GATE_BUILD)/flow/fin
 	@$(call trial_bench,leaf,$(TRIAL_BUILD)/flow/final.v,$(TRIAL_EDIT))
 	@$(call trial_bench,gate,$(TRIAL_GATE_BUILD)/flow/final.v,$(TRIAL_GATE_EDIT))
 
-# The sign-off command's frozen check alone, on the leaf way's layout
-TRIAL_SIGNOFF_CONFIG ?= signoff/paut_chip_trial.toml
-
-spare-flop-trial-frozen: $(TRIAL_BUILD)/flow/final.odb
+# The sign-off command's frozen check alone on each way's layout, each with its own configuration and folder
+spare-flop-trial-frozen: $(TRIAL_BUILD)/flow/m_9_compare.log $(TRIAL_GATE_BUILD)/flow/m_9_compare.log
 	@mkdir -p $(BUILD_DIR)/signoff_trial
-	signoff run $(TRIAL_SIGNOFF_CONFIG) --only frozen --out $(BUILD_DIR)/signoff_trial
+	signoff run signoff/paut_chip_trial.toml --only frozen -v --out $(BUILD_DIR)/signoff_trial/leaf
+	signoff run signoff/paut_chip_trial_gate.toml --only frozen -v --out $(BUILD_DIR)/signoff_trial/gate
 
 spare-flop-trial: spare-flop-trial-route spare-flop-trial-measure spare-flop-trial-sim spare-flop-trial-frozen
 
-# See the bench fail on release 1.3's netlist, where the same flop's clock, reset and data are tied low, and the skew
-# verdict fail on the leaf way at a limit below its measured skew
+# See the bench fail on release 1.3's netlist, where the same flop's clock, reset and data are tied low, and the
+# measurement fail on the leaf way at a skew limit below its measured skew and at a load limit below the leaf's loads
 spare-flop-trial-probe: $(TRIAL_CHOICE) $(TRIAL_BUILD)/handoff/paut_chip_slow.spef
 	@if $(call trial_bench,release_1.3,$(SPARE_FLOW)/final.v,$(TRIAL_EDIT)); then \
 	  echo "trial probe: FAIL: the bench passed on release 1.3"; exit 1; fi
@@ -147,3 +148,8 @@ spare-flop-trial-probe: $(TRIAL_CHOICE) $(TRIAL_BUILD)/handoff/paut_chip_slow.sp
 	@grep -q "trial measure: probe/leaf: FAIL: skew with the flop" $(TRIAL_REPORTS)/probe/leaf.log \
 	  || { echo "trial probe: FAIL: the measurement stopped before its verdict"; exit 1; }
 	@echo "trial probe: PASS: the skew verdict fails at a limit of 0.4 ns"
+	@if $(call trial_measure,probe/leaf_loads,$(TRIAL_BUILD)/flow/final.def,$(TRIAL_BUILD)/handoff,$(TRIAL_EDIT),\
+	  $(TRIAL_SKEW_LIMIT),1,4) | grep "FAIL\|PASS"; then echo "trial probe: FAIL: a load limit of 4 passed"; exit 1; fi
+	@grep -q "trial measure: probe/leaf_loads: FAIL: clknet_leaf_.* loads, over the limit of 4" \
+	  $(TRIAL_REPORTS)/probe/leaf_loads.log || { echo "trial probe: FAIL: the measurement stopped before its verdict"; exit 1; }
+	@echo "trial probe: PASS: the load verdict fails at a limit of 4"
