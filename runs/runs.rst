@@ -156,6 +156,15 @@ linked from its name.
      - tie nets routed incrementally
      - 0
      - 675,360
+   * - :doc:`spare_flop_trial` (outside the releases)
+     - fdf47ee
+     - both ways routed on release 1.3, frozen check; slack on the flow's extraction
+     - +1.097
+     - 0.000
+     - +0.053
+     - changed nets alone, the rest held
+     - not run
+     - 675,360
 
 Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks`,
 :doc:`partial_power` and :doc:`sram_energy`. :doc:`white_box_readback` puts release 1.2's read-back sequences into
