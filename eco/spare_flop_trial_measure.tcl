@@ -104,7 +104,8 @@ while {[llength $queue]} {
       if {![string is double -strict $arrival]} {
         trial_error "no arrival of $clock_port at [get_full_name $pin]"
       }
-      lappend sinks [list $arrival [get_full_name $pin] [$net getName]]
+      lappend sinks [list $arrival [get_full_name $pin] [$net getName] \
+        [get_property $pin [expr {$inverted ? "arrival_min_fall" : "arrival_min_rise"}]]]
       lappend leaf_arrivals $arrival
     }
     if {$next ne ""} {
@@ -256,6 +257,17 @@ if {[lsearch -exact [lmap clock [get_property $clock_pin clocks] {get_name $cloc
   }
   figure flop_arrival [format %.4f $arrival]
   figure flop_transition [format %.4f [get_property $clock_pin slew_max_rise]]
+
+  # Place the flop's early arrival at the fast corner among the sinks', where hold on a path into it is decided
+  set early [lsort -real [lmap entry $sinks {lindex $entry 3}]]
+  set fast_arrival [get_property $clock_pin arrival_min_rise]
+  set later [llength [lmap value $early {expr {$value < $fast_arrival ? $value : [continue]}}]]
+  figure flop_arrival_fast [format %.4f $fast_arrival]
+  figure sink_earliest_fast [format %.4f [lindex $early 0]]
+  figure sink_latest_fast [format %.4f [lindex $early end]]
+  figure sinks_before_flop_fast $later
+  puts [format "trial measure: %s: at the fast corner the flop is clocked at %.3f ns, the sinks from %.3f to %.3f ns,\
+    %d of them before the flop" $label $fast_arrival [lindex $early 0] [lindex $early end] $later]
   figure skew_with_flop [format %.4f $skew]
   figure window_low [format %.4f [expr {[lindex $latest 0] - $skew_limit}]]
   figure window_high [format %.4f [expr {[lindex $earliest 0] + $skew_limit}]]
