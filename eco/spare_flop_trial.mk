@@ -20,6 +20,9 @@ TRIAL_LOAD_LIMIT ?= $(SPARE_FANOUT_LIMIT)
 TRIAL_MARGIN ?= $(SPARE_CLOCK_MARGIN)
 TRIAL_RESET_DRIVER ?= u_core.u_reset_sync_core.u_bypass
 
+# Groups that the choice may take, all when empty, to place the flop elsewhere on the die
+TRIAL_GROUPS ?=
+
 # Spares whose output pin the router found no access to (DRT-0073), since a neighbour's wire covers it
 TRIAL_EXCLUDE ?= spare_2_inv_1_1 spare_4_inv_1_2
 
@@ -36,6 +39,7 @@ $(TRIAL_CHOICE): $(TRIAL_START_DEF) $(TRIAL_START_SPEF_DIR)/paut_chip_slow.spef 
 	  TRIAL_SPEF=$(TRIAL_START_SPEF_DIR)/paut_chip_slow.spef TRIAL_TAP='$(TRIAL_TAP)' TRIAL_TAP_DEPTH=$(TRIAL_TAP_DEPTH) \
 	  TRIAL_NEAR=$(TRIAL_NEAR) TRIAL_REACH=$(TRIAL_REACH) TRIAL_LOAD_LIMIT=$(TRIAL_LOAD_LIMIT) \
 	  TRIAL_MARGIN=$(TRIAL_MARGIN) TRIAL_RESET_DRIVER=$(TRIAL_RESET_DRIVER) TRIAL_EXCLUDE='$(TRIAL_EXCLUDE)' \
+	  TRIAL_GROUPS='$(TRIAL_GROUPS)' \
 	  TRIAL_EDIT=$(TRIAL_EDIT) TRIAL_GATE_EDIT=$(TRIAL_GATE_EDIT) TRIAL_REPORT=$@.partial \
 	  $(OPENROAD) -no_init -exit eco/spare_flop_trial.tcl 2>&1 | grep -v '^\[INFO' | tee $(TRIAL_REPORTS)/choice.log
 	mv $@.partial $@

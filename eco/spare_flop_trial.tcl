@@ -206,6 +206,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set group [lindex [split [$inst getName] _] 1]
+  if {$::env(TRIAL_GROUPS) ne "" && $group ni $::env(TRIAL_GROUPS)} {
+    continue
+  }
   set flop [spares_of $group sdfrbpq_1 1]
   if {$flop eq ""} {
     continue
