@@ -12,12 +12,13 @@ most of them in the east half of the die and along its north edge, have neither 
 The trial is not part of the release. ``make signoff`` and CI do not reach it, and release 1.4's files
 (``eco/metal*.mk``, ``signoff/paut_chip_metal*.toml``) are untouched. You run it with ``make spare-flop-trial``
 (choice, both routes, both extractions, measurement, fit, netlist bench, frozen check) and its probe with
-``make spare-flop-trial-probe``. The plan's rows for it are 1.4-M1 to 1.4-M5 in the design review, and the plan
+``make spare-flop-trial-probe``. The plan's review rows for it are M1 to M5 in the design review, and the plan
 describes it under "Release 1.4: a metal-only revision on release 1.3's base layers".
 
-Every figure below comes from one ``make spare-flop-trial`` at fdf47ee, from empty trial folders, over release
+Every figure below comes from one ``make spare-flop-trial`` at 6904072, from empty trial folders, over release
 1.3's build as rebuilt from its commits (``spares-handoff`` done). The probe figures come from ``make
-spare-flop-trial-probe`` at the same commit.
+spare-flop-trial-probe``, and the check of the fit from the command in section `Where each way fits`_, both at the
+same commit.
 
 The two ways
 ------------
@@ -28,9 +29,9 @@ registers. For the leaf way it takes the nearest group within 100 um that has a 
 fewer, reached from the pad through buffers alone. For the gate way it takes the nearest group whose ``slgcp_1``
 has a node within 150 um with room for a load, where the node's arrival plus the median gate delay (0.180 ns over
 164 gates) lands at least 0.05 ns inside the sinks' spread, nearest its middle, as release 1.3's node search did.
-A node is a tree net that drives no register itself, such as one of the tree builder's leaf nets that feed
-the design's clock gates. Leaves are never taken for the gate. Only 12 of the tree's
-leaves have no clock gate above them, since at least 90% of the flops sit behind gates.
+A node is a tree net that drives no register itself, such as one of the tree builder's leaf nets that feed the
+design's clock gates. Leaves are never taken for the gate. Only 12 of the tree's leaves have no clock gate above
+them, since most flops sit behind the design's clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +129,10 @@ flop's reset pin or at the registers that share the changed nets.
      - 6, 0.261; 6, 0.283
      - 7, 0.319
      - 7, 0.325
+   * - Flop's early arrival at fast among the sinks' (ns), sinks clocked before it
+     -
+     - 0.994 in 0.904 to 1.088, 2,723
+     - 0.995 in 0.904 to 1.088, 2,793
    * - Toggle path setup slack, slow and fast (ns)
      -
      - +7.371, +8.042
@@ -189,12 +194,14 @@ window on the tapped net's arrival in release 1.3:
      - node driver from 2.108 to 2.813 ns
      - 11 nodes with room (2.144 to 2.566 ns)
 
-Every buffer-only leaf lies inside its window, so the leaf way is bounded by reach and room, not by skew. The gate
-way is bounded by skew. Its flop lands 0.278 ns after the node, and only 0.105 ns lies above the latest sink within
-the 0.6 ns, so a gate on any net later than 2.813 ns would put its flop past the spread. This is why the plan never
-hangs the gate on a leaf. The map below gives each group's nearest qualifying net within
-150 um, in 320 um squares of the 2,560 um die, north up (B both ways, L leaf way alone, G gate way alone, o
-neither, . no group).
+Every buffer-only leaf lies inside its window, so the leaf way is bounded by reach and room, not by skew. For the
+gate way the skew rules out the 27 buffer-only nodes that arrive before 2.108 ns, upstream in the trunk, and leaves
+the 11 later ones. On the late side the gated flop lands 0.278 ns after its net, and only 0.105 ns lies above the
+latest sink within the 0.6 ns, so a gate on any net later than 2.813 ns breaks the skew. Leaves arrive up to
+2.986 ns, which is why the plan never hangs the gate on a leaf.
+
+The map below gives each group's nearest qualifying net within 150 um, in 320 um squares of the 2,560 um die,
+north up (B both ways, L leaf way alone, G gate way alone, o neither, . no group).
 
 .. code-block:: text
 
@@ -208,8 +215,38 @@ neither, . no group).
    trial fit:   . B B L o o o .
    trial fit:   . . . . . . . .
 
-The fit assumes that a flop on another leaf or behind another node lands at the same offset as the one measured.
-It is a prediction for every group but groups 2 and 4, which were routed and measured.
+The fit assumes that a flop on another leaf or behind another node lands at the offset measured on groups 2 and 4.
+To test it, both ways were routed and measured once more at group 16, 892 um from the TAP in the northeast,
+beside two of the latest buffer-only leaves:
+
+.. code-block:: text
+
+   make spare-flop-trial-measure TRIAL_BUILD=build/trial_far TRIAL_GATE_BUILD=build/trial_far_gate \
+     TRIAL_EDIT=build/trial_far/leaf.csv TRIAL_GATE_EDIT=build/trial_far/gate.csv TRIAL_GROUPS=16 TRIAL_NEAR=3000
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 16 16 18
+
+   * - Way
+     - Tapped net in release 1.3
+     - Predicted flop (ns)
+     - Measured flop (ns)
+     - Skew with it (ns)
+   * - Leaf
+     - ``clknet_leaf_31__00504_``, latest sink 2.803 ns
+     - 2.827
+     - 2.836
+     - 0.495
+   * - Gate
+     - ``clknet_8_0__f__00504_``, driver 2.566 ns
+     - 2.844
+     - 2.860
+     - 0.498
+
+The offsets came out 9 ps and 16 ps larger than at groups 2 and 4, so the windows above hold to about 0.02 ns. The
+gate way at group 16 moved 651 sinks by 1 ps or more and the earliest sink by 3 ps earlier, hence the skew of
+0.498 ns. Setup, hold and reset slacks at group 16 were all positive, the least a hold slack of +0.210 ns at fast.
 
 Simulation
 ----------
@@ -249,13 +286,13 @@ With the except both pass:
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 49 s
+   PASS  frozen       7 of 7 items passed, 50 s
            pass base_layers: 0 changes
            pass clock_tree: 0 changes
            pass listed: 0 frozen.except names that match no change
            note: clock_tree: frozen.except allows 1 changes
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=7
-   PASS  frozen       7 of 7 items passed, 55 s
+   PASS  frozen       7 of 7 items passed, 51 s
            note: clock_tree: frozen.except allows 2 changes
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=9
 
@@ -280,8 +317,9 @@ Commands run
 
 .. code-block:: text
 
-   make spare-flop-trial           # 5 min 14 s, 1.1 GB at most, 4 threads
-   make spare-flop-trial-probe     # 52 s
+   make spare-flop-trial           # 5 min 28 s, 1.1 GB at most, 4 threads
+   make spare-flop-trial-probe     # 44 s
+   make spare-flop-trial-measure TRIAL_BUILD=build/trial_far ... TRIAL_GROUPS=16 TRIAL_NEAR=3000   # 2 min 19 s
    signoff run signoff/paut_chip_trial.toml --only frozen -v --out build/signoff_trial/leaf
    signoff run signoff/paut_chip_trial_gate.toml --only frozen -v --out build/signoff_trial/gate
 
@@ -293,8 +331,8 @@ What failed on the way
 
 - The router found no access to the outputs of ``spare_2_inv_1_1`` and ``spare_4_inv_1_2`` (DRT-0073), so the choice
   skips them.
-- ``except`` entries named as pins (``spare_2_sdfrbpq_1_1/CLK``) match nothing, because the check reports a
-  changed sink by its instance.
+- The first draft of the leaf way's configuration listed the pin ``spare_2_sdfrbpq_1_1/CLK`` under ``except``. The
+  check reports a changed sink by its instance, so both configurations now name instances.
 - The fit at first reused one name for the tree and for the sink table, and judged both ways by the leaf way's
   window. Both were mended before the run above.
 
@@ -307,10 +345,12 @@ What was not checked
   frozen check's figures, which equal the goals' 7 and 9. The command's slack, electrical, equivalence, crossings and
   power checks were not run on the trial.
 - Timing covers the functional mode alone. Shift, capture and MBIST were not timed.
-- A real fix would take data from other registers into the new flop. Hold on such a path was not measured. At the
-  fast corner both flops are clocked at about 0.995 ns, and the gate way's lateness against its data sources there is
-  not known.
+- A real fix would take data from other registers into the new flop, and hold on such a path was not timed. At the
+  fast corner the flop is clocked 0.090 ns after the earliest sink at groups 2 and 4 and 0.127 to 0.129 ns after it
+  at group 16, so a path from a register on an early leaf needs that much data delay beyond the hold time and the
+  uncertainty.
 - The clock power of the added flop and gate was not measured.
-- The fit's windows for the other 54 groups rest on the two measured offsets, not on routed layouts.
+- The fit's windows for the other 53 groups rest on the measured offsets, checked at one more group, not on routed
+  layouts of their own.
 - The bench checks only the trial flop. It was seen to fail on a flop whose clock, reset and data are all tied, not
   on one with only its data or only its clock missing.
