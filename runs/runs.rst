@@ -157,7 +157,7 @@ linked from its name.
      - 0
      - 675,360
    * - :doc:`spare_flop_trial` (outside the releases)
-     - 6904072
+     - f83e08f
      - both ways routed on release 1.3, frozen check; slack on the flow's extraction
      - +1.097
      - 0.000

@@ -15,7 +15,7 @@ The trial is not part of the release. ``make signoff`` and CI do not reach it, a
 ``make spare-flop-trial-probe``. The plan's review rows for it are M1 to M5 in the design review, and the plan
 describes it under "Release 1.4: a metal-only revision on release 1.3's base layers".
 
-Every figure below comes from one ``make spare-flop-trial`` at 6904072, from empty trial folders, over release
+Every figure below comes from one ``make spare-flop-trial`` at f83e08f, from empty trial folders, over release
 1.3's build as rebuilt from its commits (``spares-handoff`` done). The probe figures come from ``make
 spare-flop-trial-probe``, and the check of the fit from the command in section `Where each way fits`_, both at the
 same commit.
