@@ -35,6 +35,24 @@ paut_chip_eco,setup_slack_ns,1.06365
 paut_chip_eco,synth_cells,25248
 paut_chip_eco,timed_endpoints,78202
 paut_chip_eco,wire_length_um,2.29825e+06
+paut_chip_metal,bench_drain_header_cycles_max,12
+paut_chip_metal,bench_drain_header_cycles_min,4
+paut_chip_metal,bench_frame_cycles,4
+paut_chip_metal,bench_frame_latency_cycles,21
+paut_chip_metal,cell_area_um2,675360
+paut_chip_metal,core_area_um2,2.94486e+06
+paut_chip_metal,die_area_um2,6.5536e+06
+paut_chip_metal,excepted_endpoints,27320
+paut_chip_metal,exceptions,32
+paut_chip_metal,hold_slack_ns,0.058811
+paut_chip_metal,max_delays_ns,98.7
+paut_chip_metal,multicycles,3
+paut_chip_metal,period_ns,8.7
+paut_chip_metal,power_mw,71.5149
+paut_chip_metal,setup_slack_ns,1.0637
+paut_chip_metal,synth_cells,25263
+paut_chip_metal,timed_endpoints,78202
+paut_chip_metal,wire_length_um,2.31232e+06
 paut_chip_spares,bench_drain_header_cycles_max,12
 paut_chip_spares,bench_drain_header_cycles_min,4
 paut_chip_spares,bench_frame_cycles,4
