@@ -78,7 +78,7 @@ layout-rebuild:
 
 # Rebuild releases 1.0 to 1.3 from nothing to GDS and compare them with their records, build release 1.4 on them, and
 # run the sign-off command and the own checks on release 1.4. SIGNOFF_JOBS caps the sign-off runs at once.
-SIGNOFF_JOBS ?= 1
+SIGNOFF_JOBS ?= 2
 
 signoff:
 	SIGNOFF_JOBS="$(SIGNOFF_JOBS)" scripts/run_signoff.sh
