@@ -46,6 +46,7 @@ metal_steps=(
   "supply-step"
   "check-clock-tree"
   "check-pinout"
+  "metal-compare-probe"
   "check-base-layers"
   "check-base-layers-probe"
   "metal-spare-list"
