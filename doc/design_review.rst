@@ -494,3 +494,44 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        and all 5,370 sinks in one session on one extraction and gives the range of leaf arrivals in which each way
        fits
      - the trial's clock and hold report (``runs/spare_flop_trial.rst``)
+   * - G1
+     - The hand-off read-back accepts a register clock pin that a tie cell holds on any register, while the spares'
+       reading of the constraints accepts it only on ``spare_*``
+     - low
+     - The read-back takes a tie-held clock pin only on the registers that ``HANDOFF_HELD_CLOCKS`` names
+       (``spare_*``), and fails on any other
+     - ``make check-tied-clock-probe``: the read-back fails on a copy of the views with a functional register
+       clocked from a spare tie net, and on one with a spare flop under another name
+   * - G2
+     - Release 1.3's ``make signoff`` did not end in one call. Its two sign-off steps were killed out of memory when a
+       second call ran beside it, and ``SIGNOFF_RELEASES=all``, five sign-off runs at once, never ran to its end
+     - medium
+     - ``make signoff`` runs release 1.4's sign-off alone, with at most ``SIGNOFF_JOBS`` sign-off runs at once (2 by
+       default, from the measured peaks), and records each step's peak memory. ``SIGNOFF_RELEASES`` is removed: an earlier release's record is repeated by
+       ``make signoff`` in a clone of that release's commit
+     - release 1.4's ``make signoff`` in one call of 51 minutes with the peaks of its steps, the whole run 16.2 GiB
+       and the release run 12.6 GiB side by side (``runs/metal_revision.rst``)
+   * - G3
+     - The hand-off read-back reads 10 ps less setup at slow on release 1.3 than on release 1.2 (+1.047 against
+       +1.057 ns), and the path was not examined
+     - low
+     - The path is ``link_data[7]`` into the link receiver's rising capture register, launched on the falling edge
+       of ``link_clk``. Its pad's net was not rerouted, but release 1.3's tie net ``spare_29_tie_4`` runs beside it
+       on the next Metal3 track for 36 um and adds 4.5 fF of coupling, so the pad drives 24.5 fF instead of 20.6 fF
+       and the path is 10.8 ps slower. Nothing is changed, since the slack is +1.05 ns
+     - release 1.4's record, section "Setup at the slow corner since release 1.2"
+   * - G4
+     - Six spare groups (35, 42, 47, 48, 49 and 51 in the spare picture) sit in empty rows beyond the logic's edge.
+       They count for the reach, but a fix wired from them is longer than one from a group at the logic's edge
+     - observation
+     - Release 1.3's base layers stay. The plan's spare section gives the rule for a derivative: a grid point
+       beyond the logic's edge is snapped to the edge
+     - the plan, section "Spare cells"; nothing is built from it in release 1.4
+   * - G5
+     - The spare insertion's planning (grid, keep-outs, reach, fit) is about 660 lines of Tcl inside the router
+       session, where the requirements ask for Python in ECO work
+     - low
+     - Release 1.3's base layers stay, so its insertion script is kept as it ran. Release 1.4's mapping of a change
+       onto spares, ``eco/metal_map.py``, is Python, and the Tcl stage only applies the list of pin connections that
+       it writes
+     - ``make metal-map``; the spare list check of release 1.4 (``make metal-spare-list``)

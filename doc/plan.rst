@@ -457,8 +457,9 @@ synthesized again.
      - The final DEF differs from release 1.3's in the changed nets alone, and the clock tree reads release 1.3's
        insertion and skew on the same extraction
    * - GDS
-     - The same merge and fill. The front fill (Activ and GatPoly) depends on the base layers only, so it comes out
-       equal, and the metal fill is drawn again around the new wires. A layer-by-layer XOR against release 1.3
+     - The same merge and fill. The front fill (Activ and GatPoly) avoids the cells' outlines and the top cell's own
+       front shapes, which a metal change leaves as they are, so it comes out equal, and the metal fill is drawn again
+       around the new wires. A layer-by-layer XOR against release 1.3
        fails on any difference below Metal1 and lists the metal and via masks that change
 
 Release 1.4's change sets bit 28 of the TAP's data register in Capture-DR under IDCODE. Bit 29 already captures 1
