@@ -156,6 +156,15 @@ linked from its name.
      - tie nets routed incrementally
      - 0
      - 675,360
+   * - :doc:`metal_revision` (release 1.4)
+     - 8c4e409
+     - metal-only change, GDS, sign-off, release
+     - +1.064
+     - 0.000
+     - +0.059
+     - changed nets alone, the rest held
+     - 0
+     - 675,360
    * - :doc:`spare_flop_trial` (outside the releases)
      - f83e08f
      - both ways routed on release 1.3, frozen check; slack on the flow's extraction
