@@ -239,3 +239,9 @@ check-power-change-probe:
 	  if [ $$status -ne 1 ] || ! grep -q "^power change: FAIL: slow: partial" $(CHECKS_BUILD)/power/change_probe.log; then \
 	    echo "power change probe: FAIL: a reference 0.2 points off was not refused"; exit 1; fi
 	@echo "power change probe: PASS: a reference 0.2 points off fails"
+
+# Compare a rebuilt release 1.4 with its recorded digests, for the next revision that starts from it
+.PHONY: release-compare-1.4
+release-compare-1.4: $(METAL_FLOW)/final.odb $(METAL_FLOW)/paut_chip.gds
+	$(PYTHON) scripts/release_compare.py --record $(RELEASE_DIGESTS) --release 1.4 --def $(METAL_FLOW)/final.def \
+	  --gds $(METAL_FLOW)/paut_chip.gds
