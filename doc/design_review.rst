@@ -509,8 +509,8 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - ``make signoff`` runs release 1.4's sign-off alone, with at most ``SIGNOFF_JOBS`` sign-off runs at once (2 by
        default, from the measured peaks), and records each step's peak memory. ``SIGNOFF_RELEASES`` is removed: an earlier release's record is repeated by
        ``make signoff`` in a clone of that release's commit
-     - release 1.4's ``make signoff`` in one call of 51 minutes with the peaks of its steps, the whole run 16.2 GiB
-       and the release run 12.6 GiB side by side (``runs/metal_revision.rst``)
+     - release 1.4's ``make signoff`` in one call of 45 minutes with the peaks of its steps, the whole run 15.6 GiB
+       and the release run 12.7 GiB side by side (``runs/metal_revision.rst``)
    * - G3
      - The hand-off read-back reads 10 ps less setup at slow on release 1.3 than on release 1.2 (+1.047 against
        +1.057 ns), and the path was not examined

@@ -10,8 +10,8 @@ stages from release 1.3's routed database (``build/spares/flow/final.odb``), whi
 1.0's through release 1.2's. The rules are in the plan (Metal revisions), the plan's review rows are M1 to M5 in
 the design review, and the integration notes (Making a metal fix) say how the next fix is made.
 
-The figures below come from the ``make signoff`` run described in section `make signoff`_, unless a row names
-another run.
+The figures below come from the ``make signoff`` call in a clean clone at fc0d70b described in section `make
+signoff`_, unless a row names another run; the working tree's call at 8c4e409 gave the same figures.
 
 The change
 ----------
@@ -378,6 +378,41 @@ The two sign-off runs together peak at no more than 28.8 GiB, and no own step re
 ``SIGNOFF_JOBS`` is 2. By the same peaks, a second ``make signoff`` beside the first would need more memory than
 the machine has, as release 1.3's did.
 
+Clean clone
+~~~~~~~~~~~
+
+The release's call ran in a fresh clone of fc0d70b with an empty build folder and an empty home, with the default
+``SIGNOFF_JOBS`` of 2. It took 45 minutes, and it ended as release 1.4 must: both sign-off runs passed, and every own
+step passed but the power check, on the partial load alone.
+
+.. code-block:: text
+
+   signoff: layout-rebuild passed in 150 s
+   signoff: release-compare-1.0 passed in 9 s
+   signoff: eco-gds passed in 142 s
+   signoff: release-compare-1.2 passed in 7 s
+   signoff: spares-gds passed in 108 s
+   signoff: release-compare-1.3 passed in 9 s
+   signoff: metal-gds passed in 216 s
+   signoff: check-readback passed in 4 s
+   signoff: check-power FAILED in 300 s
+   power ratio: FAIL: slow: partial 49.8% of full load (23.756 of 47.721 mW), limit 45%
+   signoff: check-power-change passed in 3 s
+   signoff: check-base-layers passed in 143 s
+   signoff: signoff-metal-run passed in 2048 s
+   SIGNOFF PASS paut_chip_metal: 31 passed; not applicable: rebuilt, levels, faults
+   signoff: signoff-metal-release passed in 1125 s
+   SIGNOFF PASS paut_chip_metal: 31 passed; not applicable: rebuilt, levels, faults
+   signoff: failed steps: metal/check-power
+   31 passed, 1 failed
+   signoff: metal/signoff-metal-run               15.569 GiB after  1080 s of  2048 s
+   signoff: metal/signoff-metal-release           12.713 GiB after   668 s of  1125 s
+
+An earlier call in a fresh clone of the same commit, placed where the sign-off command finds no locked reference
+beside the project, gave the same results with the lock check not applicable; the call above was made beside it so
+that the lock is compared, and it passed. Release 1.4's final DEF and GDS came out byte for byte as in the working
+tree's build, and their digests are recorded in ``runs/release_digests.csv``, where ``make release-compare-1.4``
+reads them.
 
 What failed on the way
 ----------------------

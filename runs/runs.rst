@@ -157,7 +157,7 @@ linked from its name.
      - 0
      - 675,360
    * - :doc:`metal_revision` (release 1.4)
-     - 8c4e409
+     - fc0d70b
      - metal-only change, GDS, sign-off, release
      - +1.064
      - 0.000

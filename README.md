@@ -18,40 +18,41 @@ The routed chip, from `make layout-image`. Its placement coloured by unit is `do
 
 ## Targets and results
 
-Every figure below comes from release 1.4's `make signoff` on the working tree at 8c4e409, which rebuilt release
-1.0's layout from nothing, release 1.2's ECO, release 1.3's spares and release 1.4 from them, compared releases 1.0
-to 1.3 with their records, ran the sign-off command's whole run and release run on release 1.4 side by side and the
-own checks on its layout (`runs/metal_revision.rst`). Release 1.3's figures are in `runs/spare_cells.rst`, release
+Every figure below comes from the `make signoff` call of release 1.4, in a clean clone at commit fc0d70b with an
+empty build folder and an empty home, which rebuilt release 1.0's layout from nothing, release 1.2's ECO, release
+1.3's spares and release 1.4 from them, compared releases 1.0 to 1.3 with their records, and ran the sign-off
+command's whole run and release run on release 1.4 side by side and the own checks on its layout, in one call of 45
+minutes (`runs/metal_revision.rst`). Release 1.3's figures are in `runs/spare_cells.rst`, release
 1.2's in `runs/eco_readback.rst` and release 1.0's in `runs/release_signoff.rst`.
 
 | Target | Specification | Release 1.4 | Check | Run |
 | --- | --- | --- | --- | --- |
-| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.064 ns (func and mbist, slow corner), as release 1.3 | sign-off `slack` | 8c4e409 |
-| Hold, every mode and corner | no negative slack | +0.059 ns (fast corner), as release 1.3 | sign-off `slack` | 8c4e409 |
-| Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off | 8c4e409 |
-| Latency beyond programmed delays | at most 24 cycles | 21 at the pins, the bench's bound of the specified 20, since the output pins add 0 or 1 cycle | bench `workload`, sign-off | 8c4e409 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 27 of 30 and 18 of 20 | sign-off `mutants` | 8c4e409 |
-| RTL coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches (the testbench alone 99.0%, 96.3%) | sign-off `coverage` | 8c4e409 |
-| IDCODE | 0x30C2A001 for the metal revision | 0x30C2A001 read at the pins on the final netlist | own read-back check | 8c4e409 |
-| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,179 logic cells and 1,568 spare and tie cells, one spare now used; the patched copy's synthesis, the equivalence reference, has 25,263 | sign-off `size`, `frozen` | 8c4e409 |
-| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` | 8c4e409 |
-| Release 1.3 cells kept | none added, removed, moved or resized (goals) | 0, 0, 0, 0 | sign-off `frozen`, `goals` | 8c4e409 |
-| Nets rerouted | exactly the changed nets (goal) | 5, no clock net among them | sign-off `goals` | 8c4e409 |
-| Base layers | equal to release 1.3's | every layer below Metal1 equal; eight masks change, Metal2 to Metal5 and Via1 to Via4 | own base-layer XOR | 8c4e409 |
-| Spare reach | a free spare of each type within 250 um of every logic cell | 238.9 um at worst (`inv_4`), as release 1.3 | own reach check | 8c4e409 |
-| Releases 1.0, 1.2 and 1.3 rebuilt | equal to their records | final DEF and GDS digests equal (`runs/release_digests.csv`) | own release comparison | 8c4e409 |
-| Clock insertion from the pad | at most 3.5 ns | 2.99 ns, slow corner, extracted wires and the bond pad, as release 1.3 on the same extraction | own clock tree check | 8c4e409 |
-| Clock skew | at most 0.6 ns | 0.495 ns over the 5,370 flop and SRAM clock pins, as release 1.3; the 168 spare clock pins tied, off the tree | own clock tree check | 8c4e409 |
-| Link port registers | within 300 ps of their mean | pass at every corner | sign-off `clocks` | 8c4e409 |
-| Flops behind clock gates | at least 90% | 97.1% (5,998 of 6,179), the 112 spare flops counted apart | own gated-flop check | 8c4e409 |
-| Idle power / full load, slow, typical, fast | at most 15% | 9.9%, 9.4%, 9.1%, within 0.1 point of release 1.3 | own power check | 8c4e409 |
-| Partial load / full load, slow, typical, fast | at most 45% | **49.8%, 49.6%, 49.4%, missed** (release 1.3 the same, release 1.0 49.7%) | own power check | 8c4e409 |
-| Full-load power, typical |  | 57.4 mW of core and SRAMs (the sign-off command: 71.5 mW with the pads; leakage 0.0107 mW, as release 1.3) | own power check, sign-off `power` | 8c4e409 |
-| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.46% at the sign-off command's 71.5 mW | sign-off `ir` | 8c4e409 |
-| DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` | 8c4e409 |
-| Equivalence | the final netlist equal to the patched RTL | proved | sign-off `equiv`, own proof | 8c4e409 |
-| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | 8c4e409 |
-| Configuration read-back on the final netlist | every register reads back | pass, before and after register packets | own read-back check | 8c4e409 |
+| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.064 ns (func and mbist, slow corner), as release 1.3 | sign-off `slack` | fc0d70b |
+| Hold, every mode and corner | no negative slack | +0.059 ns (fast corner), as release 1.3 | sign-off `slack` | fc0d70b |
+| Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off | fc0d70b |
+| Latency beyond programmed delays | at most 24 cycles | 21 at the pins, the bench's bound of the specified 20, since the output pins add 0 or 1 cycle | bench `workload`, sign-off | fc0d70b |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 27 of 30 and 18 of 20 | sign-off `mutants` | fc0d70b |
+| RTL coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches (the testbench alone 99.0%, 96.3%) | sign-off `coverage` | fc0d70b |
+| IDCODE | 0x30C2A001 for the metal revision | 0x30C2A001 read at the pins on the final netlist | own read-back check | fc0d70b |
+| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,179 logic cells and 1,568 spare and tie cells, one spare now used; the patched copy's synthesis, the equivalence reference, has 25,263 | sign-off `size`, `frozen` | fc0d70b |
+| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` | fc0d70b |
+| Release 1.3 cells kept | none added, removed, moved or resized (goals) | 0, 0, 0, 0 | sign-off `frozen`, `goals` | fc0d70b |
+| Nets rerouted | exactly the changed nets (goal) | 5, no clock net among them | sign-off `goals` | fc0d70b |
+| Base layers | equal to release 1.3's | every layer below Metal1 equal; eight masks change, Metal2 to Metal5 and Via1 to Via4 | own base-layer XOR | fc0d70b |
+| Spare reach | a free spare of each type within 250 um of every logic cell | 238.9 um at worst (`inv_4`), as release 1.3 | own reach check | fc0d70b |
+| Releases 1.0, 1.2 and 1.3 rebuilt | equal to their records | final DEF and GDS digests equal (`runs/release_digests.csv`) | own release comparison | fc0d70b |
+| Clock insertion from the pad | at most 3.5 ns | 2.99 ns, slow corner, extracted wires and the bond pad, as release 1.3 on the same extraction | own clock tree check | fc0d70b |
+| Clock skew | at most 0.6 ns | 0.495 ns over the 5,370 flop and SRAM clock pins, as release 1.3; the 168 spare clock pins tied, off the tree | own clock tree check | fc0d70b |
+| Link port registers | within 300 ps of their mean | pass at every corner | sign-off `clocks` | fc0d70b |
+| Flops behind clock gates | at least 90% | 97.1% (5,998 of 6,179), the 112 spare flops counted apart | own gated-flop check | fc0d70b |
+| Idle power / full load, slow, typical, fast | at most 15% | 9.9%, 9.4%, 9.1%, within 0.1 point of release 1.3 | own power check | fc0d70b |
+| Partial load / full load, slow, typical, fast | at most 45% | **49.8%, 49.6%, 49.4%, missed** (release 1.3 the same, release 1.0 49.7%) | own power check | fc0d70b |
+| Full-load power, typical |  | 57.4 mW of core and SRAMs (the sign-off command: 71.5 mW with the pads; leakage 0.0107 mW, as release 1.3) | own power check, sign-off `power` | fc0d70b |
+| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.46% at the sign-off command's 71.5 mW | sign-off `ir` | fc0d70b |
+| DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` | fc0d70b |
+| Equivalence | the final netlist equal to the patched RTL | proved | sign-off `equiv`, own proof | fc0d70b |
+| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | fc0d70b |
+| Configuration read-back on the final netlist | every register reads back | pass, before and after register packets | own read-back check | fc0d70b |
 
 Power of the core cells and SRAMs on VDD, with the pads apart, from the final netlist's simulated activity and each
 corner's parasitics in the same run. The SRAMs' internal power is their accesses counted one by one and priced by
@@ -77,20 +78,28 @@ chip is not signed off with every budget met: the partial load (one line, eight 
 power at the slow corner against 45% (49.6% typical, 49.4% fast), within 0.1 point of release 1.3. The miss stands in
 `signoff/pending`.
 
-`make signoff` on the working tree at 8c4e409 rebuilt releases 1.0 to 1.3 and found each equal to its record, made
-release 1.4, and ran the sign-off command and the own steps on it in one call of 51 minutes. The whole run passed,
-and the release run passed once the whole run's record was committed. Every own step passed but the power check,
-which failed on the partial load alone and passed idle at every corner. These are the hand-off views with their
-read-backs and the spare list, the tied-clock probe, the equivalence proof against the patched RTL, the gated-flop,
-scan-shift, reset, memory-test, read-back (IDCODE 0x30C2A001 read at the pins), clock-tree and pin-list checks, the
-split by unit, the supply step, the base-layer XOR against release 1.3 and its probe, and the spare list, reach and
-probe of release 1.4 (`runs/metal_revision.rst`):
+`make signoff` in a clean clone at fc0d70b rebuilt releases 1.0 to 1.3 and found each equal to its record, made
+release 1.4, and ran the sign-off command and the own steps on it in one call of 45 minutes, with the whole run and
+the release run side by side. Both passed. Every own step passed but the power check, which failed on the partial
+load alone and passed idle at every corner. These are the hand-off views with their read-backs and the spare list,
+the tied-clock probe, the equivalence proof against the patched RTL, the gated-flop, scan-shift, reset, memory-test,
+read-back (IDCODE 0x30C2A001 read at the pins), clock-tree and pin-list checks, the power comparison with release
+1.3 and its probe, the split by unit, the supply step, the DEF comparison's probe, the base-layer XOR against
+release 1.3 and its probe, and the spare list, reach and probe of release 1.4 (`runs/metal_revision.rst`):
 
 ```text
-SIGNOFF PASS paut_chip_metal: 30 passed; not applicable: rebuilt, levels, faults, record   (make signoff, whole run)
-SIGNOFF PASS paut_chip_metal: 31 passed; not applicable: rebuilt, levels, faults          (make signoff-metal-release, run again)
-base layer xor: PASS: every base layer is equal, 10 metal or via layers changing, in 180 s
+signoff: failed steps: metal/check-power
+31 passed, 1 failed                                                                (make signoff)
+SIGNOFF PASS paut_chip_metal: 31 passed; not applicable: rebuilt, levels, faults  (whole run)
+SIGNOFF PASS paut_chip_metal: 31 passed; not applicable: rebuilt, levels, faults  (release run)
+base layer xor: PASS: every base layer is equal, 10 metal or via layers changing, in 143 s
 ```
+
+At the release run's bars the testbench alone caught 27 of 30 mutants and 18 of 20 in control logic, and covered
+99.0% of lines and 96.3% of branches; with the white-box bench the whole run caught 30 of 30 and 20 of 20 and
+covered 99.5% of lines and 97.4% of branches. The sign-off command does not read the own steps, so the
+partial-load miss is in no verdict. Release 1.4's final DEF and GDS came out byte for byte as in the working tree's
+build, and their digests are recorded in `runs/release_digests.csv` for the next revision.
 
 The spare flop trial, outside the release, found that a metal-only fix can add a clocked register: a spare flop on a
 buffer-only leaf of `clk`'s tree, or behind its group's spare clock gate on a tree node one gate delay ahead of the
@@ -177,7 +186,7 @@ bond pad's extraction for the hand-off SPEF), Verilator and Python 3, and the sy
 | `make power-units` | Splits the partial and full loads by unit at the slow corner after `check-power`, beside the share of each unit's work that the partial load needs |
 | `make power-estimate` | Prices the release 1.1 power plan, change by change, in both loads at the slow corner after `check-power`, without changing the design |
 | `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
-| `make signoff` | Everything from nothing: release 1.0's layout, release 1.2's ECO, release 1.3's spares and release 1.4's metal revision to GDS, the comparison of releases 1.0 to 1.3 with their records, the sign-off command's whole run and release run on release 1.4, and the own checks on its layout (51 minutes on the working tree, most of it the whole run). `SIGNOFF_JOBS` caps the sign-off runs at once (default 1, the two side by side with 2). An earlier release's sign-off is repeated by `make signoff` in a clone of its release commit |
+| `make signoff` | Everything from nothing: release 1.0's layout, release 1.2's ECO, release 1.3's spares and release 1.4's metal revision to GDS, the comparison of releases 1.0 to 1.3 with their records, the sign-off command's whole run and release run on release 1.4, and the own checks on its layout (45 minutes in a clean clone, most of it the whole run). `SIGNOFF_JOBS` caps the sign-off runs at once (default 1, the two side by side with 2). An earlier release's sign-off is repeated by `make signoff` in a clone of its release commit |
 | `make metal-gds`, `make metal-handoff` | Release 1.4: the IDCODE patch on a copy of release 1.2's patched sources and its synthesis, the change mapped onto spares, the edit and the held route on release 1.3's routed database, the DEF comparison and the clock check, the GDS, then the hand-off views with release 1.4's spare list in `build/metal/handoff` |
 | `make check-base-layers`, `make check-base-layers-probe` | XOR release 1.4's GDS with release 1.3's layer by layer, failing on any base layer that differs, and see it fail on one moved fill shape |
 | `make metal-spare-list`, `make check-spare-reach-metal`, `make check-spare-probe-metal` | Release 1.4's spare list with the used spare and its net, the reach of the free spares of each type, and both seen failing |
@@ -189,7 +198,7 @@ bond pad's extraction for the hand-off SPEF), Verilator and Python 3, and the sy
 | `make signoff-eco-function` | The release 1.2 configuration's lock, design and bench checks on the patched copy, as CI runs them |
 | `make spares-gds`, `make spares-handoff` | Release 1.3: the spare groups on release 1.2's routed database and the GDS, then the hand-off views with the spare list `paut_chip_spares.csv` in `build/spares/handoff` |
 | `make check-spare-reach`, `make check-spare-probe` | The worst distance from a logic cell to a spare of each type, and the same check and the spare list's check of the ties seen failing on a layout without group 30 and with one input off its tie |
-| `make release-compare-1.0`, `make release-compare-1.2`, `make release-compare-1.3`, `make release-compare-probe` | Compare a rebuilt release's final DEF and GDS with `runs/release_digests.csv`, and see the comparison fail on a moved cell |
+| `make release-compare-1.0` to `make release-compare-1.4`, `make release-compare-probe` | Compare a rebuilt release's final DEF and GDS with `runs/release_digests.csv`, and see the comparison fail on a moved cell |
 | `make signoff-spares-run`, `make signoff-spares-release` | The sign-off command's whole run and release run on release 1.3 |
 | `make spares-image` | Draws the spare groups and the nets that the router moved, `doc/images/spare_cells.png` |
 | `make eco-image` | Draws the ECO's added cells and rerouted nets, `doc/images/eco_readback.png` |
