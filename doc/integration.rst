@@ -61,13 +61,14 @@ Power
 
 The table gives the power of the core cells and SRAMs on VDD, and of the pads apart, for the three loads of the
 specification at each corner. Each figure is estimated from the activity of a simulation of the final netlist, with
-the extracted parasitics of that corner, in the ``make signoff`` run of release 1.0 at commit e8f1f4c
-(``runs/release_signoff.rst``), which repeated the figures of the run at 181d568.
+the extracted parasitics of that corner. The core figures are release 1.4's, from its ``make signoff`` in a clean
+clone at fc0d70b (``runs/metal_revision.rst``). The pads' figures are release 1.0's, from its ``make signoff`` at
+e8f1f4c (``runs/release_signoff.rst``), since the later releases keep its pads, pins and workloads.
 The SRAMs' internal power is their accesses counted one by one from the simulation and priced by their Liberty
 (``runs/sram_energy.rst``).
 Idle streams frames with no receive window, partial load is one line and eight elements, and full load is all 16
 elements and four lines, both on the same schedule of back-to-back windows. The partial load misses its budget of
-45% of full load by 4.7 points at the slow corner. Even with every unit at the share of its work that the partial
+45% of full load by 4.8 points at the slow corner. Even with every unit at the share of its work that the partial
 load needs, it would draw 47.0%, and a further power plan was estimated at 47.1% and not made, so you should plan
 the supply for the figures below and not for the budget (``runs/partial_power.rst``).
 
@@ -83,25 +84,25 @@ the supply for the figures below and not for the budget (``runs/partial_power.rs
      - Core, fast
      - Pads, fast
    * - Idle
-     - 4.66 mW
+     - 4.71 mW
      - 7.46 mW
-     - 5.37 mW
+     - 5.42 mW
      - 9.27 mW
-     - 6.47 mW
+     - 6.53 mW
      - 11.37 mW
    * - Partial load
-     - 23.70 mW
+     - 23.76 mW
      - 9.21 mW
-     - 28.41 mW
+     - 28.48 mW
      - 11.46 mW
-     - 35.32 mW
+     - 35.39 mW
      - 14.06 mW
    * - Full load
-     - 47.66 mW
+     - 47.72 mW
      - 11.43 mW
-     - 57.34 mW
+     - 57.41 mW
      - 14.21 mW
-     - 71.57 mW
+     - 71.65 mW
      - 17.44 mW
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). Pad power is that of the pad
@@ -116,7 +117,9 @@ Current step at a receive window
 When a receive window opens, the delay lanes, line MACs and trackers start behind their clock gates, and when it
 closes they stop again after the pipeline drains. ``make supply-step`` cuts the full-load activity of the same run
 into slices of two core cycles around the opening of the first window and the closing of the sixth, and estimates
-the core power of each slice, with the SRAMs' accesses in each slice counted as in the power table.
+the core power of each slice, with the SRAMs' accesses in each slice counted as in the power table. The figures are
+release 1.4's, from the step ``supply-step`` of ``make signoff`` in the working tree's build, whose final layout is
+the clean clone's (the clean clone's log keeps the step's verdict alone).
 
 .. list-table::
    :header-rows: 1
@@ -127,22 +130,22 @@ the core power of each slice, with the SRAMs' accesses in each slice counted as 
      - Fast
    * - Core power before the first window
      - 11.4 mW
-     - 13.9 mW
+     - 14.1 mW
    * - Core power over back-to-back windows
      - 68.5 mW
-     - 85.4 mW
+     - 85.5 mW
    * - Core power after the windows
      - 5.6 mW
      - 6.8 mW
    * - Step in VDD current, windows against after
      - 52.4 mA
-     - 59.5 mA
+     - 59.6 mA
    * - Step in each of the five VDD pads
      - 10.5 mA
      - 11.9 mA
    * - Largest change between two slices (17.4 ns)
-     - 28.6 mW, 1.4 mA/ns
-     - 35.2 mW, 1.5 mA/ns
+     - 28.4 mW, 1.36 mA/ns
+     - 36.0 mW, 1.57 mA/ns
 
 The current does not jump to its window level at once. When the window opens, it rises from about 7 mW to 36 mW over
 the first two slices, as the slot timing, crossbar and lanes start, and reaches its full level over about 36 cycles
@@ -272,11 +275,15 @@ Release 1.4 made the first metal-only change, and the next fix goes through the 
 3. ``make metal-map`` chooses the spares and writes the edit as pin connections. ``make metal-route`` applies it to
    the start database and routes the changed nets alone, every other net held. ``make metal-gds`` checks that only
    the changed nets differ and that the clock tree reads the start's insertion and skew, then writes the GDS.
-4. Point ``METAL_START``, ``METAL_START_DEF`` and ``METAL_SPARES`` at the release that the fix starts from, and the
+4. Give the fix a build folder of its own (``METAL_BUILD``) with its ``METAL_PATCH`` and ``METAL_CHANGE``, and point
+   ``METAL_START``, ``METAL_START_DEF``, ``METAL_START_GDS`` (the base-layer XOR's reference), ``METAL_START_SPEF``
+   (the clock check's reference extraction) and ``METAL_SPARES`` at the release that the fix starts from, and the
    sign-off configuration's ``[frozen]`` start at its final DEF. Set the ``nets_rerouted`` goal to the count of
    changed nets (``m_1_changed.txt``).
-5. ``make signoff`` then runs the sign-off command, the base-layer XOR, the spare list with its reach, and the
-   own checks on the new layout.
+5. ``scripts/run_signoff.sh`` names release 1.4's build in its list of the own checks' inputs and its steps. Point
+   them at the fix's build, and add release 1.4's comparison with its record (``make release-compare-1.4``) to the
+   rebuilt releases. ``make signoff`` then runs the sign-off command, the base-layer XOR, the spare list with its
+   reach, and the own checks on the new layout.
 
 A fix that needs a register can use a spare flop only if it can be clocked in metal. The trial in
 ``runs/spare_flop_trial.rst`` gives the ways and where on the die each fits. A fix that clocks a spare lists the

@@ -10,6 +10,7 @@ METAL_START ?= $(SPARE_FLOW)/final.odb
 METAL_START_DEF ?= $(SPARE_FLOW)/final.def
 METAL_START_GDS ?= $(SPARE_FLOW)/paut_chip.gds
 METAL_SPARES ?= $(SPARE_HANDOFF_DIR)/paut_chip_spares.csv
+METAL_START_SPEF ?= $(SPARE_HANDOFF_DIR)/paut_chip_slow.spef
 METAL_EDIT ?= $(METAL_FLOW)/m_0_edit.csv
 
 # Where the mapping looks first for spares, and the most loads that a tapped net may carry (the cells' fanout limit)
@@ -110,11 +111,11 @@ $(SPARE_HANDOFF_DIR)/paut_chip_slow.spef: $(SPARE_FLOW)/final.odb
 	$(MAKE) --no-print-directory FLOW_BUILD=$(SPARE_FLOW) HANDOFF_DIR=$(SPARE_HANDOFF_DIR) -o $(SPARE_FLOW)/final.odb $@
 endif
 
-# Check before the GDS that the clock tree reads release 1.3's insertion and skew, on the hand-off's extraction
+# Check before the GDS that the clock tree reads the start's insertion and skew, on the hand-off's extraction
 $(METAL_FLOW)/m_9_clock.log: $(METAL_FLOW)/final.odb $(METAL_HANDOFF_DIR)/paut_chip_slow.spef \
-  $(SPARE_HANDOFF_DIR)/paut_chip_slow.spef scripts/clock_tree.tcl
+  $(METAL_START_SPEF) scripts/clock_tree.tcl
 	set -o pipefail; $(MAKE) --no-print-directory check-clock-tree CHECK_CLOCK_DEF=$(METAL_START_DEF) \
-	  CHECK_CLOCK_SPEF=$(SPARE_HANDOFF_DIR)/paut_chip_slow.spef CHECK_CLOCK_APART_SINKS="spare_*" 2>&1 \
+	  CHECK_CLOCK_SPEF=$(METAL_START_SPEF) CHECK_CLOCK_APART_SINKS="spare_*" 2>&1 \
 	  | tee $(METAL_FLOW)/logs/m_9_clock_base.log
 	set -o pipefail; $(MAKE) --no-print-directory check-clock-tree CHECK_CLOCK_DEF=$(METAL_FLOW)/final.def \
 	  CHECK_CLOCK_SPEF=$(METAL_HANDOFF_DIR)/paut_chip_slow.spef CHECK_CLOCK_APART_SINKS="spare_*" 2>&1 \
