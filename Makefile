@@ -34,8 +34,8 @@ help:
 	@echo "make ci              the checks that run on every landing"
 	@echo "make synth           synthesis of paut_chip"
 	@echo "make place           floorplan, power grid, scan and placement"
-	@echo "make signoff         the full build from nothing, the sign-off command and the own checks on release 1.3"
-	@echo "                     (SIGNOFF_RELEASES=all: on releases 1.0, 1.2 and 1.3)"
+	@echo "make signoff         the full build from nothing, the sign-off command and the own checks on release 1.4"
+	@echo "                     (SIGNOFF_JOBS=N: at most N sign-off runs at once, 2 by default)"
 	@echo "make cases           regenerate the test cases from the reference model"
 	@echo "make spare-flop-trial  one spare flop clocked in metal on release 1.3, outside the release (and -probe)"
 

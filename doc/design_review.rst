@@ -108,7 +108,9 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        300 ps port-register window
      - medium
      - A balanced link clock tree with a matching delay in the rising-edge group's branch
-     - sign-off clock check on the link port registers at every corner
+     - sign-off clock check on the link port registers at every corner. Its window for a design with macros is
+       0.6 ns, and release 1.4 reads 0.581 ns at slow, 0.367 ns at typical and 0.265 ns at fast, so the 300 ps
+       window is met at fast alone (``runs/metal_revision.rst``, README known limits)
    * - R14
      - A memory test sweep of 512 addresses fails every good 256x16 macro, since address 261 reads word 5
      - medium
@@ -516,9 +518,10 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        +1.057 ns), and the path was not examined
      - low
      - The path is ``link_data[7]`` into the link receiver's rising capture register, launched on the falling edge
-       of ``link_clk``. Its pad's net was not rerouted, but release 1.3's tie net ``spare_29_tie_4`` runs beside it
-       on the next Metal3 track for 36 um and adds 4.5 fF of coupling, so the pad drives 24.5 fF instead of 20.6 fF
-       and the path is 10.8 ps slower. Nothing is changed, since the slack is +1.05 ns
+       of ``link_clk``. Its pad's net was not rerouted, but release 1.3's tie net ``spare_29_tie_4`` and the net of
+       the spare flop ``spare_29_sdfrbpq_1_2`` run beside it and couple 3.4 and 1.1 fF to it, so the pad drives
+       24.5 fF instead of 20.6 fF, the data arrives 10.8 ps later and the slack is 10.4 ps less. Nothing is
+       changed, since the slack is +1.05 ns
      - release 1.4's record, section "Setup at the slow corner since release 1.2"
    * - G4
      - Six spare groups (35, 42, 47, 48, 49 and 51 in the spare picture) sit in empty rows beyond the logic's edge.

@@ -194,7 +194,8 @@ Clocks
      - pad at the northeast corner
      - DDR capture flops and the FIFO write side. A tree of its own along the north and east edges. The input pad passes
        a falling edge about 0.55 ns later than a rising one at the slow corner, so the rising-edge capture group gets a
-       matching delay in its branch, which keeps all port registers within 300 ps of their mean
+       matching delay in its branch. The aim was all port registers within 300 ps of their mean. The sign-off
+       command's window for a design with macros is 0.6 ns (3% of the 20 ns period), and it reads 0.581 ns at slow
    * - ``tck``
      - west pad
      - TAP only

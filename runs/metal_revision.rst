@@ -11,7 +11,11 @@ stages from release 1.3's routed database (``build/spares/flow/final.odb``), whi
 the design review, and the integration notes (Making a metal fix) say how the next fix is made.
 
 The figures below come from the ``make signoff`` call in a clean clone at fc0d70b described in section `make
-signoff`_, unless a row names another run; the working tree's call at 8c4e409 gave the same figures.
+signoff`_, unless the text names another run; the working tree's call at 8c4e409 gave the same figures. The clean
+clone's console log keeps each step's verdict and time but not the steps' own output, so the report lines quoted
+under "Masks that change" are those of the working tree's call, and the section "Setup at the slow corner since
+release 1.2" comes from ``make setup-path-compare`` in the working tree's build, which is not a step of ``make
+signoff``.
 
 The change
 ----------
@@ -98,7 +102,8 @@ leaves it as it was. The metal fill is drawn again around the new wires. ``make 
 (``scripts/base_layer_xor.py``) XORs release 1.4's GDS with release 1.3's, layer by layer, fails on any layer below
 Metal1 that differs, contacts and front fill included, and on any layer that the kit's layer map does not name,
 except 235/4, which two cells of the kit's SRAM macros hold and which is compared as a base layer. It passed, with
-every base layer equal and ten metal and via layers changing:
+every base layer equal and ten metal and via layers changing, in the clean clone (143 s) and in the working tree's
+call, whose report this table and the lines below are:
 
 .. list-table::
    :header-rows: 1
@@ -233,8 +238,15 @@ Release 1.3's figures are from its ``make signoff`` at 3bc343d (``runs/spare_cel
      - sign-off ``drc``, ``lvs``
    * - Equivalence
      - proved against release 1.2's RTL
-     - proved against the patched RTL
-     - sign-off ``equiv``, ``rtl``, own proof
+     - proved equal to the patched RTL by the own proof (``make metal-equivalence``); the command's ``equiv``
+       proves it equal to the patched copy's synthesis, and its ``rtl`` check passes with 305 of 20,996 compare
+       points resting on 64 random runs of 20,000 cycles rather than a proof
+     - own proof, sign-off ``equiv``, ``rtl``
+
+The sign-off command's ``clocks`` check reads the link port registers 0.581 ns from their mean at slow (``rise_q[23]``),
+0.367 ns at typical and 0.265 ns at fast, against its window of 0.6 ns for a design with macros. Release 1.0's first
+routed layout read 0.579 ns at slow (``runs/clock_trees.rst``), and the metal change moves no clock wire. The plan's
+aim of 300 ps is met at fast alone, which the README lists as a known limit.
 
 The idle and partial-load ratios lie within 0.04 point of release 1.3's figures at every corner
 (``make check-power-change``, which fails a ratio more than 0.1 point away and is seen to fail on a reference 0.2
@@ -295,7 +307,8 @@ register ``u_core.u_link_rx.u_capture.rise_q[7]``, launched on the falling edge:
 The pad's net ``_00532_`` (pad output to ``hold10427``) was not rerouted by the spares. Release 1.3's tie net
 ``spare_29_tie_4`` and the net of the spare flop ``spare_29_sdfrbpq_1_2`` were routed beside it and couple 3.4 fF
 and 1.1 fF to it, so the pad drives 3.9 fF more and is 7.2 ps slower, and the hold buffer after it 3.4 ps slower
-for the slower edge. Hold on the same path improves by less than 1 ps. Nothing is changed, because the slack is
+for the slower edge. The data arrives 10.8 ps later in all, and the slack is 10.4 ps less, since the clock
+arrives 0.4 ps later too. Hold on the same path improves by less than 1 ps. Nothing is changed, because the slack is
 above 1 ns and the base layers are kept.
 
 make signoff
@@ -316,7 +329,10 @@ Working tree
 
 The first call ran on the working tree at 8c4e409, in the build that had made release 1.4 before, with
 ``SIGNOFF_JOBS=2`` and ``SIGNOFF_ARGS=--record``, so that the whole run wrote release 1.4's rows into
-``runs/signoff.csv``. It took 51 minutes. Every layout came out and compared equal to its record, and every own
+``runs/signoff.csv``. It took 48 minutes, from the start of ``layout-rebuild`` to the end of the whole run by
+their peak records. The spare flop trial's runs and the first runs of the power comparison wrote into the same
+build folder during this call, so it is not a clean run of 8c4e409, and the clean clone's call below is the
+release's record. Every layout came out and compared equal to its record, and every own
 step passed but the power check, which failed on the partial load alone. The whole run passed. The release run
 failed on its ``record`` check alone, because the whole run beside it had not yet written the rows; run again after
 they were committed, it passed:
@@ -410,9 +426,10 @@ step passed but the power check, on the partial load alone.
 
 An earlier call in a fresh clone of the same commit, placed where the sign-off command finds no locked reference
 beside the project, gave the same results with the lock check not applicable; the call above was made beside it so
-that the lock is compared, and it passed. Release 1.4's final DEF and GDS came out byte for byte as in the working
-tree's build, and their digests are recorded in ``runs/release_digests.csv``, where ``make release-compare-1.4``
-reads them.
+that the lock is compared, and it passed. Release 1.4's final DEF came out byte for byte as in the working tree's
+build, and its GDS equal once the writer's timestamps are cleared (``scripts/gds_digest.py``). Both digests, taken
+from the clean clone's build, are recorded in ``runs/release_digests.csv``, where ``make release-compare-1.4`` reads
+them. That target was added after the call, so the call itself did not compare release 1.4 with a record.
 
 What failed on the way
 ----------------------

@@ -12,13 +12,15 @@ most of them in the east half of the die and along its north edge, have neither 
 The trial is not part of the release. ``make signoff`` and CI do not reach it, and release 1.4's files
 (``eco/metal*.mk``, ``signoff/paut_chip_metal*.toml``) are untouched. You run it with ``make spare-flop-trial``
 (choice, both routes, both extractions, measurement, fit, netlist bench, frozen check) and its probe with
-``make spare-flop-trial-probe``. The plan's review rows for it are M1 to M5 in the design review, and the plan
-describes it under "Release 1.4: a metal-only revision on release 1.3's base layers".
+``make spare-flop-trial-probe``. The plan's rules for a metal fix are in its section "Metal revisions", and the
+review rows that set the trial's clock and measurement are M1 to M5 in the design review.
 
 Every figure below comes from one ``make spare-flop-trial`` at f83e08f, from empty trial folders, over release
 1.3's build as rebuilt from its commits (``spares-handoff`` done). The probe figures come from ``make
 spare-flop-trial-probe``, and the check of the fit from the command in section `Where each way fits`_, both at the
-same commit.
+same commit. These runs repeated an earlier one at 6904072 with the same reports, and the run times quoted in the
+frozen check's lines and under `Commands run`_ are that earlier run's. At f83e08f the two frozen checks took 54
+and 48 s, and the check at group 16 about 3 minutes.
 
 The two ways
 ------------
@@ -317,9 +319,14 @@ Commands run
 
 .. code-block:: text
 
-   make spare-flop-trial           # 5 min 28 s, 1.1 GB at most, 4 threads
+   make spare-flop-trial           # 5 min 28 s, 1.1 GB at most, 4 threads (the run at 6904072)
    make spare-flop-trial-probe     # 44 s
    make spare-flop-trial-measure TRIAL_BUILD=build/trial_far ... TRIAL_GROUPS=16 TRIAL_NEAR=3000   # 2 min 19 s
+
+``make spare-flop-trial`` runs the two frozen checks itself, as its last step (``spare-flop-trial-frozen``):
+
+.. code-block:: text
+
    signoff run signoff/paut_chip_trial.toml --only frozen -v --out build/signoff_trial/leaf
    signoff run signoff/paut_chip_trial_gate.toml --only frozen -v --out build/signoff_trial/gate
 

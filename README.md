@@ -43,14 +43,14 @@ minutes (`runs/metal_revision.rst`). Release 1.3's figures are in `runs/spare_ce
 | Releases 1.0, 1.2 and 1.3 rebuilt | equal to their records | final DEF and GDS digests equal (`runs/release_digests.csv`) | own release comparison | fc0d70b |
 | Clock insertion from the pad | at most 3.5 ns | 2.99 ns, slow corner, extracted wires and the bond pad, as release 1.3 on the same extraction | own clock tree check | fc0d70b |
 | Clock skew | at most 0.6 ns | 0.495 ns over the 5,370 flop and SRAM clock pins, as release 1.3; the 168 spare clock pins tied, off the tree | own clock tree check | fc0d70b |
-| Link port registers | within 300 ps of their mean | pass at every corner | sign-off `clocks` | fc0d70b |
+| Link port registers | within the command's window of their mean, 0.6 ns for a design with macros (3% of the 20 ns period) | 0.581 ns at slow, 19 ps inside the window (0.367 typical, 0.265 fast); the plan's aim of 300 ps is met at fast alone | sign-off `clocks` | fc0d70b |
 | Flops behind clock gates | at least 90% | 97.1% (5,998 of 6,179), the 112 spare flops counted apart | own gated-flop check | fc0d70b |
 | Idle power / full load, slow, typical, fast | at most 15% | 9.9%, 9.4%, 9.1%, within 0.1 point of release 1.3 | own power check | fc0d70b |
 | Partial load / full load, slow, typical, fast | at most 45% | **49.8%, 49.6%, 49.4%, missed** (release 1.3 the same, release 1.0 49.7%) | own power check | fc0d70b |
 | Full-load power, typical |  | 57.4 mW of core and SRAMs (the sign-off command: 71.5 mW with the pads; leakage 0.0107 mW, as release 1.3) | own power check, sign-off `power` | fc0d70b |
 | Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.46% at the sign-off command's 71.5 mW | sign-off `ir` | fc0d70b |
 | DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` | fc0d70b |
-| Equivalence | the final netlist equal to the patched RTL | proved | sign-off `equiv`, own proof | fc0d70b |
+| Equivalence | the final netlist equal to the patched RTL | proved by the own proof; the command proves it equal to the patched copy's synthesis (`equiv`) and compares it with the RTL, 305 of 20,996 points by random simulation (`rtl`) | own proof, sign-off `equiv`, `rtl` | fc0d70b |
 | Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | fc0d70b |
 | Configuration read-back on the final netlist | every register reads back | pass, before and after register packets | own read-back check | fc0d70b |
 
@@ -92,14 +92,15 @@ signoff: failed steps: metal/check-power
 31 passed, 1 failed                                                                (make signoff)
 SIGNOFF PASS paut_chip_metal: 31 passed; not applicable: rebuilt, levels, faults  (whole run)
 SIGNOFF PASS paut_chip_metal: 31 passed; not applicable: rebuilt, levels, faults  (release run)
-base layer xor: PASS: every base layer is equal, 10 metal or via layers changing, in 143 s
+signoff: check-base-layers passed in 143 s                                         (every base layer equal)
 ```
 
 At the release run's bars the testbench alone caught 27 of 30 mutants and 18 of 20 in control logic, and covered
 99.0% of lines and 96.3% of branches; with the white-box bench the whole run caught 30 of 30 and 20 of 20 and
 covered 99.5% of lines and 97.4% of branches. The sign-off command does not read the own steps, so the
-partial-load miss is in no verdict. Release 1.4's final DEF and GDS came out byte for byte as in the working tree's
-build, and their digests are recorded in `runs/release_digests.csv` for the next revision.
+partial-load miss is in no verdict. Release 1.4's final DEF came out byte for byte as in the working tree's build,
+and its GDS equal once the writer's timestamps are cleared (`scripts/gds_digest.py`). Both digests are recorded in
+`runs/release_digests.csv` for the next revision.
 
 The spare flop trial, outside the release, found that a metal-only fix can add a clocked register: a spare flop on a
 buffer-only leaf of `clk`'s tree, or behind its group's spare clock gate on a tree node one gate delay ahead of the
@@ -156,8 +157,13 @@ Open: the partial-load budget.
 - A fix that needs a register can clock a spare flop in metal only near 35 of the 56 spare groups, by a buffer-only
   leaf or by the group's clock gate on a tree node (`runs/spare_flop_trial.rst`). The fit near the other groups is a
   prediction from the offsets measured at three groups, and the trial timed functional mode alone.
-- Release 1.4's link input `link_data[7]` has 10 ps less setup at slow than in release 1.2 (+1.047 ns), from the
-  coupling of release 1.3's spare tie wiring beside its pad's net. It is left as it is.
+- Release 1.4's link input `link_data[7]` has 10 ps less setup at slow than in release 1.2 (+1.047 against
+  +1.057 ns), from the coupling of release 1.3's spare tie net and a spare flop's net beside its pad's net. It is
+  left as it is.
+- The link port registers lie 0.581 ns from their mean at slow in the sign-off command's `clocks` check, 19 ps
+  inside its window of 0.6 ns, and the plan's aim of 300 ps is met at the fast corner alone. The worst register is
+  `rise_q[23]`, on a leaf of the rising-edge group behind its matching delay cell. The tree is in the base layers,
+  so a metal fix cannot move it.
 - The spare reach is measured between cell origins; a fix's real wire also depends on the routing between the two
   cells.
 - The ECO's netlist comparison settles a pin by every input pattern only where its cone has 16 leaves or fewer, and
@@ -186,8 +192,9 @@ bond pad's extraction for the hand-off SPEF), Verilator and Python 3, and the sy
 | `make power-units` | Splits the partial and full loads by unit at the slow corner after `check-power`, beside the share of each unit's work that the partial load needs |
 | `make power-estimate` | Prices the release 1.1 power plan, change by change, in both loads at the slow corner after `check-power`, without changing the design |
 | `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
-| `make signoff` | Everything from nothing: release 1.0's layout, release 1.2's ECO, release 1.3's spares and release 1.4's metal revision to GDS, the comparison of releases 1.0 to 1.3 with their records, the sign-off command's whole run and release run on release 1.4, and the own checks on its layout (45 minutes in a clean clone, most of it the whole run). `SIGNOFF_JOBS` caps the sign-off runs at once (default 1, the two side by side with 2). An earlier release's sign-off is repeated by `make signoff` in a clone of its release commit |
-| `make metal-gds`, `make metal-handoff` | Release 1.4: the IDCODE patch on a copy of release 1.2's patched sources and its synthesis, the change mapped onto spares, the edit and the held route on release 1.3's routed database, the DEF comparison and the clock check, the GDS, then the hand-off views with release 1.4's spare list in `build/metal/handoff` |
+| `make signoff` | Everything from nothing: release 1.0's layout, release 1.2's ECO, release 1.3's spares and release 1.4's metal revision to GDS, the comparison of releases 1.0 to 1.3 with their records, the sign-off command's whole run and release run on release 1.4, and the own checks on its layout (45 minutes in a clean clone, most of it the whole run). `SIGNOFF_JOBS` caps the sign-off runs at once (default 2, the whole run and the release run side by side; 1 runs them one after the other). An earlier release's sign-off is repeated by `make signoff` in a clone of its release commit |
+| `make metal-source`, `make metal-synth` | Release 1.4: the IDCODE patch on a copy of release 1.2's patched sources, and that copy's synthesis, the equivalence reference |
+| `make metal-gds`, `make metal-handoff` | Release 1.4: the change mapped onto spares, the edit and the held route on release 1.3's routed database, the DEF comparison and the clock check, the GDS, then the hand-off views with release 1.4's spare list in `build/metal/handoff` |
 | `make check-base-layers`, `make check-base-layers-probe` | XOR release 1.4's GDS with release 1.3's layer by layer, failing on any base layer that differs, and see it fail on one moved fill shape |
 | `make metal-spare-list`, `make check-spare-reach-metal`, `make check-spare-probe-metal` | Release 1.4's spare list with the used spare and its net, the reach of the free spares of each type, and both seen failing |
 | `make signoff-metal-run`, `make signoff-metal-release`, `make signoff-metal-function` | The sign-off command's whole run and release run on release 1.4, and its lock, design and bench checks on the patched copy as CI runs them |
