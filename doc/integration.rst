@@ -294,7 +294,16 @@ Hand-off views
 
 ``make handoff`` writes the views from the final database into ``build/handoff`` and then reads each one back. None
 of them is committed. You can read back what the folder holds, without building anything, with ``make
-handoff-check``.
+handoff-check``. Release 1.4's views, the ones to hand off for the metal revision, are written the same way by
+``make metal-handoff`` into ``build/metal/handoff``, with the spare list beside them. In the working tree's ``make
+signoff`` of release 1.4, whose final layout is the clean clone's, its read-back gave:
+
+.. code-block:: text
+
+   handoff check: slow func setup +1.047 ns, hold +0.185 ns, every driver on a net annotated (1175 open outputs), ...
+   handoff check: fast func setup +3.606 ns, hold +0.059 ns, every driver on a net annotated (1175 open outputs), ...
+   handoff check: abstract paut_chip 2560.000 x 2560.000 um with 74 pins, physical netlist of 110246 cells (75413 fill) with the same 74 ports
+   handoff check: 14 of 14 read-backs passed
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +374,9 @@ The spares' outputs are on no net at all, so no SPEF can annotate them. The read
 The read-back times each corner and mode in an OpenSTA session of its own. It fails on a missing or empty view, a
 read that fails or warns, a driver on a net without parasitics, a register clock pin without a clock, an
 unconstrained endpoint or no timed path. Three cases are counted apart and printed: the ``out_clk`` port, which is
-a forwarded clock's source, output pins on no net (the 1,176 spare outputs of release 1.3), and register clock pins
-that a tie cell holds at a constant (the 112 spare flops of release 1.3). A SPEF without one net, such as ``clk``,
+a forwarded clock's source, output pins on no net (the 1,176 spare outputs of release 1.3, and 1,175 in release 1.4,
+which uses one spare), and register clock pins that a tie cell holds at a constant (the 112 spare flops from release
+1.3 on). A SPEF without one net, such as ``clk``,
 makes it fail, as ``tests/cases/checks`` describes.
 
 The read-back reads the cells' Liberty from the kit (``libs.ref``), as the flow and, since commit f43b724, the
