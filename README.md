@@ -162,8 +162,8 @@ Open: the partial-load budget.
   left as it is.
 - The link port registers lie 0.581 ns from their mean at slow in the sign-off command's `clocks` check, 19 ps
   inside its window of 0.6 ns, and the plan's aim of 300 ps is met at the fast corner alone. The worst register is
-  `rise_q[23]`, on a leaf of the rising-edge group behind its matching delay cell. The tree is in the base layers,
-  so a metal fix cannot move it.
+  `rise_q[23]`, on a leaf of the rising-edge group behind its matching delay cell. Release 1.4 keeps release 1.3's
+  clock tree as its frozen table asks, so it is left as it is.
 - The spare reach is measured between cell origins; a fix's real wire also depends on the routing between the two
   cells.
 - The ECO's netlist comparison settles a pin by every input pattern only where its cone has 16 leaves or fewer, and
