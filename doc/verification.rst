@@ -180,6 +180,10 @@ Checks on netlists
    * - Configuration read-back, release 1.2
      - Register packets sent at the pins of the ECO's final netlist, and all eight registers read back through the
        TAP, before and after the packets (``tb/netlist/readback_tb.sv`` of the patched copy)
+   * - IDCODE, release 1.4
+     - The same read-back run on release 1.4's final netlist first reads IDCODE at the pins, and fails unless it is
+       0x30C2A001 (the JTAG tasks of release 1.4's patched copy, ``eco/idcode.patch``). The testbench's ``jtag_mbist``
+       run checks the same value on the patched RTL and netlists
    * - Power ratio
      - Idle and partial-load power against full load at the slow, typical and fast corners. The idle, partial and
        workload runs are simulated once on the netlist, and each corner reads their activity with its own Liberty and
