@@ -429,7 +429,26 @@ beside the project, gave the same results with the lock check not applicable; th
 that the lock is compared, and it passed. Release 1.4's final DEF came out byte for byte as in the working tree's
 build, and its GDS equal once the writer's timestamps are cleared (``scripts/gds_digest.py``). Both digests, taken
 from the clean clone's build, are recorded in ``runs/release_digests.csv``, where ``make release-compare-1.4`` reads
-them. That target was added after the call, so the call itself did not compare release 1.4 with a record.
+them. That target was added after the call, so the call itself did not compare release 1.4 with a record; the
+repeat below did.
+
+Repeat at 49947b1
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` was run once more in a fresh clone of 49947b1, after the records and notes were corrected and the
+clock check's reference extraction was named ``METAL_START_SPEF``, with an empty build folder and an empty home,
+followed by ``make release-compare-1.4`` in the same build. It took 41 minutes and gave the release's results again:
+releases 1.0 to 1.3 equal to their records, SIGNOFF PASS for the whole run and the release run with the lock
+compared (``0 of 34 locked files are missing or changed``), and every own step passing but the partial load, at the
+same 49.8%, 49.6% and 49.4%. The whole run peaked at 15.2 GiB and the release run at 12.2 GiB. Release 1.4's rebuilt
+final DEF and GDS then compared equal to the digests recorded from the release's clean clone:
+
+.. code-block:: text
+
+   signoff: failed steps: metal/check-power
+   31 passed, 1 failed
+   release compare: PASS: release 1.4 def build/metal/flow/final.def: a2abe6a8b47c3888, recorded a2abe6a8b47c3888
+   release compare: PASS: release 1.4 gds build/metal/flow/paut_chip.gds: 60304ceacdac84b2, recorded 60304ceacdac84b2
 
 What failed on the way
 ----------------------

@@ -165,6 +165,15 @@ linked from its name.
      - changed nets alone, the rest held
      - 0
      - 675,360
+   * - :doc:`metal_revision` (release 1.4, repeated)
+     - 49947b1
+     - the release's make signoff repeated from a clean clone, release 1.4 compared with its record
+     - +1.064
+     - 0.000
+     - +0.059
+     - changed nets alone, the rest held
+     - 0
+     - 675,360
    * - :doc:`spare_flop_trial` (outside the releases)
      - f83e08f
      - both ways routed on release 1.3, frozen check; slack on the flow's extraction
