@@ -14,6 +14,7 @@
     "rtl/frame_assembler.sv",
     "rtl/link_rx.sv",
     "rtl/config_regs.sv",
+    "rtl/config_readback.sv",
     "rtl/shot_control.sv",
     "rtl/aperture_xbar.sv",
     "rtl/delay_lane.sv",

@@ -13,7 +13,13 @@ module jtag_tap (
   input  logic        mbist_busy,
   input  logic        mbist_done,
   input  logic        mbist_fail,
-  input  logic [10:0] mbist_fail_map
+  input  logic [10:0] mbist_fail_map,
+
+  output logic        read_request,
+  output logic [2:0]  read_number,
+  input  logic        read_acknowledge,
+  input  logic [2:0]  snapshot_number,
+  input  logic [29:0] snapshot_value
 );
 
   localparam logic [3:0] TEST_LOGIC_RESET = 4'hF;
@@ -36,15 +42,16 @@ module jtag_tap (
   localparam logic [3:0]  IDCODE       = 4'h1;
   localparam logic [3:0]  MBIST_CTRL   = 4'h8;
   localparam logic [3:0]  MBIST_STATUS = 4'h9;
-  localparam logic [31:0] IDCODE_VALUE = 32'h10C2A001;
+  localparam logic [3:0]  CONFIG_READ  = 4'hA;
+  localparam logic [31:0] IDCODE_VALUE = 32'h10C2B001;
 
   logic [3:0]  state_q;
   logic [3:0]  state_next;
   logic [3:0]  ir_shift_q;
   logic [3:0]  instruction_q;
-  logic [31:0] dr_shift_q;
-  logic [31:0] dr_capture;
-  logic [31:0] dr_shifted;
+  logic [33:0] dr_shift_q;
+  logic [33:0] dr_capture;
+  logic [33:0] dr_shifted;
   logic        dr_enable;
   logic        dr_clk;
   logic        control_update;
@@ -58,6 +65,13 @@ module jtag_tap (
   logic        done_delay_q;
   logic        fail_sync;
   logic [10:0] fail_map_sync;
+  logic        read_update;
+  logic        request_enable;
+  logic        request_clk;
+  logic        read_request_q;
+  logic [2:0]  read_number_q;
+  logic        acknowledge_sync;
+  logic        read_ready;
 
   // follow the IEEE 1149.1 state diagram
   always_comb begin
@@ -112,20 +126,22 @@ module jtag_tap (
   // select the capture value
   always_comb begin
     case (instruction_q)
-      IDCODE:       dr_capture = IDCODE_VALUE;
-      MBIST_CTRL:   dr_capture = {20'd0, select_q, request_q};
-      MBIST_STATUS: dr_capture = {18'd0, fail_map_sync, fail_sync, done_delay_q, busy_sync};
-      default:      dr_capture = 32'd0;
+      IDCODE:       dr_capture = {2'd0, IDCODE_VALUE};
+      MBIST_CTRL:   dr_capture = {22'd0, select_q, request_q};
+      MBIST_STATUS: dr_capture = {20'd0, fail_map_sync, fail_sync, done_delay_q, busy_sync};
+      CONFIG_READ:  dr_capture = read_ready ? {snapshot_value, 1'b1, snapshot_number} : 34'd0;
+      default:      dr_capture = 34'd0;
     endcase
   end
 
   // enter tdi at the selected register's last bit
   always_comb begin
-    dr_shifted = {1'b0, dr_shift_q[31:1]};
+    dr_shifted = {1'b0, dr_shift_q[33:1]};
     case (instruction_q)
       IDCODE:       dr_shifted[31] = tdi;
       MBIST_CTRL:   dr_shifted[11] = tdi;
       MBIST_STATUS: dr_shifted[13] = tdi;
+      CONFIG_READ:  dr_shifted[33] = tdi;
       default:      dr_shifted[0] = tdi;
     endcase
   end
@@ -217,6 +233,44 @@ module jtag_tap (
       done_delay_q <= done_sync;
     end
   end
+
+  // update the read-back request
+  assign read_update = (state_q == UPDATE_DR) && (instruction_q == CONFIG_READ);
+  assign request_enable = (state_q == TEST_LOGIC_RESET) || read_update;
+
+  clock_gate u_request_gate (
+    .clk        (tck),
+    .enable     (request_enable),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
+  // The request is a toggle, which the core answers by copying it into its acknowledge.
+  always_ff @(posedge request_clk or negedge trst_n) begin
+    if (!trst_n) begin
+      read_request_q <= 1'b0;
+      read_number_q  <= 3'd0;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      read_request_q <= 1'b0;
+      read_number_q  <= 3'd0;
+    end else if (read_update) begin
+      read_request_q <= !read_request_q;
+      read_number_q  <= dr_shift_q[2:0];
+    end
+  end
+
+  assign read_request = read_request_q;
+  assign read_number  = read_number_q;
+
+  // The snapshot is whole once the synchronized acknowledge equals the request, since it loads with the acknowledge.
+  sync_2ff u_acknowledge_sync (
+    .clk  (tck),
+    .rst_n(trst_n),
+    .d    (read_acknowledge),
+    .q    (acknowledge_sync)
+  );
+
+  assign read_ready = acknowledge_sync == read_request_q;
 
   // drive tdo on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin

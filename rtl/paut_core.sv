@@ -94,6 +94,13 @@ module paut_core #(
   logic [13:0]                   track_blank;
   logic [3:0]                    track_envelope_shift;
 
+  // Configuration read-back
+  logic                          read_request;
+  logic [2:0]                    read_number;
+  logic                          read_acknowledge;
+  logic [2:0]                    snapshot_number;
+  logic [29:0]                   snapshot_value;
+
   // Focal laws
   logic                          load_busy;
   logic                          laws_valid;
@@ -599,7 +606,36 @@ module paut_core #(
     .mbist_busy(mbist_busy),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail),
-    .mbist_fail_map(mbist_fail_map)
+    .mbist_fail_map(mbist_fail_map),
+    .read_request(read_request),
+    .read_number(read_number),
+    .read_acknowledge(read_acknowledge),
+    .snapshot_number(snapshot_number),
+    .snapshot_value(snapshot_value)
+  );
+
+  // Configuration read-back
+  config_readback u_readback (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .read_request(read_request),
+    .read_number(read_number),
+    .read_acknowledge(read_acknowledge),
+    .snapshot_number(snapshot_number),
+    .snapshot_value(snapshot_value),
+    .enable(enable),
+    .element_enable(element_enable),
+    .line_enable(line_enable),
+    .zone_count_minus_one(zone_count_minus_one),
+    .zone_quads(zone_quads),
+    .aperture_first(aperture_first),
+    .aperture_last(aperture_last),
+    .threshold(threshold),
+    .gate_start(gate_start),
+    .gate_length(gate_length),
+    .blank(blank),
+    .envelope_shift(envelope_shift)
   );
 
 endmodule

@@ -48,3 +48,24 @@ reason = "the SRAM select word is held still while the request is high, and the 
 scheme = "synchroniser"
 from = ["u_core.u_mbist.busy_q", "u_core.u_mbist.done_q", "u_core.u_mbist.fail_q", "u_core.u_mbist.fail_map_q"]
 reason = "the memory test status crosses to tck bit by bit through two-flop synchronizers; fail and the fail map are set before done and then hold until the next run, so a capture that sees done sees them settled"
+
+# configuration read-back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tap.read_request_q"]
+reason = "the read-back request is a toggle from the TAP, synchronized into clk by two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_tap.read_number_q"]
+reason = "the register number is held from the request's toggle to the next toggle, and the snapshot takes it only under the clock gate that the synchronized toggle opens"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_readback.acknowledge_q"]
+reason = "the read-back acknowledge is a toggle from the core, synchronized into tck by two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_readback.number_q", "u_core.u_readback.value_q"]
+reason = "the snapshot loads in the same edge as the acknowledge flips, and the TAP captures it only while the synchronized acknowledge equals the request, which gates the captured bits"
