@@ -16,28 +16,17 @@ include scripts/handoff_ports.mk
 -include tools/bench.mk
 -include tools/equivalence.mk
 -include scripts/checks.mk
-include eco/eco.mk
-include eco/spares.mk
-include eco/metal.mk
-include eco/metal_spares.mk
-include eco/base_layers.mk
 
-# The spare flop trial stands outside the release. Its rules are read only for its own goals, so that neither make
-# signoff nor CI reaches it, and the sub-makes that build its layouts read the release's rules alone.
-ifneq ($(filter spare-flop-trial%,$(MAKECMDGOALS)),)
-include eco/spare_flop_trial.mk
-endif
-
-.PHONY: help ci signoff layout-rebuild pinout check-pinout cases check-cases check-model signoff-function signoff-early clean
+.PHONY: help ci signoff layout-rebuild pinout check-pinout cases check-cases check-model signoff-function signoff-early clean \
+	release-compare-probe
 
 help:
 	@echo "make ci              the checks that run on every landing"
 	@echo "make synth           synthesis of paut_chip"
 	@echo "make place           floorplan, power grid, scan and placement"
-	@echo "make signoff         the full build from nothing, the sign-off command and the own checks on release 1.4"
-	@echo "                     (SIGNOFF_JOBS=N: at most N sign-off runs at once, 2 by default)"
+	@echo "make signoff         the layout of main's sources from nothing, the sign-off command and the own checks"
+	@echo "make release-rebuild-1.4  release 1.4 (or 1.0, 1.2, 1.3) built from its own commit and compared with its record"
 	@echo "make cases           regenerate the test cases from the reference model"
-	@echo "make spare-flop-trial  one spare flop clocked in metal on release 1.3, outside the release (and -probe)"
 
 # Regenerate and check the model's cases
 cases:
@@ -76,12 +65,28 @@ layout-rebuild:
 	rm -rf $(FLOW_BUILD)
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/paut_chip.gds $(FLOW_BUILD)/final.odb
 
-# Rebuild releases 1.0 to 1.3 from nothing to GDS and compare them with their records, build release 1.4 on them, and
-# run the sign-off command and the own checks on release 1.4. SIGNOFF_JOBS caps the sign-off runs at once.
-SIGNOFF_JOBS ?= 2
-
+# Build main's layout from nothing and run the sign-off command and the own checks on it, beside release 1.4's
+# rebuild from its commit and the derivative's estimate
 signoff:
-	SIGNOFF_JOBS="$(SIGNOFF_JOBS)" scripts/run_signoff.sh
+	scripts/run_signoff.sh
+
+# Check an earlier release's commit out of this repository's history into build/releases, build its layout with its
+# own Makefile and compare every layout made on the way with the recorded digests. RELEASE_POWER=1 also runs
+# release 1.4's own power check there, which the derivative's estimate reads.
+RELEASE_DIGESTS ?= runs/release_digests.csv
+RELEASE_BUILD ?= $(BUILD_DIR)/releases
+RELEASE_POWER ?=
+
+release-rebuild-%:
+	$(PYTHON) scripts/release_rebuild.py $* --record $(RELEASE_DIGESTS) --folder $(RELEASE_BUILD)/$* \
+	  $(if $(filter 1,$(RELEASE_POWER)),--power)
+
+# See the comparison fail on a copy of release 1.4's rebuilt layout with one cell moved
+RELEASE_PROBE_FLOW ?= $(RELEASE_BUILD)/1.4/src/build/metal/flow
+
+release-compare-probe:
+	$(PYTHON) scripts/release_compare_probe.py $(RELEASE_DIGESTS) 1.4 $(RELEASE_PROBE_FLOW)/final.def \
+	  $(RELEASE_PROBE_FLOW)/paut_chip.gds $(BUILD_DIR)/release_probe
 
 # Run every check of a landing
 ci:

@@ -9,8 +9,6 @@ steps=(
   "check-cases"
   "check-sram-energy"
   "signoff-function"
-  "signoff-eco-function"
-  "signoff-metal-function"
   "place"
   "equivalence"
   "signoff-early"

@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+# Earlier release rebuilt from its commit
+
+import argparse
+import csv
+import os
+import pathlib
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+# The make goals that build each release's layout at its own commit, and every layout that they make on the way, as
+# (release, folder of its final DEF and GDS)
+RELEASES = {
+    "1.0": (["gds"], [("1.0", "build/flow")]),
+    "1.2": (["eco-gds"], [("1.0", "build/flow"), ("1.2", "build/eco/flow")]),
+    "1.3": (["spares-gds"], [("1.0", "build/flow"), ("1.2", "build/eco/flow"), ("1.3", "build/spares/flow")]),
+    "1.4": (["metal-gds"], [("1.0", "build/flow"), ("1.2", "build/eco/flow"), ("1.3", "build/spares/flow"),
+                            ("1.4", "build/metal/flow")]),
+}
+
+# Release 1.4's power check on its final layout, with the settings that its make signoff gave it
+POWER = {
+    "1.4": ["metal-handoff", "check-power",
+            "POWER_DEF=build/metal/flow/final.def",
+            "POWER_NETLIST=build/metal/flow/final.v",
+            "POWER_SPEF_SLOW=build/metal/handoff/paut_chip_slow.spef",
+            "POWER_SPEF_TYPICAL=build/metal/handoff/paut_chip_typ.spef",
+            "POWER_SPEF_FAST=build/metal/handoff/paut_chip_fast.spef",
+            "CHECKS_BUILD=build/checks_metal",
+            "CHECKS_TB=build/metal/src/tb"],
+}
+
+
+def run(command, log, cwd):
+    print(f"release rebuild: {' '.join(command)}, log in {log}", flush=True)
+    start = time.time()
+    with open(log, "w") as output:
+        result = subprocess.run(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT)
+    print(f"release rebuild: {'done' if result.returncode == 0 else 'FAILED'} in {time.time() - start:.0f} s",
+          flush=True)
+    if result.returncode != 0:
+        print("".join(open(log).readlines()[-20:]), end="")
+    return result.returncode == 0
+
+
+def commit_of(record, release):
+    with open(record) as table:
+        commits = {row["commit"] for row in csv.DictReader(table) if row["release"] == release}
+    if len(commits) != 1:
+        raise ValueError(f"{record} gives {len(commits)} commits for release {release}")
+    return commits.pop()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="check an earlier release out of the repository's history, build "
+                                     "its layout there and compare it with the recorded digests")
+    parser.add_argument("release", choices=sorted(RELEASES))
+    parser.add_argument("--record", default=str(ROOT / "runs" / "release_digests.csv"))
+    parser.add_argument("--folder", required=True, help="folder under build/ for the release's checkout")
+    parser.add_argument("--power", action="store_true", help="also run the release's own power check")
+    parser.add_argument("--jobs", default="1", help="make jobs inside the release's checkout")
+    arguments = parser.parse_args()
+    started = time.time()
+
+    try:
+        commit = commit_of(arguments.record, arguments.release)
+    except (OSError, KeyError, csv.Error, ValueError) as error:
+        print(f"release rebuild: ERROR: {error}")
+        return 2
+
+    # Check the commit out into an empty folder, with a build folder of its own
+    folder = pathlib.Path(arguments.folder).resolve()
+    source = folder / "src"
+    if source.exists():
+        shutil.rmtree(source)
+    folder.mkdir(parents=True, exist_ok=True)
+    print(f"release rebuild: release {arguments.release} at {commit} into {source}", flush=True)
+    try:
+        subprocess.run(["git", "clone", "--quiet", "--no-checkout", str(ROOT), str(source)], check=True)
+        subprocess.run(["git", "-C", str(source), "checkout", "--quiet", "--detach", commit], check=True)
+    except (OSError, subprocess.CalledProcessError) as error:
+        print(f"release rebuild: ERROR: cannot check out {commit}: {error}")
+        return 2
+    (source / "build").mkdir()
+
+    # Build the layouts with the release's own Makefile
+    goals, layouts = RELEASES[arguments.release]
+    environment_make = ["make", "--no-print-directory", f"-j{arguments.jobs}"]
+    if not run(environment_make + goals, folder / "build.log", source):
+        return 1
+
+    # Compare every layout made on the way with today's record
+    failed = 0
+    for release, layout in layouts:
+        command = [sys.executable, str(ROOT / "scripts" / "release_compare.py"), "--record", arguments.record,
+                   "--release", release, "--def", str(source / layout / "final.def"),
+                   "--gds", str(source / layout / "paut_chip.gds")]
+        result = subprocess.run(command)
+        failed += result.returncode != 0
+
+    # Measure the release's power where asked
+    if arguments.power:
+        if arguments.release not in POWER:
+            print(f"release rebuild: ERROR: no power check is set up for release {arguments.release}")
+            return 2
+        steps = POWER[arguments.release]
+        goals = [step for step in steps if "=" not in step]
+        settings = [step for step in steps if "=" in step]
+        for goal in goals:
+            if not run(environment_make + [goal] + settings, folder / f"{goal}.log", source):
+                failed += 1
+                break
+
+    minutes = (time.time() - started) / 60
+    print(f"release rebuild: release {arguments.release} at {commit}: {len(layouts)} layouts compared, "
+          f"{failed} failed, {minutes:.1f} min")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,116 +1,0 @@
-# Mridangam-PAUT spare flop trial: settings that both clock ways share
-
-# kit views as the layout was made with them
-[platform]
-lef = [
-  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
-  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
-  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
-]
-
-# board drivers
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_8"
-
-# The board's 10 pF lies above the output pads' Liberty limits, though inside their tables' range.
-[[timing.macro_pin]]
-name = ["u_pad_out_*/pad", "u_pad_mux_sel_*/pad", "u_pad_rx_active/pad", "u_pad_tdo/pad"]
-reason = "the specification's 10 pF board load exceeds the pad's Liberty max_capacitance; the pad's tables reach 30 pF"
-
-# Cell Liberty by corner: the kit's own files, which the flow reads, in place of the older revision (0.1.3) that the
-# command reads by default; the kit's revision 0.1.4 gives each input pin a capacitance range. Pad Liberty beside it.
-[[corner]]
-name = "slow_1p08V_125C"
-lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/paut_chip.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/paut_chip.shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/paut_chip.capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/paut_chip.mbist.sdc"]
-
-# SRAMs
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-# The timer weighs an SRAM's access energy by the product of its enables' probabilities, as though they were
-# independent, and so gives about half of each access. The power check counts the accesses one by one. Each macro
-# here gets the difference, averaged over its instances, in the workload at the typical corner (make signoff at
-# 0ce22fb: 11.645, 2.618 and 1.455 mW over the four delay, four line and three 1P memories), so that the static drop
-# is judged at the counted power.
-[power]
-workload = "test=workload,case=workload"
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 2.911
-macro_mw.RM_IHPSG13_2P_256x16_c2_bm_bist = 0.654
-macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.485
-
-# scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "the scan flops and chains are put in by the layout flow; functional mode holds scan_en and test_mode low"
-
-# The white-box bench: the testbench with its checks inside the chip, which bind to the kit's clock gate cells and SRAM
-# models. It runs the idle stream, the windows whose root gates must close, the drain whose trackers must keep the
-# window's registers, scan mode and the stuck-bit memory tests.
-[[extra_bench]]
-top = "paut_tb"
-files = ["$source/tb/gate_monitor.sv", "$source/tb/sram_fault.sv", "$source/tb/paut_tb.sv"]
-inc = ["$source/tb"]
-defines = ["WHITE_BOX"]
-plusargs = [
-  "+test=idle +case=idle",
-  "+test=workload +case=workload",
-  "+test=laws +case=laws",
-  "+test=drain +case=drain",
-  "+test=jtag_mbist",
-  "+test=test_mode",
-  "+test=mbist_faults",
-]
-
-# No cell is added, moved, removed or resized: the trial changes wires alone
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
