@@ -15,7 +15,8 @@ made as an ECO on release 1.0's routed database. The review of release 1.3's pla
 reading's S1 to S6. F1 and F2 are findings on release 1.2 that release 1.3 closes. M1 to M5 came from a review of the plan for
 release 1.4, the first metal-only revision on release 1.3's base layers, and G1 to G5 are findings on release 1.3
 that release 1.4 closes. The table gives the fix that the specification and the RTL carry, and the test or
-run that covers it. Bench runs are named by their ``+test`` plusarg.
+run that covers it. Bench runs are named by their ``+test`` plusarg. The rows of releases 1.2 to 1.4 name files and
+make targets as they stand at those releases' commits, where ``make release-rebuild-N`` builds them.
 
 .. list-table::
    :header-rows: 1

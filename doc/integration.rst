@@ -5,6 +5,12 @@ These notes are for you if you place Mridangam-PAUT on a board or in a package. 
 are in :doc:`interface`, and the pad order, positions, directions, drive strengths and supplies in :doc:`pinout`,
 which is also given as ``doc/pinout.csv``.
 
+These notes describe release 1.4 (commit fc0d70b), the latest release. Its layout and views are built at that
+commit: ``make release-rebuild-1.4`` checks it out into ``build/releases/1.4/src`` and builds its layout there, and
+the make targets that these notes name for releases 1.2 to 1.4 (``metal-*``, ``spares-*``, ``eco-*``) are run in that
+folder. The sources on main are the groundwork of release 2.0, a derivative that is not yet a release
+(:doc:`derivative`).
+
 Supplies and pads
 -----------------
 
@@ -264,7 +270,9 @@ that they joined or drive. Release 1.4 uses one ``nand2_1``, ``spare_3_nand2_1_3
 Making a metal fix
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.4 made the first metal-only change, and the next fix goes through the same stages (``eco/metal.mk``):
+Release 1.4 made the first metal-only change, and the next fix goes through the same stages (``eco/metal.mk`` at
+release 1.4's commit). Start the fix on a branch at fc0d70b, since main holds the derivative's sources and no
+longer the ECO stages:
 
 1. Write the RTL change as a patch on the copy that release 1.4 builds (``build/metal/src``), and raise IDCODE's
    version field by one in the TAP, the testbench and the netlist bench. ``make metal-synth`` synthesizes the copy
@@ -281,8 +289,8 @@ Release 1.4 made the first metal-only change, and the next fix goes through the 
    sign-off configuration's ``[frozen]`` start at its final DEF. Set the ``nets_rerouted`` goal to the count of
    changed nets (``m_1_changed.txt``).
 5. ``scripts/run_signoff.sh`` names release 1.4's build in its list of the own checks' inputs and its steps. Point
-   them at the fix's build, and add release 1.4's comparison with its record (``make release-compare-1.4``) to the
-   rebuilt releases. ``make signoff`` then runs the sign-off command, the base-layer XOR, the spare list with its
+   them at the fix's build, and add release 1.4's comparison with its record (``make release-compare-1.4`` at that
+   commit) to the rebuilt releases. ``make signoff`` then runs the sign-off command, the base-layer XOR, the spare list with its
    reach, and the own checks on the new layout.
 
 A fix that needs a register can use a spare flop only if it can be clocked in metal. The trial in
