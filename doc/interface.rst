@@ -457,7 +457,8 @@ The JTAG TAP starts the memory test (MBIST) of the 11 SRAMs and reads its result
    * - 0x1
      - IDCODE
      - 32
-     - Reads 0x30C2A001 (release 1.2 and 1.3: 0x20C2A001, release 1.0: 0x10C2A001). Selected after a TAP reset
+     - Reads 0x10C2B001 (release 1.4: 0x30C2A001, releases 1.2 and 1.3: 0x20C2A001, release 1.0: 0x10C2A001).
+       Selected after a TAP reset
    * - 0x8
      - MBIST_CTRL
      - 12
@@ -476,10 +477,13 @@ The JTAG TAP starts the memory test (MBIST) of the 11 SRAMs and reads its result
      - 1
      - Bypass. Every other code also selects BYPASS
 
-IDCODE's bits 27 to 0 hold the part number 0x0C2A, the manufacturer field 0x000 and bit 0 high. Bits 31 to 28 hold
-the version, which tells apart parts that a tester or the instrument's software must treat differently: 1 for
-release 1.0, 2 for releases 1.2 and 1.3, which share their function, and 3 for release 1.4, the first revision made
-in metal alone on release 1.3's base layers. Each later metal revision raises the version by one.
+IDCODE's bits 27 to 0 hold the part number, the manufacturer field 0x000 and bit 0 high. The part number is 0x0C2A
+for releases 1.0 to 1.4 and 0x0C2B for release 2.0, the derivative with other memories and new base layers
+(:doc:`derivative`). The RTL reads 0x10C2B001 from the start of release 2.0's work, before its delay lanes change.
+Bits 31 to 28 hold the version, which tells apart parts that a tester or the instrument's software must treat
+differently: 1 for release 1.0, 2 for releases 1.2 and 1.3, which share their function, and 3 for release 1.4, the
+first revision made in metal alone on release 1.3's base layers. Each later metal revision raises the version by
+one. Release 2.0 starts its part number at version 1.
 
 SRAM select and fail bits are in this order: 0 to 3 the delay memories D0 to D3, 4 to 7 the line memories L0 to L3,
 8 the element-law memory C0, 9 the line-law memory C1, 10 the output buffer O0.
@@ -490,7 +494,8 @@ the request is high. A run first waits until the core is idle: no window open, n
 no frame in the datapath, the output buffer empty and the output link idle. From the cycle in which the core is found
 idle, triggers are refused and packets dropped until the run has ended. The run tests each selected SRAM with a March
 C- algorithm (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0), one pass for each macro type at that type's
-own depth and width. The functional enables of every SRAM are low in the cycle before and the cycle after its BIST
+own depth and width (release 2.0's passes, with its two-port 256x32 delay memories, are listed in
+:doc:`derivative`). The functional enables of every SRAM are low in the cycle before and the cycle after its BIST
 enable changes. After the run the output buffer is empty, the focal laws are invalid, and triggers are refused until a
 law packet is committed. done and fail hold until the next run starts, or until ``rst_n`` resets the core domain,
 which holds the controller.
@@ -502,7 +507,9 @@ Configuration read-back
 -----------------------
 
 From release 1.2 the eight configuration registers can be read through the TAP with the CONFIG_READ instruction.
-Each scan of its data register asks for one register and returns the answer to the scan before it.
+Each scan of its data register asks for one register and returns the answer to the scan before it. Releases 1.2,
+1.3 and 1.4 carry the read-back that release 1.2 added to release 1.0's layout, and release 2.0 has it in its RTL
+from the start. Release 1.0 has none.
 
 .. list-table:: CONFIG_READ data register (34 bits, bit 0 is shifted out first)
    :header-rows: 1
