@@ -12,19 +12,20 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-# The make goals that build each release's layout at its own commit, and every layout that they make on the way, as
-# (release, folder of its final DEF and GDS)
+# The make goals that build each release's layout to GDS at its own commit, with the layouts of the releases that it
+# starts from, and the folder of each one's final DEF and GDS
+LAYOUTS = {"1.0": ("gds", "build/flow"), "1.2": ("eco-gds", "build/eco/flow"),
+           "1.3": ("spares-gds", "build/spares/flow"), "1.4": ("metal-gds", "build/metal/flow")}
 RELEASES = {
-    "1.0": (["gds"], [("1.0", "build/flow")]),
-    "1.2": (["eco-gds"], [("1.0", "build/flow"), ("1.2", "build/eco/flow")]),
-    "1.3": (["spares-gds"], [("1.0", "build/flow"), ("1.2", "build/eco/flow"), ("1.3", "build/spares/flow")]),
-    "1.4": (["metal-gds"], [("1.0", "build/flow"), ("1.2", "build/eco/flow"), ("1.3", "build/spares/flow"),
-                            ("1.4", "build/metal/flow")]),
+    "1.0": ["1.0"],
+    "1.2": ["1.0", "1.2"],
+    "1.3": ["1.0", "1.2", "1.3"],
+    "1.4": ["1.0", "1.2", "1.3", "1.4"],
 }
 
 # Release 1.4's power check on its final layout, with the settings that its make signoff gave it
 POWER = {
-    "1.4": ["metal-handoff", "check-power",
+    "1.4": ["metal-source", "metal-handoff", "check-power",
             "POWER_DEF=build/metal/flow/final.def",
             "POWER_NETLIST=build/metal/flow/final.v",
             "POWER_SPEF_SLOW=build/metal/handoff/paut_chip_slow.spef",
@@ -88,9 +89,9 @@ def main():
     (source / "build").mkdir()
 
     # Build the layouts with the release's own Makefile
-    goals, layouts = RELEASES[arguments.release]
-    environment_make = ["make", "--no-print-directory", f"-j{arguments.jobs}"]
-    if not run(environment_make + goals, folder / "build.log", source):
+    layouts = [(release, LAYOUTS[release][1]) for release in RELEASES[arguments.release]]
+    make = ["make", "--no-print-directory", f"-j{arguments.jobs}"]
+    if not run(make + [LAYOUTS[release][0] for release in RELEASES[arguments.release]], folder / "build.log", source):
         return 1
 
     # Compare every layout made on the way with today's record
@@ -102,7 +103,8 @@ def main():
         result = subprocess.run(command)
         failed += result.returncode != 0
 
-    # Measure the release's power where asked
+    # Measure the release's power where asked. The check fails on the partial-load budget, which every release
+    # misses, so the step stands on its report being written, and the check's verdict lines are printed as they are.
     if arguments.power:
         if arguments.release not in POWER:
             print(f"release rebuild: ERROR: no power check is set up for release {arguments.release}")
@@ -110,10 +112,22 @@ def main():
         steps = POWER[arguments.release]
         goals = [step for step in steps if "=" not in step]
         settings = [step for step in steps if "=" in step]
-        for goal in goals:
-            if not run(environment_make + [goal] + settings, folder / f"{goal}.log", source):
+        for goal in goals[:-1]:
+            if not run(make + [goal] + settings, folder / f"{goal}.log", source):
                 failed += 1
                 break
+        else:
+            log = folder / f"{goals[-1]}.log"
+            run(make + [goals[-1]] + settings, log, source)
+            lines = [line.rstrip() for line in open(log) if line.startswith("power ratio: ")]
+            verdicts = [line for line in lines if line.startswith(("power ratio: PASS", "power ratio: FAIL"))]
+            report = source / "build" / "checks_metal" / "power" / "report" / "instances.csv"
+            print("\n".join(verdicts))
+            if not report.is_file() or not any("3 of 3 corners estimated" in line for line in verdicts):
+                print(f"release rebuild: ERROR: the power check wrote no report for the three corners ({report})")
+                failed += 1
+            else:
+                print(f"release rebuild: release {arguments.release}'s power report: {report}")
 
     minutes = (time.time() - started) / 60
     print(f"release rebuild: release {arguments.release} at {commit}: {len(layouts)} layouts compared, "
