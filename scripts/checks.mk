@@ -74,6 +74,7 @@ CHECKS = check-gated-flops check-scan-shift check-reset-x check-mbist check-powe
 	check-verilator-benches
 
 .PHONY: checks check-gated-flops check-scan-table check-power check-clock-tree check-verilator-benches supply-step \
+	link-clock \
 	check-sram-energy power-units power-estimate
 
 # Run every check and count the results
@@ -182,6 +183,22 @@ check-clock-tree:
 	CLOCK_MAX_INSERTION=$(CHECK_CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CHECK_CLOCK_MAX_SKEW) \
 	CLOCK_MAX_FANOUT=$(CHECK_CLOCK_MAX_FANOUT) CLOCK_REPORT_SINKS="$(CHECK_CLOCK_REPORT_SINKS)" \
 	CLOCK_APART_SINKS="$(CHECK_CLOCK_APART_SINKS)" $(OPENROAD) -no_init -exit scripts/clock_tree.tcl
+
+# Measure the link clock at the link port registers against their own mean and the mean of every link_clk sink, on
+# release 1.4's final layout and hand-off views at the slow corner unless pointed elsewhere
+LINK_CLOCK_DEF ?= $(BUILD_DIR)/metal/flow/final.def
+LINK_CLOCK_SPEF ?= $(BUILD_DIR)/metal/handoff/paut_chip_slow.spef
+LINK_CLOCK_SDC ?= $(BUILD_DIR)/metal/handoff/paut_chip.func.sdc
+LINK_CLOCK_LIBERTY ?= $(CHECKS_SLOW_LIBERTY)
+LINK_CLOCK_WINDOW ?= 0.3
+LINK_CLOCK_THREADS ?= 4
+
+link-clock:
+	@mkdir -p $(CHECKS_BUILD)/link_clock
+	LINK_CLOCK=link_clk LINK_WINDOW=$(LINK_CLOCK_WINDOW) LINK_LEFS="$(CHECKS_LEFS)" LINK_LIBERTY="$(LINK_CLOCK_LIBERTY)" \
+	LINK_DEF=$(LINK_CLOCK_DEF) LINK_SPEF=$(LINK_CLOCK_SPEF) LINK_SDC=$(LINK_CLOCK_SDC) \
+	LINK_RISE='$(LINK_CAPTURE_RISE)' LINK_FALL='$(LINK_CAPTURE_FALL)' LINK_TABLE=$(CHECKS_BUILD)/link_clock/port_registers.csv \
+	$(OPENROAD) -threads $(LINK_CLOCK_THREADS) -no_init -exit scripts/link_clock.tcl
 
 # Cell models for Verilator, from the kit's Liberty. The clock gate cell has no function that the reader takes, so
 # its model is the bench's own.
