@@ -74,7 +74,7 @@ CHECKS = check-gated-flops check-scan-shift check-reset-x check-mbist check-powe
 	check-verilator-benches
 
 .PHONY: checks check-gated-flops check-scan-table check-power check-clock-tree check-verilator-benches supply-step \
-	link-clock \
+	link-clock derivative-floorplan crossbar-wire \
 	check-sram-energy power-units power-estimate
 
 # Run every check and count the results
@@ -199,6 +199,27 @@ link-clock:
 	LINK_DEF=$(LINK_CLOCK_DEF) LINK_SPEF=$(LINK_CLOCK_SPEF) LINK_SDC=$(LINK_CLOCK_SDC) \
 	LINK_RISE='$(LINK_CAPTURE_RISE)' LINK_FALL='$(LINK_CAPTURE_FALL)' LINK_TABLE=$(CHECKS_BUILD)/link_clock/port_registers.csv \
 	$(OPENROAD) -threads $(LINK_CLOCK_THREADS) -no_init -exit scripts/link_clock.tcl
+
+# Size release 2.0's core from release 1.4's synthesis, place its SRAMs and check the plan's figures
+DERIVATIVE_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+DERIVATIVE_SYNTHESIS ?= $(BUILD_DIR)/metal/flow/reports/synth_cells.txt
+DERIVATIVE_NETLIST ?= $(BUILD_DIR)/metal/flow/final.v
+
+derivative-floorplan:
+	$(PYTHON) scripts/derivative_floorplan.py $(foreach macro,$(DERIVATIVE_MACROS),--lef $(CHECKS_KIT)/sg13g2_sram/lef/$(macro).lef) \
+	  --synthesis $(DERIVATIVE_SYNTHESIS) --netlist $(DERIVATIVE_NETLIST) $(addprefix --liberty ,$(CHECKS_TYPICAL_LIBERTY)) \
+	  --release-floorplan $(FLOW_BUILD)/2_1_macros.json $(FLOW_BUILD)/2_1_macros.tcl $(DERIVATIVE_FLOORPLAN_OPTIONS)
+
+# Sum the half-perimeter of the frame's nets into the crossbar and of the crossbar's nets to the lanes on a placement,
+# against the estimate of release 2.0's floorplan
+CROSSBAR_DEF ?= $(FLOW_BUILD)/3_4_detail_place.def
+CROSSBAR_LIMIT ?= 103
+CROSSBAR_GROUPS = {frame into the crossbar} u_core.u_link_rx.u_assembler.* {samples to the lanes} u_core.u_xbar.g_lane* \
+	{lane control} u_core.u_xbar.lane_*
+
+crossbar-wire:
+	CROSSBAR_LEFS="$(CHECKS_LEFS)" CROSSBAR_DEF=$(CROSSBAR_DEF) CROSSBAR_LIMIT=$(CROSSBAR_LIMIT) \
+	CROSSBAR_GROUPS='$(CROSSBAR_GROUPS)' $(OPENROAD) -threads 4 -no_init -exit scripts/crossbar_wire.tcl
 
 # Cell models for Verilator, from the kit's Liberty. The clock gate cell has no function that the reader takes, so
 # its model is the bench's own.
