@@ -185,10 +185,12 @@ check-clock-tree:
 	CLOCK_APART_SINKS="$(CHECK_CLOCK_APART_SINKS)" $(OPENROAD) -no_init -exit scripts/clock_tree.tcl
 
 # Measure the link clock at the link port registers against their own mean and the mean of every link_clk sink, on
-# release 1.4's final layout and hand-off views at the slow corner unless pointed elsewhere
-LINK_CLOCK_DEF ?= $(BUILD_DIR)/metal/flow/final.def
-LINK_CLOCK_SPEF ?= $(BUILD_DIR)/metal/handoff/paut_chip_slow.spef
-LINK_CLOCK_SDC ?= $(BUILD_DIR)/metal/handoff/paut_chip.func.sdc
+# release 1.4's final layout and hand-off views at the slow corner, as make release-rebuild-1.4 RELEASE_POWER=1
+# leaves them, unless pointed elsewhere
+RELEASE_1_4_BUILD ?= $(BUILD_DIR)/releases/1.4/src/build
+LINK_CLOCK_DEF ?= $(RELEASE_1_4_BUILD)/metal/flow/final.def
+LINK_CLOCK_SPEF ?= $(RELEASE_1_4_BUILD)/metal/handoff/paut_chip_slow.spef
+LINK_CLOCK_SDC ?= $(RELEASE_1_4_BUILD)/metal/handoff/paut_chip.func.sdc
 LINK_CLOCK_LIBERTY ?= $(CHECKS_SLOW_LIBERTY)
 LINK_CLOCK_WINDOW ?= 0.3
 LINK_CLOCK_THREADS ?= 4
@@ -200,10 +202,11 @@ link-clock:
 	LINK_RISE='$(LINK_CAPTURE_RISE)' LINK_FALL='$(LINK_CAPTURE_FALL)' LINK_TABLE=$(CHECKS_BUILD)/link_clock/port_registers.csv \
 	$(OPENROAD) -threads $(LINK_CLOCK_THREADS) -no_init -exit scripts/link_clock.tcl
 
-# Size release 2.0's core from release 1.4's synthesis, place its SRAMs and check the plan's figures
+# Size release 2.0's core from the baseline's synthesis, which has release 1.4's function, place its SRAMs and check
+# the plan's figures
 DERIVATIVE_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-DERIVATIVE_SYNTHESIS ?= $(BUILD_DIR)/metal/flow/reports/synth_cells.txt
-DERIVATIVE_NETLIST ?= $(BUILD_DIR)/metal/flow/final.v
+DERIVATIVE_SYNTHESIS ?= $(FLOW_BUILD)/reports/synth_cells.txt
+DERIVATIVE_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 
 derivative-floorplan:
 	$(PYTHON) scripts/derivative_floorplan.py $(foreach macro,$(DERIVATIVE_MACROS),--lef $(CHECKS_KIT)/sg13g2_sram/lef/$(macro).lef) \
