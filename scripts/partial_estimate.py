@@ -29,24 +29,34 @@ UNMASKED_LAST = 6
 
 # Each saving is a share of the power that today's instances draw, and each share comes from a count (frames, link
 # beats, SRAM accesses, register loads) that is printed beside it. Nothing is simulated with the changes made.
+def buffer_sources(design):
+    """Each buffer and inverter's source instance."""
+    source = {}
+    for name, instance in design.netlist.instances.items():
+        cell = design.cells.get(instance.master)
+        if cell is None or cell.flop_clock or cell.latch or cell.gate_out_pin:
+            continue
+        paths = design.passes(instance.master)
+        if paths is None or len(paths) != 1:
+            continue
+        net = design.pin_net(instance, paths[0][0])
+        if net is not None:
+            source[name] = design.source(net)[1]
+    return source
+
+
+class EstimateError(Exception):
+    """An input that the estimate refuses."""
+
+
 class Table:
     """Instance power of one corner by run, with each buffer and inverter's source instance."""
 
-    def __init__(self, power, units, design, root):
+    def __init__(self, power, units, root, source):
         self.power = power
         self.units = units
         self.root = root
-        self.source = {}
-        for name, instance in design.netlist.instances.items():
-            cell = design.cells.get(instance.master)
-            if cell is None or cell.flop_clock or cell.latch or cell.gate_out_pin:
-                continue
-            paths = design.passes(instance.master)
-            if paths is None or len(paths) != 1:
-                continue
-            net = design.pin_net(instance, paths[0][0])
-            if net is not None:
-                self.source[name] = design.source(net)[1]
+        self.source = source
 
     def select(self, own, via=None):
         """Instances whose name matches own, with the buffers and inverters whose source matches via (default own),
@@ -78,16 +88,17 @@ class Change:
         self.name = name
         self.rows = []
 
-    def add(self, what, partial, full, basis):
-        """A saving (negative) or cost (positive) in mW: partial and full are (low, central, high) or numbers."""
+    def add(self, what, partial, full, basis, idle=0.0):
+        """A saving (negative) or cost (positive) in mW in each run: (highest, central, lowest) power, or a number."""
         def spread(value):
             return value if isinstance(value, tuple) else (value, value, value)
-        self.rows.append((what, spread(partial), spread(full), basis))
+        self.rows.append((what, {"idle": spread(idle), "partial": spread(partial), "full": spread(full)}, basis))
+
+    def sum(self, run):
+        return tuple(sum(row[1][run][index] for row in self.rows) for index in range(3))
 
     def sums(self):
-        partial = tuple(sum(row[1][index] for row in self.rows) for index in range(3))
-        full = tuple(sum(row[2][index] for row in self.rows) for index in range(3))
-        return partial, full
+        return self.sum("partial"), self.sum("full")
 
 
 def run_case(path):
@@ -116,14 +127,14 @@ def run_case(path):
     return shots, beats
 
 
-def delay_accesses(shots):
+def delay_accesses(shots, slots=None):
     """SRAM reads and writes of the delay lanes, now and with words of two new samples. Now: each enabled element
     writes one word per frame and reads one per frame from the frame at which its delay is reached. Then: a word
     (x[2m], x[2m+1]) is written once x[2m+1] has come, and each frame needs x[n-1] and x[n], n = frame - delay, with
     x[-1] taken as zero. A word is read unless it is the one that the element holds from its last read. With a delay
     of 1 and n even, x[n] still sits in the write holding register, so it is taken from there and the word is read
     in the next frame, one slot after it is written. Reads are also counted per lane and slot, against the four
-    cycles that port B has in a slot."""
+    cycles that port B has in a slot, and each shot's reads by lane and frame are appended to slots if it is given."""
     counts = collections.Counter()
     for settings, _, memory in shots:
         frames, zone_frames = settings.window_frames, settings.zone_frames
@@ -140,6 +151,8 @@ def delay_accesses(shots):
                     continue
                 counts["reads now"] += 1
                 n = frame - delay
+                if n == 0:
+                    counts["pairs that reach before the window"] += 1
                 needed = set()
                 if n >= 1:
                     needed.add((n - 1) // 2)
@@ -154,9 +167,22 @@ def delay_accesses(shots):
                     counts["frames with two reads"] += 1
                 if needed:
                     held = max(needed)
+        if slots is not None:
+            slots.append(slot_reads)
         counts["slots over four reads"] += sum(1 for number in slot_reads.values() if number > 4)
         counts["most reads in a slot"] = max([counts["most reads in a slot"]] + list(slot_reads.values()))
     return counts
+
+
+def check_replay(simulated, accesses):
+    """Hold the delay lanes' reads and writes of each run's replay to those counted in its VCD."""
+    for run, counts in simulated.items():
+        counted = {kind: sum(number for (instance, access), number in accesses[run].items()
+                             if instance.startswith("u_core.u_delay") and access == kind)
+                   for kind in ("read", "write")}
+        if (counts["reads now"], counts["writes now"]) != (counted["read"], counted["write"]):
+            raise EstimateError(f"{run}: the replay gives {counts['reads now']} reads and {counts['writes now']} "
+                                f"writes, the VCD {counted['read']} and {counted['write']}")
 
 
 # Causes of each unit's excess over its needed share, with the share of its own full-load power that each cause
@@ -252,62 +278,14 @@ def excess_by_cause(table, power, units, root, accesses, cases):
               f"how the work is spread over the causes, against the unit's single share")
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Estimate the partial-load power plan in both loads")
-    parser.add_argument("netlist", help="Verilog netlist of the measured layout")
-    parser.add_argument("--report", required=True, help="folder of the power check's reports")
-    parser.add_argument("--liberty", action="append", required=True, help="Liberty of every cell, one corner")
-    parser.add_argument("--corner", default="slow")
-    parser.add_argument("--clock-pad", default="u_pad_clk")
-    parser.add_argument("--scope", default="paut_tb/dut")
-    parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"))
-    parser.add_argument("--limit", type=float, default=44.5, help="ratio that the plan must reach, percent")
-    args = parser.parse_args()
+def running_lanes(shots):
+    """Lanes with an enabled element in the first window of a case."""
+    return {element // 4 for element in range(16) if shots[0][0].element_enabled(element)}
 
-    report = pathlib.Path(args.report)
-    try:
-        print("partial estimate: reading the instance powers", flush=True)
-        power, units = partial_units.read_instances(report / "instances.csv", args.corner)
-        cells = gate_netlist.read_liberty(args.liberty)
-        design = gate_netlist.Design(gate_netlist.read_verilog(args.netlist), cells)
-        pad = design.netlist.instances.get(args.clock_pad)
-        if pad is None:
-            raise gate_netlist.Unreadable(f"no clock pad {args.clock_pad}")
-        root = partial_units.clock_root(design, design.pin_net(pad, "p2c"))
-        table = Table(power, units, design, root)
 
-        print("partial estimate: counting SRAM accesses in partial.vcd and full.vcd", flush=True)
-        tables = macro_energy.read_tables(args.liberty)
-        memories = {name: instance.master for name, instance in design.netlist.instances.items()
-                    if instance.master in tables}
-        with concurrent.futures.ProcessPoolExecutor(max_workers=2) as pool:
-            futures = {run: pool.submit(macro_energy.count_events, str(report / f"{run}.vcd"), args.scope,
-                                        memories, tables) for run in ("partial", "full")}
-            events = {run: future.result() for run, future in futures.items()}
-        span = {run: events[run][1] for run in events}
-        accesses = {run: partial_units.count_accesses(events[run][0], memories, tables) for run in events}
-
-        print("partial estimate: replaying the partial and workload cases in the reference model", flush=True)
-        cases = {"partial": run_case(pathlib.Path(args.cases) / "partial" / "commands.hex"),
-                 "full": run_case(pathlib.Path(args.cases) / "workload" / "commands.hex")}
-    except (gate_netlist.Unreadable, OSError, model.CaseError) as error:
-        print(f"partial estimate: ERROR: {error}")
-        return 2
-
-    base = {run: sum(power[run].values()) for run in ("partial", "full")}
-    print(f"partial estimate: {args.corner} corner, core cells and SRAMs: partial {base['partial']:.3f} mW, "
-          f"full {base['full']:.3f} mW, {100 * base['partial'] / base['full']:.2f}%")
-    for run in ("partial", "full"):
-        shots, beats = cases[run]
-        print(f"partial estimate: {run}: {span[run] / 1e6:.3f} us, {len(shots)} windows of "
-              f"{', '.join(str(shot[0].window_frames) for shot in shots)} frames, {beats['frame']} frames and "
-              f"{beats['start'] + beats['other'] - 2 * beats['frame']} packet beats on the link")
-
-    excess_by_cause(table, power, units, root, accesses, cases)
-
-    changes = []
-
-    # Change 1: one clock gate per 10-bit channel field in the link FIFO entries, the frame assembler and the crossbar
+def field_gates(table, cases, span, runs):
+    """Change 1: one clock gate per 10-bit channel field in the link FIFO entries, the frame assembler and the
+    crossbar. The savings are the partial load's, and the new gates cost something in every run."""
     shots, beats = cases["partial"]
     frames = beats["frame"]
     window_frames = sum(shot[0].window_frames for shot in shots)
@@ -317,8 +295,7 @@ def main():
     for _, start, _ in shots:
         channels = {(start + element) % 16 for element in range(16) if shots[0][0].element_enabled(element)}
         if len(channels) != 8 or any(((channel + 8) % 16 in channels) for channel in channels):
-            print("partial estimate: ERROR: the partial case does not enable one channel of each pair (j, j + 8)")
-            return 2
+            raise EstimateError("the partial case does not enable one channel of each pair (j, j + 8)")
     fields = 0.5
     change = Change("Channel-field clock gates (P4)")
     fifo = table.select(r"u_link_rx\.u_fifo\.g_entry\[\d+\]\.data_q",
@@ -359,8 +336,8 @@ def main():
     # another is clocked only while its parent is open, so 8 gates in each FIFO entry cost one entry gate, and a
     # gate under a frame gate costs the parent's power times its share of clocked cycles.
     entry_gates = table.select(r"u_link_rx\.u_fifo\.g_entry\[\d+\]\.u_gate\.u_cell", r"(?!)")
-    gate_cost = {run: table.total(run, entry_gates) for run in ("partial", "full")}
-    for run in ("partial", "full"):
+    gate_cost = {run: table.total(run, entry_gates) for run in runs}
+    for run in runs:
         shots_run, beats_run = cases[run]
         frames_run = beats_run["frame"]
         packets_run = beats_run["start"] + beats_run["other"] - 2 * frames_run
@@ -372,33 +349,36 @@ def main():
             parent = table.select(pattern, r"(?!)")
             gate_cost[run] += count * table.total(run, parent) * loads / cycles_run
     synchronizer = table.select(r"u_link_rx\.u_fifo\.g_pointer_sync\[\d+\]\.u_read_sync\.(meta_q|sync_q)", r"(?!)")
-    for run in ("partial", "full"):
+    for run in runs:
         gate_cost[run] += 2 * table.mean(run, synchronizer)
     change.add("104 new clock gates and the mask enable's synchronizer", gate_cost["partial"], gate_cost["full"],
                "a gate under another costs its parent's power times its share of clocked cycles; two link-side "
-               "synchronizer flops at the mean of the FIFO's")
-    changes.append(change)
+               "synchronizer flops at the mean of the FIFO's", idle=gate_cost.get("idle", 0.0))
+    return change
 
-    # Change 2: each unit's excess over its share, at its cause
+
+def excess_at_cause(table, shots, runs):
+    """Change 2: each unit's excess over its share removed at its cause. The savings are taken above idle power, so
+    the gating cells on the law bus are the only cost outside the partial load."""
     change = Change("Excess over the share, at its cause")
-    on_lanes = {element // 4 for element in range(16) if shots[0][0].element_enabled(element)}
-    off_lanes = sorted(set(range(4)) - on_lanes)
+    off_lanes = sorted(set(range(4)) - running_lanes(shots))
     off_lines = sorted(set(range(4)) - set(shots[0][0].lines()))
     lanes = table.select(r"u_delay\.g_lane\[(" + "|".join(map(str, off_lanes)) + r")\]\.u_lane\.g_bank", r"(?!)")
     lines = table.select(r"u_line\.g_line\[(" + "|".join(map(str, off_lines)) + r")\]\.g_built\.u_mac\.g_bank",
                          r"(?!)")
     law_bus = table.select(r"(?!)", r"^_")
-    law_bus = {name for name in law_bus if units.get(name) == "u_core.u_law"}
+    law_bus = {name for name in law_bus if table.units.get(name) == "u_core.u_law"}
     for what, names, bits in (("law registers of lanes without an enabled element", lanes, 22 * 4),
                               ("law registers of disabled lines", lines, 20 * 4)):
         saving = table.total("partial", names) - table.total("idle", names)
-        cost = {run: bits * table.mean(run, law_bus) for run in ("partial", "full")}
+        cost = {run: bits * table.mean(run, law_bus) for run in runs}
+        idle = (cost["idle"], cost["idle"] / 2, 0.0) if "idle" in cost else 0.0
         change.add(f"{what}: hold the law bus still there ({len(names)} flops)",
                    (-saving + cost["partial"], -saving + cost["partial"] / 2, -saving),
                    (cost["full"], cost["full"] / 2, 0.0),
                    f"{saving:.3f} mW above their idle power, the law bus toggling their data inputs; {bits} gating "
                    f"cells at the "
-                   f"mean power of the law memory's buffers ({table.mean('full', law_bus) * 1000:.2f} uW)")
+                   f"mean power of the law memory's buffers ({table.mean('full', law_bus) * 1000:.2f} uW)", idle=idle)
     strobe = table.select(r"(?!)", r"u_line\.line_valid_q")
     strobe_saving = table.total("partial", strobe) - table.total("idle", strobe)
     change.add("line strobe to the trackers of disabled lines", -0.75 * strobe_saving, 0.0,
@@ -409,7 +389,74 @@ def main():
     residue_saving = table.total("partial", residue) - table.total("idle", residue)
     change.add("registers of stopped lanes that still load", -residue_saving, 0.0,
                f"{residue_saving:.3f} mW above idle in lanes {', '.join(map(str, off_lanes))}")
-    changes.append(change)
+    return change
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Estimate the partial-load power plan in both loads")
+    parser.add_argument("netlist", help="Verilog netlist of the measured layout")
+    parser.add_argument("--report", required=True, help="folder of the power check's reports")
+    parser.add_argument("--liberty", action="append", required=True, help="Liberty of every cell, one corner")
+    parser.add_argument("--corner", default="slow")
+    parser.add_argument("--clock-pad", default="u_pad_clk")
+    parser.add_argument("--scope", default="paut_tb/dut")
+    parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--limit", type=float, default=44.5, help="ratio that the plan must reach, percent")
+    args = parser.parse_args()
+
+    report = pathlib.Path(args.report)
+    try:
+        print("partial estimate: reading the instance powers", flush=True)
+        power, units = partial_units.read_instances(report / "instances.csv", args.corner)
+        cells = gate_netlist.read_liberty(args.liberty)
+        design = gate_netlist.Design(gate_netlist.read_verilog(args.netlist), cells)
+        pad = design.netlist.instances.get(args.clock_pad)
+        if pad is None:
+            raise gate_netlist.Unreadable(f"no clock pad {args.clock_pad}")
+        root = partial_units.clock_root(design, design.pin_net(pad, "p2c"))
+        table = Table(power, units, root, buffer_sources(design))
+
+        print("partial estimate: counting SRAM accesses in partial.vcd and full.vcd", flush=True)
+        tables = macro_energy.read_tables(args.liberty)
+        memories = {name: instance.master for name, instance in design.netlist.instances.items()
+                    if instance.master in tables}
+        with concurrent.futures.ProcessPoolExecutor(max_workers=2) as pool:
+            futures = {run: pool.submit(macro_energy.count_events, str(report / f"{run}.vcd"), args.scope,
+                                        memories, tables) for run in ("partial", "full")}
+            events = {run: future.result() for run, future in futures.items()}
+        span = {run: events[run][1] for run in events}
+        accesses = {run: partial_units.count_accesses(events[run][0], memories, tables) for run in events}
+
+        print("partial estimate: replaying the partial and workload cases in the reference model", flush=True)
+        cases = {"partial": run_case(pathlib.Path(args.cases) / "partial" / "commands.hex"),
+                 "full": run_case(pathlib.Path(args.cases) / "workload" / "commands.hex")}
+    except (gate_netlist.Unreadable, OSError, model.CaseError) as error:
+        print(f"partial estimate: ERROR: {error}")
+        return 2
+
+    base = {run: sum(power[run].values()) for run in ("partial", "full")}
+    print(f"partial estimate: {args.corner} corner, core cells and SRAMs: partial {base['partial']:.3f} mW, "
+          f"full {base['full']:.3f} mW, {100 * base['partial'] / base['full']:.2f}%")
+    for run in ("partial", "full"):
+        shots, beats = cases[run]
+        print(f"partial estimate: {run}: {span[run] / 1e6:.3f} us, {len(shots)} windows of "
+              f"{', '.join(str(shot[0].window_frames) for shot in shots)} frames, {beats['frame']} frames and "
+              f"{beats['start'] + beats['other'] - 2 * beats['frame']} packet beats on the link")
+
+    excess_by_cause(table, power, units, root, accesses, cases)
+
+    changes = []
+
+    # Change 1: one clock gate per 10-bit channel field in the link FIFO entries, the frame assembler and the crossbar
+    try:
+        changes.append(field_gates(table, cases, span, ("partial", "full")))
+    except EstimateError as error:
+        print(f"partial estimate: ERROR: {error}")
+        return 2
+
+    # Change 2: each unit's excess over its share, at its cause
+    changes.append(excess_at_cause(table, cases["partial"][0], ("partial", "full")))
+    on_lanes = running_lanes(cases["partial"][0])
 
     # Change 3: clock root and the test logic on clk
     change = Change("Clock root and test logic on clk (P3)")
@@ -458,18 +505,12 @@ def main():
 
     # Change 4: delay lanes with words of two new samples
     change = Change("Delay lanes: words of two new samples")
-    counted = {}
-    for run in ("partial", "full"):
-        counted[run] = {kind: sum(number for (instance, access), number in accesses[run].items()
-                                  if instance.startswith("u_core.u_delay") and access == kind)
-                        for kind in ("read", "write")}
     simulated = {run: delay_accesses(cases[run][0]) for run in ("partial", "full")}
-    for run in ("partial", "full"):
-        if (simulated[run]["reads now"], simulated[run]["writes now"]) != (counted[run]["read"],
-                                                                          counted[run]["write"]):
-            print(f"partial estimate: ERROR: {run}: the replay gives {simulated[run]['reads now']} reads and "
-                  f"{simulated[run]['writes now']} writes, the VCD {counted[run]['read']} and {counted[run]['write']}")
-            return 2
+    try:
+        check_replay(simulated, accesses)
+    except EstimateError as error:
+        print(f"partial estimate: ERROR: {error}")
+        return 2
     # The stopped lanes' registers are taken by change 2, so the partial load counts the running lanes here
     on = "|".join(map(str, sorted(on_lanes)))
     lanes_of = {"partial": rf"u_delay\.g_lane\[({on})\]", "full": r"u_delay\.g_lane\[\d\]"}
@@ -525,7 +566,8 @@ def main():
     totals = [[0.0, 0.0] for _ in range(3)]
     for change in changes:
         print(change.name)
-        for what, partial, full, basis in change.rows:
+        for what, values, basis in change.rows:
+            partial, full = values["partial"], values["full"]
             print(f"  {what:<68} {partial[2]:>+7.3f} {partial[1]:>+7.3f} {partial[0]:>+7.3f} "
                   f"{full[2]:>+7.3f} {full[1]:>+7.3f} {full[0]:>+7.3f}")
             print(f"      {basis}")
