@@ -74,7 +74,8 @@ CHECKS = check-gated-flops check-scan-shift check-reset-x check-mbist check-powe
 	check-verilator-benches
 
 .PHONY: checks check-gated-flops check-scan-table check-power check-clock-tree check-verilator-benches supply-step \
-	check-sram-energy power-units power-estimate
+	check-sram-energy power-units power-estimate power-estimate-2.0 \
+	power-estimate-2.0-probe
 
 # Run every check and count the results
 checks:
@@ -133,6 +134,75 @@ power-units:
 power-estimate:
 	$(PYTHON) scripts/partial_estimate.py $(POWER_NETLIST) --report $(CHECKS_BUILD)/power/report \
 	  $(addprefix --liberty ,$(CHECKS_SLOW_LIBERTY))
+
+# Estimate the derivative's four changes and the fixes of its review in every load at every corner, from a release's
+# power check, with the new delay memory's own Liberty, and judge the bars at the slow corner. The inputs default to
+# release 1.4's power check as make signoff builds it, and its SRAMs are named apart from SRAM_MACROS, which the
+# derivative changes.
+DERIVATIVE_NETLIST ?= $(BUILD_DIR)/metal/flow/final.v
+DERIVATIVE_REPORT ?= $(BUILD_DIR)/checks_metal/power/report
+DERIVATIVE_RELEASE_MACROS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
+	RM_IHPSG13_1P_512x32_c2_bm_bist
+DERIVATIVE_DELAY_MACRO ?= RM_IHPSG13_2P_256x32_c2_bm_bist
+DERIVATIVE_FULL_LIMIT ?= 38.0
+DERIVATIVE_IDLE_LIMIT ?= 14
+DERIVATIVE_PARTIAL_LIMIT ?= 49.8
+DERIVATIVE_CASES ?= tests/cases
+DERIVATIVE_JOBS ?= 3
+DERIVATIVE_LOG ?= $(BUILD_DIR)/derivative_estimate.log
+DERIVATIVE_SRAM_LIB = $(CHECKS_KIT)/sg13g2_sram/lib
+
+# Name the Liberty of a corner: the cells', the release's SRAMs' and the new delay memory's
+derivative_liberty = --liberty $(1):$(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(2).lib \
+	--liberty $(1):$(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_$(3).lib \
+	$(foreach macro,$(DERIVATIVE_RELEASE_MACROS),--liberty $(1):$(DERIVATIVE_SRAM_LIB)/$(macro)_$(4).lib)
+derivative_delay = --delay-liberty $(1):$(DERIVATIVE_SRAM_LIB)/$(2)_$(3).lib
+DERIVATIVE_SLOW = $(call derivative_liberty,slow,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
+DERIVATIVE_TYPICAL = $(call derivative_liberty,typical,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C) \
+	$(call derivative_delay,typical,$(DERIVATIVE_DELAY_MACRO),typ_1p20V_25C)
+DERIVATIVE_FAST = $(call derivative_liberty,fast,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C) \
+	$(call derivative_delay,fast,$(DERIVATIVE_DELAY_MACRO),fast_1p32V_m55C)
+DERIVATIVE_COMMAND = $(PYTHON) scripts/derivative_estimate.py $(DERIVATIVE_NETLIST) --report $(DERIVATIVE_REPORT) \
+	--jobs $(DERIVATIVE_JOBS)
+
+power-estimate-2.0:
+	set -o pipefail; $(DERIVATIVE_COMMAND) $(DERIVATIVE_SLOW) \
+	  $(call derivative_delay,slow,$(DERIVATIVE_DELAY_MACRO),slow_1p08V_125C) $(DERIVATIVE_TYPICAL) \
+	  $(DERIVATIVE_FAST) --delay-macro $(DERIVATIVE_DELAY_MACRO) --full-limit $(DERIVATIVE_FULL_LIMIT) \
+	  --idle-limit $(DERIVATIVE_IDLE_LIMIT) --partial-limit $(DERIVATIVE_PARTIAL_LIMIT) --cases $(DERIVATIVE_CASES) \
+	  | tee $(DERIVATIVE_LOG)
+
+# See the estimate refuse four wrong inputs: the workload's commands as the partial case, the 256x16's Liberty as the
+# delay memory's, the typical corner's Liberty for the slow corner's report, and the delay memory's typical Liberty at
+# the slow corner. Each must stop with its own error.
+DERIVATIVE_PROBE_DIR = $(BUILD_DIR)/derivative_probe
+
+define derivative_probe
+	@echo "derivative estimate probe: $(1)"
+	@$(DERIVATIVE_COMMAND) $(3) > $(DERIVATIVE_PROBE_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep "ERROR" $(DERIVATIVE_PROBE_DIR)/$(1).log; \
+	  if [ $$status -ne 2 ] || ! grep -q "^derivative estimate: ERROR: $(2)" $(DERIVATIVE_PROBE_DIR)/$(1).log; then \
+	    echo "derivative estimate probe: FAIL: $(1) was not refused"; exit 1; fi
+endef
+
+power-estimate-2.0-probe:
+	@rm -rf $(DERIVATIVE_PROBE_DIR)
+	@mkdir -p $(DERIVATIVE_PROBE_DIR)/cases
+	cp -r $(DERIVATIVE_CASES)/idle $(DERIVATIVE_CASES)/workload $(DERIVATIVE_PROBE_DIR)/cases/
+	cp -r $(DERIVATIVE_CASES)/workload $(DERIVATIVE_PROBE_DIR)/cases/partial
+	$(call derivative_probe,workload_as_partial,partial: the replay gives,$(DERIVATIVE_SLOW) \
+	  $(call derivative_delay,slow,$(DERIVATIVE_DELAY_MACRO),slow_1p08V_125C) $(DERIVATIVE_TYPICAL) $(DERIVATIVE_FAST) \
+	  --cases $(DERIVATIVE_PROBE_DIR)/cases)
+	$(call derivative_probe,delay_memory_256x16,RM_IHPSG13_2P_256x16_c2_bm_bist at slow holds 256 words of 16 bits,\
+	  $(DERIVATIVE_SLOW) $(call derivative_delay,slow,RM_IHPSG13_2P_256x16_c2_bm_bist,slow_1p08V_125C) \
+	  --delay-macro RM_IHPSG13_2P_256x16_c2_bm_bist)
+	$(call derivative_probe,typical_liberty_at_slow,slow idle: .* draws,\
+	  $(call derivative_liberty,slow,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C) \
+	  $(call derivative_delay,slow,$(DERIVATIVE_DELAY_MACRO),typ_1p20V_25C) $(DERIVATIVE_TYPICAL) $(DERIVATIVE_FAST))
+	$(call derivative_probe,typical_delay_memory_at_slow,.*typ_1p20V_25C.lib is characterized at 1.2 V,\
+	  $(DERIVATIVE_SLOW) $(call derivative_delay,slow,$(DERIVATIVE_DELAY_MACRO),typ_1p20V_25C) $(DERIVATIVE_TYPICAL) \
+	  $(DERIVATIVE_FAST))
+	@echo "derivative estimate probe: PASS: the four wrong inputs were refused"
 
 # Price the SRAM transitions of a small hand-made VCD: a write, a read and an idle edge of the focal-law memory's
 # element store. The slow Liberty gives 0.0300 + 0.0051 (enables rise), 35.0454 (write), 0.0004 + 0.0041 (write
