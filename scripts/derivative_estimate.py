@@ -430,7 +430,8 @@ def main():
         change.add(f"fewer accesses, priced as the {short_name(old_macro)}", fewer["partial"], fewer["full"],
                    f"reads x{ratio('full', 'reads'):.3f} and writes x{ratio('full', 'writes'):.3f} in the full load, "
                    f"each pin's counted transitions scaled by its port's accesses", idle=fewer["idle"])
-        change.add(f"{short_name(args.delay_macro)} energies and leakage in place of the {short_name(old_macro)}'s", other["partial"], other["full"],
+        change.add(f"{short_name(args.delay_macro)} energies and leakage in place of the {short_name(old_macro)}'s",
+                   other["partial"], other["full"],
                    f"write {prices['write'][1]:.2f} pJ against {prices['write'][0]:.2f}, read "
                    f"{prices['read'][1]:.2f} pJ against {prices['read'][0]:.2f}, leakage "
                    f"{new_facts[corner]['leakage'] * 1000:.2f} uW against {old_facts[corner]['leakage'] * 1000:.2f} "
