@@ -183,7 +183,16 @@ linked from its name.
      - changed nets alone, the rest held
      - not run
      - 675,360
+   * - :doc:`derivative_estimate` (release 2.0, estimate)
+     - 7f3290e
+     - power estimate from release 1.4's power check and final netlist, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks`,
-:doc:`partial_power` and :doc:`sram_energy`. :doc:`white_box_readback` puts release 1.2's read-back sequences into
+:doc:`partial_power`, :doc:`sram_energy` and :doc:`derivative_estimate`. :doc:`white_box_readback` puts release 1.2's read-back sequences into
 the white-box build.
