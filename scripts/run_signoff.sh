@@ -39,6 +39,7 @@ own_steps=(
   "supply-step"
   "check-clock-tree"
   "check-pinout"
+  "derivative-floorplan"
 )
 
 # Release 1.4 rebuilt from its commit with its power check, the comparison's probe, and the derivative's estimate
@@ -46,6 +47,9 @@ own_steps=(
 release_steps=(
   "release-rebuild-1.4"
   "release-compare-probe"
+  "power-estimate-2.0"
+  "power-estimate-2.0-probe"
+  "link-clock"
 )
 
 mkdir -p build/signoff/own build/signoff/release
