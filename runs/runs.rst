@@ -183,6 +183,15 @@ linked from its name.
      - changed nets alone, the rest held
      - not run
      - 675,360
+   * - :doc:`release_rebuild` (release 1.4 from its commit, clean clone)
+     - 39bbc76
+     - releases 1.0 to 1.4 to GDS at fc0d70b, each DEF and GDS equal to its record
+     - as release 1.4
+     - as release 1.4
+     - as release 1.4
+     - as release 1.4
+     - not run
+     - as release 1.4
    * - :doc:`derivative_estimate` (release 2.0, estimate)
      - 7f3290e
      - power estimate from release 1.4's power check and final netlist, no layout
