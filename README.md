@@ -4,21 +4,27 @@ Mridangam-PAUT is the receive chip of a phased-array ultrasonic corrosion-mappin
 of 10-bit samples at 25 MS/s over a 40-bit DDR link, forms four receive lines with dynamic focusing from a 16-element
 aperture, follows the back-wall echoes on each line and sends wall-thickness records and an 8-bit envelope over an
 8-bit output link. It is a full chip on IHP SG13G2: a 115 MHz core of about 25,000 cells and 11 SRAMs inside a ring
-of 96 pads. Release 1.2 adds a read-back of the configuration registers through the JTAG TAP, made as a functional
-ECO on release 1.0's routed layout (`runs/eco_readback.rst`). Release 1.3 adds 56 groups of spare cells to release
-1.2's routed layout, so that a fix found after the base layers are made can be wired in metal alone
-(`runs/spare_cells.rst`, picture `doc/images/spare_cells.png`). Release 1.4 is the first revision in metal alone
-on release 1.3's base layers: IDCODE's version field goes from 2 to 3 (0x30C2A001), wired from one spare gate with
-no cell added, moved or resized (`runs/metal_revision.rst`, picture `doc/images/metal_revision.png`). Its function
-is otherwise release 1.2's.
+of 96 pads.
+
+The latest release is 1.4, at commit fc0d70b. It is release 1.0's layout with three later changes: a read-back of
+the configuration registers through the JTAG TAP, made as a functional ECO (release 1.2, `runs/eco_readback.rst`),
+56 groups of spare cells (release 1.3, `runs/spare_cells.rst`), and IDCODE 0x30C2A001 wired in metal alone from one
+spare gate (release 1.4, `runs/metal_revision.rst`).
+
+main now holds the groundwork of release 2.0, a low-power derivative on new base layers whose delay lanes hold words
+of two new samples in two-port 256x32 SRAMs. It is not a release. It has the derivative's specification
+(`doc/derivative.rst`, `doc/derivative_layout.rst`), the RTL baseline that its power work starts from (release 1.4's
+function with the read-back folded into `rtl/` and IDCODE 0x10C2B001, and no power change), the testbench cases for
+the new lanes, and the estimate of the derivative's power (`runs/derivative_estimate.rst`).
 
 <img src="doc/images/layout.png" alt="Routed chip" width="360">
 
-The routed chip, from `make layout-image`. Its placement coloured by unit is `doc/images/placement_units.png`.
+The routed chip of release 1.0's flow, drawn by `make layout-image` at commit a97bf79. Releases 1.2 to 1.4 keep its
+floorplan and move none of its cells. Its placement coloured by unit is `doc/images/placement_units.png`.
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` call of release 1.4, in a clean clone at commit fc0d70b with an
+The table gives release 1.4's figures. Every one comes from the `make signoff` call of release 1.4, in a clean clone at commit fc0d70b with an
 empty build folder and an empty home, which rebuilt release 1.0's layout from nothing, release 1.2's ECO, release
 1.3's spares and release 1.4 from them, compared releases 1.0 to 1.3 with their records, and ran the sign-off
 command's whole run and release run on release 1.4 side by side and the own checks on its layout, in one call of 45
@@ -66,12 +72,12 @@ window's edges is in `doc/integration.rst`.
 | Partial load | 23.76 mW | 9.21 mW | 28.48 mW | 11.46 mW | 35.39 mW | 14.06 mW |
 | Full load | 47.72 mW | 11.43 mW | 57.41 mW | 14.21 mW | 71.65 mW | 17.44 mW |
 
-## Status
+## Release 1.4
 
 **Release 1.4, not signed off.** Release 1.4 changes IDCODE's version field from 2 to 3 in metal alone on release
 1.3's base layers. One spare `nand2_1` (`spare_3_nand2_1_3`) makes bit 28 of the TAP's data register capture 1
 under IDCODE, five nets are routed with every other net held, and no cell is added, removed, moved or resized. Its
-sign-off configuration `signoff/paut_chip_metal.toml` holds the same locked limits, release 1.2's crossings, the
+sign-off configuration `signoff/paut_chip_metal.toml` (at fc0d70b) holds the same locked limits, release 1.2's crossings, the
 patched RTL and its synthesized netlist, and a frozen table that keeps release 1.3's base layers, ports, pins, pin
 order, outline and clock tree, with goals of 0 cells changed and exactly 5 nets rerouted. As in every release, the
 chip is not signed off with every budget met: the partial load (one line, eight elements) draws 49.8% of full-load
@@ -109,11 +115,6 @@ buffer-only leaf of `clk`'s tree, or behind its group's spare clock gate on a tr
 leaves, keeps the skew at 0.495 ns and toggles in gate-level simulation (`runs/spare_flop_trial.rst`). Together the
 two ways reach 35 of the 56 groups.
 
-**Release 1.3** (commit 3bc343d), **release 1.2** (commit 92d596d) and **release 1.0** (commit e8f1f4c) rebuilt in
-the same call to final DEFs and GDS equal to their recorded digests. Their sign-off records stand in
-`runs/spare_cells.rst`, `runs/eco_readback.rst` and `runs/release_signoff.rst`, and `make signoff` in a clone of a
-release's commit repeats its record.
-
 The partial-load miss, found first in release 1.0, has one cause, the architecture: with every unit at the share of its full-load work that the
 partial load needs, the chip would draw 47.0%. The delay stage draws 57% of the full load and needs half of its work
 for eight of sixteen elements, which alone is 28.7 points, and the link receiver, control and the clock root, which
@@ -132,7 +133,30 @@ flops alone (G1), `make signoff` ends in one call with each step's peak memory a
 plan gives the derivative's rule for the spare grid (G4), and the mapping of a change onto spares is Python (G5).
 Open: the partial-load budget.
 
+## Releases and their records
+
+Each release is built from its own commit. `make release-rebuild-N` clones this repository into
+`build/releases/N/src`, checks out the release's commit, builds the GDS of that release and of every release that it
+starts from with the commit's own Makefile, and compares each final DEF and GDS with `runs/release_digests.csv`
+(`runs/release_rebuild.rst`). In a clean clone of 39bbc76, `make release-rebuild-1.4 RELEASE_POWER=1` rebuilt
+releases 1.0, 1.2, 1.3 and 1.4, all eight views equal to their records, in 647 s, and then ran release 1.4's own
+power check there, which gave its recorded figures, in 15.7 minutes in all.
+
+| Release | Commit | Change | Record | Repeat |
+| --- | --- | --- | --- | --- |
+| 1.0 | e8f1f4c | the chip | `runs/release_signoff.rst` | `make release-rebuild-1.0` |
+| 1.2 | 92d596d | configuration read-back, an ECO on release 1.0's layout | `runs/eco_readback.rst` | `make release-rebuild-1.2` |
+| 1.3 | 3bc343d | 56 spare groups on release 1.2's layout | `runs/spare_cells.rst` | `make release-rebuild-1.3` |
+| 1.4 | fc0d70b | IDCODE 0x30C2A001 in metal alone on release 1.3's base layers | `runs/metal_revision.rst` | `make release-rebuild-1.4` |
+
+A release's sign-off is repeated by `make signoff` inside `build/releases/N/src` after its rebuild. The sign-off
+command compares the project with `../shared/lock` beside the project's root, and the release's checkout has no such
+folder beside it, so its lock check there is N/A with that reason and today's lock is not compared. To leave the
+lock out elsewhere, give `signoff run` every other check with `--only`.
+
 ## Known limits
+
+These are release 1.4's.
 
 - The partial-load budget is missed, as above (`runs/partial_power.rst`). After the fourth attempt's four changes
   about 0.8 mW would still have to come off the partial load alone, and the split by cause finds no such power.
@@ -173,12 +197,12 @@ Open: the partial-load budget.
   the ECO's final netlist equal to the patched copy's synthesized netlist, and its `rtl` check and the own proof
   compare it with the patched RTL.
 
-The RTL is frozen. Its last change is at commit 42d9013, which keeps a window's line enables and tracking registers
-through its drain, as the `drain` run showed was needed. Releases 1.2 to 1.4 leave `rtl/`, `constraints/`, `flow/`
-and the locked testbench as they are: release 1.2's change is the patch `eco/readback.patch`, which make applies to
-a copy, release 1.3's is the spare insertion, `eco/spares.mk`, on release 1.2's routed database, and release 1.4's
-is the patch `eco/idcode.patch` on the same copy with its gate change wired from spares, `eco/metal.mk`, on release
-1.3's routed database.
+Release 1.0's RTL was frozen at commit 42d9013, which keeps a window's line enables and tracking registers through
+its drain, as the `drain` run showed was needed. Releases 1.2 to 1.4 left `rtl/`, `constraints/`, `flow/` and the
+testbench as they were and made their changes as a patch on a copy (release 1.2), a spare insertion on the routed
+database (release 1.3) and a metal change from spares (release 1.4), all of which stand at those releases' commits.
+On main, `rtl/` and `tb/` take release 1.2's read-back and release 1.4's IDCODE change from their patches, with
+IDCODE 0x10C2B001 and no other change (commit 071908e).
 
 ## Using the repository
 
@@ -188,38 +212,25 @@ bond pad's extraction for the hand-off SPEF), Verilator and Python 3, and the sy
 | Command | What it does |
 | --- | --- |
 | `make ci` | The checks of every landing. This is the test command that `.ci/run` calls |
-| `make synth`, `make place` | Synthesis, then floorplan, power grid, scan and placement |
+| `make synth`, `make place` | Synthesis, then floorplan, power grid, scan and placement of main's sources |
 | `make gds`, `make handoff` | The routed, filled and sealed GDS, and the hand-off views in `build/handoff`, each read back once (`doc/integration.rst`) |
+| `make signoff` | main's layout from nothing to GDS, the sign-off command's whole run on it beside the own checks, and release 1.4's rebuild from its commit with the derivative's estimate on its power |
+| `make release-rebuild-1.0` to `make release-rebuild-1.4` | A release built from its commit under `build/releases`, every layout on the way compared with its record; `RELEASE_POWER=1` adds release 1.4's power check |
+| `make release-compare-probe` | Sees the comparison fail on release 1.4's rebuilt DEF with one cell moved, and pass on its GDS with every timestamp changed |
+| `make power-estimate-2.0`, `make power-estimate-2.0-probe` | The derivative's power estimate from release 1.4's rebuilt power check, and its checks seen failing on four wrong inputs (`runs/derivative_estimate.rst`) |
+| `make link-clock` | `link_clk`'s arrival at the link port registers of release 1.4's rebuilt layout at slow, against their own mean and every sink's |
+| `make derivative-floorplan`, `make crossbar-wire` | The derivative's core size and SRAM places from main's synthesis, checked, and the crossbar's wire length on a placement (`doc/derivative_layout.rst`) |
 | `make pinout` | Writes the board team's pin list, `doc/pinout.rst` and `doc/pinout.csv`, from the final layout's pads |
 | `make power-units` | Splits the partial and full loads by unit at the slow corner after `check-power`, beside the share of each unit's work that the partial load needs |
 | `make power-estimate` | Prices the release 1.1 power plan, change by change, in both loads at the slow corner after `check-power`, without changing the design |
 | `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
-| `make signoff` | Everything from nothing: release 1.0's layout, release 1.2's ECO, release 1.3's spares and release 1.4's metal revision to GDS, the comparison of releases 1.0 to 1.3 with their records, the sign-off command's whole run and release run on release 1.4, and the own checks on its layout (45 minutes in a clean clone, most of it the whole run). `SIGNOFF_JOBS` caps the sign-off runs at once (default 2, the whole run and the release run side by side; 1 runs them one after the other). An earlier release's sign-off is repeated by `make signoff` in a clone of its release commit |
-| `make metal-source`, `make metal-synth` | Release 1.4: the IDCODE patch on a copy of release 1.2's patched sources, and that copy's synthesis, the equivalence reference |
-| `make metal-gds`, `make metal-handoff` | Release 1.4: the change mapped onto spares, the edit and the held route on release 1.3's routed database, the DEF comparison and the clock check, the GDS, then the hand-off views with release 1.4's spare list in `build/metal/handoff` |
-| `make check-base-layers`, `make check-base-layers-probe` | XOR release 1.4's GDS with release 1.3's layer by layer, failing on any base layer that differs, and see it fail on one moved fill shape |
-| `make metal-spare-list`, `make check-spare-reach-metal`, `make check-spare-probe-metal` | Release 1.4's spare list with the used spare and its net, the reach of the free spares of each type, and both seen failing |
-| `make signoff-metal-run`, `make signoff-metal-release`, `make signoff-metal-function` | The sign-off command's whole run and release run on release 1.4, and its lock, design and bench checks on the patched copy as CI runs them |
-| `make setup-path-compare` | The worst slow setup path of each group in the hand-off views of releases 1.2, 1.3 and 1.4 |
-| `make metal-image` | Draws the used spare and the changed wires over the layout, `doc/images/metal_revision.png` |
-| `make spare-flop-trial` | The spare flop trial outside the release: one spare flop clocked in metal alone, both ways, measured, simulated and judged by the frozen check (`runs/spare_flop_trial.rst`) |
-| `make eco-gds`, `make eco-handoff` | Release 1.2: the patched copy in `build/eco/src`, its synthesis, the netlist comparison, the ECO stages on release 1.0's routed database and the GDS, then its hand-off views |
-| `make signoff-eco-function` | The release 1.2 configuration's lock, design and bench checks on the patched copy, as CI runs them |
-| `make spares-gds`, `make spares-handoff` | Release 1.3: the spare groups on release 1.2's routed database and the GDS, then the hand-off views with the spare list `paut_chip_spares.csv` in `build/spares/handoff` |
-| `make check-spare-reach`, `make check-spare-probe` | The worst distance from a logic cell to a spare of each type, and the same check and the spare list's check of the ties seen failing on a layout without group 30 and with one input off its tie |
-| `make release-compare-1.0` to `make release-compare-1.4`, `make release-compare-probe` | Compare a rebuilt release's final DEF and GDS with `runs/release_digests.csv`, and see the comparison fail on a moved cell |
-| `make signoff-spares-run`, `make signoff-spares-release` | The sign-off command's whole run and release run on release 1.3 |
-| `make spares-image` | Draws the spare groups and the nets that the router moved, `doc/images/spare_cells.png` |
-| `make eco-image` | Draws the ECO's added cells and rerouted nets, `doc/images/eco_readback.png` |
 | `make equivalence` | Proves the placed netlist equal to the RTL, or the final one with `EQUIVALENCE_STAGE=final` as `make signoff` does |
 | `make bench-verilator`, `make bench-sim` | The testbench's twelve runs and the white-box bench's seven, in Verilator and in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
 
 `make ci` checks the reference model and that the committed cases match it, prices a hand-made SRAM activity as the
-power check does, runs `signoff run --only
-lock,design,bench,coverage,mutants` on the sources and `--only lock,design,bench` on the patched copies of releases
-1.2 and 1.4,
-builds through detailed placement (the flow stops on an
+power check does, runs `signoff run --only lock,design,bench,coverage,mutants` on the sources, builds through
+detailed placement (the flow stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), proves the
 placed netlist equal to the RTL, runs `signoff run --early` on the placed DEF, checks the floorplan and scan targets
 and compares the committed pin list with the placed pads. It ends with a line `N passed, N failed`.
@@ -228,14 +239,13 @@ and compares the committed pin list with the placed pads. It ends with a line `N
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | The plan, the interface specification, the design review table, the verification plan, the integration notes and the board team's pin list |
+| `doc/` | The plan, the interface specification, the derivative's specification and layout plan, the design review table, the verification plan, the integration notes and the board team's pin list |
 | `rtl/` | SystemVerilog, one module per file. `paut_chip` is the top |
 | `model/` | The bit-exact reference model and the case generator |
 | `tb/`, `tests/cases/` | The top-level testbench and its generated cases |
 | `constraints/` | One SDC per mode: func, shift, capture, mbist |
 | `flow/` | The layout stages and their Python planners |
 | `scripts/` | The project's own checks and CI steps |
-| `eco/` | Release 1.2: the patch of RTL and testbench, the netlist comparison and the ECO's stages on release 1.0's routed database. Release 1.3: the spare insertion on release 1.2's routed database and its hand-off views. Release 1.4: the IDCODE patch, the gate change, the mapping onto spares, the held route, the base-layer XOR, and the spare flop trial |
-| `signoff/` | The sign-off configurations of release 1.0, of the release 1.2 ECO, of release 1.3's spares, of release 1.4 and of the spare flop trial, the locked limits and the pending list |
+| `signoff/` | The sign-off configuration of main's sources, their crossings, the locked limits and the pending list. The configurations of releases 1.2 to 1.4 are at their commits |
 | `runs/` | The table of runs, a record of each run that decided something, the sign-off figures that the command's record check compares, and the releases' layout digests |
 | `tools/` | Everything that names the project's tools |
