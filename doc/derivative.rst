@@ -77,9 +77,13 @@ Delay lanes
 
 Each lane holds the four aperture elements of one sub-aperture, as in release 1.4, and handles its element ``k`` (0
 to 3) in cycle ``k`` of the slot. What changes is how the samples are stored and read. Below, ``x[j]`` is the sample
-of one element in frame ``j`` of the window, ``d`` is the element's integer delay
-in the zone of frame ``n``, and the interpolation of frame ``n`` needs the pair ``(x[n-d-1], x[n-d])``. The read
-index of frame ``n`` is ``i = n - d - 1``, the index of the pair's older sample.
+of one element in frame ``j`` of the window, ``d`` is the element's integer delay in the zone of frame ``n``, and the
+interpolation of frame ``n`` needs the pair ``(x[n-d-1], x[n-d])``. The read index of frame ``n`` is
+``i = n - d - 1``, the index of the pair's older sample.
+
+A law register stores a delay field of 0 as 1 when a zone load writes it, which is how the delay of 0 that
+:doc:`interface` takes as 1 is handled. Every rule below, the scheduler's included, therefore sees ``d`` from 1 to
+127. Taken as 0, the delay would make an odd frame read a word that port A writes later in the same frame.
 
 Memory layout
 ~~~~~~~~~~~~~
@@ -133,6 +137,7 @@ and ``x[i]`` comes from the held word, which the element read for an earlier pai
   takes the older sample of a pair that spans two words from its prefetch register (see `Zone changes`_).
 * No word before the window's first word is ever read, and ``x[-1]`` is zero. While ``n < d`` nothing is read and
   the weight is forced to zero, as in release 1.4.
+* A disabled element reads nothing, and its pair is zero (see `Disabled elements and stopped lanes`_).
 
 .. list-table:: Sources of the pair, chosen in the select stage
    :header-rows: 1
@@ -142,6 +147,10 @@ and ``x[i]`` comes from the held word, which the element read for an earlier pai
      - Port B read in the frame
      - ``x[i]``
      - ``x[i+1]``
+   * - Element disabled in the window, any ``i``
+     - none
+     - zero
+     - zero
    * - ``i < -1`` (``n < d``)
      - none
      - zero
@@ -183,9 +192,9 @@ and ``x[i]`` comes from the held word, which the element read for an earlier pai
      - zero
      - read word, even sample
 
-In the first frame of a zone other than zone 0, the last three rows take the place of the others for ``i`` of -1
-or more. The held word takes every word that port B reads for the element's own pair, and prefetch reads go to the
-prefetch register alone.
+For an enabled element in the first frame of a zone other than zone 0, the last three rows take the place of the
+others for ``i`` of -1 or more. The held word takes every word that port B reads for the element's own pair, and
+prefetch reads go to the prefetch register alone.
 
 Slot schedule
 ~~~~~~~~~~~~~
@@ -252,7 +261,10 @@ read in frame ``n+1`` at the earliest, three cycles after its write.
 
 Each element has one port-B cycle in each slot. A lane therefore never makes more than four reads in a slot, provided
 that no element needs two reads in one frame, which the prefetch below ensures. In a zone's steady run an element
-reads once every two frames, so the lane makes two reads per slot on average with all elements enabled.
+reads once every two frames, so a lane with all elements enabled makes two reads per slot. Each zone change adds at
+most one read per element (see `Zone changes`_). At the minimum zone length of 16 frames an element therefore makes
+at most nine reads in a zone, and a lane at most 2.25 reads per slot over a window. With a random delay for every
+element in every 16-frame zone, a lane averages 2.16 reads per slot.
 
 .. list-table:: Delay memory accesses per slot
    :header-rows: 1
@@ -264,7 +276,7 @@ reads once every two frames, so the lane makes two reads per slot on average wit
      - Release 1.4
    * - Delay D0 to D3 (2P 256x32)
      - 4 in odd frames, none in even frames
-     - at most 4, about 2 on average
+     - at most 4, and 2 to 2.25 on average
      - 4 writes and 4 reads in every slot
 
 The oldest sample that a frame needs is ``x[n-128]`` (delay 127 with a nonzero fraction). Its word shares its
@@ -287,7 +299,10 @@ frame ``n0`` spans two words (``i' = n0 - d' - 1`` odd and at least 1, which is 
 ``n0 - 2``), the element's port-B cycle in the first of the two frames that has no read of its own reads the word of
 ``x[i']``, and its odd sample goes into the prefetch register. In frame ``n0`` the element reads the word of
 ``x[n0-d']``. These reads are made even when the word is already held, which keeps the scheduler free of word
-comparisons and costs at most two reads per element and zone change.
+comparisons. Counted against the steady runs of the two zones, the prefetch and the read of frame ``n0`` together
+cost each element at most one read at a zone change. With an even ``d'`` the extra read is the prefetch, since a
+steady run would read in frame ``n0`` too. With an odd ``d'`` of 3 or more it is the read in frame ``n0``, and with
+``d'`` of 1 there is none.
 
 No element ever needs two port-B cycles in one frame:
 
@@ -295,8 +310,13 @@ No element ever needs two port-B cycles in one frame:
   by one per frame and it reads at most every second frame. The other frame's cycle is free.
 * The word of ``x[i']`` is needed only when ``d'`` is even and at least 2. It holds ``x[i'-1]`` and ``x[i']`` and was
   written in frame ``i'``, which is at most ``n0-3``. It can be read in either of the two frames.
-* Zones start at frames that are multiples of four, so frame ``n0`` is even and writes nothing. Its one read, the word
-  of ``x[n0-d']``, follows the last write of that word by at least a slot.
+* Frame ``n0`` is even, so it writes nothing. Its one read, the word of ``x[n0-d']``, follows the last write of that
+  word by at least a slot.
+
+The rules need an even ``n0``. At an odd start (delay 3, then delay 1 from frame 17), the first frame would read
+word 8 in cycle ``2+k``, one cycle before port A writes it in the same frame. Every zone starts at a multiple of four
+frames, because the zone length is set in units of four frames (the WINDOW register's quads field in
+:doc:`interface`, section Configuration registers), so ``n0`` is always even.
 
 Without the prefetch a lane can need eight reads in one slot. With every element of lane 0 at delay 5 in zone 11 and
 at delay 2 in zone 12 of 16-frame zones, frame 191 reads a word for each element and frame 192 needs words 94 and
@@ -372,6 +392,15 @@ The element laws of zone z+1 are in the lanes 13 cycles before the scheduler fir
 only widen the margins, since the load starts from an accepted frame. In the last zone of a window nothing is
 prefetched, and the other bank takes zone 0 of the next shot as in release 1.4.
 
+A zone load writes the law registers of enabled elements and enabled lines alone, by the ENABLES register as
+committed at the time of the load. Inside a window that register holds the window's own enables, because no packet
+is committed while a window is open. Zone 0 of the next shot is loaded in the window's last zone and loaded again
+after every committed packet of any type, as :doc:`interface` requires in section Focal laws. The reload therefore
+runs under the enables of the shot that it serves, and a lane or line that a packet enables has its zone 0 laws
+before a trigger can be accepted. The reload writes an enabled element's law registers even when its lane is stopped
+for the window whose last frames are still draining, because the stopped-lane rule (see `Disabled elements and
+stopped lanes`_) does not cover law registers.
+
 Window start
 ~~~~~~~~~~~~
 
@@ -380,13 +409,36 @@ new window has not yet written. Release 1.4 kept them out by writing zero as the
 Here a word holds two new samples, and a pair at ``i = -1`` or ``i`` odd takes its older sample from outside the
 word, so the lane keeps them out in two ways:
 
-* frame 0 of a window clears the held word and the prefetch register of every element, and loads every holding
-  register (``x[0]``, or zero for a disabled element),
+* frame 0 of a window clears the held word and the prefetch register of every element in a running lane, and loads
+  every holding register (``x[0]``, or zero for a disabled element),
 * no word before the window's first word is read. ``x[-1]`` comes out of the select as zero, for the window's first
   pair and for a zone change that puts ``i'`` at -1.
 
 Without these, an element at delay 4 with a fraction of 4/8 would take ``x[-1]`` in frame 4 from word -1 (address
 63 of the element's quarter), and half of its weight would apply to a sample of the previous shot in every window.
+
+Disabled elements and stopped lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes and the line former work from the window's element and line enables, which they take with frame 0 and keep
+until the window's last frame has left the line former. A register packet committed while the window drains
+therefore changes nothing for the window's own frames.
+
+A disabled element of a running lane writes nothing and makes no port-B read, neither for its own pair nor as a
+prefetch. The select stage forces its pair to zero in every frame of the window, whatever its law holds, so it adds
+nothing to the sum, as ``x_a = 0`` for a disabled element requires (:doc:`interface`, section Beamforming
+arithmetic). Its holding register, held word and prefetch register load nothing after frame 0. The zero is needed
+because the element's quarter of the memory still holds an earlier window's words, which the element no longer
+overwrites. At delay 4 its read rules would read address 64 in frame 4 and take word 192 of a preceding 400-frame
+window, and at delay 1 its holding register would give a sample from before the window in every odd frame.
+
+A lane without an enabled element is stopped. No register of a stopped lane loads during the window or its drain,
+apart from its law registers (see `Zones and law banks`_), so its sum register keeps the last sum of an earlier
+window. The line former makes that sub-aperture's sum zero at the lines instead, as release 1.4 does and as the same
+section of :doc:`interface` requires. In every frame of the window, by the window's enables, the sub-aperture's line
+memory is neither written nor read, and every line MAC forces its line weight for that sub-aperture to zero. The
+line memory keeps the sums of an earlier window. When the lane runs again, a line reads only sums of the new window,
+because its line weight is forced to zero while ``n`` is below its coarse delay.
 
 Worked examples
 ~~~~~~~~~~~~~~~
@@ -634,11 +686,12 @@ Excess at its cause
    * - Unit
      - Rule
    * - Law bus
-     - The law word reaches a lane's law registers only if the lane has an enabled element, and a line MAC's only if
-       its line is enabled. The inputs of other law registers are held at zero, so that a zone load toggles nothing in
-       stopped lanes and disabled lines
+     - The law word reaches an element's law registers only if the element is enabled, and a line MAC's only if its
+       line is enabled, by the committed enables (see `Zones and law banks`_). The inputs of other law registers are
+       held at zero, so that a zone load toggles nothing in stopped lanes and disabled lines
    * - Stopped lanes
-     - No register of a lane without an enabled element loads during a window
+     - No register of a lane without an enabled element loads during a window or its drain, apart from its law
+       registers. The line former keeps the lane's sum from the lines (see `Disabled elements and stopped lanes`_)
    * - Trackers
      - The line strobe reaches only the trackers of enabled lines
 
@@ -669,20 +722,59 @@ running clock, because it must see every edge.
    * - Read-pending flops of the SRAM wrappers
      - Each opens its read register's gate in the cycle after a read
 
+Resets
+------
+
+The core reset ``rst_n`` resets the core and link domains together and leaves the TAP as it is, as :doc:`interface`
+states in section Resets. A reset of the TAP alone (``trst_n``) touches none of the state below. A core reset acts
+on the derivative's new state as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - State
+     - At a core reset
+   * - Mask word
+     - Not reset. It loads only at an accepted trigger, so it never changes while the mask enable is high on either
+       side, through a reset as well. Every field gate is open while the enable is low, whatever the word holds, so the
+       word's content before the first trigger after power-up is never used
+   * - Mask enable on ``clk``
+     - Cleared
+   * - Both flops of the mask enable's synchronizer on ``link_clk``
+     - Cleared asynchronously by the link domain's reset and released with it on ``link_clk``. The FIFO's field gates
+       are therefore open from the moment ``rst_n`` falls, not three or four ``link_clk`` edges later
+   * - Holding registers, held words and prefetch registers of every element
+     - Cleared, like every other core register. Frame 0 of the next window clears the held words and prefetch
+       registers again
+   * - The window's element and line enables in the delay stage and the line former
+     - Cleared
+   * - Zone marks, bank bits and valid flags of the frames in the pipeline, and the scheduler's prefetch choices
+     - Cleared. Frames in flight are dropped with their marks, and no read or prefetch of theirs is made
+
+A core reset in mid-window ends the window, as in release 1.4. The channel fields open on both sides at once and stay
+open until the next accepted trigger, so the assertion on the mask word holds through the reset. The first beat that
+the link FIFO accepts after the reset, on the third ``link_clk`` rising edge after ``rst_n`` rises, is written whole,
+and so is a packet that starts with it. The next trigger can only follow a committed law packet, because a
+reset leaves the laws invalid, and that packet's commit reloads zone 0 under the enables as they are then committed.
+
 Power budget
 ------------
 
 The locked budgets stay as they are: idle at most 15% and partial load at most 45% of full load at every corner, and
-at least 90% of flops behind clock gates. The partial-load budget stays listed, although the architecture bounds the
-ratio at about 47%.
+at least 90% of flops behind clock gates. The architecture bounds the partial-load ratio at about 47%, so the
+derivative's partial-load figure stays listed as a pending miss against the specification's 45%, with its measured
+figure, as release 1.4's is.
 
 The four changes are estimated before the RTL changes, from release 1.4's instance power and counted SRAM accesses
 with the 256x32's energies, in the partial and full loads and in idle, at every corner. The RTL change is made only
 if the estimate gives, at the slow corner, a full load of at most 38.0 mW, an idle ratio of at most 14% and a
 partial-load ratio no higher than release 1.4's 49.8%. The idle bar is tighter than the budget, because idle power
-barely moves and its ratio rises as the full load falls. The estimate is recorded in ``runs/``, and the derivative's
-goals for full load, idle and partial load at each corner are set from it. The measured figures of the routed
-derivative are held to those goals and to the locked budgets.
+barely moves and its ratio rises as the full load falls. These bars decide only whether the RTL change is worth
+making. No bar of the estimate relaxes a limit of the specification, and a partial-load ratio under the 49.8% bar
+is still judged against 45%. The estimate is recorded in ``runs/``, and the derivative's goals for full load,
+idle and partial load at each corner are set from it. The measured figures of the routed derivative are held to
+those goals and to the locked budgets.
 
 Departures from the requirements
 --------------------------------
@@ -704,7 +796,7 @@ the chip's 11 SRAMs.
        write, 28% less per read at typical and 36% less area. Together they are the largest saving found for the
        full and partial loads
    * - The requirements' known risks: "The four-cycle frame slot leaves each delay-buffer SRAM no spare access"
-     - Port A is idle in even frames, and port B makes about two reads per slot of its four
+     - Port A is idle in even frames, and port B makes 2 to 2.25 reads per slot of its four on average
      - The spare port-B cycles carry the prefetch at zone changes, without which a slot could need eight reads
    * - The requirements' known risks: "Delay-buffer address generation (a 9-bit subtract and select) is therefore
        fixed to one cycle"
