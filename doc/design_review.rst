@@ -14,7 +14,13 @@ made as an ECO on release 1.0's routed database. The review of release 1.3's pla
 1.2's routed layout, numbered its findings S1 to S5; they are written 1.3-S1 to 1.3-S5 here, apart from the second
 reading's S1 to S6. F1 and F2 are findings on release 1.2 that release 1.3 closes. M1 to M5 came from a review of the plan for
 release 1.4, the first metal-only revision on release 1.3's base layers, and G1 to G5 are findings on release 1.3
-that release 1.4 closes. The table gives the fix that the specification and the RTL carry, and the test or
+that release 1.4 closes. D1 to D5 came from a review of the plan for release 2.0, the low-power derivative with
+words of two new samples in two-port 256x32 delay memories. V1 to V8 came from the team's own review of the
+derivative's specification (:doc:`derivative`), by a reader who had no part in it and had only the requirements and
+that specification, and who worked cases through the new lane frame by frame. W1 to W9 were found while the
+derivative's specification and layout plan were written and their cases worked. Rows whose test is a case of the
+derivative's RTL or layout name the case in the testbench, which passes on the baseline, or the run of the next
+step. The table gives the fix that the specification and the RTL carry, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg. The rows of releases 1.2 to 1.4 name files and
 make targets as they stand at those releases' commits, where ``make release-rebuild-N`` builds them.
 
@@ -539,3 +545,192 @@ make targets as they stand at those releases' commits, where ``make release-rebu
        onto spares, ``eco/metal_map.py``, is Python, and the Tcl stage only applies the list of pin connections that
        it writes
      - ``make metal-map``; the spare list check of release 1.4 (``make metal-spare-list``)
+   * - D1
+     - Lane 0, zone ``z`` with every integer delay 2 and zone ``z+1``'s first frame in an odd slot: the seven reads
+       that zone ``z+1`` needs in its first slot fit only if three are made two slots ahead, about 8 cycles before
+       release 1.4's lanes read the laws, and the bank that holds zone ``z+1`` is refilled only after zone ``z-1``'s
+       last frame leaves the line MAC, so three words would be fetched for the wrong delays
+     - high
+     - The port-B scheduler reads the next zone's integer delays two slots ahead, and the element-law bank is
+       refilled once a zone's last frame has left the lanes. The element words of a load come first, and the minimum
+       zone length stays 16 frames (:doc:`derivative`, Zone changes and Zones and law banks). W1 and W2 refine the
+       case
+     - testbench case ``lane_zones`` (zones at the minimum length with the largest integer-delay jumps up and down),
+       passing on the baseline
+   * - D2
+     - A zone-0 element with integer delay 4 and fraction 4/8: at count 4 the pair spans word -1 and word 0, and the
+       held word was read from word -1, which the previous shot or the memory test wrote, so the sum takes half the
+       weight times a sample where the model has zero, in every window, for every element with a nonzero fraction
+     - high
+     - The holding registers and the held word are cleared at a window's start, and no word from before the window's
+       first word is read (:doc:`derivative`, Window start)
+     - testbench case ``lane_windows`` (back-to-back full-scale windows with nonzero fractions, and a window right
+       after a memory test)
+   * - D3
+     - The MBIST hold flop behind the controller's gate: busy and ``BIST_EN`` fall at one edge, the gate's latch
+       samples busy low, the next edge is blocked and the hold stays set, so every trigger is refused until ``rst_n``
+     - high
+     - Only the SRAM wrappers' BIST fail flops move behind a gate. The hold flop, the request synchronizer and its
+       edge detector stay on the running clock (:doc:`derivative`, Clock root)
+     - testbench case ``lane_mbist`` (a memory test, then law packets, then a trigger)
+   * - D4
+     - Two 256x32 side by side with their gap and halos take about 1,526 um, against the northeast block's start at x
+       1,490, and at 53% the core shrinks to about 1,600 um, which leaves almost no width beside the delay row
+     - medium
+     - The core is sized at 53% from the baseline's synthesis and an allowance for the derivative's logic, 1,629 um
+       square, and the delay memories are placed as two facing pairs on the west side with the crossbar in the spine
+       beside them (:doc:`derivative_layout`)
+     - ``make derivative-floorplan`` (places, spacing, halos, pin edges, densities); the placement of release 2.0,
+       judged by congestion, the crossbar's wire length (``make crossbar-wire``) and clock insertion
+   * - D5
+     - The requirements fix the delay stage as four two-port 512x32 SRAMs holding adjacent pairs, with no spare access
+       and a one-cycle 9-bit subtract, and release 2.0 departs from each without a record
+     - low
+     - The derivative's specification lists the three requirement lines that it departs from and why
+       (:doc:`derivative`, Departures from the requirements)
+     - the specification and this table
+   * - V1
+     - A disabled element in a running lane kept its read rules. At delay 4 after a full 400-frame window it read
+       address 64 in frame 4 of the next window and took the older window's word 192, and every later pair came from
+       old words. At delay 1 its holding register gave a sample from before the window in odd frames
+     - high
+     - A disabled element writes nothing and makes no port-B read, own or prefetch. The select stage forces its pair
+       to zero in every frame of the window, by the window's enables taken with frame 0, and its holding register,
+       held word and prefetch register load nothing after frame 0 (derivative, "Disabled elements and stopped lanes"
+       and the first row of "Sources of the pair")
+     - bench ``lane_packets``, with the delay-1 path in ``lane_reads``
+   * - V2
+     - With enables 0x00FF and line 0 after a full-load window, stopped lanes 2 and 3 kept their last sums, and line
+       0 would carry ``v2*S2 + v3*S3`` of the earlier window in every sample
+     - medium
+     - The lane's sum register is neither cleared nor gated and keeps its value. The line former makes the sum zero
+       at the lines, as release 1.4 does: by the window's enables, for every frame of the window and its drain, the
+       sub-aperture's line memory is neither written nor read and every line MAC forces that sub-aperture's line
+       weight to zero. When the lane runs again, lines read only the new window's sums, since a line weight is zero
+       while ``n`` is below its coarse delay (derivative, "Disabled elements and stopped lanes", "Excess at its
+       cause")
+     - bench ``lane_packets``
+   * - V3
+     - Window A with enables 0x0FFF and line 3 disabled. Zone 0 of the next shot was loaded in A's last zone under
+       A's enables, with no register of stopped lane 3 loading. A packet between shots enabled lane 3 and line 3,
+       which then ran zone 0 of window B on old or zero laws
+     - high
+     - Every zone load is gated by the ENABLES register as committed at the time of the load. Zone 0 is loaded in
+       the last zone and again after every committed packet, so the reload runs under the enables of the shot it
+       serves. The reload writes an enabled element's law registers even when its lane is stopped for the window
+       still draining, because the stopped-lane rule does not cover law registers (derivative, "Zones and law
+       banks", "Excess at its cause")
+     - bench ``lane_packets``
+   * - V4
+     - A core reset at frame 100 of 400 with elements 12 to 15 disabled cleared the mask enable while the link-side
+       synchronizer, which no reset named, stayed high for three or four ``link_clk`` edges. A mask word reset at the
+       same time changed under a high enable, so the wrapper's assertion fired and beats could be written under a
+       changing mask. No reset rule was given for the mask word, the enable or the lanes' new registers
+     - medium
+     - The mask word has no reset and loads only at an accepted trigger. The mask enable is cleared, and both
+       synchronizer flops are cleared asynchronously by the link domain's reset and released with it on
+       ``link_clk``, so every field gate opens as ``rst_n`` falls. Holding registers, held words, prefetch registers,
+       the window's enables, zone marks and the scheduler's state are cleared. The first beat after the reset, and
+       a packet that starts with it, is written whole (derivative, "Resets")
+     - bench ``lane_reset``
+   * - V5
+     - The estimate's partial-load bar of 49.8% lets the RTL change go ahead above the specification's 45% (18.9 mW
+       against 17.1 mW at a full load of 38.0 mW), and the lanes' change scales the partial and full loads alike
+     - medium
+     - The bars stay, since they decide only whether the RTL change is worth making and the architecture bounds the
+       ratio at about 47%. The derivative's partial-load figure stays listed as a pending miss against the
+       specification's 45%, and no bar of the estimate relaxes that limit (derivative, "Power budget")
+     - the estimate, ``runs/derivative_estimate.rst``, and the sign-off power check against 45%
+   * - V6
+     - A delay field of 0 had no rule. Taken as 0, an odd frame reads word ``(n-1)/2`` one cycle before port A writes
+       it in the same frame, and as a delay of 2 or more an even frame reads a word written only in frame ``n+1``
+     - low
+     - A law register stores a delay field of 0 as 1 when a zone load writes it, so the read rules and the scheduler
+       see 1 to 127 (derivative, "Delay lanes")
+     - bench ``lane_reads``, with a law whose delay field is 0
+   * - V7
+     - The specification gave "about 2" reads per slot and "at most two" extra reads per element and zone change.
+       Counted from the rules, a zone change costs at most one read per element, and at 16-frame zones a lane makes
+       up to 2.25 reads per slot (2.16 on average with random delays)
+     - observation
+     - The slot schedule and the access table give 2 reads per slot in a steady run, at most one extra read per
+       element and zone change, at most 2.25 per slot and 2.16 on average at 16-frame zones. The zone changes section
+       says which read is the extra one (derivative, "Slot schedule", "Zone changes", "Departures from the
+       requirements")
+     - bench ``lane_zones``; the read count that the estimate prices, ``runs/derivative_estimate.rst``
+   * - V8
+     - The rules need every zone to start at an even frame. At an odd start (delay 3, then delay 1 from frame 17),
+       frame 17 reads word 8 in cycle ``2+k`` and port A writes it in cycle ``3+k`` of the same frame
+     - observation
+     - The zone changes section states that the rules need an even start, and that every zone starts at a multiple
+       of four frames because the zone length is set in units of four frames (derivative, "Zone changes")
+     - the interface register WINDOW, whose quads field sets the zone length in units of four frames, so an odd
+       zone start cannot be programmed; bench ``lane_zones`` at the minimum length
+   * - W1
+     - Working D1 through the specification: all four elements of lane 0 at delay 5 in zone 11 and delay 2 in zone 12
+       (16-frame zones, first frame 192) need 0, 4 and 8 reads in frames 190, 191 and 192, so a slot can need eight
+       reads, not seven, and four must go two slots ahead, which fills all twelve port-B cycles
+     - medium
+     - The specification counts eight and schedules the prefetch in the free port-B cycles of the zone's last two
+       frames (:doc:`derivative`, Zone changes, worked example of the eight-read case)
+     - testbench case ``lane_zones``
+   * - W2
+     - D1's failing case cannot occur as written: a zone's first frame is a multiple of four, because the zone length
+       is set in units of four frames, so it is never in an odd slot, and zones of 9 or 10 frames cannot be programmed.
+       The lanes still depend on the element words of a load arriving first: the plan's bound on the whole load, 35
+       cycles after its start, would miss the scheduler's read at cycle 57
+     - observation
+     - The element words are loaded first and are in the lanes 13 cycles before the scheduler reads them
+       (:doc:`derivative`, Zones and law banks)
+     - testbench case ``lane_zones``
+   * - W3
+     - The plan gives no number for "the last frames of a window" in which the link side loads every field. The worst
+       queue under the mask is 14 beats (holding register 2, beat register 1, FIFO 8, and 3 written while the
+       synchronizer catches up), which is frames W-7 to W-1, where the fourth attempt's estimate assumed the last six
+     - low
+     - The mask falls as frame W-8 is accepted (:doc:`derivative`, Channel fields on the link side). The estimate
+       keeps the six frames of the fourth attempt, which prices two frames a window of link-side loads too few
+     - the derivative's RTL and its testbench (release 2.0, not yet built); the estimate (``runs/derivative_estimate.rst``)
+   * - W4
+     - Clearing the holding registers at a window's start changes nothing, since each is loaded with ``x[0]`` in frame
+       0 before it is used. Clearing the held word and never reading a word from before the window's first are what
+       keep the previous shot out
+     - observation
+     - The specification states all three, with the reason for each (:doc:`derivative`, Window start)
+     - testbench case ``lane_windows``
+   * - W5
+     - The 0.581 ns of release 1.4 is measured against the mean of all 753 ``link_clk`` sinks, which the FIFO's 669
+       flops dominate. Against their own mean the link port registers already lie within 0.173 ns, so "within 300 ps
+       of their mean" as worded is met, and delaying the rising group to match the pad's falling edge is what release
+       1.4's tree already does
+     - medium
+     - The layout plan sets each capture branch against the mean of every ``link_clk`` sink (rising branch M - 0.323
+       ns, falling M - 0.903 ns), each group within 0.05 ns of M and each register within 0.15 ns of its group
+       (:doc:`derivative_layout`, Link clock)
+     - ``make link-clock`` on release 1.4's rebuilt layout; the sign-off command's ``clocks`` check on release 2.0
+   * - W6
+     - A spare clock gate whose enable is a tie cell passes no clock in the timer: on a 12-flop netlist in OpenROAD
+       26Q2 the gated flop had no clock with ``scan_en`` at 0, at 1 or free, so the spare flops would be untimed in
+       shift mode and their hold on the scan chains never repaired
+     - medium
+     - The spare gate's enable is ``test_mode``: closed in functional and memory-test modes, open in shift and
+       capture. A metal fix moves it to the group's tie-high (:doc:`derivative_layout`, Spare cells)
+     - sign-off ``slack`` in shift mode on release 2.0's layout, with the spare flops on the chains (release 2.0, not yet built)
+   * - W7
+     - Release 1.3's spare groups hold no tie-high cell, which a metal fix that opens a spare gate by its enable needs
+     - low
+     - One ``tiehi`` per group, with one ``tielo`` fewer, so the group's area is unchanged (:doc:`derivative_layout`,
+       Spare cells)
+     - the spare list check of release 2.0 (release 2.0, not yet built)
+   * - W8
+     - Release 1.3 ties the spare flops' reset low, and a flop held in reset cannot shift, so spare flops on the
+       chains would break them
+     - medium
+     - The spare flops' reset is the core reset, like every other flop's (:doc:`derivative_layout`, Spare cells)
+     - the scan shift check through every chain on release 2.0's netlist (release 2.0, not yet built)
+   * - W9
+     - Spares placed "after global placement, before the clock tree" come after scan stitching, so their flops would
+       not be on the chains
+     - medium
+     - The spare groups go in before scan stitching (:doc:`derivative_layout`, Spare cells and Scan)
+     - the scan chain table and scan shift check of release 2.0 (release 2.0, not yet built)
