@@ -13,6 +13,7 @@ steps=(
   "equivalence"
   "signoff-early"
   "check-floorplan"
+  "derivative-floorplan"
   "check-pinout"
 )
 
