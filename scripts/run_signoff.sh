@@ -49,7 +49,6 @@ release_steps=(
   "release-compare-probe"
   "power-estimate-2.0"
   "power-estimate-2.0-probe"
-  "link-clock"
 )
 
 mkdir -p build/signoff/own build/signoff/release
