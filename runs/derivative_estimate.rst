@@ -298,3 +298,32 @@ What was not priced
 - No slot of these cases needs a read made two slots ahead, as the case of D1 does, so the scheduler's fetch two
   slots ahead is priced by its size, not by the counts of these cases.
 - Glitch power is left out, as in every release.
+
+Repeated on release 1.4's rebuild
+---------------------------------
+
+The figures above were made from copies of the working tree's release 1.4 reports, whose final DEF has release
+1.4's recorded digest. ``make power-estimate-2.0`` and its probe were run again at e15831b on the reports that
+``make release-rebuild-1.4 RELEASE_POWER=1`` made in a clean clone (:doc:`release_rebuild`). Every figure and
+verdict line came out the same, and the probe refused all four wrong inputs::
+
+   derivative estimate: slow: idle 4.733 mW, partial 16.982 mW (16.810 to 17.153), full 35.944 mW (35.704 to 36.183);
+     idle 13.2% (13.0 to 13.3), partial 47.2% (46.5 to 48.0); release figures 4.706, 23.756 and 47.721 mW, 9.9% and 49.8%
+   derivative estimate: PASS: the four changes with their fixes meet every bar at the slow corner, at the least
+     favourable end of each range
+
+Two points of the amended specification
+---------------------------------------
+
+The derivative's specification was amended after its review (design review V1 to V8 and W1 to W9) in two ways that
+touch the counts priced here.
+
+- The link side loads every field through the last eight frames of a window, not six (W3). The same run with the
+  last eight frames gives a partial load of 16.991 mW and 47.3% at slow, 0.009 mW more, and the same full load and
+  idle. The estimate keeps six.
+- At a zone change the specification reads the newer word of every enabled element even when it is held, which is
+  at most one read per element more than the replay's count of the words needed (V7). The workload has 46 zone
+  changes over its eight windows, so at most 736 reads more in the full load and 368 in the partial load. At the slow
+  corner's 21.95 pJ a read, over the 48.3 us in which today's removed accesses give the change's 9.38 mW, that is
+  at most 0.33 mW on the full load and 0.17 mW on the partial load: a full load of 36.27 mW, a partial load of
+  47.3% and idle of 13.0%, each inside its bar. This bound is worked by hand from the figures above and was not run.
