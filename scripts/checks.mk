@@ -50,6 +50,12 @@ READBACK_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 MBIST_FAULTS ?= 2:stuck_bit_sram_2p_512x32:u_core.u_delay.g_lane[2].u_lane.u_ram.u_macro \
 	5:stuck_bit_sram_2p_256x16:u_core.u_line.g_sum[1].u_ram.u_macro \
 	10:stuck_bit_sram_1p_512x32:u_core.u_obuf.u_ram.u_macro
+# SRAMs of the memory test's stuck-bit runs, by their names in the fail map. Each macro of each one gets a run with
+# the stuck-bit model of its own type from MBIST_MODEL_DIR, and every macro type of the netlist must get a run.
+MBIST_FAULT_SRAMS ?= D2 L1 O0
+MBIST_MODEL_DIR ?= $(CHECKS_TB)/netlist
+# Macros that the SRAMs must use, as LETTER=MACRO for every SRAM whose name starts with LETTER
+MBIST_EXPECT ?=
 POWER_DEF ?= $(FLOW_BUILD)/3_4_detail_place.def
 POWER_NETLIST ?= $(FLOW_BUILD)/3_4_detail_place.v
 POWER_SPEF_SLOW ?=

@@ -6,6 +6,18 @@ import re
 import sys
 
 
+def swap(text, instance, module):
+    """Give one instance of a flat netlist another module, and return the new text and the old module."""
+    name = re.escape(instance)
+    pattern = re.compile(rf"^(\s*)(\S+)(\s+)(\\{name}\s|{name}\s*\()", re.M)
+    found = pattern.findall(text)
+    if len(found) != 1:
+        raise ValueError(f"{len(found)} instances named {instance}")
+    master = found[0][1]
+    text = pattern.sub(lambda match: f"{match.group(1)}{module}{match.group(3)}{match.group(4)}", text)
+    return text, master
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy a flat netlist, giving one instance another module.")
     parser.add_argument("netlist", help="flat Verilog netlist")
@@ -21,14 +33,11 @@ def main():
         return 2
 
     # Match the instance under its escaped or plain name
-    name = re.escape(args.instance)
-    pattern = re.compile(rf"^(\s*)(\S+)(\s+)(\\{name}\s|{name}\s*\()", re.M)
-    found = pattern.findall(text)
-    if len(found) != 1:
-        print(f"swap model: ERROR: {len(found)} instances named {args.instance} in {args.netlist}")
+    try:
+        text, master = swap(text, args.instance, args.module)
+    except ValueError as error:
+        print(f"swap model: ERROR: {error} in {args.netlist}")
         return 1
-    master = found[0][1]
-    text = pattern.sub(lambda match: f"{match.group(1)}{args.module}{match.group(3)}{match.group(4)}", text)
     try:
         open(args.output, "w").write(text)
     except OSError as error:
