@@ -10,7 +10,9 @@ CHECKS_SIM_KIT = $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(foreach macro,$(SRAM_MACROS),$(CHECKS_KIT)/sg13g2_sram/verilog/$(macro).v)
-CHECKS_SIM = timeout $(CHECKS_SIM_SECONDS) $(SIMULATOR) sim -DFUNCTIONAL -nospecify
+CHECKS_SIM_THREADS ?= 4
+CHECKS_SIM = timeout $(CHECKS_SIM_SECONDS) $(SIMULATOR) sim --threads $(CHECKS_SIM_THREADS) \
+	--build-threads $(CHECKS_SIM_THREADS) -DFUNCTIONAL -nospecify
 
 .PHONY: check-scan-shift check-reset-x check-mbist check-readback
 
@@ -30,37 +32,37 @@ check-reset-x:
 	  | tee $(CHECKS_BUILD)/reset_x/reset_x.log
 	@grep -qx 'RESET X PASS' $(CHECKS_BUILD)/reset_x/reset_x.log
 
-# Test all SRAMs through JTAG, then again with a stuck bit in one SRAM of each type, which must be the only one to
-# fail. Every stuck-bit run goes ahead after a failed one, so that one failure hides no other.
+# Test all SRAMs through JTAG, then again with a stuck bit in each macro of the chosen SRAMs, which must be the only
+# SRAM to fail. The SRAMs, their macro types and the stuck-bit model of each type are found in the netlist first.
+# Every stuck-bit run goes ahead after a failed one, so that one failure hides no other.
 check-mbist:
 	@mkdir -p $(CHECKS_BUILD)/mbist
-	@test -n "$(MBIST_FAULTS)" || { echo "mbist: ERROR: MBIST_FAULTS lists no stuck-bit run"; exit 1; }
+	@rm -rf $(CHECKS_BUILD)/mbist/faults
+	$(PYTHON) scripts/mbist_faults.py $(MBIST_NETLIST) --kit $(CHECKS_KIT)/sg13g2_sram/verilog \
+	  --models $(MBIST_MODEL_DIR) --srams $(MBIST_FAULT_SRAMS) $(if $(MBIST_EXPECT),--expect $(MBIST_EXPECT)) \
+	  --output $(CHECKS_BUILD)/mbist/faults
 	@set -o pipefail; start=$$(date +%s); \
 	echo "mbist: all SRAMs good, log in $(CHECKS_BUILD)/mbist/good.log"; \
 	$(CHECKS_SIM) --top mbist_tb --cache $(CHECKS_BUILD)/mbist/cache -I$(CHECKS_TB)/netlist $(CHECKS_TB)/netlist/mbist_tb.sv \
 	  $(MBIST_NETLIST) $(MBIST_MODELS) $(CHECKS_SIM_KIT) > $(CHECKS_BUILD)/mbist/good.log 2>&1; \
-	grep -v '^- ' $(CHECKS_BUILD)/mbist/good.log | grep -E '^(mbist: status|MBIST|ERROR)'; \
+	grep -v '^- ' $(CHECKS_BUILD)/mbist/good.log | grep -E '^(jtag: IDCODE|mbist: status|MBIST|ERROR)'; \
 	echo "mbist: all SRAMs good: run took $$(( $$(date +%s) - start )) s"; \
 	grep -qx 'MBIST PASS' $(CHECKS_BUILD)/mbist/good.log
-	@set -f; failed=0; \
-	for fault in $(MBIST_FAULTS); do \
-	  index=$${fault%%:*}; rest=$${fault#*:}; model=$${rest%%:*}; instance=$${rest#*:}; \
-	  log=$(CHECKS_BUILD)/mbist/fault_$$index.log; start=$$(date +%s); \
+	@failed=0; runs=0; \
+	while read -r index model netlist instance; do \
+	  runs=$$((runs + 1)); log=$${netlist%.v}.log; start=$$(date +%s); \
 	  echo "mbist: stuck bit in $$instance (fail bit $$index, $$model), log in $$log"; \
-	  $(PYTHON) scripts/swap_model.py $(MBIST_NETLIST) "$$instance" $$model \
-	    $(CHECKS_BUILD)/mbist/fault_$$index.v || { failed=$$((failed + 1)); continue; }; \
 	  $(CHECKS_SIM) --top mbist_tb --cache $(CHECKS_BUILD)/mbist/cache -I$(CHECKS_TB)/netlist $(CHECKS_TB)/netlist/mbist_tb.sv \
-	    $(CHECKS_BUILD)/mbist/fault_$$index.v $(CHECKS_TB)/netlist/$$model.sv $(CHECKS_SIM_KIT) +expect_fail=$$index \
-	    > $$log 2>&1; \
+	    $$netlist $(MBIST_MODEL_DIR)/$$model.sv $(CHECKS_SIM_KIT) +expect_fail=$$index > $$log 2>&1 < /dev/null; \
 	  grep -v '^- ' $$log | grep -E '^(mbist: status|MBIST|ERROR)'; \
 	  echo "mbist: fail bit $$index: run took $$(( $$(date +%s) - start )) s"; \
 	  grep -qx 'MBIST PASS' $$log || failed=$$((failed + 1)); \
-	done; \
-	echo "mbist: $$failed of $(words $(MBIST_FAULTS)) stuck-bit runs failed"; \
-	test $$failed -eq 0
+	done < $(CHECKS_BUILD)/mbist/faults/runs.txt; \
+	echo "mbist: $$failed of $$runs stuck-bit runs failed"; \
+	test $$runs -gt 0 && test $$failed -eq 0
 
-# Send register packets at the pins and read every configuration register back through the TAP, on a netlist of
-# release 1.2, whose patched testbench holds this bench
+# Read IDCODE at the pins, send register packets and read every configuration register back through the TAP. An
+# earlier release's netlist takes its patched testbench, which holds this bench from release 1.2 on.
 check-readback:
 	@mkdir -p $(CHECKS_BUILD)/readback
 	@test -f $(CHECKS_TB)/netlist/readback_tb.sv || { echo "readback: ERROR: $(CHECKS_TB) has no read-back bench"; exit 1; }
