@@ -46,10 +46,6 @@ RESET_X_MODELS ?=
 MBIST_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 MBIST_MODELS ?=
 READBACK_NETLIST ?= $(FLOW_BUILD)/1_synth.v
-# Stuck-bit runs of the memory test, one for each SRAM type, as FAIL_BIT:MODEL:INSTANCE
-MBIST_FAULTS ?= 2:stuck_bit_sram_2p_512x32:u_core.u_delay.g_lane[2].u_lane.u_ram.u_macro \
-	5:stuck_bit_sram_2p_256x16:u_core.u_line.g_sum[1].u_ram.u_macro \
-	10:stuck_bit_sram_1p_512x32:u_core.u_obuf.u_ram.u_macro
 # SRAMs of the memory test's stuck-bit runs, by their names in the fail map. Each macro of each one gets a run with
 # the stuck-bit model of its own type from MBIST_MODEL_DIR, and every macro type of the netlist must get a run.
 MBIST_FAULT_SRAMS ?= D2 L1 O0
