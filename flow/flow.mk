@@ -41,6 +41,10 @@ $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_3_power_grid.odb flow/global
 $(FLOW_BUILD)/3_2_scan_stitch.odb: $(FLOW_BUILD)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_chains.py $(FLOW_COMMON)
 	$(call run_layout,flow/scan_stitch.tcl,3_2_scan_stitch)
 
+# The stitched netlist, which the stage writes beside its database for the netlist checks
+$(FLOW_BUILD)/3_2_scan_stitch.v: $(FLOW_BUILD)/3_2_scan_stitch.odb
+	@test -f $@ || { echo "scan stitch: $@ was not written"; exit 1; }
+
 # Place for timing and repair
 $(FLOW_BUILD)/3_3_timing_place.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb flow/timing_place.tcl $(FLOW_COMMON)
 	$(call run_layout,flow/timing_place.tcl,3_3_timing_place)

@@ -219,6 +219,30 @@ check-verilator-benches: $(CHECKS_BUILD)/scan/scan_chains.svh $(CHECKS_BUILD)/ce
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
+.PHONY: check-netlist
+
+# Run the netlist checks on the flow's scan-stitched netlist, each after a failed one, and time them
+NETLIST_CHECK_NETLIST ?= $(FLOW_BUILD)/3_2_scan_stitch.v
+NETLIST_CHECKS = check-mbist check-scan-shift check-reset-x check-readback
+
+check-netlist: $(NETLIST_CHECK_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)/netlist
+	@passed=0; failed=0; \
+	for check in $(NETLIST_CHECKS); do \
+	  log=$(CHECKS_BUILD)/netlist/$$check.log; start=$$(date +%s); \
+	  echo "netlist: $$check on $(NETLIST_CHECK_NETLIST), log in $$log"; \
+	  if $(MAKE) --no-print-directory -f Makefile $$check MBIST_NETLIST=$(NETLIST_CHECK_NETLIST) \
+	    SCAN_NETLIST=$(NETLIST_CHECK_NETLIST) RESET_X_NETLIST=$(NETLIST_CHECK_NETLIST) \
+	    READBACK_NETLIST=$(NETLIST_CHECK_NETLIST) > $$log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; tail -n 20 $$log; \
+	  fi; \
+	  echo "netlist: $$check: $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "netlist: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 include tools/checks.mk
 
 endif
