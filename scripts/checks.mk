@@ -219,7 +219,38 @@ check-verilator-benches: $(CHECKS_BUILD)/scan/scan_chains.svh $(CHECKS_BUILD)/ce
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
-.PHONY: check-netlist
+# Scratch build of the memory test, not a release. The delay memories' wrapper is replaced by one on two two-port
+# 256x32 macros, banked by the top address bit, and the rest of the RTL is the release's. Synthesis reads the 256x32's
+# Liberty beside the release's macros. The netlist and the white-box bench must find a stuck bit in a 256x32.
+SCRATCH_BUILD ?= $(BUILD_DIR)/scratch/memory_types
+SCRATCH_WRAPPER ?= tests/cases/memory_types/sram_2p_512x32.sv
+SCRATCH_MACRO = RM_IHPSG13_2P_256x32_c2_bm_bist
+SCRATCH_SRAM_MACROS = $(SRAM_MACROS) $(SCRATCH_MACRO)
+SCRATCH_RTL_FILES = $(shell $(PYTHON) -c 'import json; \
+	print(" ".join(json.load(open("design.json"))["files"]))' | sed 's|rtl/sram_2p_512x32.sv|$(SCRATCH_WRAPPER)|')
+
+.PHONY: check-mbist-scratch check-netlist
+
+# List the scratch RTL
+$(SCRATCH_BUILD)/scratch_rtl.f: design.json $(SCRATCH_WRAPPER)
+	@mkdir -p $(@D)
+	@echo "$(SCRATCH_RTL_FILES)" | tr ' ' '\n' > $@
+	@grep -qx '$(SCRATCH_WRAPPER)' $@ || { echo "scratch: $(SCRATCH_WRAPPER) did not replace a file of design.json"; \
+	  rm $@; exit 1; }
+	@echo "scratch: $$(wc -l < $@) RTL files listed in $@, with $(SCRATCH_WRAPPER)"
+
+# Synthesize the scratch RTL with the flow's script and settings
+ifneq ($(FLOW_BUILD),$(SCRATCH_BUILD))
+$(SCRATCH_BUILD)/1_synth.v: $(SCRATCH_BUILD)/scratch_rtl.f $(SCRATCH_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl \
+	flow/settings.mk
+	$(MAKE) --no-print-directory -f Makefile FLOW_BUILD=$(SCRATCH_BUILD) RTL_LIST=$(SCRATCH_BUILD)/scratch_rtl.f \
+	  SRAM_MACROS="$(SCRATCH_SRAM_MACROS)" $@
+endif
+
+# Run the memory test on the scratch netlist, where every delay memory must be built of 256x32 macros
+check-mbist-scratch: $(SCRATCH_BUILD)/1_synth.v
+	$(MAKE) --no-print-directory -f Makefile check-mbist MBIST_NETLIST=$< SRAM_MACROS="$(SCRATCH_SRAM_MACROS)" \
+	  CHECKS_BUILD=$(SCRATCH_BUILD)/checks MBIST_EXPECT=D=$(SCRATCH_MACRO)
 
 # Run the netlist checks on the flow's scan-stitched netlist, each after a failed one, and time them
 NETLIST_CHECK_NETLIST ?= $(FLOW_BUILD)/3_2_scan_stitch.v
