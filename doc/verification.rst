@@ -127,11 +127,12 @@ bench-verilator`` and ``make bench-sim`` run it after the testbench.
      - After the two windows, ``scan_en`` is held high for 32 core cycles with ``tck`` running, and each of the 154
        clock gates must pass at least one edge. The pin checks stop there, since every register then takes its input
    * - ``mbist_faults``
-     - A stuck bit in each of the 11 SRAMs in turn, each time with the memory test of all SRAMs through JTAG. The
-       status must show fail and exactly the fail bit of that SRAM. Then a stuck bit in D2 with D2 left out of the
-       select word, which must pass with no fail bit. Last, a run with D2 selected whose request falls and rises
-       again 15 us in, with D2 left out of the new select word. The run must ignore that edge and show D2's fail bit
-       alone
+     - A stuck bit in each SRAM macro in turn (11 in the release RTL), each time with the memory test of all SRAMs
+       through JTAG. The bench places every macro that it finds, of whatever kit type, under its SRAM by instance
+       name, and fails if an SRAM has no macro or a macro belongs to no SRAM. The status must show fail and exactly
+       the fail bit of that SRAM. Then a stuck bit in D2 with D2 left out of the select word, which must pass with no
+       fail bit. Last, a run with D2 selected whose request falls and rises again 15 us in, with D2 left out of the
+       new select word. The run must ignore that edge and show D2's fail bit alone
    * - Every run
      - The bench reads the beats that it drives as the link input rules do. Each start beat, and each payload beat
        that a header announces, allows one clock edge of the frame assembler's beat register (its gate
@@ -174,9 +175,17 @@ Checks on netlists
    * - Reset with unknowns
      - A four-state simulation of the netlist from X, in which no control output may be unknown after the resets
    * - Memory test
-     - All 11 SRAMs tested through the JTAG pins on the netlist, then once more for each SRAM type with a stuck bit
-       in one of its SRAMs (D2, L1 and O0). Each of these runs must find the faulty SRAM at its own bit of the fail
-       map and at no other
+     - All 11 SRAMs tested through the JTAG pins on the netlist. The check then finds each SRAM macro in the netlist
+       and its type, and runs once more for each macro of D2, L1 and O0, with the stuck-bit model of that macro's own
+       type swapped in. Each of these runs must find the faulty SRAM at its own bit of the fail map and at no other.
+       The check fails if an SRAM has no macro, if a macro lies outside the 11 SRAMs, if a type has no stuck-bit model
+       with its ports, or if a type gets no stuck-bit run
+   * - Memory test, scratch memory types
+     - A scratch netlist, not a release, whose delay memories are each built of two two-port 256x32 macros banked by
+       the top address bit (``tests/cases/memory_types``, ``make check-mbist-scratch``). Every delay memory must be
+       of 256x32 macros, and a stuck bit in either 256x32 of D2 must be found at D2's fail bit alone. The white-box
+       bench's ``mbist_faults`` passes on the same RTL (``make bench-mbist-scratch``). This shows that both benches
+       follow the macro types of the design that they are given
    * - Configuration read-back, release 1.2
      - Register packets sent at the pins of the ECO's final netlist, and all eight registers read back through the
        TAP, before and after the packets (``tb/netlist/readback_tb.sv`` of the patched copy)
@@ -193,6 +202,10 @@ Checks on netlists
    * - Clock tree
      - Insertion from the ``clk`` pin and skew over every flop and SRAM clock pin of ``clk`` at the slow corner, with
        extracted wires. Clock gates are nodes of the tree and are reported apart
+
+``make check-netlist`` runs the memory test, the scan shift, the reset with unknowns and the read-back on the
+flow's scan-stitched netlist (``build/flow/3_2_scan_stitch.v``) and prints the run time of each. The benches of the
+memory test, the reset and the read-back also read IDCODE at the pins.
 
 Each of the project's checks is shown failing on a bad input kept in ``tests/cases/checks``.
 
