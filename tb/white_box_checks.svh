@@ -475,11 +475,11 @@ task automatic run_mbist_faults();
     foreach (fail_bits[id]) begin
       if (fail_bits[id] != index) continue;
       if (macros == 0) first_of[index] = id;
-      types = {types, (macros == 0) ? "" : ", ", sram_fault_pkg::types[id]};
+      types = {types, ", ", sram_fault_pkg::types[id]};
       macros++;
     end
     if (macros == 0) fail($sformatf("no SRAM model found for %s (fail bit %0d)", SRAM_NAMES[index], index));
-    else $display("%s: %0d %s, %s", SRAM_NAMES[index], macros, (macros == 1) ? "macro" : "macros", types);
+    else $display("%s: %0d macro(s)%s", SRAM_NAMES[index], macros, types);
   end
 
   // Put a stuck bit into each macro in turn
