@@ -46,10 +46,12 @@ RESET_X_MODELS ?=
 MBIST_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 MBIST_MODELS ?=
 READBACK_NETLIST ?= $(FLOW_BUILD)/1_synth.v
-# Stuck-bit runs of the memory test, one for each SRAM type, as FAIL_BIT:MODEL:INSTANCE
-MBIST_FAULTS ?= 2:stuck_bit_sram_2p_512x32:u_core.u_delay.g_lane[2].u_lane.u_ram.u_macro \
-	5:stuck_bit_sram_2p_256x16:u_core.u_line.g_sum[1].u_ram.u_macro \
-	10:stuck_bit_sram_1p_512x32:u_core.u_obuf.u_ram.u_macro
+# SRAMs of the memory test's stuck-bit runs, by their names in the fail map. Each macro of each one gets a run with
+# the stuck-bit model of its own type from MBIST_MODEL_DIR, and every macro type of the netlist must get a run.
+MBIST_FAULT_SRAMS ?= D2 L1 O0
+MBIST_MODEL_DIR ?= $(CHECKS_TB)/netlist
+# Macros that the SRAMs must use, as LETTER=MACRO for every SRAM whose name starts with LETTER
+MBIST_EXPECT ?=
 POWER_DEF ?= $(FLOW_BUILD)/3_4_detail_place.def
 POWER_NETLIST ?= $(FLOW_BUILD)/3_4_detail_place.v
 POWER_SPEF_SLOW ?=
@@ -328,6 +330,61 @@ check-verilator-benches: $(CHECKS_BUILD)/scan/scan_chains.svh $(CHECKS_BUILD)/ce
 	    | tee $(CHECKS_BUILD)/verilator/$$top.log | grep -v '^- ' | tail -n 3; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
+
+# Scratch build of the memory test, not a release. The delay memories' wrapper is replaced by one on two two-port
+# 256x32 macros, banked by the top address bit, and the rest of the RTL is the release's. Synthesis reads the 256x32's
+# Liberty beside the release's macros. The netlist and the white-box bench must find a stuck bit in a 256x32.
+SCRATCH_BUILD ?= $(BUILD_DIR)/scratch/memory_types
+SCRATCH_WRAPPER ?= tests/cases/memory_types/sram_2p_512x32.sv
+SCRATCH_MACRO = RM_IHPSG13_2P_256x32_c2_bm_bist
+SCRATCH_SRAM_MACROS = $(SRAM_MACROS) $(SCRATCH_MACRO)
+SCRATCH_RTL_FILES = $(shell $(PYTHON) -c 'import json; \
+	print(" ".join(json.load(open("design.json"))["files"]))' | sed 's|rtl/sram_2p_512x32.sv|$(SCRATCH_WRAPPER)|')
+
+.PHONY: check-mbist-scratch check-netlist
+
+# List the scratch RTL
+$(SCRATCH_BUILD)/scratch_rtl.f: design.json $(SCRATCH_WRAPPER)
+	@mkdir -p $(@D)
+	@echo "$(SCRATCH_RTL_FILES)" | tr ' ' '\n' > $@
+	@grep -qx '$(SCRATCH_WRAPPER)' $@ || { echo "scratch: $(SCRATCH_WRAPPER) did not replace a file of design.json"; \
+	  rm $@; exit 1; }
+	@echo "scratch: $$(wc -l < $@) RTL files listed in $@, with $(SCRATCH_WRAPPER)"
+
+# Synthesize the scratch RTL with the flow's script and settings
+ifneq ($(FLOW_BUILD),$(SCRATCH_BUILD))
+$(SCRATCH_BUILD)/1_synth.v: $(SCRATCH_BUILD)/scratch_rtl.f $(SCRATCH_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl \
+	flow/settings.mk
+	$(MAKE) --no-print-directory -f Makefile FLOW_BUILD=$(SCRATCH_BUILD) RTL_LIST=$(SCRATCH_BUILD)/scratch_rtl.f \
+	  SRAM_MACROS="$(SCRATCH_SRAM_MACROS)" $@
+endif
+
+# Run the memory test on the scratch netlist, where every delay memory must be built of 256x32 macros
+check-mbist-scratch: $(SCRATCH_BUILD)/1_synth.v
+	$(MAKE) --no-print-directory -f Makefile check-mbist MBIST_NETLIST=$< SRAM_MACROS="$(SCRATCH_SRAM_MACROS)" \
+	  CHECKS_BUILD=$(SCRATCH_BUILD)/checks MBIST_EXPECT=D=$(SCRATCH_MACRO)
+
+# Run the netlist checks on the flow's scan-stitched netlist, each after a failed one, and time them
+NETLIST_CHECK_NETLIST ?= $(FLOW_BUILD)/3_2_scan_stitch.v
+NETLIST_CHECKS = check-mbist check-scan-shift check-reset-x check-readback
+
+check-netlist: $(NETLIST_CHECK_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)/netlist
+	@passed=0; failed=0; \
+	for check in $(NETLIST_CHECKS); do \
+	  log=$(CHECKS_BUILD)/netlist/$$check.log; start=$$(date +%s); \
+	  echo "netlist: $$check on $(NETLIST_CHECK_NETLIST), log in $$log"; \
+	  if $(MAKE) --no-print-directory -f Makefile $$check MBIST_NETLIST=$(NETLIST_CHECK_NETLIST) \
+	    SCAN_NETLIST=$(NETLIST_CHECK_NETLIST) RESET_X_NETLIST=$(NETLIST_CHECK_NETLIST) \
+	    READBACK_NETLIST=$(NETLIST_CHECK_NETLIST) > $$log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; tail -n 20 $$log; \
+	  fi; \
+	  echo "netlist: $$check: $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "netlist: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 include tools/checks.mk
 
