@@ -11,6 +11,8 @@ steps=(
   "signoff-function"
   "place"
   "equivalence"
+  "check-netlist"
+  "check-mbist-scratch"
   "signoff-early"
   "check-floorplan"
   "derivative-floorplan"

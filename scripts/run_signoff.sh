@@ -42,6 +42,13 @@ own_steps=(
   "derivative-floorplan"
 )
 
+# The netlist checks on the scan-stitched netlist, and the memory test on the scratch netlist of 256x32 delay
+# memories, each with its own settings
+netlist_steps=(
+  "check-netlist"
+  "check-mbist-scratch"
+)
+
 # Release 1.4 rebuilt from its commit with its power check, the comparison's probe, and the derivative's estimate
 # from that power
 release_steps=(
@@ -87,6 +94,9 @@ if [ "$(cat build/signoff/layout-rebuild.result)" = pass ]; then
   (
     for step in "${own_steps[@]}"; do
       run_step "build/signoff/own/$step.log" "$step" "${final[@]}"
+    done
+    for step in "${netlist_steps[@]}"; do
+      run_step "build/signoff/own/$step.log" "$step"
     done
   ) > build/signoff/own.out 2>&1 &
 fi
