@@ -133,6 +133,44 @@ flops alone (G1), `make signoff` ends in one call with each step's peak memory a
 plan gives the derivative's rule for the spare grid (G4), and the mapping of a change onto spares is Python (G5).
 Open: the partial-load budget.
 
+## Release 2.0 groundwork on main
+
+main holds what the derivative's power work will be checked against. It is not a release, and nothing on main is
+signed off as one.
+
+- **Specification.** `doc/derivative.rst` specifies the derivative: IDCODE 0x10C2B001, the delay lanes with words of
+  two new samples in two-port 256x32 memories (word layout, holding registers, held word, slot schedule, the port-B
+  prefetch two slots ahead at a zone change, the element-law bank refilled once a zone's last frame has left the
+  lanes, clearing at a window's start, disabled elements and stopped lanes, resets), the latency of 20 cycles stage
+  by stage, the memory test's passes by type, the other three power changes with the clock root as review row D3
+  asks, and the requirement lines that the derivative departs from. `doc/derivative_layout.rst` gives the floorplan
+  at 53% with every SRAM's place, the link clock's branches, the spare groups and the scan chains. The design review
+  table holds D1 to D5 from the review of the plan, V1 to V8 from the team's own review of the lanes and W1 to W9
+  found while the specification was written.
+- **RTL baseline.** `rtl/` takes release 1.2's read-back and release 1.4's IDCODE change from their patches, with
+  IDCODE 0x10C2B001, and no other change. The lanes, memories, clock gates and floorplan are release 1.4's.
+- **Estimate.** `make power-estimate-2.0` prices the four changes and the fixes of D1 to D3 from release 1.4's
+  instance power and counted accesses with the 256x32's energies. At the slow corner it gives a full load of
+  35.94 mW (bar 38.0), idle 13.2% of it (bar 14%) and a partial load of 47.2% (bar 49.8%), all three bars met at the
+  least favourable end of each range, so the RTL power change can go ahead (`runs/derivative_estimate.rst`). The
+  partial-load budget of 45% would still be missed.
+
+The baseline's `make signoff` in a clean clone of 3430ed1, which built main's layout from nothing, ran the sign-off
+command's whole run on it beside the own checks and rebuilt release 1.4 from its commit, took 31 minutes. The whole
+run passed every check but `record`, whose figures were release 1.0's. The renewed record from the same layout then
+gave SIGNOFF PASS with 29 checks passed. The own checks passed but the power check, which found the partial load at
+49.7% of a 47.87 mW full load at slow against 45% (idle 10.0%), so the miss stands in `signoff/pending` for main as
+for every release.
+
+```text
+SIGNOFF PASS paut_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record   (whole run, --record)
+signoff: failed steps: signoff-run own/check-power                                          (make signoff, 3430ed1)
+release rebuild: release 1.4 at fc0d70b: 4 layouts compared, 0 failed, 14.8 min
+```
+
+Open: the derivative's RTL power change, its layout on the new floorplan, its sign-off and release, and the
+partial-load budget of 45%, which the architecture bounds at about 47%.
+
 ## Releases and their records
 
 Each release is built from its own commit. `make release-rebuild-N` clones this repository into
