@@ -295,6 +295,67 @@ def test_reset_discards_output():
     assert words[0] == (1, 0xA2440006)
 
 
+def memory_test():
+    return [model.Command(model.OPCODE_MEMORY_TEST, model.ALL_SRAMS)]
+
+
+def memory_test_end():
+    return [model.Command(model.OPCODE_MEMORY_TEST_END)]
+
+
+def test_memory_test():
+    setup = dict(elements=0x0001, lines=0x1, zones=2, quads=4, first=5, last=5)
+    laws = configured_chip_commands(setup, element=(1, 0, 0), line=(1, 0), zones=2)
+    commands = laws + memory_test()
+
+    # Refuse a trigger and drop a packet while the run holds the core, then refuse a trigger for want of laws
+    commands += trigger() + idle(8)
+    commands += commands_for_packet(model.PACKET_REGISTER, model.APERTURE, [9 | 9 << 8]) + idle(8)
+    commands += memory_test_end() + trigger() + idle(30)
+    chip = model.ChipModel()
+    assert chip.run(commands + [model.Command(model.OPCODE_END)]) == []
+    assert chip.counts == {"dropped": 1, "refused": 2, "partial": 0, "lost": 0}
+    assert chip.registers[model.APERTURE] == 5 | 5 << 8
+
+    # Laws written again open the next window, whose status word holds the three counts
+    commands += laws + trigger() + idle(16)
+    for samples in impulse_frames(0, 0, 0, count=32):
+        commands += commands_for_frame(samples)
+    commands += idle(8) + [model.Command(model.OPCODE_END)]
+    words = [word for _, word in model.ChipModel().run(commands)]
+    assert words[0] == 0xA1440000 | 10
+    assert words[-1] == 0x01020000
+
+
+def test_memory_test_leaves_no_laws():
+    setup = dict(elements=0x0001, lines=0x1, zones=2, quads=4)
+    commands = configured_chip_commands(setup, element=(1, 0, 0), line=(1, 0), zones=2)
+    commands += memory_test() + idle(4) + memory_test_end()
+
+    # Zone 0 alone written again leaves zone 1's laws unwritten
+    commands += configured_chip_commands(setup, element=(1, 0, 0), line=(1, 0), zones=1)
+    commands += trigger() + idle(40) + [model.Command(model.OPCODE_END)]
+    try:
+        model.ChipModel().run(commands)
+    except model.CaseError as error:
+        assert "read before it is written" in str(error)
+    else:
+        raise AssertionError("laws from before the memory test were taken as written")
+
+
+def test_traffic_past_the_memory_test_is_rejected():
+    setup = dict(elements=0x0001, lines=0x1, zones=1, quads=4)
+    commands = configured_chip_commands(setup, element=(1, 0, 0), line=(1, 0))
+    commands += memory_test() + idle(3000) + trigger() + idle(8) + memory_test_end()
+    commands += [model.Command(model.OPCODE_END)]
+    try:
+        model.ChipModel().run(commands)
+    except model.CaseError as error:
+        assert "after the memory test has ended" in str(error)
+    else:
+        raise AssertionError("a trigger that may follow the memory test was taken as refused")
+
+
 def test_zero_blank_opens_the_next_gate_one_sample_on():
     levels = [0] * 20
     levels[5] = 100
