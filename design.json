@@ -76,12 +76,12 @@
       "+test=saturation +case=saturation",
       "+test=partial +case=partial",
       "+test=idle +case=idle",
-      "+test=laws +case=laws",
-      "+test=packets +case=packets",
-      "+test=delays +case=delays",
+      "+test=laws +case=laws,lane_zones,lane_mbist",
+      "+test=packets +case=packets,lane_packets",
+      "+test=delays +case=delays,lane_reads,lane_parity",
       "+test=link_phase +case=link_phase",
-      "+test=reset +case=reset",
-      "+test=drain +case=drain",
+      "+test=reset +case=reset,lane_reset",
+      "+test=drain +case=drain,lane_windows",
       "+test=jtag_mbist",
       "+test=test_mode"
     ]

@@ -44,6 +44,12 @@ class CaseBuilder:
     def wait(self, count):
         self.commands.append(model.Command(model.OPCODE_WAIT, count))
 
+    def memory_test(self, select=model.ALL_SRAMS):
+        self.commands.append(model.Command(model.OPCODE_MEMORY_TEST, select))
+
+    def memory_test_end(self):
+        self.commands.append(model.Command(model.OPCODE_MEMORY_TEST_END))
+
     def end(self):
         self.commands.append(model.Command(model.OPCODE_END))
 
@@ -730,6 +736,416 @@ def build_drain_early():
     return case, goals
 
 
+# Delay lane cases
+# Every line takes all four sums, sum k at a coarse delay of 1 + (l + k) mod 4, so that each sample of each sum
+# reaches the decimated envelope of one line. Samples are full scale and every fraction is nonzero, so both samples
+# of each interpolated pair count.
+
+# Idle link cycles before and after a trigger
+# Five after a window's last frame are the fewest after which the trigger surely finds the window closed, and the
+# next frame 0 may come no sooner than 25 after that frame, when the window's status word is surely written. Frames
+# that stream up to a trigger may end five link cycles before it, and frame 0 may start two after it, while the
+# trigger still crosses its synchronizer.
+BACK_TO_BACK = (5, 20)
+TRIGGER_AFTER_FRAME = (5, 2)
+
+LANE_SETTINGS = dict(elements=0xFFFF, lines=0xF, threshold=5000, gate_start=20, gate_length=12, blank=5, shift=6)
+
+
+def lane_element_laws(rng, delays):
+    words = []
+    for zone_delays in delays:
+        for delay in zone_delays:
+            weight = rng.choice((-1, 1)) * rng.randint(1024, 2047)
+            words.append(model.element_law_word(delay, rng.randint(1, 7), weight) | ignored_bits(rng, 22))
+    return words
+
+
+def lane_line_laws(rng, zones):
+    words = []
+    for _ in range(zones):
+        for line in range(model.LINES):
+            for k in range(model.SUB_APERTURES):
+                weight = rng.choice((-1, 1)) * rng.randint(900, 2047)
+                words.append(model.line_law_word(1 + (line + k) % 4, weight) | ignored_bits(rng, 20))
+    return words
+
+
+def lane_laws(case, delays):
+    elements = lane_element_laws(case.rng, delays)
+    lines = lane_line_laws(case.rng, len(delays))
+    return elements, lines
+
+
+def write_laws(case, laws):
+    case.laws(model.PACKET_ELEMENT_LAW, laws[0])
+    case.laws(model.PACKET_LINE_LAW, laws[1])
+
+
+def quiet_start_frames(rng, count, quiet):
+    return constant_frames(quiet, 0) + noise_frames(rng, count - quiet)
+
+
+def envelope_bytes(chip):
+    values = []
+    index = 0
+    while index < len(chip.output):
+        header = chip.output[index][1]
+        following = header & 0xFFFF
+        enables = header >> 18 & 0xF
+        records = bin(enables).count("1")
+        for _, word in chip.output[index + 1:index + following - records]:
+            values += [word >> 8 * line & 0xFF for line in range(model.LINES) if enables >> line & 1]
+        index += following + 1
+    return values
+
+
+def require_envelope_range(case, chip):
+    values = envelope_bytes(chip)
+    clipped = sum(value == 255 for value in values) / len(values)
+    case.require(clipped < 0.05, f"envelope clipped in {100 * clipped:.1f}% of bytes, at most 5%")
+    records = [record for shot in chip.shots for record in shot.records]
+    found = sum(record.first_echo > 0 for record in records)
+    case.require(2 * found >= len(records), f"echoes in {found} of {len(records)} records, at least half")
+
+
+def build_lane_reads():
+    case = CaseBuilder("lane_reads", seed=1111)
+    rng = case.rng
+    zones = 8
+
+    # Give each lane two odd and two even delays in every zone, among them 1 to 8 and up to 127
+    delays = []
+    for zone in range(zones):
+        odd = [1, 3, 5, 7] + [rng.randrange(9, 128, 2) for _ in range(4)]
+        even = [2, 4, 6, 8] + [rng.randrange(10, 127, 2) for _ in range(4)]
+        if zone == zones - 1:
+            odd[-1] = 127
+            even[-1] = 126
+        rng.shuffle(odd)
+        rng.shuffle(even)
+        zone_delays = []
+        for lane in range(4):
+            group = odd[2 * lane:2 * lane + 2] + even[2 * lane:2 * lane + 2]
+            rng.shuffle(group)
+            zone_delays += group
+        delays.append(zone_delays)
+
+    # Write the delay of one as 0 in zone 0, which is taken as 1
+    written = [list(zone_delays) for zone_delays in delays]
+    written[0][written[0].index(1)] = 0
+    setup = dict(LANE_SETTINGS, zones=zones, quads=8, first=3, last=50)
+    case.registers(model.register_words(**setup))
+    write_laws(case, lane_laws(case, written))
+    case.settle()
+    case.frames(noise_frames(rng, 20))
+    case.shot(noise_frames(rng, zones * 32))
+    case.idle(20)
+    case.shot(noise_frames(rng, zones * 32))
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        case.require(len(chip.shots) == 2, "two windows")
+        for zone_delays in delays:
+            for lane in range(4):
+                parities = {delay % 2 for delay in zone_delays[4 * lane:4 * lane + 4]}
+                case.require(parities == {0, 1}, "both parities in every lane and zone")
+            case.require(1 in zone_delays, "a delay of one sample in every zone")
+        case.require(max(max(zone_delays) for zone_delays in delays) == 127, "a delay of 127")
+        require_envelope_range(case, chip)
+    return case, goals
+
+
+def build_lane_zones():
+    case = CaseBuilder("lane_zones", seed=1212)
+    rng = case.rng
+    zones = 32
+
+    # Jump every delay between small and large at every zone change
+    # Elements 0 and 1 of each lane jump between 1 and 127 in opposite directions, the other two between 1 and 126
+    # and between 2 and 126. Weights and fractions are drawn for each zone, so no zone's laws repeat those of the
+    # zone two before.
+    ends = [(1, 127), (1, 127), (1, 126), (2, 126)]
+    delays = []
+    for zone in range(zones):
+        zone_delays = []
+        for element in range(16):
+            small, large = ends[element % 4]
+            zone_delays.append(small if (zone + element) % 2 == 0 else large)
+        delays.append(zone_delays)
+    setup = dict(LANE_SETTINGS, zones=zones, quads=4, first=20, last=21)
+    case.registers(model.register_words(**setup))
+    write_laws(case, lane_laws(case, delays))
+    case.settle()
+    case.shot(noise_frames(rng, zones * 16))
+
+    # Write the zone length below its minimum, which is taken as 16 frames, with fewer zones
+    case.idle(20)
+    setup.update(zones=17, quads=1)
+    case.registers(model.register_words(**setup))
+    case.settle()
+    case.shot(noise_frames(rng, 17 * 16))
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        case.require(len(chip.shots) == 2, "two windows")
+        case.require(all(shot.settings.zone_frames == 16 for shot in chip.shots), "zones of 16 frames")
+        case.require(chip.shots[1].settings.zones == 17, "17 zones in the second window")
+        for zone in range(1, zones):
+            steps = [now - before for before, now in zip(delays[zone - 1], delays[zone])]
+            case.require(max(steps) == 126 and min(steps) == -126, f"jumps of 126 up and down into zone {zone}")
+        require_envelope_range(case, chip)
+    return case, goals
+
+
+def build_lane_windows():
+    case = CaseBuilder("lane_windows", seed=1313)
+    rng = case.rng
+    zones = 3
+    frame_count = zones * 16
+
+    # Start every element within eight samples of the window's start, in zone 0
+    delays = [[1, 2, 3, 4, 5, 6, 7, 8, 2, 1, 4, 3, 6, 5, 8, 7]]
+    delays += [[rng.randint(1, 40) for _ in range(16)] for _ in range(zones - 1)]
+    setup = dict(LANE_SETTINGS, zones=zones, quads=4, first=30, last=33)
+    laws = lane_laws(case, delays)
+    case.registers(model.register_words(**setup))
+    write_laws(case, laws)
+    case.settle()
+
+    # Send three windows back to back, the second with a quiet start
+    # A quiet start shows any sample from before the window, which the first samples of each pair would otherwise
+    # hide among full-scale ones.
+    windows = [noise_frames(rng, frame_count), quiet_start_frames(rng, frame_count, 12), noise_frames(rng, frame_count)]
+    case.frames(noise_frames(rng, 24))
+    case.shot(windows[0], before=BACK_TO_BACK[0], after=BACK_TO_BACK[1])
+    for frames in windows[1:]:
+        case.shot(frames, before=BACK_TO_BACK[0], after=BACK_TO_BACK[1])
+
+    # Run a memory test, write the same laws again and take two more windows back to back
+    case.memory_test()
+    case.memory_test_end()
+    write_laws(case, laws)
+    case.settle()
+    case.frames(noise_frames(rng, 24))
+    case.shot(quiet_start_frames(rng, frame_count, 12), before=BACK_TO_BACK[0], after=BACK_TO_BACK[1])
+    case.shot(noise_frames(rng, frame_count), before=BACK_TO_BACK[0], after=BACK_TO_BACK[1])
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        case.require(len(chip.shots) == 5, "five windows")
+        case.require(sorted(delays[0]) == sorted(list(range(1, 9)) * 2), "delays 1 to 8 in zone 0")
+        require_envelope_range(case, chip)
+    return case, goals
+
+
+def build_lane_mbist():
+    case = CaseBuilder("lane_mbist", seed=1414)
+    rng = case.rng
+    zones = 2
+    frame_count = zones * 16
+    delays = [[rng.randint(1, 24) for _ in range(16)] for _ in range(zones)]
+    setup = dict(LANE_SETTINGS, zones=zones, quads=4, first=44, last=47)
+    laws = lane_laws(case, delays)
+    case.registers(model.register_words(**setup))
+    write_laws(case, laws)
+    case.settle()
+    case.shot(noise_frames(rng, frame_count))
+
+    # Run a memory test, then write the laws and trigger
+    case.memory_test()
+    case.memory_test_end()
+    write_laws(case, laws)
+    case.settle()
+    case.shot(noise_frames(rng, frame_count))
+
+    # Refuse a trigger and drop a packet while the test holds the core
+    case.memory_test()
+    case.idle(10)
+    case.trigger()
+    case.idle(10)
+    case.registers([3], address=model.ENVELOPE)
+    case.idle(10)
+    case.memory_test_end()
+
+    # Refuse triggers until a law packet is committed, first with no packet, then after a register packet
+    case.idle(10)
+    case.trigger()
+    case.idle(10)
+    case.registers(model.register_words(**setup))
+    case.settle()
+    case.trigger()
+    case.idle(10)
+
+    # Write the laws again and take two windows
+    write_laws(case, laws)
+    case.settle()
+    case.shot(noise_frames(rng, frame_count))
+    case.idle(20)
+    case.shot(noise_frames(rng, frame_count))
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        shots = chip.shots
+        case.require(len(shots) == 4, "four windows")
+        case.require(shots[1].status == (0, 0, 0, 0), "window right after a memory test and the laws")
+        case.require(shots[2].status == (1, 3, 0, 0), "packet dropped, trigger refused in the test and two after it")
+        case.require(shots[2].mux_sel == 44 and shots[2].settings.shift == 6, "registers kept through the test")
+        require_envelope_range(case, chip)
+    return case, goals
+
+
+def build_lane_parity():
+    case = CaseBuilder("lane_parity", seed=1515)
+    rng = case.rng
+    zones = 8
+
+    # Mix the parities of the integer delays within each zone
+    # The patterns alternate from element to element, from pair to pair, from lane to lane and at random. Elements
+    # 2i and 2i+1 never share a delay.
+    patterns = [
+        lambda element: element % 2,
+        lambda element: element // 2 % 2,
+        lambda element: element // 4 % 2,
+    ]
+    delays = []
+    for zone in range(zones):
+        if zone % 4 == 3:
+            chosen = [0] * 8 + [1] * 8
+            rng.shuffle(chosen)
+            parity = chosen.__getitem__
+        else:
+            parity = patterns[zone % 4]
+        low, high = (1, 40) if zone < 4 else (64, 127)
+        zone_delays = []
+        for element in range(16):
+            while True:
+                delay = rng.randint(low, high)
+                if delay % 2 != parity(element) or (element % 2 and delay == zone_delays[-1]):
+                    continue
+                break
+            zone_delays.append(delay)
+        delays.append(zone_delays)
+    setup = dict(LANE_SETTINGS, zones=zones, quads=8, first=10, last=11, gate_start=60)
+    case.registers(model.register_words(**setup))
+    write_laws(case, lane_laws(case, delays))
+    case.settle()
+    for _ in range(2):
+        case.shot(noise_frames(rng, zones * 32))
+        case.idle(20)
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        case.require(len(chip.shots) == 2, "two windows")
+        case.require({shot.mux_sel for shot in chip.shots} == {10, 11}, "two aperture starts")
+        for zone_delays in delays:
+            case.require({delay % 2 for delay in zone_delays} == {0, 1}, "both parities in every zone")
+            case.require(all(zone_delays[2 * pair] != zone_delays[2 * pair + 1] for pair in range(8)),
+                         "neighbours with different delays")
+        lanes_mixed = sum(len({delay % 2 for delay in zone_delays[4 * lane:4 * lane + 4]}) == 2
+                          for zone_delays in delays for lane in range(4))
+        case.require(lanes_mixed >= 16, "both parities inside a lane in half the lanes and zones")
+        require_envelope_range(case, chip)
+    return case, goals
+
+
+def build_lane_packets():
+    case = CaseBuilder("lane_packets", seed=1616)
+    rng = case.rng
+    zones = 3
+    frame_count = zones * 16
+    delays = [[rng.randint(1, 24) for _ in range(16)] for _ in range(zones)]
+    setup = dict(LANE_SETTINGS, zones=zones, quads=4, first=5, last=7, gate_start=30)
+    case.registers(model.register_words(**setup))
+    write_laws(case, lane_laws(case, delays))
+    case.settle()
+    case.frames(noise_frames(rng, 10))
+    case.shot(noise_frames(rng, frame_count))
+
+    # Change the enables and the aperture start while the window drains
+    # Frames then stream up to the trigger, so that a frame accepted outside the window comes just before frame 0.
+    # The elements disabled here are enabled again in the third window, whose quiet start shows any of their samples
+    # from the first window.
+    for elements, lines, first, last in [(0x5A3C, 0x6, 12, 14), (0xFFFF, 0xF, 40, 41)]:
+        case.idle(5)
+        setup.update(elements=elements, lines=lines, first=first, last=last)
+        case.registers(model.register_words(**setup)[model.ENABLES:model.APERTURE + 1], address=model.ENABLES)
+        case.settle()
+        case.frames(noise_frames(rng, 12))
+        case.shot(quiet_start_frames(rng, frame_count, 12), before=TRIGGER_AFTER_FRAME[0],
+                  after=TRIGGER_AFTER_FRAME[1])
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        shots = chip.shots
+        case.require(len(shots) == 3, "three windows")
+        case.require([shot.mux_sel for shot in shots] == [5, 12, 40], "aperture start written between windows")
+        case.require([shot.settings.element_enables for shot in shots] == [0xFFFF, 0x5A3C, 0xFFFF],
+                     "element enables written between windows")
+        require_envelope_range(case, chip)
+    return case, goals
+
+
+def build_lane_reset():
+    case = CaseBuilder("lane_reset", seed=1717)
+    rng = case.rng
+    zones = 2
+    frame_count = zones * 16
+    delays = [[rng.randint(1, 24) for _ in range(16)] for _ in range(zones)]
+    setup = dict(LANE_SETTINGS, zones=zones, quads=4, first=20, last=22)
+    laws = lane_laws(case, delays)
+    case.registers(model.register_words(**setup))
+    write_laws(case, laws)
+    case.settle()
+    case.shot(noise_frames(rng, frame_count))
+
+    # Refuse a trigger inside a window, then reset in the middle of it while frames keep coming
+    case.idle(20)
+    frames = noise_frames(rng, frame_count)
+    case.shot(frames[:10])
+    case.trigger()
+    case.frames(frames[10:18])
+    case.reset(24)
+    case.frames(noise_frames(rng, 8))
+
+    # Trigger first, with no laws
+    case.trigger()
+    case.idle(10)
+
+    # Write every register but APERTURE, so that mux_sel keeps its reset value, and trigger again
+    words = model.register_words(**dict(setup, first=0, last=0))
+    case.registers(words[:model.APERTURE])
+    case.registers(words[model.APERTURE + 1:], address=model.APERTURE + 1)
+    case.settle()
+    case.trigger()
+    case.idle(10)
+
+    # Write the laws and take two windows
+    write_laws(case, laws)
+    case.settle()
+    case.frames(noise_frames(rng, 6))
+    case.shot(noise_frames(rng, frame_count))
+    case.idle(20)
+    case.shot(quiet_start_frames(rng, frame_count, 12))
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        checked = [shot for shot in chip.shots if shot.checked]
+        case.require(chip.resets == 1, "one reset")
+        case.require(len(checked) == 2, "two windows after the reset")
+        case.require([shot.mux_sel for shot in checked] == [0, 0], "mux_sel at its reset value")
+        case.require(checked[0].status == (0, 2, 0, 0), "two triggers refused after the reset, none from before it")
+        require_envelope_range(case, chip)
+    return case, goals
+
+
 CASES = [
     ("workload", build_workload),
     ("saturation", build_saturation),
@@ -742,6 +1158,13 @@ CASES = [
     ("reset", build_reset),
     ("drain", build_drain),
     ("checks/drain_early", build_drain_early),
+    ("lane_reads", build_lane_reads),
+    ("lane_zones", build_lane_zones),
+    ("lane_windows", build_lane_windows),
+    ("lane_mbist", build_lane_mbist),
+    ("lane_parity", build_lane_parity),
+    ("lane_packets", build_lane_packets),
+    ("lane_reset", build_lane_reset),
 ]
 
 
