@@ -12,6 +12,12 @@ BENCH_RUN_SECONDS ?= 600
 # Runs, each selected by +test and +case
 BENCH_RUNS ?= workload saturation partial idle laws packets delays link_phase reset drain jtag_mbist test_mode
 
+# The cases of a run, as design.json lists them, else the case of the run's name
+BENCH_CASES = python3 -c 'import json, sys; \
+	runs = [run.split() for run in json.load(open("design.json"))["bench"]["plusargs"]]; \
+	cases = [word[6:] for run in runs if "+test=" + sys.argv[1] in run for word in run if word.startswith("+case=")]; \
+	print(cases[0] if cases else sys.argv[1])'
+
 # The white-box bench, the same testbench with its checks inside the chip, as the sign-off configuration lists it
 WHITE_BOX_SETTING = python3 -c 'import tomllib; \
 	bench = tomllib.load(open("signoff/paut_chip.toml", "rb"))["extra_bench"][0]; print($(1))'
@@ -76,12 +82,12 @@ $(BENCH_BUILD)/verilator/paut_white_box_tb: $(WHITE_BOX_TB_FILES) tb/white_box_c
 bench-verilator: $(BENCH_BUILD)/verilator/paut_tb $(BENCH_BUILD)/verilator/paut_white_box_tb
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS) $(addprefix white_box/,$(WHITE_BOX_RUNS)); do \
-	  test=$${run#white_box/}; binary=paut_tb; \
-	  if [ "$$run" != "$$test" ]; then binary=paut_white_box_tb; fi; \
+	  test=$${run#white_box/}; binary=paut_tb; cases=$$($(BENCH_CASES) $$test); \
+	  if [ "$$run" != "$$test" ]; then binary=paut_white_box_tb; cases=$$test; fi; \
 	  log=$(BENCH_BUILD)/verilator/$${run/\//_}.log; \
 	  echo "$$run: running, log in $$log"; \
 	  start=$$(date +%s.%N); \
-	  timeout $(BENCH_RUN_SECONDS) $(BENCH_BUILD)/verilator/$$binary +test=$$test +case=$$test \
+	  timeout $(BENCH_RUN_SECONDS) $(BENCH_BUILD)/verilator/$$binary +test=$$test +case=$$cases \
 	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	  $(call bench_verdict,$$log,$$run,$$seconds); \
@@ -94,16 +100,16 @@ bench-sim: $(BENCH_SOURCES) $(WHITE_BOX_TB_FILES) tb/white_box_checks.svh design
 	@mkdir -p $(BENCH_BUILD)/sim
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS) $(addprefix white_box/,$(WHITE_BOX_RUNS)); do \
-	  test=$${run#white_box/}; sources="$(BENCH_SOURCES)"; cache=cache; \
+	  test=$${run#white_box/}; sources="$(BENCH_SOURCES)"; cache=cache; cases=$$($(BENCH_CASES) $$test); \
 	  if [ "$$run" != "$$test" ]; then \
 	    sources="-DWHITE_BOX -DWHITE_BOX_RTL -Itb $(WHITE_BOX_TB_FILES) $(BENCH_RTL_FILES) $(BENCH_KIT_FILES)"; \
-	    cache=white_box_cache; \
+	    cache=white_box_cache; cases=$$test; \
 	  fi; \
 	  log=$(BENCH_BUILD)/sim/$${run/\//_}.log; \
 	  echo "$$run: running, log in $$log"; \
 	  start=$$(date +%s.%N); \
 	  timeout $(BENCH_RUN_SECONDS) $(BENCH_SIMULATOR) sim -DFUNCTIONAL --top paut_tb \
-	    --cache $(BENCH_BUILD)/sim/$$cache $$sources $(BENCH_KIT_PADS) +test=$$test +case=$$test \
+	    --cache $(BENCH_BUILD)/sim/$$cache $$sources $(BENCH_KIT_PADS) +test=$$test +case=$$cases \
 	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	  $(call bench_verdict,$$log,$$run,$$seconds); \
