@@ -28,7 +28,8 @@ ifneq ($(filter spare-flop-trial%,$(MAKECMDGOALS)),)
 include eco/spare_flop_trial.mk
 endif
 
-.PHONY: help ci signoff layout-rebuild pinout check-pinout cases check-cases check-model signoff-function signoff-early clean
+.PHONY: help ci signoff layout-rebuild pinout check-pinout cases check-cases check-model check-case-mutants \
+	signoff-function signoff-early clean
 
 help:
 	@echo "make ci              the checks that run on every landing"
@@ -37,6 +38,7 @@ help:
 	@echo "make signoff         the full build from nothing, the sign-off command and the own checks on release 1.4"
 	@echo "                     (SIGNOFF_JOBS=N: at most N sign-off runs at once, 2 by default)"
 	@echo "make cases           regenerate the test cases from the reference model"
+	@echo "make check-case-mutants  each lane case against its mutants of the RTL"
 	@echo "make spare-flop-trial  one spare flop clocked in metal on release 1.3, outside the release (and -probe)"
 
 # Regenerate and check the model's cases
@@ -48,6 +50,14 @@ check-cases:
 
 check-model:
 	$(PYTHON) model/test_paut_model.py
+
+# Show each lane case failing on its mutants of the RTL, and passing on the RTL as it is
+CASE_MUTANTS ?= tests/cases/mutants/pairs.txt
+CASE_MUTANTS_BUILD ?= $(BUILD_DIR)/case_mutants
+CASE_MUTANTS_ARGS ?=
+
+check-case-mutants:
+	$(PYTHON) scripts/case_mutants.py $(CASE_MUTANTS) --build $(CASE_MUTANTS_BUILD) --jobs 4 $(CASE_MUTANTS_ARGS)
 
 # Run the sign-off command on the sources alone
 signoff-function:
