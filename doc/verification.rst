@@ -11,6 +11,9 @@ Testbench runs
 --------------
 
 You select a run with ``+test=NAME``. Each run ends with ``BENCH PASS`` or stops at the first failed check.
+``+case`` takes a list of cases separated by commas. The first is played as the run's own case, and each later one
+from a power-on reset of its own, with its own expected words. The sign-off command takes at most twelve runs, so the
+delay lane cases (see `Delay lane cases`_) are played this way after the cases of five runs.
 
 .. list-table::
    :header-rows: 1
@@ -82,12 +85,154 @@ You select a run with ``+test=NAME``. Each run ends with ``BENCH PASS`` or stops
        ``rst_n`` falls and rises while ``clk`` stands still in the cycle in which line sample 4 of a window is
        formed, and a memory test of all 11 SRAMs must run to its end from the idle core before a third window
      -
+   * - ``lane_reads``, in ``delays``
+     - Integer delays of both parities in every lane and zone, from 1 (once written as 0) to 127, all with
+       nonzero fractions, over windows of 256 frames
+     -
+   * - ``lane_parity``, in ``delays``
+     - Delay parities mixed within every zone: alternating from element to element, from pair to pair, from lane
+       to lane and at random, with the two elements of each pair always at different delays
+     -
+   * - ``lane_zones``, in ``laws``
+     - A window of 32 zones of 16 frames, then one of 17 zones with the zone length written below its minimum. At
+       every zone change elements 0 and 1 of each lane jump between delays 1 and 127 in opposite directions, and
+       elements 2 and 3 by 125 and 124
+     -
+   * - ``lane_mbist``, in ``laws``
+     - A memory test, then law packets and a trigger. A second memory test with a trigger and a register packet
+       while it runs, then a trigger with no laws and one after a register packet alone. The three triggers are
+       refused and the packet dropped, which the next status word counts
+     -
+   * - ``lane_packets``, in ``packets``
+     - Register packets in the drain that change the element and line enables and the aperture start. Frames then
+       stream up to the trigger: the last one, discarded, ends five link cycles before it and frame 0 starts two
+       after it. The elements disabled in the second window are enabled again in the third, which starts quiet
+     -
+   * - ``lane_windows``, in ``drain``
+     - Three windows back to back, 25 link cycles from one window's last frame to the next one's first, with
+       delays 1 to 8 in zone 0 and the middle window starting quiet. Then a memory test, the same laws written
+       again and two more windows back to back, the first starting quiet
+     -
+   * - ``lane_reset``, in ``reset``
+     - ``rst_n`` in mid-window after a trigger refused in it, with frames streaming through the release. A trigger
+       with no packet since the reset and one after the registers alone are refused. APERTURE is not written, so the
+       two windows that follow report ``mux_sel`` at 0, and the status word counts the two refusals alone
+     -
 
 Every run also asserts that ``mux_sel`` changes only while ``rx_active`` is low, which backs the false path on
 ``mux_sel`` in the constraints, that ``rx_active`` keeps each level for at least two cycles, which backs its two-cycle
 path to the pin, that each output byte is held for a whole ``out_clk`` period and changes only with its
 rising edge, which backs the output link's multicycle path, that no control output is unknown after reset, and that
 nothing leaves the chip while ``rst_n`` is low.
+
+Delay lane cases
+----------------
+
+The lane cases exercise the delay stage where lanes that store words of two new samples, with a holding register
+for each element and a held word, could go wrong: a pair of samples that lies in one word or spans two, a delay of
+one sample, the largest delay jumps at zone changes in zones of the minimum length, samples from before a window,
+the laws after a memory test, enables and aperture start changed between shots, and a core reset in mid-window. The
+ports do not change with the lanes, so the cases pass on the present RTL.
+
+In every lane case each line takes all four sums, sum ``k`` at a coarse delay of ``1 + (l + k) mod 4``, so that every
+sample of every sum reaches the decimated envelope of one line. Samples are full scale and every fraction is nonzero,
+so both samples of each pair count. An envelope shift of 6 keeps the envelope bytes below 255, and THRESHOLD and
+the gates find echoes in at least half the records, whose times follow the envelope before decimation. A window that
+starts with 12 quiet frames shows any sample from before the window. The generator holds each case to these goals
+(at most 5% of the bytes at 255) and to those of its scenario (parities, jumps, counts), and fails when one is
+missed.
+
+Two case commands run a memory test. ``MEMORY_TEST`` (opcode 0x06, with the select word of all 11 SRAMs) waits until
+``out_valid`` has been low for 200 cycles, requests the run through the TAP and reads busy. ``MEMORY_TEST_END``
+(0x07) reads the status until the run has ended, fails unless it shows done with no fail bit, and lowers the
+request. ``tck`` starts with the first case that runs a memory test. Between the two commands the model refuses
+every trigger and drops every packet, and counts them in the next status word. After them it takes the laws as
+invalid and unwritten and keeps the registers. It rejects a case whose traffic between the commands might outlast
+the shortest run, 10 x 512 cycles (44.5 us) for March C- on a 512-word SRAM.
+
+Each lane case was seen to fail on mutants of the present RTL that touch what it exercises. The patches are in
+``tests/cases/mutants``, where ``pairs.txt`` gives each case its mutants. ``make check-case-mutants`` copies
+``rtl/`` and ``tb/`` into ``build/case_mutants``, once unpatched and once for each mutant with its patch applied,
+builds the testbench in Verilator and runs the case alone. It passes only if every case passes on the unpatched
+copy and fails on each of its mutants. A patch that does not apply, a failed build, a run that crashes, ends
+without a verdict or takes over 120 s fails the check. The builds compile without C++ optimization, because the
+testbench's main process becomes one function of several megabytes that the compiler otherwise works on for
+over half an hour, and the check takes about 8 minutes at four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 40 26
+
+   * - Case
+     - Mutant
+     - Change
+     - First failed check
+   * - ``lane_reads``
+     - ``delay_parity``
+     - The read address drops bit 0 of the integer delay, so odd delays read one sample short
+     - Word 1, cycle 696
+   * - ``lane_reads``
+     - ``delay_one``
+     - A delay field of 0 or 1 is stored as 2
+     - Word 1, cycle 696
+   * - ``lane_zones``
+     - ``weight_bank``
+     - The weight takes its bank one pipeline stage early, so the last element of a zone takes the next zone's
+       weight
+     - Word 9, cycle 1856
+   * - ``lane_zones``
+     - ``late_zone_load``
+     - The zone load starts at a zone's 13th frame instead of its 7th
+     - Word 81, cycle 3180
+   * - ``lane_windows``
+     - ``frame_zero_pair``
+     - Frame 0 is paired with the lane's last sample from before the window instead of 0
+     - Word 19, cycle 756
+   * - ``lane_windows``
+     - ``weight_before_delay``
+     - The weight is no longer 0 while the frame count is below the delay
+     - Word 1, cycle 476
+   * - ``lane_mbist``
+     - ``hold_kept``
+     - The memory test's hold on the core is never released
+     - 42 of 56 words missing
+   * - ``lane_mbist``
+     - ``trigger_in_test``
+     - A trigger is accepted while a memory test holds the core
+     - Word 28, a header with ``mux_sel`` 46 for 44
+   * - ``lane_mbist``
+     - ``laws_kept``
+     - A memory test leaves the laws valid
+     - Word 28, a header with ``mux_sel`` 46 for 44
+   * - ``lane_parity``
+     - ``neighbour_delay``
+     - Odd elements take the integer delay of the even element beside them
+     - Word 3, cycle 640
+   * - ``lane_packets``
+     - ``frame_zero_enables``
+     - Frame 0 is taken with the previous window's element enables
+     - Word 2, cycle 440
+   * - ``lane_packets``
+     - ``aperture_write``
+     - An APERTURE write no longer sets ``mux_sel``
+     - Word 0, a header with ``mux_sel`` 0 for 5
+   * - ``lane_reset``
+     - ``refused_count_reset``
+     - ``rst_n`` no longer clears the count of refused triggers
+     - Word 13, a status word with 3 refusals for 2
+   * - ``lane_reset``
+     - ``mux_sel_reset``
+     - ``rst_n`` no longer clears ``mux_sel``
+     - Word 0, a header with ``mux_sel`` 21 for 0
+   * - ``lane_reset``
+     - ``laws_valid_reset``
+     - ``rst_n`` no longer makes the laws invalid
+     - Word 1, cycle 990
+
+The run's own case passes on six of these mutants: ``hold_kept``, ``trigger_in_test`` and ``laws_kept`` in
+``laws``, ``frame_zero_enables`` in ``packets``, and ``refused_count_reset`` and ``laws_valid_reset`` in ``reset``.
+None of the twelve runs without the lane cases fails on ``refused_count_reset`` or ``laws_valid_reset``. The bad
+inputs of the check are in ``tests/cases/checks``.
 
 White-box bench
 ---------------
@@ -403,6 +548,14 @@ as the one survivor. The commands for both copies are listed with the other bad 
 
 The white-box bench finds the clock gates and SRAM models by instance name. It was run on the RTL only. The netlist
 memory test shows fail reporting for one SRAM of each type (D2, L1 and O0), not for all 11.
+
+A memory test leaves 0 in every word of the delay memories, which is also the model's sample before a window. So the
+window after a memory test in ``lane_windows`` cannot show a lane that reads a word from before the window. It
+shows only what the lane's registers keep from the window before the test. A zone holds a whole number of quads, so
+every zone starts on a frame that is a multiple of four, and no case can start a zone on an odd frame. The output is
+a decimated envelope that decays, so an error in a single sample of one sum shows only where it sets the envelope at
+a decimated sample or moves an echo. The quiet starts show every error in a window's first samples. Elsewhere an
+error over a run of samples shows, as every mutant above did, but not every error in a single sample.
 
 The testbench does not fill the link FIFO or the output buffer, and does not shift scan chains, which the netlist
 scan check does. Outputs in test mode are checked only for ``out_valid`` and ``out_start``, because ``out_data``
