@@ -17,8 +17,8 @@ include scripts/handoff_ports.mk
 -include tools/equivalence.mk
 -include scripts/checks.mk
 
-.PHONY: help ci signoff layout-rebuild pinout check-pinout cases check-cases check-model signoff-function signoff-early clean \
-	release-compare-probe
+.PHONY: help ci signoff layout-rebuild pinout check-pinout cases check-cases check-model check-case-mutants \
+	signoff-function signoff-early clean release-compare-probe
 
 help:
 	@echo "make ci              the checks that run on every landing"
@@ -27,6 +27,7 @@ help:
 	@echo "make signoff         the layout of main's sources from nothing, the sign-off command and the own checks"
 	@echo "make release-rebuild-1.4  release 1.4 (or 1.0, 1.2, 1.3) built from its own commit and compared with its record"
 	@echo "make cases           regenerate the test cases from the reference model"
+	@echo "make check-case-mutants  each lane case against its mutants of the RTL"
 
 # Regenerate and check the model's cases
 cases:
@@ -37,6 +38,14 @@ check-cases:
 
 check-model:
 	$(PYTHON) model/test_paut_model.py
+
+# Show each lane case failing on its mutants of the RTL, and passing on the RTL as it is
+CASE_MUTANTS ?= tests/cases/mutants/pairs.txt
+CASE_MUTANTS_BUILD ?= $(BUILD_DIR)/case_mutants
+CASE_MUTANTS_ARGS ?=
+
+check-case-mutants:
+	$(PYTHON) scripts/case_mutants.py $(CASE_MUTANTS) --build $(CASE_MUTANTS_BUILD) --jobs 4 $(CASE_MUTANTS_ARGS)
 
 # Run the sign-off command on the sources alone
 signoff-function:
