@@ -551,8 +551,9 @@ The groups go in at these steps:
      - CLK on ``clk``'s tree as one more sink of the tree builder, test enable on ``scan_en`` like every other gate,
        and enable on ``test_mode``
    * - Reach
-     - Every logic cell has a spare of each type within 250 um, checked by ``make check-spare-reach`` on the detailed
-       placement and on the final DEF
+     - Every logic cell has a spare of each type within 250 um, checked on the detailed placement and on the final DEF
+       by the reach check of release 1.3 (``scripts/spare_reach.py`` at its commit), which the derivative's flow takes
+       over
 
 The enable is low in functional and memory test mode, so the spare flops hold still there, but it is not tied. The
 timer takes a gate whose enable a tie cell holds low as closed whatever its test enable, as release 1.3's trial found

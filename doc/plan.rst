@@ -428,7 +428,7 @@ field goes from 2 to 3 (0x30C2A001), so that a tester and the instrument's softw
 part that shares its base layers.
 
 A change is written against release 1.3's final netlist, gate by gate, in the types that the groups hold, as a file
-of new gates and moved pins (``eco/idcode_change.json``). The file names the cells and nets that it expects to find,
+of new gates and moved pins (``eco/idcode_change.json`` at release 1.4's commit). The file names the cells and nets that it expects to find,
 and the mapping stops if the netlist differs. The RTL change is a patch on a copy of release 1.2's patched sources,
 and the copy's synthesis with release 1.0's script is the equivalence reference. The layout's netlist is never
 synthesized again.

@@ -331,13 +331,15 @@ Checks on netlists
        of 256x32 macros, and a stuck bit in either 256x32 of D2 must be found at D2's fail bit alone. The white-box
        bench's ``mbist_faults`` passes on the same RTL (``make bench-mbist-scratch``). This shows that both benches
        follow the macro types of the design that they are given
-   * - Configuration read-back, release 1.2
-     - Register packets sent at the pins of the ECO's final netlist, and all eight registers read back through the
-       TAP, before and after the packets (``tb/netlist/readback_tb.sv`` of the patched copy)
-   * - IDCODE, release 1.4
-     - The same read-back run on release 1.4's final netlist first reads IDCODE at the pins, and fails unless it is
-       0x30C2A001 (the JTAG tasks of release 1.4's patched copy, ``eco/idcode.patch``). The testbench's ``jtag_mbist``
-       run checks the same value on the patched RTL and netlists
+   * - Configuration read-back
+     - Register packets sent at the pins of the netlist, and all eight registers read back through the TAP, before
+       and after the packets (``tb/netlist/readback_tb.sv``). On main it runs on the scanned netlist in ``make
+       check-netlist`` and on the final netlist in ``make signoff``. Releases 1.2 to 1.4 ran it from their patched
+       copies
+   * - IDCODE
+     - The same read-back run first reads IDCODE at the pins and fails unless it is 0x10C2B001, the baseline's and the
+       derivative's value (0x30C2A001 in release 1.4's run). The testbench's ``jtag_mbist`` run checks the same value
+       on the RTL and the netlists
    * - Power ratio
      - Idle and partial-load power against full load at the slow, typical and fast corners. The idle, partial and
        workload runs are simulated once on the netlist, and each corner reads their activity with its own Liberty and

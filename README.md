@@ -107,7 +107,7 @@ covered 99.5% of lines and 97.4% of branches. The sign-off command does not read
 partial-load miss is in no verdict. Release 1.4's final DEF came out byte for byte as in the working tree's build,
 and its GDS equal once the writer's timestamps are cleared (`scripts/gds_digest.py`). Both digests are recorded in
 `runs/release_digests.csv` for the next revision. The same call repeated in a clean clone of 49947b1 gave the same
-results in 41 minutes, and `make release-compare-1.4` then found release 1.4's rebuilt DEF and GDS equal to those
+results in 41 minutes, and that commit's `make release-compare-1.4` then found release 1.4's rebuilt DEF and GDS equal to those
 digests (`runs/metal_revision.rst`).
 
 The spare flop trial, outside the release, found that a metal-only fix can add a clocked register: a spare flop on a
