@@ -6,7 +6,8 @@ Mridangam-PAUT is the receive chip of a corrosion-mapping instrument. The probe 
 elements steps by one element per shot. The chip takes the 16 channels as 10-bit samples at 25 MS/s over a double
 data rate link, forms up to four receive lines with dynamic focusing, follows the back-wall echoes on each line and
 reports wall thickness and a decimated envelope over an 8-bit output link. It is one flat chip on IHP SG13G2, with a
-core clock of 115 MHz and a ring of 96 pads. What you see at the pins is specified in :doc:`interface`.
+core clock of 115 MHz and a ring of 96 pads. What you see at the pins is specified in :doc:`interface`. Release 2.0,
+a low-power derivative with other delay memories, is specified in :doc:`derivative` and :doc:`derivative_layout`.
 
 Data flow
 ---------
