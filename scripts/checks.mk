@@ -278,12 +278,12 @@ link-clock:
 # Size release 2.0's core from the baseline's synthesis, which has release 1.4's function, place its SRAMs and check
 # the plan's figures
 DERIVATIVE_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-DERIVATIVE_SYNTHESIS ?= $(FLOW_BUILD)/reports/synth_cells.txt
-DERIVATIVE_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+FLOORPLAN_SYNTHESIS ?= $(FLOW_BUILD)/reports/synth_cells.txt
+FLOORPLAN_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 
 derivative-floorplan:
 	$(PYTHON) scripts/derivative_floorplan.py $(foreach macro,$(DERIVATIVE_MACROS),--lef $(CHECKS_KIT)/sg13g2_sram/lef/$(macro).lef) \
-	  --synthesis $(DERIVATIVE_SYNTHESIS) --netlist $(DERIVATIVE_NETLIST) $(addprefix --liberty ,$(CHECKS_TYPICAL_LIBERTY)) \
+	  --synthesis $(FLOORPLAN_SYNTHESIS) --netlist $(FLOORPLAN_NETLIST) $(addprefix --liberty ,$(CHECKS_TYPICAL_LIBERTY)) \
 	  --release-floorplan $(FLOW_BUILD)/2_1_macros.json $(FLOW_BUILD)/2_1_macros.tcl $(DERIVATIVE_FLOORPLAN_OPTIONS)
 
 # Sum the half-perimeter of the frame's nets into the crossbar and of the crossbar's nets to the lanes on a placement,
