@@ -606,7 +606,9 @@ What was run
 ------------
 
 ``make derivative-floorplan`` passed with the figures above on release 1.4's synthesis report and final netlist and
-release 1.0's floorplan. It was seen to fail with channels A of 220 um and B of 160 um, where L2 and L3 fall into the
+release 1.0's floorplan. The make target now reads the baseline's own synthesis on main, which has release 1.4's
+function with IDCODE 0x10C2B001: in a clean clone at 35297a5 it read 487,529 um² of logic, 188 um² less, and gave the same core
+of 1,629.12 by 1,629.18 um at 52.9% and the same SRAM places. It was seen to fail with channels A of 220 um and B of 160 um, where L2 and L3 fall into the
 south band, C1 and O0 face each other across 63.50 um of rows, and channel B's group needs a density of 0.65, and it
 stops on a missing report. ``make link-clock`` read release 1.4 at the slow, typical and fast corners as quoted. It
 passes with the sign-off command's window of 0.6 ns at slow, and stops on a missing extraction, on a pattern that
