@@ -42,11 +42,12 @@ own_steps=(
   "derivative-floorplan"
 )
 
-# The netlist checks on the scan-stitched netlist, and the memory test on the scratch netlist of 256x32 delay
-# memories, each with its own settings
+# The netlist checks on the scan-stitched netlist, the memory test on the scratch netlist of 256x32 delay memories,
+# and each lane case on its mutants of the RTL, each with its own settings
 netlist_steps=(
   "check-netlist"
   "check-mbist-scratch"
+  "check-case-mutants"
 )
 
 # Release 1.4 rebuilt from its commit with its power check, the comparison's probe, and the derivative's estimate
