@@ -1,5 +1,6 @@
 # Bit-exact reference model
 
+import math
 from dataclasses import dataclass, field
 
 CORE_PERIOD_NS = 8.70
@@ -516,6 +517,8 @@ class ChipModel:
         self.last_trigger_pin = None
         self.reset_span = None
         self.link_release = None
+        self.beats_after_reset = 0
+        self.link_aligned = False
         self.uncertain_start = False
         self._clear()
 
@@ -557,6 +560,15 @@ class ChipModel:
             raise CaseError("commands do not finish with END")
         return list(self.output)
 
+    # Carry out commands without an END, so that a generator can try what may follow them
+    def play(self, commands):
+        for command in commands:
+            self._execute(command)
+
+    @property
+    def window_open(self):
+        return self.window is not None
+
     def _execute(self, command):
         if command.opcode == OPCODE_BEAT:
             self._beat(command.start, command.kind, command.data)
@@ -586,10 +598,12 @@ class ChipModel:
         self.now = (pin[0] + period, pin[1] + period)
 
         # Drop beats while the link side is in reset
+        self.link_aligned = True
         if self.link_release is not None:
-            if pin[1] < self.link_release[0]:
+            self.beats_after_reset += 1
+            if self.beats_after_reset < self.link_release[0]:
                 return
-            if pin[0] <= self.link_release[1]:
+            if self.beats_after_reset < self.link_release[1]:
                 self._uncertain_beat(start, kind)
                 return
             self.link_release = None
@@ -843,10 +857,28 @@ class ChipModel:
         period = self.link_period
         if self.memory_test_end is not None:
             raise CaseError("reset during a memory test")
-        rise = (pin[0] + cycles * CORE_PERIOD_NS, pin[1] + (cycles + 1) * CORE_PERIOD_NS)
+
+        # Place rst_n against the rising edge of the next beat, which comes half a link period after pin
+        # The bench pulls rst_n low a quarter link period after the rising edge of the last beat and releases it a
+        # quarter core period after the given count of core rising edges. After a command that is not a beat, such
+        # as the end of a memory test, the fall can lie anywhere in the link period.
+        quarter = period / 4
+        if self.link_aligned:
+            fall = (-quarter, -quarter)
+        else:
+            fall = (-3 * quarter, quarter)
+        cycles = max(cycles, 1)
+        hold = ((cycles - 1) * CORE_PERIOD_NS + CORE_PERIOD_NS / 4, cycles * CORE_PERIOD_NS + CORE_PERIOD_NS / 4)
+        rise = (pin[0] + fall[0] + hold[0], pin[1] + fall[1] + hold[1])
         core_release = (rise[0] + 2 * CORE_PERIOD_NS, rise[1] + 3 * CORE_PERIOD_NS)
-        self.link_release = (rise[0] + 2 * period - period / 4, rise[1] + 3 * period + period / 4)
-        self.reset_span = (pin[0], core_release[1])
+
+        # Count the beat that the link side accepts first, on the third rising edge after the release
+        # Beat 1 is the first beat after the command. Half a nanosecond either side covers the edges that the release
+        # may meet.
+        after_edge = (fall[0] + hold[0] - period / 2 - 0.5, fall[1] + hold[1] - period / 2 + 0.5)
+        self.link_release = tuple(math.floor(time / period) + 4 for time in after_edge)
+        self.beats_after_reset = 0
+        self.reset_span = (pin[0] + fall[0], core_release[1])
         if self.last_trigger_pin is not None:
             if self.last_trigger_pin[1] + 3 * period + TRIGGER_DELAY_NS[1] >= pin[0]:
                 raise CaseError("reset overlaps a trigger")
@@ -904,6 +936,7 @@ class ChipModel:
         # Take the bench's handshake with the TAP as a new time origin, after every earlier event
         start = self.now[1] + MEMORY_TEST_NS
         self.now = (start, start)
+        self.link_aligned = False
         self.last_read = (start, start)
         self.nominal_read = start
         self.in_flight = []

@@ -295,6 +295,29 @@ def test_reset_discards_output():
     assert words[0] == (1, 0xA2440006)
 
 
+def test_first_beat_after_reset():
+    setup = dict(elements=0x0001, lines=0x1, zones=1, quads=4)
+    base = configured_chip_commands(setup, element=(1, 0, 0), line=(1, 0))
+    aperture = commands_for_packet(model.PACKET_REGISTER, model.APERTURE, [7 | 7 << 8])
+
+    # After 3 core cycles of reset the link side takes beat 4 and drops beat 3, whatever the core clock's phase
+    for dropped, taken in [(3, True), (2, False)]:
+        chip = model.ChipModel()
+        chip.play(base + [model.Command(model.OPCODE_RESET, 3)])
+        assert chip.link_release == (4, 4)
+        chip.run(idle(dropped) + aperture + idle(30) + [model.Command(model.OPCODE_END)])
+        assert (chip.mux_sel == 7) == taken
+
+    # After 2 cycles beat 3 may be taken or not, so a packet may not start there
+    commands = base + [model.Command(model.OPCODE_RESET, 2)] + idle(2) + aperture
+    try:
+        model.ChipModel().run(commands + [model.Command(model.OPCODE_END)])
+    except model.CaseError as error:
+        assert "may still be in reset" in str(error)
+    else:
+        raise AssertionError("a packet header in doubt after a reset was accepted")
+
+
 def memory_test():
     return [model.Command(model.OPCODE_MEMORY_TEST, model.ALL_SRAMS)]
 
