@@ -77,7 +77,7 @@
       "+test=partial +case=partial",
       "+test=idle +case=idle",
       "+test=laws +case=laws,lane_zones,lane_mbist",
-      "+test=packets +case=packets,lane_packets",
+      "+test=packets +case=packets,lane_packets,lane_stopped",
       "+test=delays +case=delays,lane_reads,lane_parity",
       "+test=link_phase +case=link_phase",
       "+test=reset +case=reset,lane_reset",

@@ -1,6 +1,7 @@
 # Test case generator
 
 import argparse
+import copy
 import math
 import pathlib
 import random
@@ -1054,24 +1055,78 @@ def build_lane_parity():
     return case, goals
 
 
+def nonzero_frames(rng, count):
+    return [[rng.choice((-1, 1)) * rng.randint(1, 511) for _ in range(model.CHANNELS)] for _ in range(count)]
+
+
+def model_after(case):
+    chip = model.ChipModel(link_period_ns=case.link_period)
+    chip.play(case.commands)
+    return chip
+
+
+def earliest_trigger(case, limit=200):
+    # Find the fewest idle beats after which the model surely accepts a trigger
+    chip = model_after(case)
+    for wait in range(limit):
+        trial = copy.deepcopy(chip)
+        try:
+            trial.play([model.Command(model.OPCODE_IDLE, wait), model.Command(model.OPCODE_TRIGGER)])
+        except model.CaseError:
+            continue
+        if trial.window_open:
+            return wait
+    raise model.CaseError(f"no trigger accepted within {limit} idle beats")
+
+
+def earliest_refused_trigger(case, beats):
+    # Find the first of the given beats before which the model takes a trigger as surely refused
+    chip = model_after(case)
+    for index, command in enumerate(beats):
+        trial = copy.deepcopy(chip)
+        try:
+            trial.play([model.Command(model.OPCODE_TRIGGER)])
+        except model.CaseError:
+            chip.play([command])
+            continue
+        if not trial.window_open:
+            return index
+        chip.play([command])
+    raise model.CaseError("no beat before which a trigger is surely refused")
+
+
 def build_lane_packets():
     case = CaseBuilder("lane_packets", seed=1616)
     rng = case.rng
     zones = 3
-    frame_count = zones * 16
-    delays = [[rng.randint(1, 24) for _ in range(16)] for _ in range(zones)]
-    setup = dict(LANE_SETTINGS, zones=zones, quads=4, first=5, last=7, gate_start=30)
+    frame_count = zones * 48
+
+    # Give every element that the second window disables delays of 4 and 1 sample, swapped at each zone change
+    # The second window keeps at least one element running in every lane, and leaves one lane with a single
+    # disabled element.
+    enables = 0x583E
+    disabled = [element for element in range(16) if not enables >> element & 1]
+    delays = []
+    for zone in range(zones):
+        zone_delays = [rng.randint(1, 24) for _ in range(16)]
+        for element in disabled:
+            zone_delays[element] = 4 if (zone + element) % 2 == 0 else 1
+        delays.append(zone_delays)
+    laws = lane_laws(case, delays)
+    setup = dict(LANE_SETTINGS, zones=zones, quads=12, first=5, last=7, gate_start=30)
     case.registers(model.register_words(**setup))
-    write_laws(case, lane_laws(case, delays))
+    write_laws(case, laws)
     case.settle()
+
+    # Fill every word of every element with nonzero samples
     case.frames(noise_frames(rng, 10))
-    case.shot(noise_frames(rng, frame_count))
+    case.shot(nonzero_frames(rng, frame_count))
 
     # Change the enables and the aperture start while the window drains
     # Frames then stream up to the trigger, so that a frame accepted outside the window comes just before frame 0.
     # The elements disabled here are enabled again in the third window, whose quiet start shows any of their samples
     # from the first window.
-    for elements, lines, first, last in [(0x5A3C, 0x6, 12, 14), (0xFFFF, 0xF, 40, 41)]:
+    for elements, lines, first, last in [(enables, 0x6, 12, 14), (0xFFFF, 0xF, 40, 41)]:
         case.idle(5)
         setup.update(elements=elements, lines=lines, first=first, last=last)
         case.registers(model.register_words(**setup)[model.ENABLES:model.APERTURE + 1], address=model.ENABLES)
@@ -1086,8 +1141,127 @@ def build_lane_packets():
         shots = chip.shots
         case.require(len(shots) == 3, "three windows")
         case.require([shot.mux_sel for shot in shots] == [5, 12, 40], "aperture start written between windows")
-        case.require([shot.settings.element_enables for shot in shots] == [0xFFFF, 0x5A3C, 0xFFFF],
+        case.require([shot.settings.element_enables for shot in shots] == [0xFFFF, enables, 0xFFFF],
                      "element enables written between windows")
+        case.require(frame_count >= 128, "a first window that writes every word of each element")
+        lanes = [sum(enables >> element & 1 for element in range(4 * lane, 4 * lane + 4)) for lane in range(4)]
+        case.require(min(lanes) >= 1 and 3 in lanes, "every lane running, one with a single disabled element")
+        for element in disabled:
+            element_delays = {zone_delays[element] for zone_delays in delays}
+            case.require(element_delays == {1, 4}, f"delays 4 and 1 in the zones of disabled element {element}")
+            for zone in range(zones):
+                law = model.ElementLaw.decode(laws[0][16 * zone + element])
+                case.require(law.fraction and law.weight, f"nonzero fraction and weight, element {element}")
+        require_envelope_range(case, chip)
+    return case, goals
+
+
+def build_lane_stopped():
+    case = CaseBuilder("lane_stopped", seed=1818)
+    rng = case.rng
+    zones = 4
+    long_window = dict(zones=zones, quads=17)
+    short_window = dict(zones=2, quads=4)
+    delays = [[rng.randint(1, 24) for _ in range(16)] for _ in range(zones)]
+    element_laws = lane_element_laws(rng, delays)
+    line_laws = lane_line_laws(rng, zones)
+    setup = dict(LANE_SETTINGS, **long_window, first=50, last=53)
+    case.registers(model.register_words(**setup))
+    write_laws(case, (element_laws, line_laws))
+    case.settle()
+
+    def enables_and_window(elements, lines, window):
+        setup.update(elements=elements, lines=lines, **window)
+        words = model.register_words(**setup)
+        case.registers(words[model.ENABLES:model.WINDOW + 1], address=model.ENABLES)
+
+    # Fill the line memories with the sums of a full window
+    case.frames(noise_frames(rng, 10))
+    case.shot(noise_frames(rng, long_window["zones"] * long_window["quads"] * 4))
+
+    # Stop lanes 2 and 3 with line 0 alone
+    case.idle(20)
+    enables_and_window(0x00FF, 0x1, short_window)
+    case.settle()
+    case.shot(noise_frames(rng, short_window["zones"] * short_window["quads"] * 4))
+
+    # Run them again behind coarse delays of up to 255
+    # The line memories of sub-apertures 2 and 3 still hold the full window's sums, which the lines must not read.
+    far_laws = []
+    for zone in range(zones):
+        for line in range(model.LINES):
+            for k in range(model.SUB_APERTURES):
+                if k < 2:
+                    delay = 1 + (line + k) % 4
+                elif zone == 0 and line == 0:
+                    delay = 255
+                else:
+                    delay = rng.randint(150, 255)
+                weight = rng.choice((-1, 1)) * rng.randint(900, 2047)
+                far_laws.append(model.line_law_word(delay, weight) | ignored_bits(rng, 20))
+    case.idle(20)
+    enables_and_window(0xFFFF, 0xF, long_window)
+    case.laws(model.PACKET_LINE_LAW, far_laws)
+    case.settle()
+    case.shot(noise_frames(rng, long_window["zones"] * long_window["quads"] * 4))
+
+    # Leave lane 3 and line 3 out of a two-zone window, with zone 0 laws for both that were never loaded
+    # The register packet that enables them follows the window's drain the first time and meets its last frames in
+    # the pipeline the second time. The next trigger comes as early as the model surely accepts it.
+    # Each new law differs in delay and weight, or for a line in weight, from every law that its register has held.
+    held = {element: [model.ElementLaw.decode(element_laws[16 * zone + element]) for zone in range(zones)]
+            for element in range(12, 16)}
+    held_lines = {k: [model.LineLaw.decode(words[16 * zone + 12 + k]) for words in (line_laws, far_laws)
+                      for zone in range(zones)] for k in range(model.SUB_APERTURES)}
+    fresh = []
+    waits = []
+    for settle_beats in (40, 5):
+        case.idle(20)
+        enables_and_window(0x0FFF, 0x7, short_window)
+        lane_words = []
+        for element in range(12, 16):
+            while True:
+                weight = rng.choice((-1, 1)) * rng.randint(1024, 2047)
+                law = model.ElementLaw(rng.randint(1, 24), rng.randint(1, 7), weight)
+                if all(law.delay != old.delay and law.weight != old.weight for old in held[element]):
+                    break
+            held[element].append(law)
+            lane_words.append(model.element_law_word(law.delay, law.fraction, law.weight))
+        line_words = []
+        for k in range(model.SUB_APERTURES):
+            while True:
+                law = model.LineLaw(1 + (3 + k) % 4, rng.choice((-1, 1)) * rng.randint(900, 2047))
+                if all(law.weight != old.weight for old in held_lines[k]):
+                    break
+            held_lines[k].append(law)
+            line_words.append(model.line_law_word(law.delay, law.weight))
+        fresh.append((lane_words, line_words))
+        case.laws(model.PACKET_ELEMENT_LAW, lane_words, address=12)
+        case.laws(model.PACKET_LINE_LAW, line_words, address=12)
+        case.settle()
+        case.shot(noise_frames(rng, short_window["zones"] * short_window["quads"] * 4))
+        case.idle(settle_beats)
+        case.registers([0xFFFF | 0xF << 16], address=model.ENABLES)
+        wait = earliest_trigger(case)
+        waits.append(wait)
+        case.shot(noise_frames(rng, short_window["zones"] * short_window["quads"] * 4), before=wait, after=16)
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        shots = chip.shots
+        enables = [(shot.settings.element_enables, shot.settings.line_enables) for shot in shots]
+        case.require(len(shots) == 7, "seven windows")
+        case.require(enables == [(0xFFFF, 0xF), (0x00FF, 0x1), (0xFFFF, 0xF), (0x0FFF, 0x7), (0xFFFF, 0xF),
+                                 (0x0FFF, 0x7), (0xFFFF, 0xF)], "enables of each window")
+        case.require(all(model.LineLaw.decode(line_laws[16 * zone + k]).weight for zone in range(2) for k in (2, 3)),
+                     "nonzero line 0 weights of the stopped sub-apertures")
+        case.require(max(model.LineLaw.decode(word).delay for word in far_laws) == 255, "a coarse delay of 255")
+        case.require(shots[3].settings.zones > 1 and shots[5].settings.zones > 1,
+                     "zone 0 of the next shot loaded inside the last zone")
+        case.require(len({tuple(words) for pair in fresh for words in pair}) == 4, "new zone 0 laws for each shot")
+        case.require(all(len(laws) == zones + 2 for laws in held.values()), "two new laws for each element of lane 3")
+        case.require(all(wait < 40 for wait in waits), f"trigger {waits} idle beats after the enabling packet")
         require_envelope_range(case, chip)
     return case, goals
 
@@ -1098,35 +1272,49 @@ def build_lane_reset():
     zones = 2
     frame_count = zones * 16
     delays = [[rng.randint(1, 24) for _ in range(16)] for _ in range(zones)]
-    setup = dict(LANE_SETTINGS, zones=zones, quads=4, first=20, last=22)
+    setup = dict(LANE_SETTINGS, elements=0x0FFF, zones=zones, quads=4, first=20, last=22)
     laws = lane_laws(case, delays)
     case.registers(model.register_words(**setup))
     write_laws(case, laws)
     case.settle()
     case.shot(noise_frames(rng, frame_count))
 
-    # Refuse a trigger inside a window, then reset in the middle of it while frames keep coming
+    # Refuse a trigger inside a window with elements 12 to 15 disabled, then reset in the middle of it
     case.idle(20)
     frames = noise_frames(rng, frame_count)
     case.shot(frames[:10])
     case.trigger()
     case.frames(frames[10:18])
     case.reset(24)
-    case.frames(noise_frames(rng, 8))
 
-    # Trigger first, with no laws
-    case.trigger()
+    # Send frames while the link side is in reset, with a frame start in the last beat that it drops
+    chip = model_after(case)
+    first_beat = chip.link_release[0]
+    exact = chip.link_release[0] == chip.link_release[1]
+    dropped = noise_frames(rng, (first_beat - 2) // 2)
+    case.frames(dropped)
+    case.idle(first_beat - 2 - 2 * len(dropped))
+    case.partial_frame(noise_frames(rng, 1)[0])
+
+    # Write the tracking registers with a packet that starts in the first beat, and trigger as soon as surely refused
+    # The packet's address lies in a start beat field of a disabled element's channel, so a field that stayed masked
+    # would send the words to other registers.
+    words = model.register_words(**dict(setup, elements=0xFFFF))
+    before = len(case.commands)
+    case.registers(words[model.THRESHOLD:], address=model.THRESHOLD)
+    packet = case.commands[before:]
+    del case.commands[before:]
+    refused_at = earliest_refused_trigger(case, packet)
+    case.commands += packet[:refused_at] + [model.Command(model.OPCODE_TRIGGER)] + packet[refused_at:]
     case.idle(10)
 
-    # Write every register but APERTURE, so that mux_sel keeps its reset value, and trigger again
-    words = model.register_words(**dict(setup, first=0, last=0))
+    # Write the first registers but APERTURE, so that mux_sel keeps its reset value, and trigger again
     case.registers(words[:model.APERTURE])
-    case.registers(words[model.APERTURE + 1:], address=model.APERTURE + 1)
     case.settle()
     case.trigger()
     case.idle(10)
 
-    # Write the laws and take two windows
+    # Write the laws and take two windows with every element
     write_laws(case, laws)
     case.settle()
     case.frames(noise_frames(rng, 6))
@@ -1139,7 +1327,17 @@ def build_lane_reset():
     def goals(chip):
         checked = [shot for shot in chip.shots if shot.checked]
         case.require(chip.resets == 1, "one reset")
+        case.require(exact, "the first beat after the reset known exactly")
+        case.require(refused_at <= 2, f"trigger after beat {refused_at} of the first packet")
+        case.require(chip.shots[0].settings.element_enables == 0x0FFF, "elements 12 to 15 disabled before the reset")
+        start = model.next_aperture(chip.shots[0].mux_sel, chip.shots[0].settings) % model.CHANNELS
+        header = model.packet_header(model.PACKET_REGISTER, len(words) - model.THRESHOLD - 1, model.THRESHOLD)
+        masked = [(element + start) % model.CHANNELS for element in range(12, 16)]
+        address_bits = header & 0x1FF << 16
+        case.require(any(address_bits >> 10 * channel & 0x3FF for channel in masked if channel < 8),
+                     "packet address in the start beat field of a disabled element's channel")
         case.require(len(checked) == 2, "two windows after the reset")
+        case.require(all(shot.settings.element_enables == 0xFFFF for shot in checked), "every element after the reset")
         case.require([shot.mux_sel for shot in checked] == [0, 0], "mux_sel at its reset value")
         case.require(checked[0].status == (0, 2, 0, 0), "two triggers refused after the reset, none from before it")
         require_envelope_range(case, chip)
@@ -1164,6 +1362,7 @@ CASES = [
     ("lane_mbist", build_lane_mbist),
     ("lane_parity", build_lane_parity),
     ("lane_packets", build_lane_packets),
+    ("lane_stopped", build_lane_stopped),
     ("lane_reset", build_lane_reset),
 ]
 
