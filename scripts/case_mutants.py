@@ -116,9 +116,15 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "case_mutants")
     parser.add_argument("--jobs", type=int, default=4, help="builds and runs at once, one thread each")
     parser.add_argument("--seconds", type=int, default=120, help="time limit of each run")
+    parser.add_argument("--cases", nargs="+", help="run only the pairs of these cases")
     arguments = parser.parse_args()
 
     pairs = read_pairs(arguments.pairs)
+    if arguments.cases:
+        unknown = sorted(set(arguments.cases) - {case for case, _ in pairs})
+        if unknown:
+            raise SystemExit(f"{arguments.pairs}: no pairs for {', '.join(unknown)}")
+        pairs = [(case, mutant) for case, mutant in pairs if case in arguments.cases]
     patches = arguments.pairs.resolve().parent
     mutants = sorted({mutant for _, mutant in pairs})
     cases = sorted({case for case, _ in pairs})
