@@ -609,7 +609,7 @@ make targets as they stand at those releases' commits, where ``make release-rebu
        weight to zero. When the lane runs again, lines read only the new window's sums, since a line weight is zero
        while ``n`` is below its coarse delay (derivative, "Disabled elements and stopped lanes", "Excess at its
        cause")
-     - bench ``lane_packets``
+     - bench ``lane_stopped``
    * - V3
      - Window A with enables 0x0FFF and line 3 disabled. Zone 0 of the next shot was loaded in A's last zone under
        A's enables, with no register of stopped lane 3 loading. A packet between shots enabled lane 3 and line 3,
@@ -620,7 +620,7 @@ make targets as they stand at those releases' commits, where ``make release-rebu
        serves. The reload writes an enabled element's law registers even when its lane is stopped for the window
        still draining, because the stopped-lane rule does not cover law registers (derivative, "Zones and law
        banks", "Excess at its cause")
-     - bench ``lane_packets``
+     - bench ``lane_stopped``
    * - V4
      - A core reset at frame 100 of 400 with elements 12 to 15 disabled cleared the mask enable while the link-side
        synchronizer, which no reset named, stayed high for three or four ``link_clk`` edges. A mask word reset at the

@@ -104,20 +104,35 @@ delay lane cases (see `Delay lane cases`_) are played this way after the cases o
        refused and the packet dropped, which the next status word counts
      -
    * - ``lane_packets``, in ``packets``
-     - Register packets in the drain that change the element and line enables and the aperture start. Frames then
-       stream up to the trigger: the last one, discarded, ends five link cycles before it and frame 0 starts two
-       after it. The elements disabled in the second window are enabled again in the third, which starts quiet
-     -
+     - A window of 144 frames with every element enabled and nonzero samples writes every memory word of each
+       element. A register packet in the drain then disables eight elements (0x583E), with every lane still running
+       and one lane short of a single element, and changes the line enables and the aperture start. Each disabled
+       element has a nonzero fraction and weight and delays of 4 and 1 sample, swapped at each 48-frame zone
+       change. Frames stream up to each trigger: the last one, discarded, ends five link cycles before it and frame
+       0 starts two after it. The third window enables the elements again and starts quiet
+     - V1
+   * - ``lane_stopped``, in ``packets``
+     - After a full window of 272 frames, enables 0x00FF with line 0 alone stop lanes 2 and 3, and line 0 keeps
+       nonzero weights for their sums. The next full window gives sums 2 and 3 coarse delays of 150 to 255, while
+       their line memories still hold the first window's sums. Then, twice, a window of two zones with enables
+       0x0FFF and line 3 disabled, with zone 0 laws for lane 3 and line 3 that no zone load has read, and a
+       register packet that enables both. It arrives 40 link cycles after the window's last frame the first time
+       and 5 cycles after it, in the drain, the second time. The trigger follows it by 27 idle link cycles, the
+       fewest after which the model surely accepts it
+     - V2, V3
    * - ``lane_windows``, in ``drain``
      - Three windows back to back, 25 link cycles from one window's last frame to the next one's first, with
        delays 1 to 8 in zone 0 and the middle window starting quiet. Then a memory test, the same laws written
        again and two more windows back to back, the first starting quiet
      -
    * - ``lane_reset``, in ``reset``
-     - ``rst_n`` in mid-window after a trigger refused in it, with frames streaming through the release. A trigger
-       with no packet since the reset and one after the registers alone are refused. APERTURE is not written, so the
-       two windows that follow report ``mux_sel`` at 0, and the status word counts the two refusals alone
-     -
+     - Windows with elements 12 to 15 disabled, and ``rst_n`` for 24 cycles at frame 18 of 32 of the second, after
+       a trigger refused in it. Frames stream into the reset, and the last beat that the link side drops is a frame
+       start. A register packet starts in the first beat that it accepts, and its address bits lie in a start beat
+       field of a disabled element's channel. A trigger after its first payload beat and one after the registers
+       alone are refused, because the laws are invalid. APERTURE is not written, so the two windows that follow,
+       with every element enabled, report ``mux_sel`` at 0, and the status word counts the two refusals alone
+     - V4
 
 Every run also asserts that ``mux_sel`` changes only while ``rx_active`` is low, which backs the false path on
 ``mux_sel`` in the constraints, that ``rx_active`` keeps each level for at least two cycles, which backs its two-cycle
@@ -131,8 +146,9 @@ Delay lane cases
 The lane cases exercise the delay stage where lanes that store words of two new samples, with a holding register
 for each element and a held word, could go wrong: a pair of samples that lies in one word or spans two, a delay of
 one sample, the largest delay jumps at zone changes in zones of the minimum length, samples from before a window,
-the laws after a memory test, enables and aperture start changed between shots, and a core reset in mid-window. The
-ports do not change with the lanes, so the cases pass on the present RTL.
+the laws after a memory test, enables and aperture start changed between shots, disabled elements in running lanes,
+stopped lanes, zone 0 laws reloaded by a register packet, and a core reset in mid-window. The ports do not change
+with the lanes, so the cases pass on the present RTL.
 
 In every lane case each line takes all four sums, sum ``k`` at a coarse delay of ``1 + (l + k) mod 4``, so that every
 sample of every sum reaches the decimated envelope of one line. Samples are full scale and every fraction is nonzero,
@@ -150,6 +166,15 @@ every trigger and drops every packet, and counts them in the next status word. A
 invalid and unwritten and keeps the registers. It rejects a case whose traffic between the commands might outlast
 the shortest run, 10 x 512 cycles (44.5 us) for March C- on a 512-word SRAM.
 
+The ``RESET`` command (0x04) pulls ``rst_n`` low a quarter link period after the rising edge of the last beat, and
+releases it a quarter core period after the given number of core rising edges. The model counts the beats that follow
+the command and takes the one on the third ``link_clk`` rising edge after the release as the first that the link side
+accepts. It drops the beats before it and rejects a case with a packet header on a beat that the core clock's phase
+leaves in doubt. After 24 cycles the first beat taken is the 13th for every phase, and after 2 cycles it can be the
+3rd or the 4th. After a memory test the fall can lie anywhere in the link period, and the model widens the doubt to
+match. The generator finds the earliest trigger after a packet, or after a reset, by trying the model one beat at a
+time.
+
 Each lane case was seen to fail on mutants of the present RTL that touch what it exercises. The patches are in
 ``tests/cases/mutants``, where ``pairs.txt`` gives each case its mutants. ``make check-case-mutants`` copies
 ``rtl/`` and ``tb/`` into ``build/case_mutants``, once unpatched and once for each mutant with its patch applied,
@@ -157,7 +182,7 @@ builds the testbench in Verilator and runs the case alone. It passes only if eve
 copy and fails on each of its mutants. A patch that does not apply, a failed build, a run that crashes, ends
 without a verdict or takes over 120 s fails the check. The builds compile without C++ optimization, because the
 testbench's main process becomes one function of several megabytes that the compiler otherwise works on for
-over half an hour, and the check takes about 8 minutes at four threads.
+over half an hour, and the check takes about 9 minutes at four threads.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +241,18 @@ over half an hour, and the check takes about 8 minutes at four threads.
      - ``aperture_write``
      - An APERTURE write no longer sets ``mux_sel``
      - Word 0, a header with ``mux_sel`` 0 for 5
+   * - ``lane_packets``
+     - ``disabled_element_read``
+     - A disabled element of a running lane reads its memory and keeps its weight
+     - Word 43, cycle 1240, in the second window's first samples
+   * - ``lane_stopped``
+     - ``stopped_subaperture``
+     - The lines read and weight the sums of a stopped sub-aperture
+     - Word 75, cycle 1900, in the window with lanes 2 and 3 stopped
+   * - ``lane_stopped``
+     - ``register_reload``
+     - Only a law packet reloads zone 0 of the next shot
+     - Word 174, cycle 4124, in zone 0 of the first window after the enabling packet
    * - ``lane_reset``
      - ``refused_count_reset``
      - ``rst_n`` no longer clears the count of refused triggers
@@ -227,12 +264,24 @@ over half an hour, and the check takes about 8 minutes at four threads.
    * - ``lane_reset``
      - ``laws_valid_reset``
      - ``rst_n`` no longer makes the laws invalid
-     - Word 1, cycle 990
+     - Word 2, cycle 1062
+   * - ``lane_reset``
+     - ``link_first_beat``
+     - The link side drops the first beat that it should accept after a reset
+     - Word 1, cycle 1074, with the first packet's registers lost
+   * - ``lane_reset``
+     - ``link_early_release``
+     - Both reset synchronizers release after one edge, so the link side takes the beat before the first
+     - Word 13, a status word with a partial frame
 
-The run's own case passes on six of these mutants: ``hold_kept``, ``trigger_in_test`` and ``laws_kept`` in
-``laws``, ``frame_zero_enables`` in ``packets``, and ``refused_count_reset`` and ``laws_valid_reset`` in ``reset``.
-None of the twelve runs without the lane cases fails on ``refused_count_reset`` or ``laws_valid_reset``. The bad
-inputs of the check are in ``tests/cases/checks``.
+The run's own case passes on eleven of these mutants: ``hold_kept``, ``trigger_in_test`` and ``laws_kept`` in
+``laws``, ``frame_zero_enables``, ``disabled_element_read``, ``stopped_subaperture`` and ``register_reload`` in
+``packets``, and ``refused_count_reset``, ``laws_valid_reset``, ``link_first_beat`` and ``link_early_release`` in
+``reset``. None of the twelve runs without the lane cases fails on ``refused_count_reset``, ``laws_valid_reset``,
+``disabled_element_read`` or ``link_early_release``. ``stopped_subaperture`` is also caught by ``laws``, ``delays``
+and ``drain``, ``register_reload`` by ``laws`` and ``drain``, and ``link_first_beat`` by the directed reset in
+``jtag_mbist``. ``make check-case-mutants CASE_MUTANTS_ARGS='--cases lane_packets lane_reset'`` runs the pairs of
+the named cases alone. The bad inputs of the check are in ``tests/cases/checks``.
 
 White-box bench
 ---------------
@@ -569,6 +618,14 @@ every zone starts on a frame that is a multiple of four, and no case can start a
 a decimated envelope that decays, so an error in a single sample of one sum shows only where it sets the envelope at
 a decimated sample or moves an echo. The quiet starts show every error in a window's first samples. Elsewhere an
 error over a run of samples shows, as every mutant above did, but not every error in a single sample.
+
+The cases show at the pins only what the lanes give. Whether a disabled element or a stopped lane reads its memory,
+and what a stopped lane's sum register keeps, show only through the line samples. The present RTL has no channel
+mask on the link side, so ``lane_reset`` cannot show the mask enable or its synchronizer. It shows that a packet
+starting in the first beat after a reset arrives whole, with address bits in a field that the mask of the window
+before the reset would cover. The refused trigger in ``lane_reset`` comes about 6 to 8 core cycles after the core
+leaves reset, because the model rejects a trigger whose synchronizer may overlap the reset. A trigger in the first
+cycle after ``rst_n`` is shown by the directed reset in ``jtag_mbist``, against that run's own checks.
 
 The testbench does not fill the link FIFO or the output buffer, and does not shift scan chains, which the netlist
 scan check does. Outputs in test mode are checked only for ``out_valid`` and ``out_start``, because ``out_data``

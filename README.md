@@ -265,7 +265,7 @@ bond pad's extraction for the hand-off SPEF), Verilator and Python 3, and the sy
 | `make equivalence` | Proves the placed netlist equal to the RTL, or the final one with `EQUIVALENCE_STAGE=final` as `make signoff` does |
 | `make bench-verilator`, `make bench-sim` | The testbench's twelve runs and the white-box bench's seven, in Verilator and in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
-| `make check-case-mutants` | Each delay lane case on its mutants of the RTL, where it must fail, and on the RTL, in Verilator (about 8 minutes at four threads) |
+| `make check-case-mutants` | Each delay lane case on its mutants of the RTL, where it must fail, and on the RTL, in Verilator (about 9 minutes at four threads) |
 
 `make ci` checks the reference model and that the committed cases match it, prices a hand-made SRAM activity as the
 power check does, runs `signoff run --only lock,design,bench,coverage,mutants` on the sources, builds through
