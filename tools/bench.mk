@@ -117,7 +117,7 @@ bench-sim: $(BENCH_SOURCES) $(WHITE_BOX_TB_FILES) tb/white_box_checks.svh design
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Run the white-box bench's mbist_faults in the simulator on the memory test's scratch RTL, whose delay memories are
+# Run the white-box bench's mbist_macros in the simulator on the memory test's scratch RTL, whose delay memories are
 # built of two-port 256x32 macros (SCRATCH_WRAPPER in place of rtl/sram_2p_512x32.sv). It is a scratch build, not a
 # release. The simulator compiles it in seconds, where the Verilator build of the white-box bench takes about 40
 # minutes.
@@ -129,13 +129,13 @@ BENCH_SIM_THREADS ?= 4
 
 bench-mbist-scratch:
 	@mkdir -p $(SCRATCH_BUILD)/bench
-	@passed=0; failed=0; log=$(SCRATCH_BUILD)/bench/white_box_mbist_faults.log; \
-	echo "white_box/mbist_faults: running on the scratch RTL with $(SCRATCH_WRAPPER), log in $$log"; \
+	@passed=0; failed=0; log=$(SCRATCH_BUILD)/bench/white_box_mbist_macros.log; \
+	echo "white_box/mbist_macros: running on the scratch RTL with $(SCRATCH_WRAPPER), log in $$log"; \
 	start=$$(date +%s.%N); \
 	timeout $(BENCH_RUN_SECONDS) $(BENCH_SIMULATOR) sim --threads $(BENCH_SIM_THREADS) \
 	  --build-threads $(BENCH_SIM_THREADS) -DFUNCTIONAL --top paut_tb --cache $(SCRATCH_BUILD)/bench/cache \
-	  $(SCRATCH_BENCH_SOURCES) +test=mbist_faults +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(SCRATCH_BENCH_SOURCES) +test=mbist_macros +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	grep -E '^[DLCO][0-9]: [0-9]+ macro' $$log; \
-	$(call bench_verdict,$$log,white_box/mbist_faults,$$seconds); \
+	$(call bench_verdict,$$log,white_box/mbist_macros,$$seconds); \
 	test $$failed -eq 0
