@@ -321,18 +321,22 @@ bench-verilator`` and ``make bench-sim`` run it after the testbench.
      - After the two windows, ``scan_en`` is held high for 32 core cycles with ``tck`` running, and each of the 154
        clock gates must pass at least one edge. The pin checks stop there, since every register then takes its input
    * - ``mbist_faults``
-     - A stuck bit in each SRAM macro in turn (11 in the release RTL), each time with the memory test of all SRAMs
-       through JTAG. The bench places every macro that it finds, of whatever kit type, under its SRAM by instance
-       name, and fails if an SRAM has no macro or a macro belongs to no SRAM. The status must show fail and exactly
-       the fail bit of that SRAM. Then a stuck bit in D2 with D2 left out of the select word, which must pass with no
-       fail bit. Last, a run with D2 selected whose request falls and rises again 15 us in, with D2 left out of the
-       new select word. The run must ignore that edge and show D2's fail bit alone
+     - A stuck bit in each of the 11 SRAMs in turn, each time with the memory test of all SRAMs through JTAG. The
+       bench finds exactly one SRAM model for each fail bit by instance name, and the status must show fail and
+       exactly the fail bit of that SRAM. Then a stuck bit in D2 with D2 left out of the select word, which must pass
+       with no fail bit. Last, a run with D2 selected whose request falls and rises again 15 us in, with D2 left out
+       of the new select word. The run must ignore that edge and show D2's fail bit alone
+   * - ``mbist_macros``
+     - The same runs with a stuck bit in each SRAM macro in turn, for a design whose SRAMs may be built of several
+       macros of any kit type. The bench places every macro that it finds under its SRAM by instance name, prints
+       each SRAM's macros and types, and fails if an SRAM has no macro or a macro belongs to no SRAM. On the release
+       RTL it makes the same 11 runs as ``mbist_faults``, and on the scratch RTL of 256x32 delay memories 15
    * - Every run
      - The bench reads the beats that it drives as the link input rules do. Each start beat, and each payload beat
        that a header announces, allows one clock edge of the frame assembler's beat register (its gate
        ``u_beat_gate``) within 16 core cycles after the beat's second half is driven. An edge with no such beat
        fails the run, so an idle beat, also one that follows a packet's last payload beat, must load nothing.
-       ``mbist_faults`` sends no beats
+       ``mbist_faults`` and ``mbist_macros`` send no beats
 
 The bound of 24 cycles comes from the latency. Frame ``W-1`` is accepted in the cycle before ``rx_active`` falls,
 its line sample is formed 20 cycles after acceptance (19 after the fall), and the last envelope word is written
@@ -378,7 +382,7 @@ Checks on netlists
      - A scratch netlist, not a release, whose delay memories are each built of two two-port 256x32 macros banked by
        the top address bit (``tests/cases/memory_types``, ``make check-mbist-scratch``). Every delay memory must be
        of 256x32 macros, and a stuck bit in either 256x32 of D2 must be found at D2's fail bit alone. The white-box
-       bench's ``mbist_faults`` passes on the same RTL (``make bench-mbist-scratch``). This shows that both benches
+       bench's ``mbist_macros`` passes on the same RTL (``make bench-mbist-scratch``). This shows that both benches
        follow the macro types of the design that they are given
    * - Configuration read-back
      - Register packets sent at the pins of the netlist, and all eight registers read back through the TAP, before

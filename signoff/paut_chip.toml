@@ -107,4 +107,5 @@ plusargs = [
   "+test=jtag_mbist",
   "+test=test_mode",
   "+test=mbist_faults",
+  "+test=mbist_macros",
 ]

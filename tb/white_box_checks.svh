@@ -403,10 +403,9 @@ task automatic check_scan_clocks();
            test_start.size(), fewest, SCAN_CYCLES, test_only);
 endtask
 
-// Memory test with a stuck bit in each SRAM macro
+// Memory test with a stuck bit in each SRAM
 // Each SRAM model holds one injector, named by its instance. Fail bit b of the status is SRAM b in the order of
-// the select word: D0 to D3, L0 to L3, C0, C1, O0. An SRAM may be built from several macros of any kit type, and
-// each macro gets its own run.
+// the select word: D0 to D3, L0 to L3, C0, C1, O0.
 localparam string SRAM_NAMES [11] = '{"D0", "D1", "D2", "D3", "L0", "L1", "L2", "L3", "C0", "C1", "O0"};
 
 // Find an SRAM's fail bit from its instance path, with every separator taken as an underscore
@@ -452,6 +451,55 @@ task automatic faulty_memory_test(input string label, input logic [10:0] select,
 endtask
 
 task automatic run_mbist_faults();
+  int injector_of [11];
+  int fail_bit;
+  time_limit = 5.0e6;
+  checking = 1'b1;
+  tap_reset();
+
+  // Match each injector to its fail bit
+  foreach (injector_of[index]) injector_of[index] = -1;
+  if (sram_fault_pkg::names.size() != 11) begin
+    fail($sformatf("found %0d SRAM models, expected 11", sram_fault_pkg::names.size()));
+  end
+  foreach (sram_fault_pkg::names[id]) begin
+    fail_bit = sram_fail_bit(sram_fault_pkg::names[id]);
+    if (fail_bit < 0) begin
+      fail({"no fail bit for the SRAM model at ", sram_fault_pkg::names[id]});
+    end
+    else if (injector_of[fail_bit] >= 0) begin
+      fail($sformatf("two SRAM models for fail bit %0d", fail_bit));
+    end
+    else begin
+      injector_of[fail_bit] = id;
+    end
+  end
+
+  // Put a stuck bit into each SRAM in turn
+  foreach (injector_of[index]) begin
+    if (injector_of[index] < 0) continue;
+    sram_fault_pkg::selected = injector_of[index];
+    $display("%s: bit %0d of word %0d stuck at %b", SRAM_NAMES[index], sram_fault_pkg::bits[injector_of[index]],
+             sram_fault_pkg::words[injector_of[index]], sram_fault_pkg::values[injector_of[index]]);
+    faulty_memory_test({"stuck bit in ", SRAM_NAMES[index]}, ALL_SRAMS, 11'(1) << index);
+  end
+
+  // Leave the faulty SRAM out of the select word
+  if (injector_of[2] >= 0) begin
+    sram_fault_pkg::selected = injector_of[2];
+    faulty_memory_test("stuck bit in D2, D2 not selected", ALL_SRAMS & ~11'h004, 11'h000);
+
+    // Second request edge in a run with D2, with D2 left out of the new select word
+    memory_test_with_second_edge("stuck bit in D2, second edge without D2", ALL_SRAMS, ALL_SRAMS & ~11'h004,
+                                 11'h004);
+  end
+  sram_fault_pkg::selected = -1;
+endtask
+
+// Memory test with a stuck bit in each SRAM macro
+// An SRAM may be built from several macros of any kit type, as in the scratch build of 256x32 delay memories, and
+// each macro gets its own run.
+task automatic run_mbist_macros();
   int fail_bits[$];
   int first_of [11];
   int macros;
@@ -475,7 +523,7 @@ task automatic run_mbist_faults();
     foreach (fail_bits[id]) begin
       if (fail_bits[id] != index) continue;
       if (macros == 0) first_of[index] = id;
-      types = {types, ", ", sram_fault_pkg::types[id]};
+      types = {types, ", ", sram_fault_pkg::types[sram_fault_pkg::names[id]]};
       macros++;
     end
     if (macros == 0) fail($sformatf("no SRAM model found for %s (fail bit %0d)", SRAM_NAMES[index], index));
@@ -490,7 +538,7 @@ task automatic run_mbist_faults();
       macro++;
       sram_fault_pkg::selected = id;
       $display("%s, macro %0d (%s): bit %0d of word %0d stuck at %b", SRAM_NAMES[index], macro,
-               sram_fault_pkg::types[id], sram_fault_pkg::bits[id], sram_fault_pkg::words[id],
+               sram_fault_pkg::types[sram_fault_pkg::names[id]], sram_fault_pkg::bits[id], sram_fault_pkg::words[id],
                sram_fault_pkg::values[id]);
       faulty_memory_test($sformatf("stuck bit in %s, macro %0d", SRAM_NAMES[index], macro), ALL_SRAMS,
                          11'(1) << index);
