@@ -149,6 +149,21 @@ signed off as one.
   found while the specification was written.
 - **RTL baseline.** `rtl/` takes release 1.2's read-back and release 1.4's IDCODE change from their patches, with
   IDCODE 0x10C2B001, and no other change. The lanes, memories, clock gates and floorplan are release 1.4's.
+- **Testbench.** `tb/` takes the read-back tests and the expected IDCODE from the patches. Against release 1.0's
+  testbench its diff changes only the expected IDCODE and otherwise adds. Eight lane cases, written from the
+  specification and checked against the model sample by sample, cover even and odd read indices and a delay of one
+  sample, mixed parity, zones at the minimum length with the largest delay jumps (D1), back-to-back windows and a
+  window after a memory test (D2), a memory test then law packets then a trigger (D3), enables and aperture start
+  changed between shots with disabled elements and stopped lanes (V1 to V3), and a core reset in mid-window (V4).
+  They play after the cases of five existing runs, since the sign-off command takes at most twelve runs, and a case
+  command now runs a memory test through the TAP. Each passes on the baseline and fails on a mutant of it that
+  touches what it exercises (`make check-case-mutants`, 20 pairs, named in `doc/verification.rst`).
+- **Memory test benches.** The netlist memory test finds the SRAM macros of the netlist that it is given and their
+  types, and plants a stuck bit in a delay memory, a line memory and the output buffer with the model of each
+  macro's type. `make check-netlist` runs it, scan shift, the four-state reset and the read-back with IDCODE
+  0x10C2B001 at the pins on the baseline's scanned netlist. `make check-mbist-scratch` runs it on a scratch netlist,
+  not a release, whose delay memories are each two two-port 256x32, and the white-box bench's `mbist_macros` does
+  the same on that RTL (`make bench-mbist-scratch`).
 - **Estimate.** `make power-estimate-2.0` prices the four changes and the fixes of D1 to D3 from release 1.4's
   instance power and counted accesses with the 256x32's energies. At the slow corner it gives a full load of
   35.94 mW (bar 38.0), idle 13.2% of it (bar 14%) and a partial load of 47.2% (bar 49.8%), all three bars met at the
@@ -263,7 +278,7 @@ bond pad's extraction for the hand-off SPEF), Verilator and Python 3, and the sy
 | `make power-estimate` | Prices the release 1.1 power plan, change by change, in both loads at the slow corner after `check-power`, without changing the design |
 | `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
 | `make equivalence` | Proves the placed netlist equal to the RTL, or the final one with `EQUIVALENCE_STAGE=final` as `make signoff` does |
-| `make bench-verilator`, `make bench-sim` | The testbench's twelve runs and the white-box bench's seven, in Verilator and in the simulator |
+| `make bench-verilator`, `make bench-sim` | The testbench's twelve runs and the white-box bench's eight, in Verilator and in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
 | `make check-case-mutants` | Each delay lane case on its mutants of the RTL, where it must fail, and on the RTL, in Verilator (about 9 minutes at four threads) |
 
