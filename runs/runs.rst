@@ -192,6 +192,15 @@ linked from its name.
      - as release 1.4
      - not run
      - as release 1.4
+   * - :doc:`derivative_baseline` (release 2.0's baseline, not a release)
+     - 80c62d4
+     - routed with release 1.0's flow, whole sign-off run (SIGNOFF PASS), netlist checks, scratch 256x32 memory test
+     - +0.874
+     - 0.000
+     - +0.057
+     - not read
+     - 0
+     - 651,673
    * - :doc:`derivative_estimate` (release 2.0, estimate)
      - 7f3290e
      - power estimate from release 1.4's power check and final netlist, no layout

@@ -170,17 +170,22 @@ signed off as one.
   least favourable end of each range, so the RTL power change can go ahead (`runs/derivative_estimate.rst`). The
   partial-load budget of 45% would still be missed.
 
-The baseline's `make signoff` in a clean clone of 3430ed1, which built main's layout from nothing, ran the sign-off
-command's whole run on it beside the own checks and rebuilt release 1.4 from its commit, took 31 minutes. The whole
-run passed every check but `record`, whose figures were release 1.0's. The renewed record from the same layout then
-gave SIGNOFF PASS with 29 checks passed. The own checks passed but the power check, which found the partial load at
-49.7% of a 47.87 mW full load at slow against 45% (idle 10.0%), so the miss stands in `signoff/pending` for main as
-for every release.
+`make signoff` in a clean clone of 80c62d4 with an empty home built main's layout from nothing, ran the sign-off
+command's whole run on it beside the own checks, and rebuilt release 1.4 from its commit with the estimate on its
+power, in 27 minutes (`runs/derivative_baseline.rst`). The whole run gave SIGNOFF PASS with 30 checks passed, the
+record among them, renewed from the same layout at 3430ed1 since the folded read-back moved setup slack to
++0.874 ns and the wire length to 2.30 m. Every own step passed but the power check, which found the partial load at 49.7% of a 47.87 mW
+full load at slow against 45% (idle 10.0%), so the miss stands in `signoff/pending` for main as for every release.
+Clock insertion is 3.01 ns and skew 0.43 ns, and each lane case failed on each of its mutants, 20 pairs, and passed
+without them.
 
 ```text
-SIGNOFF PASS paut_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record   (whole run, --record)
-signoff: failed steps: signoff-run own/check-power                                          (make signoff, 3430ed1)
-release rebuild: release 1.4 at fc0d70b: 4 layouts compared, 0 failed, 14.8 min
+SIGNOFF PASS paut_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults       (whole run)
+signoff: failed steps: own/check-power                                                  (the partial load)
+22 passed, 1 failed                                                                     (make signoff)
+release rebuild: release 1.4 at fc0d70b: 4 layouts compared, 0 failed, 12.6 min
+derivative estimate: PASS: the four changes with their fixes meet every bar at the slow corner, at the least
+favourable end of each range
 ```
 
 Open: the derivative's RTL power change, its layout on the new floorplan, its sign-off and release, and the
