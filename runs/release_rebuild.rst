@@ -58,11 +58,11 @@ Repeating a release's sign-off
 ------------------------------
 
 The checkout under ``build/releases/N/src`` holds the release's own ``make signoff``, which you can run there after
-the rebuild. The sign-off command compares the project with ``../shared/lock`` beside the project's root. The
-release's checkout has no such folder beside it, so its lock check reports N/A with that reason and compares
-nothing, and a run there is a repeat without today's lock. A clone of the release's commit placed beside a
-``shared/lock`` folder compares that lock instead, which may be newer than the release. To leave the lock out
-anywhere, give ``signoff run`` every other check with ``--only``, which ends in SIGNOFF PARTIAL.
+the rebuild. The sign-off command's lock check compares the project with the locked files that it finds beside the
+project's root. The release's checkout has none beside it, so its lock check reports N/A with that reason and
+compares nothing, and a run there is a repeat without today's lock. A clone of the release's commit placed where
+today's locked files lie beside it compares those instead, which may be newer than the release. To leave the lock
+out anywhere, give ``signoff run`` every other check with ``--only``, which ends in SIGNOFF PARTIAL.
 
 Not run here: the releases' own ``make signoff`` and their hand-off views other than release 1.4's, which the
 records of the releases hold (:doc:`release_signoff`, :doc:`eco_readback`, :doc:`spare_cells`,

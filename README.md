@@ -208,9 +208,9 @@ power check there, which gave its recorded figures, in 15.7 minutes in all.
 | 1.4 | fc0d70b | IDCODE 0x30C2A001 in metal alone on release 1.3's base layers | `runs/metal_revision.rst` | `make release-rebuild-1.4` |
 
 A release's sign-off is repeated by `make signoff` inside `build/releases/N/src` after its rebuild. The sign-off
-command compares the project with `../shared/lock` beside the project's root, and the release's checkout has no such
-folder beside it, so its lock check there is N/A with that reason and today's lock is not compared. To leave the
-lock out elsewhere, give `signoff run` every other check with `--only`.
+command's lock check compares the project with the locked files that it finds beside the project's root, where the
+release's checkout has none, so the check there reports N/A with that reason and today's lock is not compared. To
+leave the lock out elsewhere, give `signoff run` every other check with `--only`.
 
 ## Known limits
 
