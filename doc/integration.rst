@@ -53,13 +53,16 @@ Resets and test pins
 --------------------
 
 ``rst_n`` resets the core and the link receiver together, and ``trst_n`` the JTAG TAP alone. Both may be asserted at
-any time, without a clock. Tie ``test_mode`` and ``scan_en`` low on the board. In test mode the eight scan chains
-enter on ``link_data[7:0]`` and leave on ``out_data[7:0]``, shifted on ``clk``.
+any time, without a clock. Release ``trst_n`` with ``tms`` high, and hold ``tms`` high for at least one rising edge of
+``tck`` after it, because the TAP takes ``trst_n`` without a synchronizer. Tie ``test_mode`` and ``scan_en`` low on
+the board. In test mode the eight scan chains enter on ``link_data[7:0]`` and leave on ``out_data[7:0]``, shifted on
+``clk``.
 
 The trigger is asynchronous and must stay high and low for at least two core cycles each. ``rx_active`` settles
 into 10 pF within two core periods of the rising edge of ``clk`` that changes it, less 30% of a period, so read it
 through a synchronizer. ``mux_sel`` drives the
-external 16:64 multiplexer and changes only between receive windows, so the multiplexer settles before the next
+external 16:64 multiplexer. It steps in the cycle after ``rx_active`` falls, and a trigger is accepted from that same
+cycle. Give the multiplexer and the front end's pipeline time to deliver samples of the new aperture before the next
 trigger.
 
 Power
@@ -188,7 +191,8 @@ bit first, and every shift ends in Run-Test/Idle.
      - TAP operation
      - Result
    * - 1
-     - Pulse ``trst_n`` low, or hold ``tms`` high for five ``tck`` cycles, then go to Run-Test/Idle
+     - Pulse ``trst_n`` low and release it with ``tms`` high, held for at least one rising edge of ``tck`` after,
+       or hold ``tms`` high for five ``tck`` cycles. Then go to Run-Test/Idle
      - IDCODE is selected
    * - 2
      - Shift the 32-bit data register

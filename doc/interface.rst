@@ -23,7 +23,8 @@ Ports
      - in
      - 1
      -
-     - Core clock, 115 MHz
+     - Core clock, 115 MHz. It may run slower or stop. Below about 100 MHz a slot is longer than the link's frame
+       period of 40 ns, so the link FIFO fills and drops beats
    * - ``rst_n``
      - in
      - 1
@@ -88,7 +89,8 @@ Ports
      - out
      - 1
      - ``tck``
-     - JTAG data out, changes on the falling edge of ``tck``
+     - JTAG data out, changes on the falling edge of ``tck``. Driven low outside Shift-DR and Shift-IR. The pad has
+       no high-impedance state
    * - ``test_mode``
      - in
      - 1
@@ -206,6 +208,9 @@ It is dropped instead of committed, and counted, if any of the following holds:
 * its type is not 0, 1 or 2 (such a packet is read to its last payload beat and counted once),
 * a memory test was running or about to start (see `Memory test`_).
 
+A packet whose header follows the last beat of a window's last frame with fewer than four idle beats between them may
+be dropped (and counted) or committed.
+
 A committed law packet writes its words into the law memory, one word per cycle. Every committed packet, of any
 type, then reloads the zone 0 laws of the next shot (see `Focal laws`_). While the writes and the reload are in
 progress, a trigger is refused. The reload ends at most 48 cycles after the last payload beat leaves the link FIFO, so
@@ -216,8 +221,10 @@ Link FIFO
 ~~~~~~~~~
 
 Beats cross into the core clock domain through a FIFO of eight entries of 82 bits (80 data bits, start and kind).
-Every link cycle writes one beat, idle beats included, and the core side reads at most one beat per cycle. When the
-FIFO is full, an arriving beat is dropped, and so are the following beats up to the next start beat. A
+Every link cycle writes one beat, idle beats included, and the core side reads at most one beat per cycle. A beat is
+written at the rising edge of ``link_clk`` that ends its link cycle, so the third rising edge after ``rst_n`` rises
+writes an idle beat, and a link clock that stops after a falling edge writes that cycle's beat when it restarts.
+When the FIFO is full, an arriving beat is dropped, and so are the following beats up to the next start beat. A
 frame or packet that loses a continuation beat this way is discarded and counted as above. One whose start beat is
 dropped is lost without a count. At the normal link rate the FIFO never fills, because the core reads a frame every
 slot and the link delivers one every 4.6 cycles.
@@ -383,7 +390,8 @@ with ``e[n] >= THRESHOLD`` is an echo, at time ``t``. It closes the gate, and th
 ``t + b + length - 1``, where ``b`` is BLANK, or 1 if BLANK is 0. Tracking stops when a gate closes without an echo, after the fourth echo, or at the end of
 the window. With echoes at ``t_0`` to ``t_k``, the record reports ``t_0``, the number of intervals ``k`` (0 to 3) and
 the span ``t_k - t_0``. The wall thickness is the span divided by ``k``, times half the sound velocity, times the 40 ns
-sample period. Fields are zero when no echo was found. A gate that reaches past the window ends with it.
+sample period. When no echo was found, ``k``, ``t_0`` and the span are zero, and the line field still holds the
+line. A gate that reaches past the window ends with it.
 
 The 8-bit envelope is decimated by four. Envelope value ``m`` of line ``l`` is
 ``min(255, e[4m+3] >> shift)``.
@@ -403,7 +411,8 @@ Each window produces one packet of 32-bit words, sent least significant byte fir
    * - Word
      - Content
    * - header
-     - [31:28] 0xA, [27:22] ``mux_sel`` of the window, [21:18] line enables, [15:0] number of words that follow
+     - [31:28] 0xA, [27:22] ``mux_sel`` of the window, [21:18] line enables, [17:16] 0, [15:0] number of words that
+       follow
    * - envelope ``m``
      - One per four line samples (``zones x quads`` words). Byte ``l`` is envelope value ``m`` of line ``l``, or 0
        for a disabled line
@@ -413,7 +422,7 @@ Each window produces one packet of 32-bit words, sent least significant byte fir
      - [31:24] dropped packets, [23:16] refused triggers, [15:8] discarded partial frames, [7:0] lost output words.
        Each count is the number since the previous status word, and holds at 255
 
-The header is written in the cycle after frame 0 is accepted, or after the status word of the previous window if that is later,
+The header is written two cycles after frame 0 is accepted, or after the status word of the previous window if that is later,
 so packets never interleave. The records and the status word are written after the last line sample. The
 words pass through a buffer of 512 words. The buffer cannot fill in operation, because words are written at most once
 per 16 cycles on average and read once per 8. A word that finds it full is lost and counted. The
@@ -462,11 +471,15 @@ The JTAG TAP starts the memory test (MBIST) of the 11 SRAMs and reads its result
    * - 0x8
      - MBIST_CTRL
      - 12
-     - [0] request, [11:1] SRAM select. Update sets the request and select
+     - [0] request, [11:1] SRAM select. Update sets the request and select. Capture loads the request and select
+       in force
    * - 0x9
      - MBIST_STATUS
      - 14
-     - [0] busy, [1] done, [2] fail, [13:3] fail of each SRAM. Capture only
+     - [0] busy, [1] done, [2] fail, [13:3] fail of each SRAM. Capture only. The bits reach the TAP through
+       two-flop synchronizers on ``tck`` (done through three), which ``trst_n`` clears, so a capture shows the state
+       of two ``tck`` rising edges earlier (three for done). One capture at the end of a run can read busy and done
+       both low
    * - 0xA
      - CONFIG_READ
      - 34
@@ -491,14 +504,16 @@ SRAM select and fail bits are in this order: 0 to 3 the delay memories D0 to D3,
 The request is a level. A run starts on its rising edge, seen in the core clock domain. ``trst_n`` clears the
 request, and neither reset alone can start a run, whatever the request's level. The select word must not change while
 the request is high. A run first waits until the core is idle: no window open, no packet in progress or committing,
-no frame in the datapath, the output buffer empty and the output link idle. From the cycle in which the core is found
-idle, triggers are refused and packets dropped until the run has ended. The run tests each selected SRAM with a March
-C- algorithm (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0), one pass for each macro type at that type's
-own depth and width (release 2.0's passes, with its two-port 256x32 delay memories, are listed in
-:doc:`derivative`). The functional enables of every SRAM are low in the cycle before and the cycle after its BIST
-enable changes. After the run the output buffer is empty, the focal laws are invalid, and triggers are refused until a
-law packet is committed. done and fail hold until the next run starts, or until ``rst_n`` resets the core domain,
-which holds the controller.
+no frame in the datapath, the output buffer empty and the output link idle. Frames outside a window are discarded and
+do not delay a run. From the cycle in which the core is found idle, triggers are refused and packets dropped until the
+run has ended. The run tests each selected SRAM with a March C- algorithm (up w0, up r0 w1, up r1 w0, down r0 w1, down
+r1 w0, up r0), one pass for each macro type at that type's own depth and width (release 2.0's passes, with its
+two-port 256x32 delay memories, are listed in :doc:`derivative`). A run takes the same time whatever the select, and
+done rises 12,806 cycles after the cycle in which the core is found idle, 12,800 of them for the March C- operations.
+With no SRAM selected it ends with done and no fail. The functional enables of every SRAM are low in the cycle
+before and the cycle after its BIST enable changes. After the run the output buffer is empty, the focal laws are
+invalid, and triggers are refused until a law packet is committed. A run keeps the status word's counts. done and fail
+hold until the next run starts, or until ``rst_n`` resets the core domain, which holds the controller.
 
 A rising edge of the request that reaches the core clock domain while a run is in progress (busy high) is ignored.
 That run keeps the select word that it took at its start and reports on those SRAMs alone, and no second run follows.
@@ -571,9 +586,9 @@ Resets
        From then on, if that bit is 1, ready reads 0 until the core has left reset and answered the last request,
        with its number and the register's reset value. If it is 0, ready reads 1 with number 0 and value 0,
        register 0's reset value, and a request for another register made before or during the reset is not
-       answered, which the captured number shows. A Capture-DR of CONFIG_READ in the ``tck`` cycle in which
-       ``rst_n`` falls is not defined, and one on the next two edges can still show ready as it was. After a core
-       reset, make a new request and check the captured number
+       answered, which the captured number shows. A Capture-DR at the first or second ``tck`` rising edge after
+       ``rst_n`` falls can still show ready as it was. After a core reset, make a new request and check the captured
+       number
    * - ``trst_n`` low, or the TAP's Test-Logic-Reset state
      - Resets the TAP alone and clears the MBIST request. A run in progress completes. The core is not affected.
        From release 1.2 it also clears the read-back request and number, which the core takes as a request for

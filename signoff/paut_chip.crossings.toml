@@ -16,7 +16,7 @@ reason = "the chip reset asserts at once and is released through a two-flop sync
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the JTAG reset clears the TAP asynchronously and is released with TCK low and TMS high, which keeps the TAP in Test-Logic-Reset, so its release meets no TCK edge"
+reason = "the JTAG reset clears the TAP asynchronously and is released with TMS high, held high for at least one TCK rising edge after, so every TAP register outside its synchronizers keeps its reset value at any TCK edge near the release and the TAP stays in Test-Logic-Reset"
 
 [[crossing]]
 scheme = "synchroniser"
