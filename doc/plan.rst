@@ -238,9 +238,10 @@ select from ``tck`` to ``clk``, the MBIST status back, and the trigger. Each has
 constraints, with its hold check cut. ``mux_sel`` changes only between shots and has a false path, backed by a
 testbench assertion.
 
-Resets assert asynchronously and are released through a two-flop synchronizer in each domain. ``rst_n`` resets the
-core and link domains together, because a link FIFO reset on one side alone would corrupt the pointers. ``trst_n``
-resets only the TAP.
+Resets assert asynchronously. ``rst_n`` is released through a two-flop synchronizer in the core and link domains,
+which it resets together, because a link FIFO reset on one side alone would corrupt the pointers. ``trst_n`` resets
+only the TAP and reaches its flops without a synchronizer, so it is released with ``tms`` high (see
+:doc:`integration`).
 
 Test
 ----
