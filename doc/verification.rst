@@ -397,8 +397,14 @@ Checks on netlists
      - Idle and partial-load power against full load at the slow, typical and fast corners. The idle, partial and
        workload runs are simulated once on the netlist, and each corner reads their activity with its own Liberty and
        parasitics. On the final layout these are the hand-off SPEF files, of which the slow and fast ones scale the
-       typical extraction's capacitances by 1.12 and 0.88. Every corner must meet both limits, and a corner that cannot be estimated
-       fails the check
+       typical extraction's capacitances by 1.12 and 0.88. The partial and full loads are taken from the first rise
+       of ``rx_active`` to its last fall in their own runs, and the SRAMs' accesses are counted over the same span.
+       Idle is taken over its whole run, in which ``rx_active`` must never rise. A run with windows whose
+       ``rx_active`` does not fall after every rise fails the check. Every corner must meet both limits, and a corner
+       that cannot be estimated fails the check
+   * - Power span
+     - The sign-off configuration's ``from_ns`` and ``to_ns`` must each lie within one core cycle of the first rise
+       and last fall of ``rx_active`` in the workload run on the final netlist
    * - Clock tree
      - Insertion from the ``clk`` pin and skew over every flop and SRAM clock pin of ``clk`` at the slow corner, with
        extracted wires. Clock gates are nodes of the tree and are reported apart

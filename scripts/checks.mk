@@ -14,6 +14,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_SDC ?= constraints/paut_chip.func.sdc
 SRAM_MACROS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 OPENROAD ?= openroad
+SIGNOFF_CONFIG ?= signoff/paut_chip.toml
 CHECKS_JOBS ?= $(shell nproc)
 
 # Kit views
@@ -80,7 +81,8 @@ CHECKS = check-gated-flops check-scan-shift check-reset-x check-mbist check-powe
 
 .PHONY: checks check-gated-flops check-scan-table check-power check-clock-tree check-verilator-benches supply-step \
 	link-clock derivative-floorplan crossbar-wire \
-	check-sram-energy power-units power-estimate power-estimate-2.0 power-estimate-2.0-probe
+	check-sram-energy power-units power-estimate power-estimate-2.0 power-estimate-2.0-probe check-power-span \
+	check-power-span-probe macro-mw
 
 # Run every check and count the results
 checks:
@@ -108,12 +110,16 @@ $(CHECKS_BUILD)/scan/scan_chains.svh: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) scripts
 	  $(addprefix --liberty ,$(CHECKS_TYPICAL_LIBERTY)) --exclude $(foreach pattern,$(SCAN_TABLE_EXCLUDE),'$(pattern)') --output $@
 
 # Estimate idle and partial power against full load from the netlist's simulated activity, at every corner. The
-# runs are simulated once, and the corners differ in their Liberty and parasitics alone. The SRAMs' internal power is
-# their transitions counted one by one and priced by the Liberty group whose condition holds (scripts/macro_energy.py),
-# since the timer takes an access's enables as independent and so gives about half of each access.
+# runs are simulated once, and the corners differ in their Liberty and parasitics alone. The partial and full loads
+# are taken from the first rise of rx_active to its last fall in their own VCDs, and idle, which has no window, over
+# its whole run. The SRAMs' internal power is their transitions counted one by one over the same span and priced by
+# the Liberty group whose condition holds (scripts/macro_energy.py), since the timer takes an access's enables as
+# independent and so gives only part of each access. POWER_WHOLE_RUNS=1 takes every load over its whole run.
 POWER_IDLE_VCD ?= $(CHECKS_BUILD)/power/idle.vcd
 POWER_PARTIAL_VCD ?= $(CHECKS_BUILD)/power/partial.vcd
 POWER_FULL_VCD ?= $(CHECKS_BUILD)/power/workload.vcd
+POWER_REPORT ?= $(CHECKS_BUILD)/power/report
+POWER_WHOLE_RUNS ?=
 POWER_JOBS ?= 3
 POWER_CORNER_OPTIONS = $(addprefix --liberty slow:,$(CHECKS_SLOW_LIBERTY)) \
 	$(addprefix --liberty typical:,$(CHECKS_TYPICAL_LIBERTY)) $(addprefix --liberty fast:,$(CHECKS_FAST_LIBERTY)) \
@@ -125,19 +131,40 @@ check-power: $(POWER_IDLE_VCD) $(POWER_PARTIAL_VCD) $(POWER_FULL_VCD)
 	$(PYTHON) scripts/power_ratio.py $(POWER_DEF) $(POWER_NETLIST) \
 	  --idle $(POWER_IDLE_VCD) --partial $(POWER_PARTIAL_VCD) --full $(POWER_FULL_VCD) \
 	  $(addprefix --lef ,$(CHECKS_LEFS)) $(POWER_CORNER_OPTIONS) --sdc $(FLOW_SDC) --jobs $(POWER_JOBS) \
-	  --output $(CHECKS_BUILD)/power/report --idle-limit $(IDLE_LIMIT) --partial-limit $(PARTIAL_LIMIT) \
-	  --openroad $(OPENROAD)
+	  --output $(POWER_REPORT) --idle-limit $(IDLE_LIMIT) --partial-limit $(PARTIAL_LIMIT) \
+	  --openroad $(OPENROAD) $(if $(filter 1,$(POWER_WHOLE_RUNS)),--whole-runs)
+
+# Compare the sign-off configuration's power span with the windows of the workload's VCD, and see it fail on a start
+# two core cycles early
+POWER_SPAN_VCD ?= $(POWER_FULL_VCD)
+POWER_SPAN_ARGS ?=
+
+check-power-span: $(POWER_SPAN_VCD)
+	$(PYTHON) scripts/receive_span.py $(POWER_SPAN_VCD) --config $(SIGNOFF_CONFIG) $(POWER_SPAN_ARGS)
+
+check-power-span-probe: $(POWER_SPAN_VCD)
+	@$(PYTHON) scripts/receive_span.py $(POWER_SPAN_VCD) --config $(SIGNOFF_CONFIG) --shift-from-cycles -2 \
+	  > $(BUILD_DIR)/power_span_probe.log 2>&1; status=$$?; cat $(BUILD_DIR)/power_span_probe.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^power span: FAIL: from_ns" $(BUILD_DIR)/power_span_probe.log; then \
+	    echo "power span probe: FAIL: a start two core cycles early was taken"; exit 1; fi
+	@echo "power span probe: PASS: a start two core cycles early was refused"
+
+# Print the SRAM power that the sign-off configuration adds to each macro, from the power check's workload at the
+# typical corner over its windows
+macro-mw:
+	$(PYTHON) scripts/macro_power.py --report $(POWER_REPORT) --config $(SIGNOFF_CONFIG)
 
 # Split the power check's partial and full loads by unit at the slow corner, beside the share of each unit's work
 # that the partial load needs
 power-units:
-	$(PYTHON) scripts/partial_units.py $(POWER_NETLIST) --report $(CHECKS_BUILD)/power/report \
+	$(PYTHON) scripts/partial_units.py $(POWER_NETLIST) --report $(POWER_REPORT) \
 	  $(addprefix --liberty ,$(CHECKS_SLOW_LIBERTY))
 
 # Estimate the partial-load power plan, change by change, in both loads at the slow corner from the power check's
-# instance table and VCDs, without changing the design
+# instance table and VCDs, without changing the design. The estimate counts the cases' link beats over whole runs,
+# so it reads a power check made with POWER_WHOLE_RUNS=1.
 power-estimate:
-	$(PYTHON) scripts/partial_estimate.py $(POWER_NETLIST) --report $(CHECKS_BUILD)/power/report \
+	$(PYTHON) scripts/partial_estimate.py $(POWER_NETLIST) --report $(POWER_REPORT) \
 	  $(addprefix --liberty ,$(CHECKS_SLOW_LIBERTY))
 
 # Estimate the derivative's four changes and the fixes of its review in every load at every corner, from a release's
@@ -229,7 +256,7 @@ check-sram-energy:
 # Cut the workload's activity into slices around a window's opening and closing, and estimate the core power of
 # each at the typical and fast corners. It reads the workload VCD that check-power has filtered to the chip. As in
 # check-power, the SRAMs' internal power of each slice comes from their counted transitions.
-SUPPLY_STEP_VCD ?= $(CHECKS_BUILD)/power/report/full.vcd
+SUPPLY_STEP_VCD ?= $(POWER_REPORT)/full_whole.vcd
 SUPPLY_STEP_DIR = $(CHECKS_BUILD)/supply_step
 
 supply-step:

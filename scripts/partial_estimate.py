@@ -4,6 +4,7 @@
 import argparse
 import collections
 import concurrent.futures
+import csv
 import pathlib
 import re
 import sys
@@ -406,6 +407,12 @@ def main():
 
     report = pathlib.Path(args.report)
     try:
+        # Take a report over whole runs, since the cases' link beats below are counted over whole runs
+        with open(report / "spans.csv") as table:
+            taken = {row["run"]: row.get("taken_over") for row in csv.DictReader(table)}
+        if any(taken.get(run) != "whole run" for run in ("partial", "full")):
+            raise gate_netlist.Unreadable(f"{report} takes the loads over their windows; the estimate needs a power "
+                                          f"check made with POWER_WHOLE_RUNS=1")
         print("partial estimate: reading the instance powers", flush=True)
         power, units = partial_units.read_instances(report / "instances.csv", args.corner)
         cells = gate_netlist.read_liberty(args.liberty)

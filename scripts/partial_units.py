@@ -85,8 +85,10 @@ def clock_root(design, start):
 
 
 def access_counts(vcd, scope, memories, tables):
-    """Reads and writes of each SRAM in a VCD, from the clock edges that the Liberty prices as accesses."""
-    return count_accesses(macro_energy.count_events(vcd, scope, memories, tables)[0], memories, tables)
+    """Reads and writes of each SRAM in a VCD, from the clock edges that the Liberty prices as accesses, and the
+    VCD's time span in ps."""
+    events, span = macro_energy.count_events(vcd, scope, memories, tables)[:2]
+    return count_accesses(events, memories, tables), span
 
 
 def count_accesses(events, memories, tables):
@@ -150,7 +152,11 @@ def main():
         with concurrent.futures.ProcessPoolExecutor(max_workers=2) as pool:
             futures = {run: pool.submit(access_counts, str(report / f"{run}.vcd"), args.scope, memories, tables)
                        for run in ("partial", "full")}
-            accesses = {run: future.result() for run, future in futures.items()}
+            results = {run: future.result() for run, future in futures.items()}
+        accesses = {run: result[0] for run, result in results.items()}
+        spans = {run: result[1] for run, result in results.items()}
+        print(f"partial units: partial load over {spans['partial'] / 1e3:.1f} ns, full load over "
+              f"{spans['full'] / 1e3:.1f} ns, as the power check took them", flush=True)
         words = {run: count_words(pathlib.Path(args.cases) / case / "expected.hex")
                  for run, case in (("partial", "partial"), ("full", "workload"))}
     except gate_netlist.Unreadable as error:
@@ -184,12 +190,15 @@ def main():
                    if instance.startswith(prefix) and (kind is None or access == kind))
 
     # Work that the partial load needs: elements 0 to 7 of 16 and line 0 of 4. The RTL reads and writes only the
-    # words of enabled elements, lines and sub-apertures, so the SRAMs' counted accesses are the needed ones.
+    # words of enabled elements, lines and sub-apertures, so the SRAMs' counted accesses are the needed ones. Work is
+    # compared per unit of time, since the power check takes each load over its own span.
+    stretch = spans["full"] / spans["partial"]
+
     def access_share(prefix):
         full = memory_accesses(prefix, "full")
         if full == 0:
             raise gate_netlist.Unreadable(f"no SRAM access of {prefix} in the full load")
-        return memory_accesses(prefix, "partial") / full
+        return stretch * memory_accesses(prefix, "partial") / full
 
     elements, lines = 8 / 16, 1 / 4
     try:
@@ -212,7 +221,8 @@ def main():
         "line former": (line_needed, f"SRAM accesses {100 * sum_needed:.1f}% ({100 * line_memory:.0f}% of its "
                                      f"power), MACs of 1 of 4 lines"),
         "trackers": (lines, "1 of 4 lines"),
-        "output path": (words["partial"] / words["full"], f"{words['partial']} of {words['full']} output words"),
+        "output path": (stretch * words["partial"] / words["full"], f"{words['partial']} of {words['full']} output "
+                                                                      f"words"),
         "control and test": (1.0, "every window and packet"),
         CLOCK_ROOT: (1.0, "every cycle"),
     }
@@ -235,7 +245,7 @@ def main():
         kinds = {run: f"{memory_accesses(prefix, run, 'read')} reads, {memory_accesses(prefix, run, 'write')} writes"
                  for run in ("partial", "full")}
         print(f"partial units: SRAM accesses of {prefix}: partial {kinds['partial']}, full {kinds['full']} "
-              f"({100 * counted['partial'] / max(counted['full'], 1):.1f}%)")
+              f"({100 * stretch * counted['partial'] / max(counted['full'], 1):.1f}% per unit of time)")
     print(f"partial units: if every unit drew only the share of its full load that its work needs, the partial load "
           f"would be {100 * ideal / total_full:.1f}% of full load")
     return 0

@@ -17,6 +17,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import gate_netlist  # noqa: E402
 import macro_energy  # noqa: E402
+import receive_span  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
 
@@ -72,15 +73,18 @@ def new_code(index):
     return code
 
 
-def filter_vcd(source, target, scope):
+def filter_vcd(source, target, scope, run, windows):
     """Copy a VCD with only the variables inside one scope, since the power reader stops on the testbench's own
-    real-valued variables."""
+    real-valued variables. Return the number of variables kept and the span of the receive windows, from the first
+    rise of the chip's rx_active to its last fall, which must exist where windows is true and must not otherwise."""
     wanted = scope.strip("/").split("/")
     stack = []
     kept = {}
+    watch = receive_span.Watch(source, scope, "rx_active")
     try:
         with open(source) as vcd, open(target, "w") as out:
             for line in vcd:
+                watch.header(line)
                 if line.startswith("$scope"):
                     stack.append(line.split()[2])
                 elif line.startswith("$upscope"):
@@ -97,23 +101,35 @@ def filter_vcd(source, target, scope):
                     out.write(line)
                     break
                 out.write(line)
+            watch.finish()
+            edges = receive_span.Edges(watch.code)
+            now = 0
             for line in vcd:
                 head = line[0]
                 if head in "01xXzZ":
                     code = line[1:].strip()
                     if code in kept:
                         out.write(f"{head}{kept[code]}\n")
+                        if code == watch.code:
+                            edges.change(now, head.lower())
                 elif head in "bBrR":
                     value, code = line.split()[:2]
                     if code in kept:
                         out.write(f"{value} {kept[code]}\n")
                 else:
+                    if head == "#":
+                        now = int(line[1:])
                     out.write(line)
     except (OSError, IndexError, ValueError) as error:
         raise gate_netlist.Unreadable(f"VCD {source}: {error}")
     if not kept:
         raise gate_netlist.Unreadable(f"VCD {source}: no variable inside {scope}")
-    return len(kept)
+    if not windows:
+        if edges.rises:
+            raise gate_netlist.Unreadable(f"{run}: rx_active rises {len(edges.rises)} times in {source}, but this "
+                                          f"run must have no receive window")
+        return len(kept), None
+    return len(kept), edges.span(watch, now, run)
 
 
 def attribute_units(design):
@@ -241,6 +257,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3, help="corners estimated at once")
     parser.add_argument("--timeout", type=float, default=1800.0, help="seconds allowed for each corner")
     parser.add_argument("--openroad", default="openroad", help="OpenROAD command")
+    parser.add_argument("--whole-runs", action="store_true",
+                        help="take the partial and full loads over their whole runs instead of their windows' span")
     args = parser.parse_args()
     runs = {"idle": args.idle, "partial": args.partial, "full": args.full}
 
@@ -268,20 +286,60 @@ def main():
             print(f"power ratio: ERROR: cannot read {path}")
             return 2
 
-    # Keep only the chip's variables of each run, once for all corners and the runs side by side
+    # Keep only the chip's variables of each run, once for all corners and the runs side by side. The loads with
+    # windows keep their whole run beside the span that the power is taken over.
     output = pathlib.Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
+    for table in ("spans.csv", "instances.csv", "sram.csv"):
+        (output / table).unlink(missing_ok=True)
+    windowed = ("partial", "full")
+    spans = {}
     with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        filtered = {name: pool.submit(filter_vcd, path, output / f"{name}.vcd", args.scope)
+        filtered = {name: pool.submit(filter_vcd, path,
+                                      output / (f"{name}_whole.vcd" if name in windowed else f"{name}.vcd"),
+                                      args.scope, name, name in windowed)
                     for name, path in runs.items()}
         for name, future in filtered.items():
             try:
-                count = future.result()
+                count, spans[name] = future.result()
             except gate_netlist.Unreadable as error:
                 print(f"power ratio: ERROR: {error}")
                 return 2
             print(f"power ratio: kept {count} variables of {runs[name]} inside {args.scope}", flush=True)
-            runs[name] = str(output / f"{name}.vcd")
+
+        # Cut the loads with windows to the span from the first rise of rx_active to its last fall
+        cropped = {}
+        for name in windowed:
+            span = spans[name]
+            print(f"power ratio: {name}: {len(span.rises)} windows from {span.ns(span.start):.3f} ns to "
+                  f"{span.ns(span.stop):.3f} ns, {span.ns(span.stop - span.start):.3f} ns with rx_active high for "
+                  f"{100 * span.high() / (span.stop - span.start):.1f}% of it", flush=True)
+            (output / f"{name}.vcd").unlink(missing_ok=True)
+            if args.whole_runs:
+                (output / f"{name}.vcd").symlink_to(f"{name}_whole.vcd")
+                continue
+            cropped[name] = pool.submit(receive_span.crop_vcd, output / f"{name}_whole.vcd", output / f"{name}.vcd",
+                                        span.start, span.stop)
+        for name, future in cropped.items():
+            try:
+                future.result()
+            except gate_netlist.Unreadable as error:
+                print(f"power ratio: ERROR: {error}")
+                return 2
+    if args.whole_runs:
+        print("power ratio: every load taken over its whole run", flush=True)
+    else:
+        print("power ratio: idle: no receive window, taken over its whole run", flush=True)
+
+    # Record the spans that the power is taken over, in the runs' own time
+    with open(output / "spans.csv", "w") as table:
+        table.write("run,taken_over,from_ns,to_ns,windows,high_pct\n")
+        for name in windowed:
+            span = spans[name]
+            start, stop = (0, span.end) if args.whole_runs else (span.start, span.stop)
+            table.write(f"{name},{'whole run' if args.whole_runs else 'windows'},{span.ns(start):.3f},"
+                        f"{span.ns(stop):.3f},{len(span.rises)},{100 * span.high() / (stop - start):.2f}\n")
+    runs = {name: str(output / f"{name}.vcd") for name in runs}
 
     # Find the SRAMs, whose internal power is counted from the runs' transitions beside the timer's estimate
     first = next(iter(corners))
@@ -335,6 +393,7 @@ def main():
 
     # Read each corner's reports and check that they cover the netlist
     powers = {}
+    memory_rows = []
     for corner in corners:
         if corner in failed:
             continue
@@ -359,6 +418,8 @@ def main():
                 failed.append(corner)
                 break
             timer = sum(report[memory][1] for memory in memories)
+            for memory in memories:
+                memory_rows.append((corner, name, memory, memories[memory], counted[name][memory], report[memory][1]))
             print(f"power ratio: {corner}: {name}: SRAM internal power {1e3 * sum(counted[name].values()):.3f} mW "
                   f"counted transition by transition, against the timer's {1e3 * timer:.3f} mW")
             powers[corner][name] = {instance: total - (internal - counted[name][instance]
@@ -411,6 +472,15 @@ def main():
                         table.write(f"{corner},{run},{instance},{masters.get(instance, '')},"
                                     f"{owners.get(instance, '(top)')},{1e3 * power:.6f}\n")
     print(f"power ratio: wrote the power of every core instance to {output / 'instances.csv'}")
+
+    # Keep each SRAM's counted internal power beside the timer's, from which the sign-off configuration's added
+    # SRAM power is renewed
+    with open(output / "sram.csv", "w") as table:
+        table.write("corner,run,instance,master,counted_mw,timer_mw\n")
+        for corner, run, instance, master, counted_power, timer_power in memory_rows:
+            if corner in powers:
+                table.write(f"{corner},{run},{instance},{master},{1e3 * counted_power:.6f},{1e3 * timer_power:.6f}\n")
+    print(f"power ratio: wrote each SRAM's counted and estimated internal power to {output / 'sram.csv'}")
 
     # Print one table in milliwatts, a column group for each corner
     if powers:

@@ -74,16 +74,23 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# Full load is taken over the workload's receive windows, from the first rise of rx_active to its last fall: eight
+# windows, with rx_active high for 87% of the span and low in the gaps before each trigger and in one
+# reconfiguration. The times are those of the workload's VCD on the final netlist of main's layout at 524cfae, as the
+# power check finds them (make check-power, spans.csv of its report). make check-power-span fails when either lies
+# more than one core cycle from the final netlist's own VCD.
 # The timer weighs an SRAM's access energy by the product of its enables' probabilities, as though they were
-# independent, and so gives about half of each access. The power check counts the accesses one by one. Each macro
-# here gets the difference, averaged over its instances, in the workload at the typical corner (make signoff at
-# 0ce22fb: 11.645, 2.618 and 1.455 mW over the four delay, four line and three 1P memories), so that the static drop
-# is judged at the counted power.
+# independent, and so gives only part of each access. The power check counts the accesses one by one. Each macro
+# here gets the difference, averaged over its instances, in the workload's windows at the typical corner (make
+# check-power on the same layout: 8.959, 2.519 and 1.273 mW over the four delay, four line and three 1P memories),
+# so that the static drop is judged at the counted power. make macro-mw prints these lines from a power check.
 [power]
 workload = "test=workload,case=workload"
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 2.911
-macro_mw.RM_IHPSG13_2P_256x16_c2_bm_bist = 0.654
-macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.485
+from_ns = 4841.55
+to_ns = 46357.95
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 2.240
+macro_mw.RM_IHPSG13_2P_256x16_c2_bm_bist = 0.630
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.424
 
 # scan
 [[inserted]]
