@@ -67,15 +67,20 @@ Power
 
 The table gives the power of the core cells and SRAMs on VDD, and of the pads apart, for the three loads of the
 specification at each corner. Each figure is estimated from the activity of a simulation of the final netlist, with
-the extracted parasitics of that corner. The core figures are release 1.4's, from its ``make signoff`` in a clean
-clone at fc0d70b (``runs/metal_revision.rst``). The pads' figures are release 1.0's, from its ``make signoff`` at
-e8f1f4c (``runs/release_signoff.rst``), since the later releases keep its pads, pins and workloads.
-The SRAMs' internal power is their accesses counted one by one from the simulation and priced by their Liberty
-(``runs/sram_energy.rst``).
+the extracted parasitics of that corner.
 Idle streams frames with no receive window, partial load is one line and eight elements, and full load is all 16
-elements and four lines, both on the same schedule of back-to-back windows. The partial load misses its budget of
-45% of full load by 4.8 points at the slow corner. Even with every unit at the share of its work that the partial
-load needs, it would draw 47.0%, and a further power plan was estimated at 47.1% and not made, so you should plan
+elements and four lines, both on the same schedule of back-to-back windows. The partial and full loads are averaged
+from the first rise of ``rx_active`` to its last fall in their own simulations. That span holds eight windows, the
+gaps of about 70 cycles between them in which the next trigger arrives, and one reconfiguration of 200 cycles after
+the sixth, so ``rx_active`` is high for 87% of it. Idle is averaged over its whole run. The SRAMs' internal power is
+their accesses counted one by one over the same span and priced by their Liberty (``runs/sram_energy.rst``).
+The core figures are release 1.4's, from its ``make signoff`` in a clean clone at fc0d70b
+(``runs/metal_revision.rst``), which still took every load over its whole run, with the setup before the first
+window and the drain after the last. Taken over the windows, the full load of the same design is about 14% higher
+and the ratios about one point lower (``runs/power_span.rst``). The pads' figures are release 1.0's, from its ``make
+signoff`` at e8f1f4c (``runs/release_signoff.rst``), since the later releases keep its pads, pins and workloads.
+The partial load misses its budget of 45% of full load by 4.8 points at the slow corner. Even with every unit at
+the share of its work that the partial load needs, it would draw 47.0%, and a further power plan was estimated at 47.1% and not made, so you should plan
 the supply for the figures below and not for the budget (``runs/partial_power.rst``).
 
 .. list-table::
@@ -121,9 +126,12 @@ Current step at a receive window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When a receive window opens, the delay lanes, line MACs and trackers start behind their clock gates, and when it
-closes they stop again after the pipeline drains. ``make supply-step`` cuts the full-load activity of the same run
-into slices of two core cycles around the opening of the first window and the closing of the sixth, and estimates
-the core power of each slice, with the SRAMs' accesses in each slice counted as in the power table. The figures are
+closes they stop again after the pipeline drains. ``make supply-step`` cuts the whole full-load run of the power
+check, with the setup before its first window and the drain after its last, into slices of two core cycles around
+the opening of the first window and the closing of the sixth, and estimates the core power of each slice, with the
+SRAMs' accesses in each slice counted as in the power table. The level over back-to-back windows runs from 100
+cycles after the first window opens to 20 cycles before the sixth closes, so it leaves out the first window's ramp,
+the reconfiguration and the two shorter windows that the power table's full load includes. The figures are
 release 1.4's, from the step ``supply-step`` of ``make signoff`` in the working tree's build, whose final layout is
 the clean clone's (the clean clone's log keeps the step's verdict alone).
 

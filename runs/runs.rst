@@ -212,5 +212,5 @@ linked from its name.
      - not run
 
 Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks`,
-:doc:`partial_power`, :doc:`sram_energy` and :doc:`derivative_estimate`. :doc:`white_box_readback` puts release 1.2's read-back sequences into
-the white-box build.
+:doc:`partial_power`, :doc:`sram_energy`, :doc:`derivative_estimate` and :doc:`power_span`. :doc:`white_box_readback`
+puts release 1.2's read-back sequences into the white-box build.

@@ -61,8 +61,11 @@ minutes (`runs/metal_revision.rst`). Release 1.3's figures are in `runs/spare_ce
 | Configuration read-back on the final netlist | every register reads back | pass, before and after register packets | own read-back check | fc0d70b |
 
 Power of the core cells and SRAMs on VDD, with the pads apart, from the final netlist's simulated activity and each
-corner's parasitics in the same run. The SRAMs' internal power is their accesses counted one by one and priced by
-their Liberty (`runs/sram_energy.rst`). The core figures are release 1.4's. The pads' figures are release 1.0's
+corner's parasitics in the same run. The partial and full loads are taken over their receive windows, from the first
+rise of `rx_active` to its last fall in each run's own simulation, and idle, which has no window, over its whole run.
+The SRAMs' internal power is their accesses counted one by one over the same span and priced by their Liberty
+(`runs/sram_energy.rst`). The core figures below are release 1.4's, which took every load over its whole run and so
+gave a full load about 12% lower than its windows (`runs/power_span.rst`). The pads' figures are release 1.0's
 (`runs/release_signoff.rst`), whose pads, pins and workloads the later releases keep. The supply current step at a
 window's edges is in `doc/integration.rst`.
 
@@ -222,10 +225,11 @@ These are release 1.4's.
   run the testbench alone caught 27 of 30 and 18 of 20, as in releases 1.2 and 1.3. The white-box bench, which reaches
   inside the chip, catches the rest, none of which can change an output at the pins (verification plan, Known
   weaknesses), but it counts only outside a release.
-- The sign-off command gives the SRAMs the timer's estimate, about half of their counted access energy. The
-  sign-off configuration adds the difference to each SRAM (design review T12), averaged over each macro's instances
-  and fixed at the figures of the run at 0ce22fb, so it must be renewed when the RTL or the workload changes. The
-  static drop then spreads that power evenly over a macro's instances.
+- The sign-off command gives the SRAMs the timer's estimate, well below their counted access energy. The sign-off
+  configuration adds the difference to each SRAM (design review T12), averaged over each macro's instances, from the
+  workload's windows at the typical corner. The values are fixed numbers, so they must be renewed with `make macro-mw`
+  from a power check when the RTL or the workload changes. The static drop then spreads that power evenly over a
+  macro's instances.
 - The SRAMs' abstracts carry no antenna values, so neither the router's antenna repair nor the sign-off command's
   antenna check sees the gates behind the SRAMs' input pins. This is a limit of the kit's views.
 - The slow and fast parasitics are the typical extraction scaled, because the kit's extraction rules hold one
@@ -279,8 +283,10 @@ bond pad's extraction for the hand-off SPEF), Verilator and Python 3, and the sy
 | `make link-clock` | `link_clk`'s arrival at the link port registers of release 1.4's rebuilt layout at slow, against their own mean and every sink's |
 | `make derivative-floorplan`, `make crossbar-wire` | The derivative's core size and SRAM places from main's synthesis, checked, and the crossbar's wire length on a placement (`doc/derivative_layout.rst`) |
 | `make pinout` | Writes the board team's pin list, `doc/pinout.rst` and `doc/pinout.csv`, from the final layout's pads |
+| `make check-power-span`, `make check-power-span-probe` | Compares the sign-off configuration's power span with the receive windows of the workload's simulation, and sees it refuse a start two cycles early |
+| `make macro-mw` | Prints the SRAM power that the sign-off configuration adds to each macro, from the power check's workload at typical |
 | `make power-units` | Splits the partial and full loads by unit at the slow corner after `check-power`, beside the share of each unit's work that the partial load needs |
-| `make power-estimate` | Prices the release 1.1 power plan, change by change, in both loads at the slow corner after `check-power`, without changing the design |
+| `make power-estimate` | Prices the release 1.1 power plan, change by change, in both loads at the slow corner after `check-power POWER_WHOLE_RUNS=1`, without changing the design |
 | `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
 | `make equivalence` | Proves the placed netlist equal to the RTL, or the final one with `EQUIVALENCE_STAGE=final` as `make signoff` does |
 | `make bench-verilator`, `make bench-sim` | The testbench's twelve runs and the white-box bench's eight, in Verilator and in the simulator |
