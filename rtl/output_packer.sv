@@ -32,6 +32,7 @@ module output_packer #(
   logic        header_clk;
   logic        data_clk;
   logic        count_clk;
+  logic        record_clk;
 
   logic        header_pending_q;
   logic [31:0] header_word_q;
@@ -39,6 +40,7 @@ module output_packer #(
   logic        packet_open_q;
   logic        closing_q;
   logic [2:0]  close_line_q;
+  logic [NUM_LINES-1:0][29:0] record_hold_q;
 
   logic        envelope_write;
   logic        record_write;
@@ -107,6 +109,27 @@ module output_packer #(
     end
   end
 
+  // Hold the records until they are written
+  // The trackers clear their echoes with the next window's first line sample, which can reach them in the slot after
+  // the last one, before every record of the closing window has been written. The line field is not held, because
+  // it is the record's place in the packet.
+  clock_gate u_record_gate (
+    .clk(clk),
+    .enable(record_valid[0]),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_hold_q <= '0;
+    end else begin
+      for (int line = 0; line < NUM_LINES; line++) begin
+        record_hold_q[line] <= record[line][29:0];
+      end
+    end
+  end
+
   // Choose the word of this cycle
   // Envelope words keep their fixed latency. The records and the status word come after the last envelope word,
   // and a header that arrives while the previous packet is still closing waits for its status word.
@@ -146,7 +169,7 @@ module output_packer #(
     end else if (envelope_write) begin
       write_data_q <= envelope_word;
     end else if (closing_q) begin
-      write_data_q <= status_write ? status_word : record[close_line_q[1:0]];
+      write_data_q <= status_write ? status_word : {close_line_q[1:0], record_hold_q[close_line_q[1:0]]};
     end else begin
       write_data_q <= header_word_q;
     end
