@@ -256,7 +256,8 @@ starts its envelope and tracking at the first sample of the next window, with ``
      - WINDOW
      - [4:0] zones, [14:8] quads
      - Zone count minus one (1 to 32 zones), and zone length in units of four frames. A zone length below 4 units is
-       taken as 4 (16 frames)
+       taken as 4 (16 frames). This holds for the reset value as well, so a WINDOW that was never written gives one
+       zone of 16 frames, although it reads back as 0
    * - 3
      - APERTURE
      - [5:0] first, [13:8] last

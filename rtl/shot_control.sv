@@ -75,6 +75,7 @@ module shot_control (
   logic [5:0]  quiet_count_q;
   logic        mbist_hold_q;
 
+  logic [6:0]  zone_length;
   logic        zone_end;
   logic        window_end;
   logic [5:0]  zone_count;
@@ -152,13 +153,17 @@ module shot_control (
     .gated_clk(window_clk)
   );
 
+  // Take a zone length below 4 quads as 4
+  // The register file floors a written value, but WINDOW resets to zero and must still read back as zero.
+  assign zone_length = (zone_quads < 7'd4) ? 7'd4 : zone_quads;
+
   // Find the zone and window ends
-  assign zone_end = (zone_frame_q == {zone_quads - 7'd1, 2'b11});
+  assign zone_end = (zone_frame_q == {zone_length - 7'd1, 2'b11});
   assign window_end = zone_end && (zone_index_q == zone_count_minus_one);
 
   // Count the packet words of the window
   assign zone_count = {1'b0, zone_count_minus_one} + 6'd1;
-  assign envelope_words = 13'(zone_count) * 13'(zone_quads);
+  assign envelope_words = 13'(zone_count) * 13'(zone_length);
   assign enabled_lines = {2'b00, line_enable[0]}
                          + {2'b00, line_enable[1]}
                          + {2'b00, line_enable[2]}
