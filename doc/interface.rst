@@ -289,7 +289,8 @@ following hold, and is otherwise refused and counted:
 * the focal laws are valid (written by a committed law packet since the last reset or memory test),
 * no window is open,
 * no zone 0 load or packet commit is pending or in progress,
-* no memory test is running or about to start.
+* no memory test is running or about to start,
+* the output buffer holds fewer than 256 words (see `Output link`_).
 
 After an accepted trigger, the next frame that the core accepts is frame 0 of the window, and ``rx_active`` rises in
 the cycle after it is accepted. The window holds ``W = zones x quads x 4`` frames. Frame ``n`` of the window is line
@@ -416,10 +417,24 @@ Each window produces one packet of 32-bit words, sent least significant byte fir
 
 The header is written in the cycle after frame 0 is accepted, or after the status word of the previous window if that is later,
 so packets never interleave. The records and the status word are written after the last line sample. The
-words pass through a buffer of 512 words. The buffer cannot fill in operation, because words are written at most once
-per 16 cycles on average and read once per 8. A word that finds it full is lost and counted. The
-output link finds packet starts by the header's length, so after a lost word ``out_start`` is misplaced until the
-buffer is next emptied by ``rst_n`` or a memory test.
+words pass through a buffer of 512 words, from which the output link reads one word every 8 cycles while the buffer
+holds one.
+
+A trigger is refused while the buffer holds 256 words or more. The level counts the words in the buffer memory. It is
+0 to 3 words below the number of words written and not yet begun at ``out_data``, because up to two words wait
+outside the memory for the output link, and the link holds the next word for up to one ``out_clk`` period before
+its first byte. At the front end's rate of one frame per 40 ns, only the shortest windows with four lines write
+faster than the link reads. Windows of 16 frames back to back write 10 words in every 74 to 78 cycles, which take 80
+cycles to send, so once the level reaches 256 some of their triggers are refused.
+
+With this rule no window can fill the buffer. Frames are accepted at most once per slot, so envelope words are written
+at most once per 16 cycles, also where one window ends and the next begins, since the next window's first envelope word
+needs four of its own frames. Envelope words alone therefore cannot build up in the buffer. Between one accepted trigger
+and the next, the other words written are at most the records and status word of the previous window, which can follow
+the trigger, the new window's header, and its own records and status word. That is ``2L + 3`` words for ``L`` enabled
+lines, 11 with four. The level is below 256 when a trigger is accepted, so it stays below 256 + 11 words plus the few
+words by which the link's reads can trail the writes, under 300. The buffer therefore never fills in operation, no word
+is lost, and the status word's count of lost words stays 0.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
@@ -609,6 +624,8 @@ Requests that meet
      - Refused and counted
    * - Trigger during a window, or in the cycle a window closes
      - Refused and counted
+   * - Trigger while the output buffer holds 256 words or more
+     - Refused and counted, whether or not a window is draining (see `Output link`_)
    * - Register packet committed while a window drains
      - Takes effect from the next window. The draining window's envelope words and records follow the registers of
        its own trigger (see `Configuration registers`_)
@@ -620,7 +637,7 @@ Requests that meet
    * - Read and write of one delay or line memory word
      - Cannot happen. The smallest delays (1 sample, 1 sample) read a word written one slot earlier
    * - Output buffer full
-     - The word is lost and counted in the next status word
+     - Cannot happen in operation, because of the trigger rule above (see `Output link`_)
    * - Link FIFO full
      - The beat is dropped. Its frame or packet is discarded and counted
    * - MBIST request during traffic

@@ -58,6 +58,13 @@ FIFO_DELAY_NS = (2 * CORE_PERIOD_NS, 5 * CORE_PERIOD_NS)
 FIFO_NOMINAL_NS = 2.5 * CORE_PERIOD_NS
 STATUS_DELAY_NS = (LINE_LATENCY * CORE_PERIOD_NS, 48 * CORE_PERIOD_NS)
 
+# Output buffer level at which a trigger is refused, and the latest times at which a word is written and read
+BUFFER_REFUSE_LEVEL = 256
+HEADER_DELAY_NS = 3 * CORE_PERIOD_NS
+ENVELOPE_DELAY_NS = (LINE_LATENCY + 6) * CORE_PERIOD_NS
+WORD_READ_NS = 8 * CORE_PERIOD_NS
+FIRST_READ_NS = 16 * CORE_PERIOD_NS
+
 # March C- makes ten accesses to every word, and the largest memories hold 512 words, so no run is shorter
 MEMORY_TEST_NS = 10 * 512 * CORE_PERIOD_NS
 
@@ -483,6 +490,7 @@ class Shot:
     line_memory: list
     trigger_accept: tuple
     frames: list = field(default_factory=list)
+    frame_times: list = field(default_factory=list)
     refused_triggers: list = field(default_factory=list)
 
 
@@ -543,6 +551,8 @@ class ChipModel:
         self.nominal_read = 0.0
         self.nominal_accept = None
         self.memory_test_end = None
+        self.buffer_leaves = []
+        self.buffer_last_leave = None
 
     @property
     def settings(self):
@@ -699,6 +709,7 @@ class ChipModel:
         if not shot.frames and self.last_status is not None and read[0] <= self.last_status[1] + MARGIN_NS:
             raise CaseError("header of a window may be written before the status of the previous one")
         shot.frames.append(samples)
+        shot.frame_times.append(read[1])
         if len(shot.frames) == shot.settings.window_frames:
             self._close_window(read)
 
@@ -786,6 +797,8 @@ class ChipModel:
             return
         if doubts:
             raise CaseError("outcome of the trigger depends on timing: " + ", ".join(doubts))
+        if self._buffer_bound(accept[0]) >= BUFFER_REFUSE_LEVEL:
+            raise CaseError(f"the output buffer may hold {BUFFER_REFUSE_LEVEL} words at the trigger")
 
         # Open the window
         if self.last_accept is not None and self.last_accept[1] >= accept[0] - MARGIN_NS:
@@ -832,6 +845,7 @@ class ChipModel:
                 raise CaseError(f"{event[2]} count too close to the status word of window {shot.number}")
         counts = (self.counts["dropped"], self.counts["refused"], self.counts["partial"], self.counts["lost"])
         words = result.words + [status_word(*counts)]
+        self._buffer_words(shot, len(words), status_time)
         self.output += [(1 if index == 0 else 0, word) for index, word in enumerate(words)]
         self.shots.append(ShotLog(shot.number, shot.settings, shot.mux_sel, result.records,
                                   tuple(min(COUNT_LIMIT, count) for count in counts), len(words)))
@@ -843,6 +857,29 @@ class ChipModel:
         self.last_status = status_time
         self.last_close = close
         self.mux_sel = next_aperture(self.mux_sel, self.settings)
+
+    # Output buffer level
+
+    def _buffer_words(self, shot, count, status_time):
+        # Take the latest time at which each word of the packet can be written
+        header = shot.frame_times[0] + HEADER_DELAY_NS
+        if self.last_status is not None:
+            header = max(header, self.last_status[1] + HEADER_DELAY_NS)
+        envelopes = [shot.frame_times[4 * m + 3] + ENVELOPE_DELAY_NS for m in range(len(shot.frames) // 4)]
+        closing = [status_time[1]] * (count - 1 - len(envelopes))
+
+        # Read the words in order, one per 8 cycles, so each has left the buffer by the time given here
+        for written in [header] + envelopes + closing:
+            leave = written + FIRST_READ_NS
+            if self.buffer_last_leave is not None:
+                leave = max(leave, self.buffer_last_leave + WORD_READ_NS)
+            self.buffer_leaves.append(leave)
+            self.buffer_last_leave = leave
+
+    def _buffer_bound(self, time):
+        # Count every word that may not have left the buffer at the given time, written or not
+        self.buffer_leaves = [leave for leave in self.buffer_leaves if leave > time]
+        return len(self.buffer_leaves)
 
     def _count(self, name, time):
         if self.last_status is not None and time[0] <= self.last_status[1] + MARGIN_NS:
@@ -925,8 +962,10 @@ class ChipModel:
         if self.parser is not None:
             raise CaseError("frame or packet open at the end of the memory test")
 
-        # The run leaves the law memories without laws and keeps the registers
+        # The run leaves the law memories without laws, the output buffer empty and the registers as they were
         self.memory_test_end = None
+        self.buffer_leaves = []
+        self.buffer_last_leave = None
         self.laws_valid = False
         self.written_elements = set()
         self.written_lines = set()

@@ -421,6 +421,36 @@ def test_register_write_in_the_drain():
         raise AssertionError("a packet at the end of the window was accepted")
 
 
+def test_output_buffer_level_at_the_trigger():
+    setup = dict(elements=0x0001, lines=0xF, zones=1, quads=4)
+    base = configured_chip_commands(setup, element=(1, 0, 0), line=(1, 0))
+    window = trigger() + idle(16)
+    for samples in impulse_frames(0, 0, 0):
+        window += commands_for_frame(samples)
+
+    # Count the header and first envelope word as read by the close, and every word as read after the last one
+    chip = model.ChipModel()
+    chip.play(base + window)
+    assert len(chip.buffer_leaves) == 10
+    assert chip._buffer_bound(chip.last_close[0]) == 8
+    assert chip._buffer_bound(chip.buffer_last_leave) == 0
+
+    # Reject a trigger that may find 256 words in the buffer, and take one that finds at most 255
+    for pending, fires in [(255, False), (256, True)]:
+        chip = model.ChipModel()
+        chip.play(base + window + idle(100))
+        chip.buffer_leaves = [chip.now[1] + 1e6] * pending
+        try:
+            chip.run(window + idle(8) + [model.Command(model.OPCODE_END)])
+        except model.CaseError as error:
+            assert "output buffer may hold 256 words" in str(error)
+            fired = True
+        else:
+            fired = False
+        assert fired == fires, f"{pending} words"
+        assert len(chip.shots) == 2 - int(fires)
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failures = 0

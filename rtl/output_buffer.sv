@@ -8,6 +8,7 @@ module output_buffer (
   input  logic        write_valid,
   input  logic [31:0] write_data,
   output logic        full,
+  output logic        half_full,
 
   output logic        word_available,
   output logic [31:0] word,
@@ -82,6 +83,7 @@ module output_buffer (
   assign reading = memory_enable_q && !memory_write_q;
   assign read_in_flight = reading || read_wait_q || read_ready_q;
   assign full = stored_count_q[9];
+  assign half_full = stored_count_q[9] || stored_count_q[8];
   assign write_accept = write_valid && !full;
   assign write_bypass = (stored_count_q == 10'd0)
                         && !read_in_flight

@@ -139,6 +139,7 @@ module paut_core #(
   logic                          write_valid;
   logic [31:0]                   write_data;
   logic                          buffer_full;
+  logic                          buffer_half_full;
   logic                          packer_busy;
   logic                          word_available;
   logic [31:0]                   word;
@@ -232,6 +233,7 @@ module paut_core #(
     .load_busy(load_busy),
     .laws_valid(laws_valid),
     .mbist_hold(mbist_hold),
+    .buffer_half_full(buffer_half_full),
     .slot_accept(slot_accept),
     .slot_index(slot_index),
     .slot_bank(slot_bank),
@@ -516,6 +518,7 @@ module paut_core #(
     .write_valid(write_valid),
     .write_data(write_data),
     .full(buffer_full),
+    .half_full(buffer_half_full),
     .word_available(word_available),
     .word(word),
     .word_start(word_start),

@@ -21,6 +21,7 @@ module shot_control (
   input  logic        load_busy,
   input  logic        laws_valid,
   input  logic        mbist_hold,
+  input  logic        buffer_half_full,
 
   output logic        slot_accept,
   output logic [13:0] slot_index,
@@ -135,7 +136,8 @@ module shot_control (
                           && !commit_busy
                           && !load_request_q
                           && !load_busy
-                          && !mbist_hold_q;
+                          && !mbist_hold_q
+                          && !buffer_half_full;
 
   // Gate the window registers
   assign window_activity = trigger_edge
