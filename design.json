@@ -80,7 +80,7 @@
       "+test=packets +case=packets,lane_packets,lane_stopped",
       "+test=delays +case=delays,lane_reads,lane_parity",
       "+test=link_phase +case=link_phase",
-      "+test=reset +case=reset,lane_reset",
+      "+test=reset +case=reset,lane_reset,default_window",
       "+test=drain +case=drain,lane_windows",
       "+test=jtag_mbist",
       "+test=test_mode"

@@ -1344,6 +1344,44 @@ def build_lane_reset():
     return case, goals
 
 
+# WINDOW at its reset value
+# After rst_n only CONTROL and ENABLES are written, so the window takes one zone of the smallest length, 16 frames,
+# and the header counts its four envelope words. Small samples and weights keep the envelope below 255 with the
+# envelope shift at its reset value of 0.
+def build_default_window():
+    case = CaseBuilder("default_window", seed=1818)
+    rng = case.rng
+    case.idle(4)
+    case.reset(16)
+    case.idle(20)
+
+    # Write zone 0's laws, then CONTROL and ENABLES alone
+    case.laws(model.PACKET_ELEMENT_LAW, random_element_laws(rng, 1, (1, 8), (-700, 700)))
+    case.laws(model.PACKET_LINE_LAW, random_line_laws(rng, 1, (1, 6), (-900, 900)))
+    case.registers([1, 0xFFFF | 0xF << 16])
+    case.settle()
+
+    # Stream frames through the trigger and for four window lengths after it
+    case.frames(noise_frames(rng, 8, -60, 60))
+    case.idle(TRIGGER_AFTER_FRAME[0])
+    case.trigger()
+    case.idle(TRIGGER_AFTER_FRAME[1])
+    case.frames(noise_frames(rng, 64, -60, 60))
+    case.idle(8)
+    case.end()
+
+    def goals(chip):
+        case.require(chip.resets == 1, "one reset")
+        case.require(len(chip.shots) == 1, "one window")
+        case.require(chip.registers[model.WINDOW] == 0, "WINDOW at its reset value")
+        case.require(chip.shots[0].settings.window_frames == 16, "a window of 16 frames")
+        case.require(chip.output[0] == (1, 0xA03C0009), "header with four envelope words, four records and status")
+        case.require(len(chip.output) == 10, "ten words")
+        values = envelope_bytes(chip)
+        case.require(max(values) < 255 and len(set(values)) > 8, "envelope bytes below 255 and varied")
+    return case, goals
+
+
 CASES = [
     ("workload", build_workload),
     ("saturation", build_saturation),
@@ -1364,6 +1402,7 @@ CASES = [
     ("lane_packets", build_lane_packets),
     ("lane_stopped", build_lane_stopped),
     ("lane_reset", build_lane_reset),
+    ("default_window", build_default_window),
 ]
 
 
