@@ -13,7 +13,8 @@ Testbench runs
 You select a run with ``+test=NAME``. Each run ends with ``BENCH PASS`` or stops at the first failed check.
 ``+case`` takes a list of cases separated by commas. The first is played as the run's own case, and each later one
 from a power-on reset of its own, with its own expected words. The sign-off command takes at most twelve runs, so the
-delay lane cases (see `Delay lane cases`_) are played this way after the cases of five runs.
+delay lane cases (see `Delay lane cases`_) and ``default_window`` are played this way after the cases of five runs,
+and two streamed sequences (see `Streamed windows`_) run after the cases of ``link_phase`` and ``saturation``.
 
 .. list-table::
    :header-rows: 1
@@ -133,12 +134,79 @@ delay lane cases (see `Delay lane cases`_) are played this way after the cases o
        alone are refused, because the laws are invalid. APERTURE is not written, so the two windows that follow,
        with every element enabled, report ``mux_sel`` at 0, and the status word counts the two refusals alone
      - V4
+   * - ``default_window``, in ``reset``
+     - After ``rst_n``, zone 0's laws and a register packet that writes CONTROL and ENABLES alone, so that WINDOW
+       keeps its reset value and reads 0. Frames stream through one trigger and for 64 frames after it. The window
+       must hold 16 frames, the smallest zone, and its header must count four envelope words (0xA03C0009)
+     -
+   * - ``back_to_back``, in ``link_phase``
+     - Streamed windows with the trigger swept across the fall of ``rx_active``, some taking frame 0 in the slot
+       after the last frame. The refused triggers, the counts and every envelope word and record are checked
+     -
+   * - ``output_backlog_saturated``, in ``saturation``
+     - Streamed windows, each triggered two cycles after the fall of ``rx_active``, with the saturation run's link
+       clock, for long enough that the output link falls behind by more than the buffer holds if nothing holds the
+       windows back
+     -
 
 Every run also asserts that ``mux_sel`` changes only while ``rx_active`` is low, which backs the false path on
 ``mux_sel`` in the constraints, that ``rx_active`` keeps each level for at least two cycles, which backs its two-cycle
 path to the pin, that each output byte is held for a whole ``out_clk`` period and changes only with its
 rising edge, which backs the output link's multicycle path, that no control output is unknown after reset, and that
 nothing leaves the chip while ``rst_n`` is low.
+
+Streamed windows
+----------------
+
+The streamed sequences send frames back to back, each with fresh samples, and trigger each window as close to the one
+before as the sequence asks. Each starts from a reset of both domains and writes the directed run's laws with one zone
+of four quads (16 frames), all four lines, THRESHOLD 0, GATE start 3 and length 1, and BLANK 2. Every gate then takes
+an echo at its first sample, so every record must report 3 intervals, the first echo at sample 3 and a span of 6. The
+last line sample of a window is formed 20 cycles after its last frame, so when the next window's frame 0 follows
+within a few cycles, its first samples reach the trackers while the closing window's records are written.
+
+The pins do not show which streamed frame became frame 0, so the bench matches each packet's envelope words against
+the last four frames whose beats went out before ``rx_active`` rose. When ``rx_active`` rose less than 8 cycles after
+it fell, frame 0 must be the frame after the previous window's last one, since the core takes one frame per slot. Then
+the header, the four records and the status word are compared. ``out_start`` must mark exactly the headers, so each
+header's length must reach to the next header, and no status word may count a lost output word.
+
+A trigger that opens no window within 32 cycles counts as refused. The bench then raises another one 48 cycles after
+the fall of ``rx_active`` and every 40 cycles after that, until a window opens. The closing window's status word is
+written in between, so it must count the first refusal, and the next window's status word the others. Whichever
+triggers a design refuses, for example to keep the output buffer from filling, the status words must count them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Sequence
+     - Run
+     - Triggers
+   * - ``back_to_back``
+     - ``link_phase``
+     - 60 windows at the link rate. Each trigger rises a quarter period after a ``clk`` edge, aimed at 6 cycles before
+       to 3 cycles after the fall of ``rx_active`` that the last window's length predicts, and it is judged by the
+       offset ``d`` that it met. The synchronizer and the acceptance take 2 to 5 cycles from the pin, as in the model,
+       so a trigger at a ``d`` of -6 or less meets the open window or its closing cycle and must be refused, and one
+       at -1 or more must be accepted. In between, every trigger at one offset must have the same outcome, and the
+       accepted offsets must lie above the refused ones. The sequence also fails unless some trigger is refused and
+       some window takes frame 0 within 8 cycles of the last frame
+   * - ``output_backlog_saturated``
+     - ``saturation``
+     - 420 windows with the 17.3 ns link clock and a trigger two cycles after each fall of ``rx_active``. A pause of
+       one frame after every 64 frames keeps the link FIFO from filling. The windows follow each other about every 69
+       cycles, and the output link takes 80 cycles for the 10 words of each, so without a hold on the triggers the
+       buffer is full after about 355 windows
+   * - ``output_backlog``
+     - its own
+     - 2,600 windows at the link rate and a trigger two cycles after each fall of ``rx_active``. The windows follow
+       each other every 74 to 78 cycles, so without a hold on the triggers the buffer is full after about 1,400
+       windows. The run simulates about 1.7 ms, too long for the sign-off bench, and ``make bench-long`` runs it in
+       Verilator
+
+``back_to_back`` and ``output_backlog_saturated`` are also runs of their own, and ``+windows=N`` sets the number of
+windows of any of the three.
 
 Delay lane cases
 ----------------
@@ -633,6 +701,5 @@ before the reset would cover. The refused trigger in ``lane_reset`` comes about 
 leaves reset, because the model rejects a trigger whose synchronizer may overlap the reset. A trigger in the first
 cycle after ``rst_n`` is shown by the directed reset in ``jtag_mbist``, against that run's own checks.
 
-The testbench does not fill the link FIFO or the output buffer, and does not shift scan chains, which the netlist
-scan check does. Outputs in test mode are checked only for ``out_valid`` and ``out_start``, because ``out_data``
-carries the scan outputs.
+The testbench does not fill the link FIFO, and does not shift scan chains, which the netlist scan check does. Outputs
+in test mode are checked only for ``out_valid`` and ``out_start``, because ``out_data`` carries the scan outputs.
