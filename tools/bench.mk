@@ -95,6 +95,27 @@ bench-verilator: $(BENCH_BUILD)/verilator/paut_tb $(BENCH_BUILD)/verilator/paut_
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Runs too long for the sign-off bench list, each in Verilator with the bench built above
+BENCH_LONG_RUNS ?= output_backlog
+BENCH_LONG_SECONDS ?= 1800
+
+.PHONY: bench-long
+
+bench-long: $(BENCH_BUILD)/verilator/paut_tb
+	@passed=0; failed=0; \
+	for run in $(BENCH_LONG_RUNS); do \
+	  log=$(BENCH_BUILD)/verilator/$$run.log; \
+	  echo "$$run: running, log in $$log"; \
+	  start=$$(date +%s.%N); \
+	  timeout $(BENCH_LONG_SECONDS) $(BENCH_BUILD)/verilator/paut_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	    > $$log 2>&1; \
+	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	  grep -h 'us simulated' $$log | tail -n 1; \
+	  $(call bench_verdict,$$log,$$run,$$seconds); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Run every run in the simulator, which compiles each run from the kept work folder
 bench-sim: $(BENCH_SOURCES) $(WHITE_BOX_TB_FILES) tb/white_box_checks.svh design.json
 	@mkdir -p $(BENCH_BUILD)/sim
