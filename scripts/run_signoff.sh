@@ -62,7 +62,12 @@ release_steps=(
   "power-estimate-2.0-probe"
 )
 
-mkdir -p build/signoff/own build/signoff/release
+# The testbench's runs that are too long for the sign-off command's bench list, on main's RTL
+bench_steps=(
+  "bench-long"
+)
+
+mkdir -p build/signoff/own build/signoff/release build/signoff/bench
 rm -f build/signoff/*.result build/signoff/*.peak build/signoff/*/*.result build/signoff/*/*.peak
 
 # Run one step with its settings under the memory sampler, log it, and write its result and peak beside the log:
@@ -90,6 +95,13 @@ run_step() {
   done
 ) > build/signoff/release.out 2>&1 &
 
+# The long runs read nothing of the layout either
+(
+  for step in "${bench_steps[@]}"; do
+    run_step "build/signoff/bench/$step.log" "$step" BENCH_JOBS=4
+  done
+) > build/signoff/bench.out 2>&1 &
+
 # Build main's layout from nothing, then run the sign-off command's whole run beside the own checks, which only read
 # the layout
 run_step build/signoff/layout-rebuild.log layout-rebuild
@@ -105,7 +117,7 @@ if [ "$(cat build/signoff/layout-rebuild.result)" = pass ]; then
   ) > build/signoff/own.out 2>&1 &
 fi
 wait
-for out in build/signoff/signoff-run.out build/signoff/own.out build/signoff/release.out; do
+for out in build/signoff/signoff-run.out build/signoff/own.out build/signoff/release.out build/signoff/bench.out; do
   [ -f "$out" ] && cat "$out"
 done
 
