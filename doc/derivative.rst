@@ -2,7 +2,7 @@ Release 2.0 derivative
 ======================
 
 Release 2.0 is a low-power derivative of Mridangam-PAUT for the battery-powered instrument. Release 1.4 draws
-47.7 mW of core and SRAM power at full load at the slow corner (57.4 mW at typical), and the largest single saving
+47.7 mW of core and SRAM power at full load at the slow corner (57.4 mW at typical), taken over the whole workload run, and the largest single saving
 found for it lies in the delay lanes. When each delay memory word holds two new samples of one element instead of a
 sample and its predecessor, every sample is written once and every word is read once, which halves the lanes' SRAM
 accesses. The fourth attempt on the partial load (run record "Partial load on the workload's schedule", section

@@ -1,7 +1,8 @@
 Release 2.0 layout plan
 =======================
 
-Release 2.0 keeps release 1.4's function at the ports, its die of 2,560 um, its pads, pin order and bond pads, and
+Release 2.0 keeps main's function at the ports, which is release 1.4's with the mends of the records, the output
+buffer and WINDOW's reset value (see :doc:`interface`), its die of 2,560 um, its pads, pin order and bond pads, and
 takes a new set of base layers. The four delay memories become the kit's two-port 256x32
 (``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 by 136.97 um in its LEF, against 685.49 by 219.77 um for the two-port
 512x32), and the other seven SRAMs stay. Two of the new macros side by side with their gap and halos would take

@@ -77,14 +77,14 @@ from the first rise of ``rx_active`` to its last fall in their own simulations. 
 gaps of about 70 cycles between them in which the next trigger arrives, and one reconfiguration of 200 cycles after
 the sixth, so ``rx_active`` is high for 87% of it. Idle is averaged over its whole run. The SRAMs' internal power is
 their accesses counted one by one over the same span and priced by their Liberty (``runs/sram_energy.rst``).
-The core figures are release 1.4's, from its ``make signoff`` in a clean clone at fc0d70b
-(``runs/metal_revision.rst``), which still took every load over its whole run, with the setup before the first
-window and the drain after the last. Taken over the windows, the full load of the same design is about 14% higher
-and the ratios about one point lower (``runs/power_span.rst``). The pads' figures are release 1.0's, from its ``make
-signoff`` at e8f1f4c (``runs/release_signoff.rst``), since the later releases keep its pads, pins and workloads.
-The partial load misses its budget of 45% of full load by 4.8 points at the slow corner. Even with every unit at
-the share of its work that the partial load needs, it would draw 47.0%, and a further power plan was estimated at 47.1% and not made, so you should plan
-the supply for the figures below and not for the budget (``runs/partial_power.rst``).
+The core figures are main's, from its ``make signoff`` in a clean clone at 119226a (``runs/back_to_back.rst``). The
+pads' figures are release 1.0's, from its ``make signoff`` at e8f1f4c (``runs/release_signoff.rst``), which took
+every load over its whole run. Main keeps its pads, pins and workloads, and at the typical corner over the windows
+the sign-off command gives the pads 14.99 mW at full load against 14.21 mW over the whole run. The partial load
+misses its budget of 45% of full load by 3.5 points at the slow corner. Even with every unit at the share of its
+work that the partial load needs, it would draw 46.2%, and a further power plan was estimated at 47.1% and not
+made, so you should plan the supply for the figures below and not for the budget (``runs/partial_power.rst``,
+``runs/power_span.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -98,25 +98,25 @@ the supply for the figures below and not for the budget (``runs/partial_power.rs
      - Core, fast
      - Pads, fast
    * - Idle
-     - 4.71 mW
+     - 4.66 mW
      - 7.46 mW
-     - 5.42 mW
+     - 5.38 mW
      - 9.27 mW
-     - 6.53 mW
+     - 6.49 mW
      - 11.37 mW
    * - Partial load
-     - 23.76 mW
+     - 26.44 mW
      - 9.21 mW
-     - 28.48 mW
+     - 31.74 mW
      - 11.46 mW
-     - 35.39 mW
+     - 39.49 mW
      - 14.06 mW
    * - Full load
-     - 47.72 mW
+     - 54.55 mW
      - 11.43 mW
-     - 57.41 mW
+     - 65.66 mW
      - 14.21 mW
-     - 71.65 mW
+     - 81.99 mW
      - 17.44 mW
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). Pad power is that of the pad
@@ -135,8 +135,7 @@ the opening of the first window and the closing of the sixth, and estimates the 
 SRAMs' accesses in each slice counted as in the power table. The level over back-to-back windows runs from 100
 cycles after the first window opens to 20 cycles before the sixth closes, so it leaves out the first window's ramp,
 the reconfiguration and the two shorter windows that the power table's full load includes. The figures are
-release 1.4's, from the step ``supply-step`` of ``make signoff`` in the working tree's build, whose final layout is
-the clean clone's (the clean clone's log keeps the step's verdict alone).
+main's, from the step ``supply-step`` of its ``make signoff`` in a clean clone at 119226a.
 
 .. list-table::
    :header-rows: 1
@@ -149,25 +148,25 @@ the clean clone's (the clean clone's log keeps the step's verdict alone).
      - 11.4 mW
      - 14.1 mW
    * - Core power over back-to-back windows
-     - 68.5 mW
-     - 85.5 mW
+     - 68.7 mW
+     - 85.7 mW
    * - Core power after the windows
-     - 5.6 mW
+     - 5.7 mW
      - 6.8 mW
    * - Step in VDD current, windows against after
-     - 52.4 mA
-     - 59.6 mA
+     - 52.5 mA
+     - 59.8 mA
    * - Step in each of the five VDD pads
      - 10.5 mA
-     - 11.9 mA
+     - 12.0 mA
    * - Largest change between two slices (17.4 ns)
-     - 28.4 mW, 1.36 mA/ns
-     - 36.0 mW, 1.57 mA/ns
+     - 28.0 mW, 1.34 mA/ns
+     - 35.6 mW, 1.55 mA/ns
 
 The current does not jump to its window level at once. When the window opens, it rises from about 7 mW to 36 mW over
 the first two slices, as the slot timing, crossbar and lanes start, and reaches its full level over about 36 cycles
 while the lanes' pipelines and the line former fill. When the window closes it falls over about 30 cycles as the
-pipeline drains. The largest change between two slices, 1.4 mA/ns on VDD at the typical corner, is no larger than
+pipeline drains. The largest change between two slices, 1.3 mA/ns on VDD at the typical corner, is no larger than
 the changes between the slices inside a window, which swing between about 35 and 90 mW. Shared over five VDD pads,
 that is about 0.3 mA/ns in each, or 0.3 mV across each nanohenry of bond wire and package in that pad's path. The
 board's decoupling sees an average step of 52 to 60 mA at each window edge, repeated with every shot. The figures

@@ -210,6 +210,24 @@ linked from its name.
      - not run
      - not run
      - not run
+   * - :doc:`power_span` (main's baseline, power over the windows)
+     - 524cfae
+     - routed with release 1.0's flow, power check and the sign-off command's power and static drop
+     - +0.915 (flow)
+     - 0.000
+     - +0.074 (flow)
+     - not read
+     - not run
+     - not read
+   * - :doc:`back_to_back` (main, the three mends)
+     - 119226a
+     - routed with release 1.0's flow, whole sign-off run (SIGNOFF PASS), own checks, release 1.4 rebuilt
+     - +1.000
+     - 0.000
+     - +0.058
+     - not read
+     - 0
+     - 662,234
 
 Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks`,
 :doc:`partial_power`, :doc:`sram_energy`, :doc:`derivative_estimate` and :doc:`power_span`. :doc:`white_box_readback`

@@ -11,11 +11,14 @@ the configuration registers through the JTAG TAP, made as a functional ECO (rele
 56 groups of spare cells (release 1.3, `runs/spare_cells.rst`), and IDCODE 0x30C2A001 wired in metal alone from one
 spare gate (release 1.4, `runs/metal_revision.rst`).
 
-main now holds the groundwork of release 2.0, a low-power derivative on new base layers whose delay lanes hold words
-of two new samples in two-port 256x32 SRAMs. It is not a release. It has the derivative's specification
-(`doc/derivative.rst`, `doc/derivative_layout.rst`), the RTL baseline that its power work starts from (release 1.4's
-function with the read-back folded into `rtl/` and IDCODE 0x10C2B001, and no power change), the testbench cases for
-the new lanes, and the estimate of the derivative's power (`runs/derivative_estimate.rst`).
+main holds the groundwork of release 2.0, a low-power derivative on new base layers whose delay lanes hold words
+of two new samples in two-port 256x32 SRAMs, and is not a release. Its RTL is release 1.4's function with the
+read-back folded into `rtl/`, IDCODE 0x10C2B001, and the mends of three faults: the records of lines 1 to 3 in
+back-to-back windows, the output buffer's overflow at the shortest windows, and WINDOW's reset value
+(`runs/back_to_back.rst`). main is laid out from nothing with release 1.0's flow and signed off as it stands, with
+the power taken over the workload's receive windows (`runs/power_span.rst`). It also holds the derivative's
+specification (`doc/derivative.rst`, `doc/derivative_layout.rst`), the testbench cases for the new lanes and the
+estimate of the derivative's power (`runs/derivative_estimate.rst`).
 
 <img src="doc/images/layout.png" alt="Routed chip" width="360">
 
@@ -24,56 +27,52 @@ floorplan and move none of its cells. Its placement coloured by unit is `doc/ima
 
 ## Targets and results
 
-The table gives release 1.4's figures. Every one comes from the `make signoff` call of release 1.4, in a clean clone at commit fc0d70b with an
-empty build folder and an empty home, which rebuilt release 1.0's layout from nothing, release 1.2's ECO, release
-1.3's spares and release 1.4 from them, compared releases 1.0 to 1.3 with their records, and ran the sign-off
-command's whole run and release run on release 1.4 side by side and the own checks on its layout, in one call of 45
-minutes (`runs/metal_revision.rst`). Release 1.3's figures are in `runs/spare_cells.rst`, release
-1.2's in `runs/eco_readback.rst` and release 1.0's in `runs/release_signoff.rst`.
+The table gives main's figures. Every one comes from one `make signoff` call in a clean clone at commit 119226a with
+an empty build folder and an empty home, which laid main out from nothing, ran the sign-off command's whole run and
+the own checks on that layout, and rebuilt release 1.4 from its commit (`runs/back_to_back.rst`). Release 1.4's
+figures are in `runs/metal_revision.rst`, and each earlier release's in the record that the table of releases below
+names.
 
-| Target | Specification | Release 1.4 | Check | Run |
+| Target | Specification | main | Check | Run |
 | --- | --- | --- | --- | --- |
-| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.064 ns (func and mbist, slow corner), as release 1.3 | sign-off `slack` | fc0d70b |
-| Hold, every mode and corner | no negative slack | +0.059 ns (fast corner), as release 1.3 | sign-off `slack` | fc0d70b |
-| Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off | fc0d70b |
-| Latency beyond programmed delays | at most 24 cycles | 21 at the pins, the bench's bound of the specified 20, since the output pins add 0 or 1 cycle | bench `workload`, sign-off | fc0d70b |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 27 of 30 and 18 of 20 | sign-off `mutants` | fc0d70b |
-| RTL coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches (the testbench alone 99.0%, 96.3%) | sign-off `coverage` | fc0d70b |
-| IDCODE | 0x30C2A001 for the metal revision | 0x30C2A001 read at the pins on the final netlist | own read-back check | fc0d70b |
-| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,179 logic cells and 1,568 spare and tie cells, one spare now used; the patched copy's synthesis, the equivalence reference, has 25,263 | sign-off `size`, `frozen` | fc0d70b |
-| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` | fc0d70b |
-| Release 1.3 cells kept | none added, removed, moved or resized (goals) | 0, 0, 0, 0 | sign-off `frozen`, `goals` | fc0d70b |
-| Nets rerouted | exactly the changed nets (goal) | 5, no clock net among them | sign-off `goals` | fc0d70b |
-| Base layers | equal to release 1.3's | every layer below Metal1 equal; eight masks change, Metal2 to Metal5 and Via1 to Via4 | own base-layer XOR | fc0d70b |
-| Spare reach | a free spare of each type within 250 um of every logic cell | 238.9 um at worst (`inv_4`), as release 1.3 | own reach check | fc0d70b |
-| Releases 1.0, 1.2 and 1.3 rebuilt | equal to their records | final DEF and GDS digests equal (`runs/release_digests.csv`) | own release comparison | fc0d70b |
-| Clock insertion from the pad | at most 3.5 ns | 2.99 ns, slow corner, extracted wires and the bond pad, as release 1.3 on the same extraction | own clock tree check | fc0d70b |
-| Clock skew | at most 0.6 ns | 0.495 ns over the 5,370 flop and SRAM clock pins, as release 1.3; the 168 spare clock pins tied, off the tree | own clock tree check | fc0d70b |
-| Link port registers | within the command's window of their mean, 0.6 ns for a design with macros (3% of the 20 ns period) | 0.581 ns at slow, 19 ps inside the window (0.367 typical, 0.265 fast); the plan's aim of 300 ps is met at fast alone | sign-off `clocks` | fc0d70b |
-| Flops behind clock gates | at least 90% | 97.1% (5,998 of 6,179), the 112 spare flops counted apart | own gated-flop check | fc0d70b |
-| Idle power / full load, slow, typical, fast | at most 15% | 9.9%, 9.4%, 9.1%, within 0.1 point of release 1.3 | own power check | fc0d70b |
-| Partial load / full load, slow, typical, fast | at most 45% | **49.8%, 49.6%, 49.4%, missed** (release 1.3 the same, release 1.0 49.7%) | own power check | fc0d70b |
-| Full-load power, typical |  | 57.4 mW of core and SRAMs (the sign-off command: 71.5 mW with the pads; leakage 0.0107 mW, as release 1.3) | own power check, sign-off `power` | fc0d70b |
-| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.46% at the sign-off command's 71.5 mW | sign-off `ir` | fc0d70b |
-| DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` | fc0d70b |
-| Equivalence | the final netlist equal to the patched RTL | proved by the own proof; the command proves it equal to the patched copy's synthesis (`equiv`) and compares it with the RTL, 305 of 20,996 points by random simulation (`rtl`) | own proof, sign-off `equiv`, `rtl` | fc0d70b |
-| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | fc0d70b |
-| Configuration read-back on the final netlist | every register reads back | pass, before and after register packets | own read-back check | fc0d70b |
+| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.000 ns (func and mbist, slow corner) | sign-off `slack` | 119226a |
+| Hold, every mode and corner | no negative slack | +0.058 ns (shift, fast corner) | sign-off `slack` | 119226a |
+| Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off | 119226a |
+| Latency beyond programmed delays | at most 24 cycles | 21 at the pins, the bench's bound of the specified 20, since the output pins add 0 or 1 cycle | bench `workload`, sign-off | 119226a |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 26 of 30 and 18 of 20 | sign-off `mutants` | 119226a |
+| RTL coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches (the testbench alone 99.0%, 96.3%) | sign-off `coverage` | 119226a |
+| IDCODE | 0x10C2B001 for the derivative's groundwork | 0x10C2B001 read at the pins on the final netlist | own read-back check | 119226a |
+| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,297 logic cells; synthesis 25,373 | sign-off `size` | 119226a |
+| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` | 119226a |
+| Release 1.4 rebuilt | equal to its records | releases 1.0 to 1.4 rebuilt from fc0d70b, all 8 DEF and GDS digests equal (`runs/release_digests.csv`), 14.9 min | own release comparison | 119226a |
+| Clock insertion from the pad | at most 3.5 ns | 3.00 ns, slow corner, extracted wires and the bond pad | own clock tree check | 119226a |
+| Clock skew | at most 0.6 ns | 0.365 ns over the flop and SRAM clock pins (the sign-off command's `clocks`: 0.570 ns) | own clock tree check, sign-off `clocks` | 119226a |
+| Link port registers | within the command's window of their mean, 0.6 ns for a design with macros (3% of the 20 ns period) | 0.410 ns at slow | sign-off `clocks` | 119226a |
+| Flops behind clock gates | at least 90% | 97.1% (6,118 of 6,299) | own gated-flop check | 119226a |
+| Idle power / full load, slow, typical, fast | at most 15% | 8.5%, 8.2%, 7.9% | own power check | 119226a |
+| Partial load / full load, slow, typical, fast | at most 45% | **48.5%, 48.3%, 48.2%, missed** | own power check | 119226a |
+| Full-load power over the windows, typical |  | 65.7 mW of core and SRAMs (the sign-off command: 80.6 mW with 15.0 mW of pads) | own power check, sign-off `power` | 119226a |
+| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.54% at the sign-off command's 80.6 mW over the windows | sign-off `ir` | 119226a |
+| DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` | 119226a |
+| Equivalence | the final netlist equal to the RTL | proved by the own proof; the command proves it equal to the synthesized netlist (`equiv`) and compares it with the RTL, 305 of 21,356 points by random simulation (`rtl`) | own proof, sign-off `equiv`, `rtl` | 119226a |
+| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | 119226a |
+| Configuration read-back on the final netlist | every register reads back | pass, before and after register packets | own read-back check | 119226a |
 
 Power of the core cells and SRAMs on VDD, with the pads apart, from the final netlist's simulated activity and each
 corner's parasitics in the same run. The partial and full loads are taken over their receive windows, from the first
-rise of `rx_active` to its last fall in each run's own simulation, and idle, which has no window, over its whole run.
-The SRAMs' internal power is their accesses counted one by one over the same span and priced by their Liberty
-(`runs/sram_energy.rst`). The core figures below are release 1.4's, which took every load over its whole run and so
-gave a full load about 12% lower than its windows (`runs/power_span.rst`). The pads' figures are release 1.0's
-(`runs/release_signoff.rst`), whose pads, pins and workloads the later releases keep. The supply current step at a
-window's edges is in `doc/integration.rst`.
+rise of `rx_active` to its last fall in each run's own simulation (4,841.55 to 46,357.95 ns of the workload), and
+idle, which has no window, over its whole run. The SRAMs' internal power is their accesses counted one by one over
+the same span and priced by their Liberty (`runs/sram_energy.rst`). The core figures are main's, from the call
+above. The pads' figures are release 1.0's, taken over whole runs (`runs/release_signoff.rst`), whose pads, pins and
+workloads main keeps; over the windows the sign-off command gives the pads 15.0 mW at typical. Release 1.4 took
+every load over its whole run, which gave a full load of 57.4 mW at typical, about 13% below its windows
+(`runs/power_span.rst`). The supply current step at a window's edges is in `doc/integration.rst`.
 
 | Load | Slow, core | Slow, pads | Typical, core | Typical, pads | Fast, core | Fast, pads |
 | --- | --- | --- | --- | --- | --- | --- |
-| Idle | 4.71 mW | 7.46 mW | 5.42 mW | 9.27 mW | 6.53 mW | 11.37 mW |
-| Partial load | 23.76 mW | 9.21 mW | 28.48 mW | 11.46 mW | 35.39 mW | 14.06 mW |
-| Full load | 47.72 mW | 11.43 mW | 57.41 mW | 14.21 mW | 71.65 mW | 17.44 mW |
+| Idle | 4.66 mW | 7.46 mW | 5.38 mW | 9.27 mW | 6.49 mW | 11.37 mW |
+| Partial load | 26.44 mW | 9.21 mW | 31.74 mW | 11.46 mW | 39.49 mW | 14.06 mW |
+| Full load | 54.55 mW | 11.43 mW | 65.66 mW | 14.21 mW | 81.99 mW | 17.44 mW |
 
 ## Release 1.4
 
@@ -84,7 +83,7 @@ sign-off configuration `signoff/paut_chip_metal.toml` (at fc0d70b) holds the sam
 patched RTL and its synthesized netlist, and a frozen table that keeps release 1.3's base layers, ports, pins, pin
 order, outline and clock tree, with goals of 0 cells changed and exactly 5 nets rerouted. As in every release, the
 chip is not signed off with every budget met: the partial load (one line, eight elements) draws 49.8% of full-load
-power at the slow corner against 45% (49.6% typical, 49.4% fast), within 0.1 point of release 1.3. The miss stands in
+power at the slow corner, both taken over whole runs, against 45% (49.6% typical, 49.4% fast), within 0.1 point of release 1.3. The miss stands in
 `signoff/pending`.
 
 `make signoff` in a clean clone at fc0d70b rebuilt releases 1.0 to 1.3 and found each equal to its record, made
@@ -150,8 +149,13 @@ signed off as one.
   at 53% with every SRAM's place, the link clock's branches, the spare groups and the scan chains. The design review
   table holds D1 to D5 from the review of the plan, V1 to V8 from the team's own review of the lanes and W1 to W9
   found while the specification was written.
-- **RTL baseline.** `rtl/` takes release 1.2's read-back and release 1.4's IDCODE change from their patches, with
-  IDCODE 0x10C2B001, and no other change. The lanes, memories, clock gates and floorplan are release 1.4's.
+- **RTL.** `rtl/` takes release 1.2's read-back and release 1.4's IDCODE change from their patches, with IDCODE
+  0x10C2B001, and mends three faults that release 1.4 still has (`runs/back_to_back.rst`). The packer holds every
+  line's record until it is written, so the records of lines 1 to 3 are no longer lost when the next window's frame
+  0 follows within 8 cycles of the last frame. A trigger is refused and counted while the output buffer holds 256
+  words or more, so back-to-back windows of 16 frames with four lines no longer fill it. WINDOW left at its reset
+  value gives a window of 16 frames, as its header counts. The lanes, memories, clock gates and floorplan are
+  release 1.4's.
 - **Testbench.** `tb/` takes the read-back tests and the expected IDCODE from the patches. Against release 1.0's
   testbench its diff changes only the expected IDCODE and otherwise adds. Eight lane cases, written from the
   specification and checked against the model sample by sample, cover even and odd read indices and a delay of one
@@ -160,7 +164,11 @@ signed off as one.
   changed between shots with disabled elements and stopped lanes (V1 to V3), and a core reset in mid-window (V4).
   They play after the cases of five existing runs, since the sign-off command takes at most twelve runs, and a case
   command now runs a memory test through the TAP. Each passes on the baseline and fails on a mutant of it that
-  touches what it exercises (`make check-case-mutants`, 20 pairs, named in `doc/verification.rst`).
+  touches what it exercises (`make check-case-mutants`, 20 pairs, named in `doc/verification.rst`). The three
+  faults have tests of their own, which fail on release 1.4's RTL: streamed windows with the trigger swept across
+  the close (`back_to_back`, in `link_phase`), 420 windows that outrun the output link at the saturation run's link
+  clock (`output_backlog_saturated`, in `saturation`), 2,600 such windows at the link rate (`output_backlog`, too
+  long for the sign-off command's bench list, run by `make bench-long`), and the case `default_window` (in `reset`).
 - **Memory test benches.** The netlist memory test finds the SRAM macros of the netlist that it is given and their
   types, and plants a stuck bit in a delay memory, a line memory and the output buffer with the model of each
   macro's type. `make check-netlist` runs it, scan shift, the four-state reset and the read-back with IDCODE
@@ -173,26 +181,25 @@ signed off as one.
   least favourable end of each range, so the RTL power change can go ahead (`runs/derivative_estimate.rst`). The
   partial-load budget of 45% would still be missed.
 
-`make signoff` in a clean clone of 80c62d4 with an empty home built main's layout from nothing, ran the sign-off
-command's whole run on it beside the own checks, and rebuilt release 1.4 from its commit with the estimate on its
-power, in 27 minutes (`runs/derivative_baseline.rst`). The whole run gave SIGNOFF PASS with 30 checks passed, the
-record among them, renewed from the same layout at 3430ed1 since the folded read-back moved setup slack to
-+0.874 ns and the wire length to 2.30 m. Every own step passed but the power check, which found the partial load at 49.7% of a 47.87 mW
-full load at slow against 45% (idle 10.0%), so the miss stands in `signoff/pending` for main as for every release.
-Clock insertion is 3.01 ns and skew 0.43 ns, and each lane case failed on each of its mutants, 20 pairs, and passed
-without them.
+`make signoff` in a clean clone at 119226a with an empty home laid main out from nothing, ran the sign-off
+command's whole run on it beside the own checks and the testbench's long run, and rebuilt release 1.4 from its
+commit with the estimate on its power (`runs/back_to_back.rst`). The whole run gave SIGNOFF PASS with 30 checks
+passed, the record among them, renewed on the same layout since the power is now taken over the windows. The own
+steps passed but the power check, which finds the partial load at 48.5% of a 54.55 mW full load at slow against
+45% (idle 8.5%), and `check-case-mutants`, whose mutant `trigger_in_test` no longer applied to the shot control.
+It was redrawn (3f3abfb), and `make check-case-mutants` then passed all 20 pairs in the same clone. The partial-load
+miss stands in `signoff/pending` for main as for every release.
 
 ```text
 SIGNOFF PASS paut_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults       (whole run)
-signoff: failed steps: own/check-power                                                  (the partial load)
-22 passed, 1 failed                                                                     (make signoff)
-release rebuild: release 1.4 at fc0d70b: 4 layouts compared, 0 failed, 12.6 min
+power ratio: FAIL: slow: partial 48.5% of full load (26.444 of 54.548 mW), limit 45%
+release rebuild: release 1.4 at fc0d70b: 4 layouts compared, 0 failed, 14.9 min
 derivative estimate: PASS: the four changes with their fixes meet every bar at the slow corner, at the least
 favourable end of each range
 ```
 
 Open: the derivative's RTL power change, its layout on the new floorplan, its sign-off and release, and the
-partial-load budget of 45%, which the architecture bounds at about 47%.
+partial-load budget of 45%, which the architecture bounds at 46.2% over the windows.
 
 ## Releases and their records
 
@@ -217,8 +224,13 @@ leave the lock out elsewhere, give `signoff run` every other check with `--only`
 
 ## Known limits
 
-These are release 1.4's.
+These are release 1.4's, with those of main after them.
 
+- Release 1.4 has the three faults that main mends (`runs/back_to_back.rst`). Its records of lines 1 to 3 are lost
+  when the next window's frame 0 follows the last frame within 8 cycles, its output buffer fills when windows of 16
+  frames with four lines follow each other at once, and a WINDOW never written gives a window of 512 frames that its
+  header does not count. With release 1.4, leave 8 cycles or more between a window's close and the next frame 0,
+  and write WINDOW after every reset.
 - The partial-load budget is missed, as above (`runs/partial_power.rst`). After the fourth attempt's four changes
   about 0.8 mW would still have to come off the partial load alone, and the split by cause finds no such power.
 - The sign-off command counts only the testbench at a release, where the bar is 26 of 30. In release 1.4's release
@@ -254,6 +266,14 @@ These are release 1.4's.
   clock tree as its frozen table asks, so it is left as it is.
 - The spare reach is measured between cell origins; a fix's real wire also depends on the routing between the two
   cells.
+- On main the sign-off command's bench alone caught 26 of 30 mutants, at the release bar, and 18 of 20 in control
+  logic. The packer's count of lost output words is no longer reached in operation, so its line stays uncovered.
+- On main the full and partial loads span the reconfiguration of 200 cycles between the sixth and seventh windows,
+  since they run from the first rise of `rx_active` to its last fall. Over the windows the pads were measured at the
+  typical corner alone (by the sign-off command), and the power table keeps release 1.0's whole-run pad figures.
+- The refusal at a half-full output buffer is shown at the saturation run's link clock by `output_backlog_saturated`
+  in the sign-off command's bench, and at the link rate only by `output_backlog`, which `make signoff` runs apart.
+  The two-line build is not simulated.
 - The ECO's netlist comparison settles a pin by every input pattern only where its cone has 16 leaves or fewer, and
   by 4,096 random patterns elsewhere (1,153 pins, none in the TAP). The sign-off command's `equiv` check then proves
   the ECO's final netlist equal to the patched copy's synthesized netlist, and its `rtl` check and the own proof
@@ -264,7 +284,9 @@ its drain, as the `drain` run showed was needed. Releases 1.2 to 1.4 left `rtl/`
 testbench as they were and made their changes as a patch on a copy (release 1.2), a spare insertion on the routed
 database (release 1.3) and a metal change from spares (release 1.4), all of which stand at those releases' commits.
 On main, `rtl/` and `tb/` take release 1.2's read-back and release 1.4's IDCODE change from their patches, with
-IDCODE 0x10C2B001 and no other change (commit 071908e).
+IDCODE 0x10C2B001 (commit 071908e), and `rtl/` then mends the records, the output buffer and WINDOW's reset value
+(bd1ad03, 8121490, 28b1f9f). main holds no ECO or metal-change scripts: those of releases 1.2 to 1.4 stand at the
+commits that the table of releases names, where `make release-rebuild-N` runs them.
 
 ## Using the repository
 
@@ -276,7 +298,7 @@ bond pad's extraction for the hand-off SPEF), Verilator and Python 3, and the sy
 | `make ci` | The checks of every landing. This is the test command that `.ci/run` calls |
 | `make synth`, `make place` | Synthesis, then floorplan, power grid, scan and placement of main's sources |
 | `make gds`, `make handoff` | The routed, filled and sealed GDS, and the hand-off views in `build/handoff`, each read back once (`doc/integration.rst`) |
-| `make signoff` | main's layout from nothing to GDS, the sign-off command's whole run on it beside the own checks, and release 1.4's rebuild from its commit with the derivative's estimate on its power |
+| `make signoff` | main's layout from nothing to GDS, the sign-off command's whole run on it beside the own checks and the testbench's long run, and release 1.4's rebuild from its commit with the derivative's estimate on its power |
 | `make release-rebuild-1.0` to `make release-rebuild-1.4` | A release built from its commit under `build/releases`, every layout on the way compared with its record; `RELEASE_POWER=1` adds release 1.4's power check |
 | `make release-compare-probe` | Sees the comparison fail on release 1.4's rebuilt DEF with one cell moved, and pass on its GDS with every timestamp changed |
 | `make power-estimate-2.0`, `make power-estimate-2.0-probe` | The derivative's power estimate from release 1.4's rebuilt power check, and its checks seen failing on four wrong inputs (`runs/derivative_estimate.rst`) |
@@ -290,6 +312,7 @@ bond pad's extraction for the hand-off SPEF), Verilator and Python 3, and the sy
 | `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
 | `make equivalence` | Proves the placed netlist equal to the RTL, or the final one with `EQUIVALENCE_STAGE=final` as `make signoff` does |
 | `make bench-verilator`, `make bench-sim` | The testbench's twelve runs and the white-box bench's eight, in Verilator and in the simulator |
+| `make bench-long` | The testbench's runs too long for the sign-off command's bench list (`output_backlog`), in Verilator |
 | `make cases` | Regenerates the test cases from the reference model |
 | `make check-case-mutants` | Each delay lane case on its mutants of the RTL, where it must fail, and on the RTL, in Verilator (about 9 minutes at four threads) |
 
