@@ -22,8 +22,9 @@ estimate of the derivative's power (`runs/derivative_estimate.rst`).
 
 <img src="doc/images/layout.png" alt="Routed chip" width="360">
 
-The routed chip of release 1.0's flow, drawn by `make layout-image` at commit a97bf79. Releases 1.2 to 1.4 keep its
-floorplan and move none of its cells. Its placement coloured by unit is `doc/images/placement_units.png`.
+main's routed chip, drawn by `make layout-image` from the layout of 163f264, whose final DEF equals that of the clean
+clone at 119226a. It keeps release 1.0's floorplan, which releases 1.2 to 1.4 also keep. Release 1.0's placement
+coloured by unit is `doc/images/placement_units.png`.
 
 ## Targets and results
 
