@@ -95,20 +95,22 @@ bench-verilator: $(BENCH_BUILD)/verilator/paut_tb $(BENCH_BUILD)/verilator/paut_
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Runs too long for the sign-off bench list, each in Verilator with the bench built above
+# Runs too long for the sign-off bench list, each in the simulator. Its compile takes seconds, where the Verilator
+# build of the grown testbench took over an hour on a loaded machine.
 BENCH_LONG_RUNS ?= output_backlog
 BENCH_LONG_SECONDS ?= 1800
 
 .PHONY: bench-long
 
-bench-long: $(BENCH_BUILD)/verilator/paut_tb
+bench-long: $(BENCH_SOURCES) design.json
+	@mkdir -p $(BENCH_BUILD)/sim
 	@passed=0; failed=0; \
 	for run in $(BENCH_LONG_RUNS); do \
-	  log=$(BENCH_BUILD)/verilator/$$run.log; \
+	  log=$(BENCH_BUILD)/sim/$$run.log; \
 	  echo "$$run: running, log in $$log"; \
 	  start=$$(date +%s.%N); \
-	  timeout $(BENCH_LONG_SECONDS) $(BENCH_BUILD)/verilator/paut_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
-	    > $$log 2>&1; \
+	  timeout $(BENCH_LONG_SECONDS) $(BENCH_SIMULATOR) sim -DFUNCTIONAL --top paut_tb --cache $(BENCH_BUILD)/sim/cache \
+	    $(BENCH_SOURCES) $(BENCH_KIT_PADS) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	  grep -h 'us simulated' $$log | tail -n 1; \
 	  $(call bench_verdict,$$log,$$run,$$seconds); \
