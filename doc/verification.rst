@@ -203,7 +203,7 @@ triggers a design refuses, for example to keep the output buffer from filling, t
      - 2,600 windows at the link rate and a trigger two cycles after each fall of ``rx_active``. The windows follow
        each other every 74 to 78 cycles, so without a hold on the triggers the buffer is full after about 1,400
        windows. The run simulates about 1.7 ms, too long for the sign-off bench, and ``make bench-long`` runs it in
-       Verilator
+       the simulator
 
 ``back_to_back`` and ``output_backlog_saturated`` are also runs of their own, and ``+windows=N`` sets the number of
 windows of any of the three.

@@ -65,8 +65,9 @@ lists, since it takes at most twelve (:doc:`../doc/verification`, "Streamed wind
        packets checked, 62 triggers refused and counted, no lost word
    * - ``output_backlog``, 2,600 windows at the link rate, each triggered two cycles after the fall
      - its own, ``make bench-long``
-     - Before: ``word dbdb6d6d with out_start follows the 9 words of packet 1322, where a header is due``, at 924 us.
-       After: see the sign-off below
+     - Before: ``word dbdb6d6d with out_start follows the 9 words of packet 1322, where a header is due``, at 924 us,
+       in Verilator and again in the simulator. After: 2,600 packets checked, 130 triggers refused, no lost word,
+       1,815 us simulated in 20 s
    * - ``default_window``, WINDOW at its reset value
      - ``reset``
      - Before: ``word 0: expected 1 a03c0009, received 1 a03c0005``. After: passes, a window of 16 frames
@@ -143,4 +144,18 @@ the white-box bench 30 of 30 and 20 of 20. Coverage is 99.5% of lines and 97.4% 
 99.0% and 96.3%). The line of the packer that counts a lost word is no longer reached in operation.
 
 Every own step passed but the power check, which misses the partial-load budget as listed in ``signoff/pending``,
-and ``check-case-mutants``, which stopped at the mutant ``trigger_in_test`` whose patch no longer applied.
+and ``check-case-mutants``, which stopped at the mutant ``trigger_in_test`` whose patch no longer applied. The
+testbench's long run failed as well: its Verilator build of the grown testbench had not finished after 70 minutes,
+and was stopped. The call took 70 minutes and ended ``24 passed, 3 failed``.
+
+The mutant was redrawn with the same change (3f3abfb), and ``make bench-long`` now runs ``output_backlog`` in the
+simulator, which compiles it in seconds (b1f9b7a). In the same clone, after pulling those two commits:
+
+.. code-block:: text
+
+   PASS: 20 pairs, every case fails on its mutants and passes without them      (make check-case-mutants)
+   lane_mbist     trigger_in_test        failed    ERROR at 247027.8 ns, cycle 28394: word 28: expected 1 ab3c000d, received 1 abbc000d
+   output_backlog: 2600 windows, 2600 packets checked, 130 triggers refused, 0 windows with frame 0 within 8 cycles
+   output_backlog: PASS in 20.3 s                                               (make bench-long)
+
+The whole ``make signoff`` was not repeated at b1f9b7a, whose layout inputs equal those of 119226a.

@@ -188,7 +188,10 @@ commit with the estimate on its power (`runs/back_to_back.rst`). The whole run g
 passed, the record among them, renewed on the same layout since the power is now taken over the windows. The own
 steps passed but the power check, which finds the partial load at 48.5% of a 54.55 mW full load at slow against
 45% (idle 8.5%), and `check-case-mutants`, whose mutant `trigger_in_test` no longer applied to the shot control.
-It was redrawn (3f3abfb), and `make check-case-mutants` then passed all 20 pairs in the same clone. The partial-load
+The testbench's long run failed too, since its Verilator build had not finished after 70 minutes and was stopped.
+The mutant was redrawn (3f3abfb) and `bench-long` moved to the simulator (b1f9b7a). In the same clone,
+`make check-case-mutants` then passed all 20 pairs and `make bench-long` passed `output_backlog`, 2,600 packets
+checked and 130 triggers refused, in 20 s. The partial-load
 miss stands in `signoff/pending` for main as for every release.
 
 ```text
@@ -313,7 +316,7 @@ bond pad's extraction for the hand-off SPEF), Verilator and Python 3, and the sy
 | `make supply-step` | The supply current around a receive window's edges, from the workload's activity after `check-power` |
 | `make equivalence` | Proves the placed netlist equal to the RTL, or the final one with `EQUIVALENCE_STAGE=final` as `make signoff` does |
 | `make bench-verilator`, `make bench-sim` | The testbench's twelve runs and the white-box bench's eight, in Verilator and in the simulator |
-| `make bench-long` | The testbench's runs too long for the sign-off command's bench list (`output_backlog`), in Verilator |
+| `make bench-long` | The testbench's runs too long for the sign-off command's bench list (`output_backlog`), in the simulator |
 | `make cases` | Regenerates the test cases from the reference model |
 | `make check-case-mutants` | Each delay lane case on its mutants of the RTL, where it must fail, and on the RTL, in Verilator (about 9 minutes at four threads) |
 
