@@ -159,3 +159,6 @@ simulator, which compiles it in seconds (b1f9b7a). In the same clone, after pull
    output_backlog: PASS in 20.3 s                                               (make bench-long)
 
 The whole ``make signoff`` was not repeated at b1f9b7a, whose layout inputs equal those of 119226a.
+
+CI in a clean clone of d198208, with an empty home, passed its 12 steps in 7 minutes
+(``signoff run --only lock,design,bench,coverage,mutants`` among them, with the new tests in its bench).
