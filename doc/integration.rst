@@ -362,7 +362,7 @@ signoff`` of release 1.4, whose final layout is the clean clone's, its read-back
      - OpenSTA: ``check_setup`` clean, worst setup and hold slack
 
 The logic netlist leaves out the cells of LEF class CORE SPACER, CORE WELLTAP and PAD SPACER, which are the fill
-cells and the pad ring's four corners on this chip. It keeps the 12 antenna diodes, because they load routed nets
+cells, and the pad ring's four corners and four I/O fillers on this chip. It keeps the 12 antenna diodes, because they load routed nets
 and the SPEF names their pins. Each timing model and each SDC is written in a session of its own, because a
 session with several corners loaded gives a fast model the slow clock-to-output.
 

@@ -278,9 +278,14 @@ Floorplan
 The core is square at 53% starting utilization. The plan's estimate was 1.07 mm² of SRAM (four 2P 512x32 at
 0.151 mm², four 2P 256x16 at 0.058 mm² and three 1P 512x32 at 0.080 mm²) and about 0.72 mm² of cells, which gave a
 core of about 1,840 um on a side. With the synthesized 0.5 mm² of cells the core is about 1,712 um. Each side of the
-die adds 60 um of core ring, 180 um of pad, 70 um of bond pad and 70 um of seal ring, so the core alone would need a
-die of about 2,472 um. The pads need more: 24 pads of 80 um between the corner cells take 1,920 um, so the die is
-2,560 um square (6.55 mm²), which is the outline held at RTL freeze. The die and core are recomputed from each synthesis by the
+die adds 60 um of core ring, 180 um of pad, 70 um of bond pad and 69.5 um of seal band, so the core alone would need
+a die of about 2,471 um. The pads need more. Most pads abut, but the kit's I/O supply pad (``sg13g2_IOPadIOVdd``)
+breaks the contact spacing rule (Cnt.b) against the next pad in its row unless that is an output pad, and two core
+or I/O supply pads side by side break the TopVia2 spacing rule (TV2.b). Such a joint gets the narrowest I/O filler,
+1 um wide (``sg13g2_Filler200``), and the pad plan has one on each of the north, south and west sides. A row of 24
+pads of 80 um then takes at most 1,921 um between the corner cells, so the die is 2,560 um square (6.55 mm²), which
+is the outline held at RTL freeze. The seal band is 69.5 um rather than 70 um to make that 1 um of room, and the bond
+pads stay 25.6 um from the seal ring, where the kit recommends at least 25 um (Pad.dR). The die and core are recomputed from each synthesis by the
 floorplan script.
 
 Data enters along the north and east edges and leaves on the south, and the clock enters at the southwest corner. The

@@ -28,10 +28,35 @@ set side [expr {sqrt(($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 10
 set core_height [expr {ceil($side / $row_height) * $row_height}]
 set core_width [expr {round($core_height / $site_width) * $site_width}]
 
-# Size the die for the core or for the pads, whichever needs more
+# Write the pads for the pad plan
+set inventory [open $build/2_1_pads.json w]
+set entries {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isPad]} {
+    continue
+  }
+  set port ""
+  set iterm [$inst findITerm pad]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    foreach bterm [[$iterm getNet] getBTerms] {
+      set port [$bterm getName]
+    }
+  }
+  lappend entries "  {\"name\": [json_string [$inst getName]], \"master\": [json_string [[$inst getMaster] getName]], \"port\": [json_string $port]}"
+}
+puts $inventory "\{\"pads\": \[\n[join $entries ",\n"]\n\]\}"
+close $inventory
+
+# Plan the pad rows from the ring's inner corner, with spacers where two pads can't abut
 set ring_depth [expr {$::env(SEAL_RING) + $::env(BOND_PAD) + $::env(PAD_DEPTH)}]
+exec $::env(PYTHON) flow/pad_plan.py $build/2_1_pads.json $build/2_1_pads.tcl $build/2_1_pad_rows.json $ring_depth \
+  >@stdout 2>@stderr
+set row_length [exec $::env(PYTHON) -c {import json, sys; print(max(json.load(open(sys.argv[1]))["lengths"].values()))} \
+  $build/2_1_pad_rows.json]
+
+# Size the die for the core or for the longest pad row, whichever needs more
 set die_for_core [expr {max($core_width, $core_height) + 2 * ($ring_depth + $::env(CORE_RING_SPACE))}]
-set die_for_pads [expr {2 * $ring_depth + 80.0 * $::env(PADS_PER_SIDE)}]
+set die_for_pads [expr {2 * $ring_depth + $row_length}]
 set die [expr {ceil(max($die_for_core, $die_for_pads))}]
 
 # Center the core on the track grid
@@ -65,27 +90,7 @@ global_connect
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite -corner_site sg13g2_cornerSite \
   -offset [expr {$::env(SEAL_RING) + $::env(BOND_PAD)}]
 
-# Write the pads for the pad plan
-set inventory [open $build/2_1_pads.json w]
-set entries {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isPad]} {
-    continue
-  }
-  set port ""
-  set iterm [$inst findITerm pad]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    foreach bterm [[$iterm getNet] getBTerms] {
-      set port [$bterm getName]
-    }
-  }
-  lappend entries "  {\"name\": [json_string [$inst getName]], \"master\": [json_string [[$inst getMaster] getName]], \"port\": [json_string $port]}"
-}
-puts $inventory "\{\"pads\": \[\n[join $entries ",\n"]\n\]\}"
-close $inventory
-
 # Place the pads from the pad plan
-exec $::env(PYTHON) flow/pad_plan.py $build/2_1_pads.json $build/2_1_pads.tcl >@stdout 2>@stderr
 source $build/2_1_pads.tcl
 
 # Close the ring with corners and fillers

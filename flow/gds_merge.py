@@ -104,7 +104,7 @@ def main():
     width = die.width() - 2 * edge
     height = die.height() - 2 * edge
     stamp("sealring", {"w": f"{width}u", "l": f"{height}u"}, db.DCplxTrans(die.left, die.bottom).to_itrans(layout.dbu))
-    print(f"gds merge: seal ring for a die of {die.width():.1f} x {die.height():.1f} um, {seal_ring:.0f} um band")
+    print(f"gds merge: seal ring for a die of {die.width():.1f} x {die.height():.1f} um, {seal_ring:.1f} um band")
 
     # Drop the library cells that the stamps left behind
     for index in list(layout.each_cell_top_down()):

@@ -10,9 +10,11 @@ DESIGN_TOP = paut_chip
 NUM_LINES = 4
 SYNTH_EFFORT = medium
 
-# Floorplan: core size and pad ring
+# Floorplan: core size and pad ring. A seal band of 69.5 um keeps each bond pad 25.6 um from the seal ring, where
+# the kit recommends 25 um (Pad.dR), and gives each pad row 1 um, which the north, south and west rows fill with the
+# one spacer that each needs.
 CORE_UTILIZATION = 53
-SEAL_RING = 70
+SEAL_RING = 69.5
 BOND_PAD = 70
 BOND_PAD_EXIT = 7.5
 PAD_DEPTH = 180
