@@ -82,7 +82,7 @@ CHECKS = check-gated-flops check-scan-shift check-reset-x check-mbist check-powe
 .PHONY: checks check-gated-flops check-scan-table check-power check-clock-tree check-verilator-benches supply-step \
 	link-clock derivative-floorplan crossbar-wire \
 	check-sram-energy power-units power-estimate power-estimate-2.0 power-estimate-2.0-probe check-power-span \
-	check-power-span-probe macro-mw
+	check-power-span-probe macro-mw check-pad-ring check-pad-pairs
 
 # Run every check and count the results
 checks:
@@ -133,6 +133,22 @@ check-power: $(POWER_IDLE_VCD) $(POWER_PARTIAL_VCD) $(POWER_FULL_VCD)
 	  $(addprefix --lef ,$(CHECKS_LEFS)) $(POWER_CORNER_OPTIONS) --sdc $(FLOW_SDC) --jobs $(POWER_JOBS) \
 	  --output $(POWER_REPORT) --idle-limit $(IDLE_LIMIT) --partial-limit $(PARTIAL_LIMIT) \
 	  --openroad $(OPENROAD) $(if $(filter 1,$(POWER_WHOLE_RUNS)),--whole-runs)
+
+# Run the kit's main and maximal DRC decks on the pad ring, cut out of the chip's GDS from the die edge to 5 um
+# inside the pads, because the sign-off command takes each pad as a black box and so sees neither the pads' insides
+# nor their joints. Each side runs on its own, with its two corners and the whole seal ring.
+PAD_RING_GDS ?= $(FLOW_BUILD)/paut_chip.gds
+PAD_RING_DEPTH ?= $(shell $(PYTHON) -c 'print($(SEAL_RING) + $(BOND_PAD) + $(PAD_DEPTH) + 5)')
+PAD_RING_JOBS ?= 3
+
+check-pad-ring: $(PAD_RING_GDS)
+	$(PYTHON) scripts/pad_ring_drc.py $(PAD_RING_GDS) --depth $(PAD_RING_DEPTH) --run-dir $(CHECKS_BUILD)/pad_ring \
+	  --jobs $(PAD_RING_JOBS) --report $(CHECKS_BUILD)/pad_ring_markers.csv
+
+# Find the pairs of the chip's pad cells that can't abut, with the same decks on a strip of every ordered pair, and
+# hold the pad plan's spaced joints to them
+check-pad-pairs:
+	$(PYTHON) scripts/pad_pairs.py --run-dir $(CHECKS_BUILD)/pad_pairs --jobs 4
 
 # Compare the sign-off configuration's power span with the windows of the workload's VCD, and see it fail on a start
 # two core cycles early

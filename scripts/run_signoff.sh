@@ -67,8 +67,16 @@ bench_steps=(
   "bench-long"
 )
 
-mkdir -p build/signoff/own build/signoff/release build/signoff/bench
-rm -f build/signoff/*.result build/signoff/*.peak build/signoff/*/*.result build/signoff/*/*.peak
+# The kit's decks on the pad cells' joints, which read nothing of the layout, and on the pad ring of main's GDS
+pad_pair_steps=(
+  "check-pad-pairs"
+)
+pad_ring_steps=(
+  "check-pad-ring"
+)
+
+mkdir -p build/signoff/own build/signoff/release build/signoff/bench build/signoff/pads
+rm -f build/signoff/*.result build/signoff/*.peak build/signoff/*/*.result build/signoff/*/*.peak build/signoff/*.out
 
 # Run one step with its settings under the memory sampler, log it, and write its result and peak beside the log:
 # run_step LOG STEP SETTINGS...
@@ -102,11 +110,22 @@ run_step() {
   done
 ) > build/signoff/bench.out 2>&1 &
 
+(
+  for step in "${pad_pair_steps[@]}"; do
+    run_step "build/signoff/pads/$step.log" "$step"
+  done
+) > build/signoff/pad-pairs.out 2>&1 &
+
 # Build main's layout from nothing, then run the sign-off command's whole run beside the own checks, which only read
 # the layout
 run_step build/signoff/layout-rebuild.log layout-rebuild
 if [ "$(cat build/signoff/layout-rebuild.result)" = pass ]; then
   run_step build/signoff/signoff-run.log signoff-run > build/signoff/signoff-run.out 2>&1 &
+  (
+    for step in "${pad_ring_steps[@]}"; do
+      run_step "build/signoff/pads/$step.log" "$step"
+    done
+  ) > build/signoff/pad-ring.out 2>&1 &
   (
     for step in "${own_steps[@]}"; do
       run_step "build/signoff/own/$step.log" "$step" "${final[@]}"
@@ -117,7 +136,8 @@ if [ "$(cat build/signoff/layout-rebuild.result)" = pass ]; then
   ) > build/signoff/own.out 2>&1 &
 fi
 wait
-for out in build/signoff/signoff-run.out build/signoff/own.out build/signoff/release.out build/signoff/bench.out; do
+for out in build/signoff/signoff-run.out build/signoff/own.out build/signoff/pad-ring.out build/signoff/pad-pairs.out \
+  build/signoff/release.out build/signoff/bench.out; do
   [ -f "$out" ] && cat "$out"
 done
 
