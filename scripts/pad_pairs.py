@@ -154,6 +154,7 @@ def main():
     parser.add_argument("--run-dir", required=True)
     parser.add_argument("--jobs", type=int, default=6, help="processes of the kit's runner for each strip")
     args = parser.parse_args()
+    args.run_dir = os.path.abspath(args.run_dir)
 
     masters = sorted(set(pad_plan.SIGNAL_MASTERS) | set(pad_plan.SUPPLY_MASTERS.values()))
     shutil.rmtree(args.run_dir, ignore_errors=True)

@@ -185,6 +185,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3, help="processes of the kit's runner for each side")
     parser.add_argument("--report", help="CSV of every marker")
     args = parser.parse_args()
+    args.gds = os.path.abspath(args.gds)
+    args.run_dir = os.path.abspath(args.run_dir)
 
     if not os.path.isfile(args.gds):
         fail(f"no GDS at {args.gds}")
