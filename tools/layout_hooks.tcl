@@ -33,3 +33,14 @@ proc flow_routed_repair {setup_margin hold_margin slew_margin cap_margin} {
   repair_routed_timing -rounds 1 -setup_margin $setup_margin -hold_margin $hold_margin \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
+
+# Open a session of edits on the routed design
+proc flow_begin_edits {} {
+  follow_edits
+}
+
+# Place the cells that the edits changed, route their nets again and extract
+proc flow_route_edits {rules} {
+  follow_edits -detailed -extract_args [list -allow_connection_faults -ext_model_file $rules]
+  global_route -end_incremental
+}
