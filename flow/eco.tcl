@@ -22,6 +22,38 @@ report_slack "routed"
 report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/6_1_before_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/6_1_before_hold.rpt
 
+# Size up each buffer of the core clock's tree whose output slew on the extracted wires is over the bound, by one
+# size a round. The tree builder times its branches on estimated wires, and a branch that the router takes round an
+# SRAM can come out half a nanosecond later than that estimate.
+set clock_buffers $::env(CLOCK_BUFFERS)
+for {set round 1} {$round <= 2} {incr round} {
+  set slow_buffers {}
+  foreach cell [get_cells -quiet clkbuf_*] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set size [lsearch -exact $clock_buffers [get_property $cell ref_name]]
+    if {[$inst isDoNotTouch] || $size < 0 || $size == [llength $clock_buffers] - 1} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set clocks [lmap clock [get_property $output clocks] {get_name $clock}]
+    if {$clocks eq "clk" && [get_property $output slew_max] > $::env(CLOCK_SLEW_LIMIT)} {
+      lappend slow_buffers [list $cell [lindex $clock_buffers [expr {$size + 1}]]]
+    }
+  }
+  puts "eco: round $round: [llength $slow_buffers] buffers of clk over [format %.3f $::env(CLOCK_SLEW_LIMIT)] ns of slew"
+  if {[llength $slow_buffers] == 0} {
+    break
+  }
+  flow_begin_edits
+  foreach entry $slow_buffers {
+    lassign $entry cell master
+    puts "eco: [get_full_name $cell] [get_property $cell ref_name] to $master"
+    replace_cell $cell $master
+  }
+  flow_route_edits $::env(EXTRACTION_RULES)
+  report_slack "clock buffers sized, round $round"
+}
+
 # Ask the SRAM inputs for more hold slack than the rest, as in the repair behind the trees
 set sram_clock_pins {}
 foreach pin [get_pins -of_objects [get_cells *.u_macro]] {

@@ -50,6 +50,7 @@ MAX_ROUTING_LAYER = TopMetal2
 CLOCK_CLUSTER_SIZE = 8
 CLOCK_TREE_SKEW = 0.25
 CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CLOCK_SLEW_LIMIT = 0.2
 LINK_CAPTURE_RISE = u_core.u_link_rx.u_capture.rise_q*
 LINK_CAPTURE_FALL = u_core.u_link_rx.u_capture.fall_q*
 LINK_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
