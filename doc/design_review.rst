@@ -18,7 +18,9 @@ that release 1.4 closes. D1 to D5 came from a review of the plan for release 2.0
 words of two new samples in two-port 256x32 delay memories. V1 to V8 came from the team's own review of the
 derivative's specification (:doc:`derivative`), by a reader who had no part in it and had only the requirements and
 that specification, and who worked cases through the new lane frame by frame. W1 to W9 were found while the
-derivative's specification and layout plan were written and their cases worked. Rows whose test is a case of the
+derivative's specification and layout plan were written and their cases worked. K1 and K2 came from the kit's main
+and maximal rule decks run on main's pad ring, cut out of its GDS, which the sign-off command reads with every pad as
+a black box. Rows whose test is a case of the
 derivative's RTL or layout name the case in the testbench, which passes on the baseline, or the run of the next
 step. The table gives the fix that the specification and the RTL carry, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg. The rows of releases 1.2 to 1.4 name files and
@@ -734,3 +736,24 @@ make targets as they stand at those releases' commits, where ``make release-rebu
      - medium
      - The spare groups go in before scan stitching (:doc:`derivative_layout`, Spare cells and Scan)
      - the scan chain table and scan shift check of release 2.0 (release 2.0, not yet built)
+   * - K1
+     - The pads abutted along each side. The kit's ``sg13g2_IOPadIOVdd`` holds clamp contacts at its edge that lie
+       closer than 0.18 um to those of the next pad in the row unless that is an output pad, and two core or I/O
+       supply pads side by side put their TopVia2 closer than its spacing. Main's layout at ab65db8 broke Cnt.b at
+       three joints, the north side's IOVDD before ``link_data[6]`` and the south and west sides' IOVDD before IOVSS,
+       41 markers each
+     - high
+     - The pad plan puts a 1 um I/O filler (``sg13g2_Filler200``) at each joint of a pair that the kit's decks find
+       breaking a rule, one each on the north, south and west sides. The seal band is 69.5 um instead of 70 um to
+       make the room, so the die stays 2,560 um and the bond pads stay 25.6 um from the seal ring (:doc:`plan`,
+       Floorplan)
+     - ``make check-pad-pairs`` on every ordered pair of the chip's pad cells, ``make check-pad-ring`` on the final
+       GDS (run record "Pad ring against the kit's decks")
+   * - K2
+     - The kit's ``sg13g2_IOPadOut30mA`` holds Metal1 pin shapes off the 5 nm grid in its cells
+       ``sg13g2_Clamp_N15N15D`` and ``sg13g2_Clamp_P15N15D`` (metal1_pin_Offgrid, 4 and 8 markers), wherever the
+       pad stands. The chip has 12 such pads, the output link's 11 and ``rx_active``
+     - low
+     - None. The shapes are the kit's own, on a pin layer, and this chip's drawing adds none. The miss stays listed,
+       and ``make check-pad-ring`` fails on it
+     - ``make check-pad-ring``, ``make check-pad-pairs``

@@ -211,6 +211,12 @@ has a gate at its root, and its register-group gates, and for a lane its SRAM, s
 line takes nothing from the tree. The other units gate their register groups straight from the root, and every SRAM
 wrapper clocks its read register only in the cycle after a read. The gates stay where placement puts them.
 
+The tree builder times its branches on estimated wires. A branch that the router takes the long way can come out
+about half a nanosecond later than estimated, as one of lane 3's did once the pad ring gained its fillers. The ECO
+stage therefore sizes up each buffer of the core clock's tree whose output slew on the extracted wires is over
+0.2 ns (``CLOCK_SLEW_LIMIT``), by one size a round for at most two rounds, and routes the change (run record "Pad ring
+against the kit's decks").
+
 The insertion follows from the distance and from the lanes. The pad sits at the southwest corner of a core of
 1,712 um, and the delay lanes' gates lie 2.1 to 2.4 mm of wire away towards the northeast. On the routed chip at the
 slow corner the pad takes 0.16 ns, the tree reaches the first lane gate 1.19 ns later, and a lane's 398 registers

@@ -229,6 +229,16 @@ linked from its name.
      - 0
      - 662,234
 
+   * - :doc:`pad_ring` (main, I/O fillers at three pad joints)
+     - 962c961
+     - routed with the pad plan's fillers and the ECO stage's clock buffer sizing, whole sign-off run (record failed), own checks, release 1.4 rebuilt
+     - +0.814
+     - 0.000
+     - +0.031
+     - not read
+     - 0 (sign-off), 12 in the pad ring
+     - not read
+
 Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks`,
 :doc:`partial_power`, :doc:`sram_energy`, :doc:`derivative_estimate` and :doc:`power_span`. :doc:`white_box_readback`
 puts release 1.2's read-back sequences into the white-box build.

@@ -15,49 +15,54 @@ main holds the groundwork of release 2.0, a low-power derivative on new base lay
 of two new samples in two-port 256x32 SRAMs, and is not a release. Its RTL is release 1.4's function with the
 read-back folded into `rtl/`, IDCODE 0x10C2B001, and the mends of three faults: the records of lines 1 to 3 in
 back-to-back windows, the output buffer's overflow at the shortest windows, and WINDOW's reset value
-(`runs/back_to_back.rst`). main is laid out from nothing with release 1.0's flow and signed off as it stands, with
-the power taken over the workload's receive windows (`runs/power_span.rst`). It also holds the derivative's
+(`runs/back_to_back.rst`). main is laid out from nothing with release 1.0's flow and an I/O filler at each of the
+three pad joints that the kit's rules forbid (`runs/pad_ring.rst`), and signed off as it stands, with the power taken
+over the workload's receive windows (`runs/power_span.rst`). It also holds the derivative's
 specification (`doc/derivative.rst`, `doc/derivative_layout.rst`), the testbench cases for the new lanes and the
 estimate of the derivative's power (`runs/derivative_estimate.rst`).
 
 <img src="doc/images/layout.png" alt="Routed chip" width="360">
 
-main's routed chip, drawn by `make layout-image` from the layout of 163f264, whose final DEF equals that of the clean
-clone at 119226a. It keeps release 1.0's floorplan, which releases 1.2 to 1.4 also keep. Release 1.0's placement
+main's routed chip, drawn by `make layout-image` from the working tree's layout at 962c961, whose final DEF equals
+that of the clean clone's `make signoff`. It keeps release 1.0's floorplan, which releases 1.2 to 1.4 also keep, but
+for a seal band 0.5 um narrower and three 1 um fillers in the pad ring. Release 1.0's placement
 coloured by unit is `doc/images/placement_units.png`.
 
 ## Targets and results
 
-The table gives main's figures. Every one comes from one `make signoff` call in a clean clone at commit 119226a with
-an empty build folder and an empty home, which laid main out from nothing, ran the sign-off command's whole run and
-the own checks on that layout, and rebuilt release 1.4 from its commit (`runs/back_to_back.rst`). Release 1.4's
+The table gives main's figures. Those of run 962c961 come from one `make signoff` call in a clean clone at that
+commit with an empty build folder and an empty home, which laid main out from nothing with the pad ring's fillers,
+ran the sign-off command's whole run and the own checks on that layout, and rebuilt release 1.4 from its commit
+(`runs/pad_ring.rst`). The RTL and testbench did not change after 119226a, whose call gave the figures of that run
+(`runs/back_to_back.rst`). Release 1.4's
 figures are in `runs/metal_revision.rst`, and each earlier release's in the record that the table of releases below
 names.
 
 | Target | Specification | main | Check | Run |
 | --- | --- | --- | --- | --- |
-| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +1.000 ns (func and mbist, slow corner) | sign-off `slack` | 119226a |
-| Hold, every mode and corner | no negative slack | +0.058 ns (shift, fast corner) | sign-off `slack` | 119226a |
+| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +0.814 ns (slow corner) | sign-off `slack` | 962c961 |
+| Hold, every mode and corner | no negative slack | +0.031 ns (shift and capture, fast corner) | sign-off `slack` | 962c961 |
 | Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off | 119226a |
 | Latency beyond programmed delays | at most 24 cycles | 21 at the pins, the bench's bound of the specified 20, since the output pins add 0 or 1 cycle | bench `workload`, sign-off | 119226a |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 26 of 30 and 18 of 20 | sign-off `mutants` | 119226a |
 | RTL coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches (the testbench alone 99.0%, 96.3%) | sign-off `coverage` | 119226a |
 | IDCODE | 0x10C2B001 for the derivative's groundwork | 0x10C2B001 read at the pins on the final netlist | own read-back check | 119226a |
 | Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,297 logic cells; synthesis 25,373 | sign-off `size` | 119226a |
-| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um² | sign-off `goals` | 119226a |
-| Release 1.4 rebuilt | equal to its records | releases 1.0 to 1.4 rebuilt from fc0d70b, all 8 DEF and GDS digests equal (`runs/release_digests.csv`), 14.9 min | own release comparison | 119226a |
-| Clock insertion from the pad | at most 3.5 ns | 3.00 ns, slow corner, extracted wires and the bond pad | own clock tree check | 119226a |
-| Clock skew | at most 0.6 ns | 0.365 ns over the flop and SRAM clock pins (the sign-off command's `clocks`: 0.570 ns) | own clock tree check, sign-off `clocks` | 119226a |
-| Link port registers | within the command's window of their mean, 0.6 ns for a design with macros (3% of the 20 ns period) | 0.410 ns at slow | sign-off `clocks` | 119226a |
-| Flops behind clock gates | at least 90% | 97.1% (6,118 of 6,299) | own gated-flop check | 119226a |
-| Idle power / full load, slow, typical, fast | at most 15% | 8.5%, 8.2%, 7.9% | own power check | 119226a |
-| Partial load / full load, slow, typical, fast | at most 45% | **48.5%, 48.3%, 48.2%, missed** | own power check | 119226a |
-| Full-load power over the windows, typical |  | 65.7 mW of core and SRAMs (the sign-off command: 80.6 mW with 15.0 mW of pads) | own power check, sign-off `power` | 119226a |
-| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.54% at the sign-off command's 80.6 mW over the windows | sign-off `ir` | 119226a |
-| DRC and LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` | 119226a |
+| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um², with a 1 um I/O filler at three pad joints | sign-off `goals` | 962c961 |
+| Release 1.4 rebuilt | equal to its records | **failed**: the DEF and GDS of releases 1.2 to 1.4 equal to their records, but release 1.0's GDS was not found in the rebuild's folder, so the step failed (34.5 min); at 119226a all 8 digests were equal | own release comparison | 962c961 |
+| Clock insertion from the pad | at most 3.5 ns | 2.93 ns, slow corner, extracted wires and the bond pad | own clock tree check | 962c961 |
+| Clock skew | at most 0.6 ns | 0.397 ns over the flop and SRAM clock pins (the sign-off command's `clocks` passes and reports 0.768 ns by its own measure) | own clock tree check, sign-off `clocks` | 962c961 |
+| Link port registers | within the command's window of their mean, 0.6 ns for a design with macros (3% of the 20 ns period) | 0.533 ns | sign-off `clocks` | 962c961 |
+| Flops behind clock gates | at least 90% | 97.1% (6,118 of 6,299) | own gated-flop check | 962c961 |
+| Idle power / full load, slow, typical, fast | at most 15% | 8.5%, 8.1%, 7.8% | own power check | 962c961 |
+| Partial load / full load, slow, typical, fast | at most 45% | **48.3%, 48.2%, 48.0%, missed** | own power check | 962c961 |
+| Full-load power over the windows, typical |  | 65.7 mW of core and SRAMs (the sign-off command: 80.7 mW with 15.0 mW of pads) | own power check, sign-off `power` | 962c961 |
+| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.54% at the sign-off command's 80.7 mW over the windows | sign-off `ir` | 962c961 |
+| DRC and LVS | clean | 0 markers, LVS clean, with every pad read as a black box | sign-off `drc`, `lvs` | 962c961 |
+| DRC inside the pad ring, the kit's main and maximal decks | clean | no Cnt.b at the pad joints (123 markers at ab65db8); **12 markers of metal1_pin_Offgrid inside the kit's 30 mA output cell, missed** | own pad ring check | 962c961 |
 | Equivalence | the final netlist equal to the RTL | proved by the own proof; the command proves it equal to the synthesized netlist (`equiv`) and compares it with the RTL, 305 of 21,356 points by random simulation (`rtl`) | own proof, sign-off `equiv`, `rtl` | 119226a |
-| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | 119226a |
-| Configuration read-back on the final netlist | every register reads back | pass, before and after register packets | own read-back check | 119226a |
+| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | 962c961 |
+| Configuration read-back on the final netlist | every register reads back | pass, before and after register packets | own read-back check | 962c961 |
 
 Power of the core cells and SRAMs on VDD, with the pads apart, from the final netlist's simulated activity and each
 corner's parasitics in the same run. The partial and full loads are taken over their receive windows, from the first
@@ -126,7 +131,7 @@ register-group gates, and a clock trunk with the root gates at their sinks. A fo
 1.1, was estimated before any RTL change (`make power-estimate`) at 47.1% (46.8% to 47.5%) at the slow corner, above
 the 44.5% that the plan set as its bar, so release 1.1 was not made.
 
-Closed: setup, hold, DRC, LVS, IR drop, antennas, crossings, equivalence, the testbench on the RTL and the netlists,
+Closed: setup, hold, the sign-off command's DRC, LVS, IR drop, antennas, crossings, equivalence, the testbench on the RTL and the netlists,
 coverage and mutants, idle power, clock gating, clock insertion and skew, scan shift, reset, the memory test, the
 read-back and IDCODE on the final netlist, release 1.4's frozen table and goals, the base layers against release
 1.3, the reach of the free spares, the rebuild of releases 1.0 to 1.3 equal to their records, and the hand-off of
@@ -134,7 +139,9 @@ release 1.4. Release 1.3's findings G1 to G5 are closed: the hand-off read-back 
 flops alone (G1), `make signoff` ends in one call with each step's peak memory and at most two sign-off runs at once
 (G2), the link path that lost 10 ps in release 1.3 is named with its cause (G3, `runs/metal_revision.rst`), the
 plan gives the derivative's rule for the spare grid (G4), and the mapping of a change onto spares is Python (G5).
-Open: the partial-load budget.
+Open: the partial-load budget, and the pad ring. The sign-off command reads the pads as black boxes, and the kit's
+own decks on release 1.4's rebuilt pad ring find the contact spacing rule (Cnt.b) broken at three pad joints, 123
+markers, which main mends with a filler at each (design review K1, `runs/pad_ring.rst`).
 
 ## Release 2.0 groundwork on main
 
@@ -182,27 +189,31 @@ signed off as one.
   least favourable end of each range, so the RTL power change can go ahead (`runs/derivative_estimate.rst`). The
   partial-load budget of 45% would still be missed.
 
-`make signoff` in a clean clone at 119226a with an empty home laid main out from nothing, ran the sign-off
-command's whole run on it beside the own checks and the testbench's long run, and rebuilt release 1.4 from its
-commit with the estimate on its power (`runs/back_to_back.rst`). The whole run gave SIGNOFF PASS with 30 checks
-passed, the record among them, renewed on the same layout since the power is now taken over the windows. The own
-steps passed but the power check, which finds the partial load at 48.5% of a 54.55 mW full load at slow against
-45% (idle 8.5%), and `check-case-mutants`, whose mutant `trigger_in_test` no longer applied to the shot control.
-The testbench's long run failed too, since its Verilator build had not finished after 70 minutes and was stopped.
-The mutant was redrawn (3f3abfb) and `bench-long` moved to the simulator (b1f9b7a). In the same clone,
-`make check-case-mutants` then passed all 20 pairs and `make bench-long` passed `output_backlog`, 2,600 packets
-checked and 130 triggers refused, in 20 s. The partial-load
-miss stands in `signoff/pending` for main as for every release.
+`make signoff` in a clean clone at 962c961 with an empty home laid main out from nothing in 489 s, ran the sign-off
+command's whole run on it beside the own checks, the testbench's long run and the pad checks, and rebuilt release 1.4
+from its commit (`runs/pad_ring.rst`). The whole run passed 29 checks and failed the record alone: the record of
+26a7221 holds the layout of 119226a, and the new layout's setup slack (+0.814 against +1.000 ns) and excepted
+endpoints (27,716 against 27,764) lie outside its tolerances. The record was not renewed in this change, so the
+call's verdict is SIGNOFF FAIL. Of the own steps, `check-power` failed on the partial-load miss (48.3% at slow),
+`check-pad-ring` on the 12 markers inside the kit's 30 mA output cell, and `release-rebuild-1.4` because release
+1.0's GDS was not in the rebuild's folder, while releases 1.2 to 1.4 came out equal to their records. The other 25
+steps passed, among them `check-pad-pairs`, the clock tree (2.933 ns, 0.397 ns), `check-case-mutants` and
+`bench-long`. The clean clone's final DEF equals the working tree's.
 
 ```text
-SIGNOFF PASS paut_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults       (whole run)
-power ratio: FAIL: slow: partial 48.5% of full load (26.444 of 54.548 mW), limit 45%
-release rebuild: release 1.4 at fc0d70b: 4 layouts compared, 0 failed, 14.9 min
-derivative estimate: PASS: the four changes with their fixes meet every bar at the slow corner, at the least
-favourable end of each range
+SIGNOFF FAIL paut_chip (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+        fail setup_slack_ns: 0.81443, recorded as 1.0002 (within 0.174)
+        fail excepted_endpoints: 27716, recorded as 27764 (within 0.02)
+pad ring drc: ERROR: 12 markers of 1 rules in the pad ring          (metal1_pin_Offgrid, inside the 30 mA pad)
+power ratio: FAIL: slow: partial 48.3% of full load (26.389 of 54.591 mW), limit 45%
+release compare: ERROR: [Errno 2] No such file or directory: '.../releases/1.4/src/build/flow/paut_chip.gds'
+signoff: failed steps: signoff-run own/check-power pads/check-pad-ring release/release-rebuild-1.4
+25 passed, 4 failed
 ```
 
-Open: the derivative's RTL power change, its layout on the new floorplan, its sign-off and release, and the
+Open: the sign-off record, to be renewed with `--record` on main's new layout; release 1.0's missing GDS in the
+release rebuild; the 12 markers inside the kit's 30 mA pad; the derivative's RTL power change, its layout on the new
+floorplan, its sign-off and release, and the
 partial-load budget of 45%, which the architecture bounds at 46.2% over the windows.
 
 ## Releases and their records
@@ -278,6 +289,14 @@ These are release 1.4's, with those of main after them.
 - The refusal at a half-full output buffer is shown at the saturation run's link clock by `output_backlog_saturated`
   in the sign-off command's bench, and at the link rate only by `output_backlog`, which `make signoff` runs apart.
   The two-line build is not simulated.
+- The kit's 30 mA output pad (`sg13g2_IOPadOut30mA`) holds Metal1 pin shapes off the 5 nm grid inside its clamp
+  cells, 12 markers of metal1_pin_Offgrid, wherever it stands. The chip has 12 such pads, so `make check-pad-ring`
+  fails on main's layout on these markers alone (design review K2, `runs/pad_ring.rst`). The sign-off command does
+  not read inside the pads.
+- The sign-off command reads the kit's pads as black boxes, so a rule broken inside a pad or where two pads abut is
+  seen only by `make check-pad-ring`, which `make signoff` runs apart from the command. Release 1.4 abuts every pad,
+  and its rebuilt pad ring breaks Cnt.b at the three joints that main now spaces (design review K1). Its pads stand
+  where release 1.0 placed them.
 - The ECO's netlist comparison settles a pin by every input pattern only where its cone has 16 leaves or fewer, and
   by 4,096 random patterns elsewhere (1,153 pins, none in the TAP). The sign-off command's `equiv` check then proves
   the ECO's final netlist equal to the patched copy's synthesized netlist, and its `rtl` check and the own proof
@@ -310,6 +329,8 @@ bond pad's extraction for the hand-off SPEF), Verilator and Python 3, and the sy
 | `make derivative-floorplan`, `make crossbar-wire` | The derivative's core size and SRAM places from main's synthesis, checked, and the crossbar's wire length on a placement (`doc/derivative_layout.rst`) |
 | `make pinout` | Writes the board team's pin list, `doc/pinout.rst` and `doc/pinout.csv`, from the final layout's pads |
 | `make check-power-span`, `make check-power-span-probe` | Compares the sign-off configuration's power span with the receive windows of the workload's simulation, and sees it refuse a start two cycles early |
+| `make check-pad-ring` | Runs the kit's main and maximal DRC decks on the pad ring cut out of the final GDS, side by side on the four sides, where the sign-off command reads each pad as a black box (about 10 minutes) |
+| `make check-pad-pairs` | Runs the same decks on every ordered pair of the chip's pad cells, abutting and with the 1 um filler between, and holds the pad plan's spaced joints to the pairs that break a rule (about 4 minutes) |
 | `make macro-mw` | Prints the SRAM power that the sign-off configuration adds to each macro, from the power check's workload at typical |
 | `make power-units` | Splits the partial and full loads by unit at the slow corner after `check-power`, beside the share of each unit's work that the partial load needs |
 | `make power-estimate` | Prices the release 1.1 power plan, change by change, in both loads at the slow corner after `check-power POWER_WHOLE_RUNS=1`, without changing the design |
