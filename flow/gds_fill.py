@@ -32,10 +32,16 @@ TOP_FILL_SIZE, TOP_FILL_GAP, TOP_SPACING = (5.0, 10.0), 3.05, 3.0
 PARTS = ["front"] + [str(number) for number in list(METALS) + TOP_METALS]
 
 
+# Print an error and end with status 1; under KLayout's -r, sys.exit with a message ends with status 0 and prints nothing
+def fail(message):
+    print(message, file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
 def setting(name, default=None):
     value = globals().get(name) or os.environ.get(name.upper()) or default
     if value is None:
-        sys.exit(f"gds fill: ERROR: no setting {name}")
+        fail(f"gds fill: ERROR: no setting {name}")
     return value
 
 
@@ -51,7 +57,7 @@ class Fill:
         seal.merge()
         self.inside = seal.holes()
         if self.inside.is_empty():
-            sys.exit("gds fill: ERROR: no seal ring to fill inside")
+            fail("gds fill: ERROR: no seal ring to fill inside")
         self.area = self.inside.bbox()
         self.holder = self.layout.create_cell("fill_holder")
 
@@ -163,7 +169,7 @@ def main():
             for name, path in parts.items()}
     failed = [name for name, job in jobs.items() if job.wait() != 0]
     if failed:
-        sys.exit(f"gds fill: ERROR: the fill of {', '.join(failed)} failed")
+        fail(f"gds fill: ERROR: the fill of {', '.join(failed)} failed")
 
     # Copy the fill into the design's top cell as plain shapes, since the top holds no cell beyond the database's
     layout = db.Layout()

@@ -15,10 +15,16 @@ EXIT_METALS = [30, 50, 67, 126, 134]
 PAD_PIN_WIDTH = 70.0
 
 
+# Print an error and end with status 1; under KLayout's -r, sys.exit with a message ends with status 0 and prints nothing
+def fail(message):
+    print(message, file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
 def setting(name):
     value = globals().get(name) or os.environ.get(name.upper())
     if value is None:
-        sys.exit(f"gds merge: ERROR: no setting {name}")
+        fail(f"gds merge: ERROR: no setting {name}")
     return value
 
 
@@ -59,12 +65,12 @@ def main():
         used[instance.cell.name] = used.get(instance.cell.name, 0) + 1
     abstract = [name for name in used if layout.cell(name).is_ghost_cell() or layout.cell(name).bbox().empty()]
     if abstract:
-        sys.exit(f"gds merge: ERROR: {len(abstract)} cells have no layout, such as {abstract[:5]}")
+        fail(f"gds merge: ERROR: {len(abstract)} cells have no layout, such as {abstract[:5]}")
     print(f"gds merge: {sum(used.values())} instances of {len(used)} cells")
 
     library = pya.Library.library_by_name(LIBRARY)
     if library is None:
-        sys.exit(f"gds merge: ERROR: the kit's cell library {LIBRARY} is not loaded")
+        fail(f"gds merge: ERROR: the kit's cell library {LIBRARY} is not loaded")
 
     # Flatten a kit cell into the top cell at a place, so the top holds only the database's cells
     def stamp(pcell_name, parameters, transform):

@@ -10,10 +10,16 @@ import pya
 LIBRARY = "SG13_dev"
 
 
+# Print an error and end with status 1; under KLayout's -r, sys.exit with a message ends with status 0 and prints nothing
+def fail(message):
+    print(message, file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
 def setting(name):
     value = globals().get(name) or os.environ.get(name.upper())
     if value is None:
-        sys.exit(f"bond pad: ERROR: no setting {name}")
+        fail(f"bond pad: ERROR: no setting {name}")
     return value
 
 
@@ -26,7 +32,7 @@ def merge_constants(path):
             if name in ("EXIT_METALS", "PAD_PIN_WIDTH"):
                 constants[name] = ast.literal_eval(node.value)
     if set(constants) != {"EXIT_METALS", "PAD_PIN_WIDTH"}:
-        sys.exit(f"bond pad: ERROR: {path} sets no EXIT_METALS or PAD_PIN_WIDTH")
+        fail(f"bond pad: ERROR: {path} sets no EXIT_METALS or PAD_PIN_WIDTH")
     return constants["EXIT_METALS"], constants["PAD_PIN_WIDTH"]
 
 
@@ -38,7 +44,7 @@ def main():
 
     library = pya.Library.library_by_name(LIBRARY)
     if library is None:
-        sys.exit(f"bond pad: ERROR: the kit's cell library {LIBRARY} is not loaded")
+        fail(f"bond pad: ERROR: the kit's cell library {LIBRARY} is not loaded")
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("bond_pad")

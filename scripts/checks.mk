@@ -82,7 +82,8 @@ CHECKS = check-gated-flops check-scan-shift check-reset-x check-mbist check-powe
 .PHONY: checks check-gated-flops check-scan-table check-power check-clock-tree check-verilator-benches supply-step \
 	link-clock derivative-floorplan crossbar-wire \
 	check-sram-energy power-units power-estimate power-estimate-2.0 power-estimate-2.0-probe check-power-span \
-	check-power-span-probe macro-mw check-pad-ring check-pad-pairs
+	check-power-span-probe macro-mw check-pad-ring check-pad-pairs \
+	check-layout-script-errors
 
 # Run every check and count the results
 checks:
@@ -144,6 +145,11 @@ PAD_RING_JOBS ?= 3
 check-pad-ring: $(PAD_RING_GDS)
 	$(PYTHON) scripts/pad_ring_drc.py $(PAD_RING_GDS) --depth $(PAD_RING_DEPTH) --run-dir $(CHECKS_BUILD)/pad_ring \
 	  --jobs $(PAD_RING_JOBS) --report $(CHECKS_BUILD)/pad_ring_markers.csv
+
+# Run the GDS merge, the fill and the bond pad script on wrong inputs: each must end with a non-zero status, print its
+# error line and write nothing, since a make rule takes a status of 0 as done
+check-layout-script-errors:
+	$(PYTHON) scripts/layout_script_errors.py --run-dir $(CHECKS_BUILD)/layout_script_errors --klayout $(KLAYOUT)
 
 # Find the pairs of the chip's pad cells that can't abut, with the same decks on a strip of every ordered pair, and
 # hold the pad plan's spaced joints to them

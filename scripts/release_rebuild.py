@@ -94,9 +94,17 @@ def main():
     if not run(make + [LAYOUTS[release][0] for release in RELEASES[arguments.release]], folder / "build.log", source):
         return 1
 
-    # Compare every layout made on the way with today's record
+    # Compare every layout made on the way with today's record. A file that the release's make left unwritten though
+    # it ended with status 0 is named with the end of the log of the stage that writes it.
     failed = 0
     for release, layout in layouts:
+        for name, pattern in (("final.def", "*final*.log"), ("paut_chip.gds", "*gds_fill*.log")):
+            if (source / layout / name).is_file():
+                continue
+            print(f"release rebuild: ERROR: release {release}'s make ended with status 0 but wrote no {layout}/{name}")
+            for log_path in sorted((source / layout / "logs").glob(pattern)):
+                print(f"release rebuild: end of {log_path}:")
+                print("".join(open(log_path).readlines()[-20:]), end="")
         command = [sys.executable, str(ROOT / "scripts" / "release_compare.py"), "--record", arguments.record,
                    "--release", release, "--def", str(source / layout / "final.def"),
                    "--gds", str(source / layout / "paut_chip.gds")]

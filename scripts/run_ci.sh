@@ -8,6 +8,7 @@ steps=(
   "check-model"
   "check-cases"
   "check-sram-energy"
+  "check-layout-script-errors"
   "signoff-function"
   "place"
   "equivalence"
