@@ -3,20 +3,20 @@ paut_chip,bench_drain_header_cycles_max,12
 paut_chip,bench_drain_header_cycles_min,4
 paut_chip,bench_frame_cycles,4
 paut_chip,bench_frame_latency_cycles,21
-paut_chip,cell_area_um2,662234
+paut_chip,cell_area_um2,662131
 paut_chip,core_area_um2,2.95795e+06
 paut_chip,die_area_um2,6.5536e+06
-paut_chip,excepted_endpoints,27764
+paut_chip,excepted_endpoints,27716
 paut_chip,exceptions,32
-paut_chip,hold_slack_ns,0.057629
+paut_chip,hold_slack_ns,0.031299
 paut_chip,max_delays_ns,98.7
 paut_chip,multicycles,3
 paut_chip,period_ns,8.7
-paut_chip,power_mw,80.6095
-paut_chip,setup_slack_ns,1.00017
+paut_chip,power_mw,80.6784
+paut_chip,setup_slack_ns,0.814429
 paut_chip,synth_cells,25373
 paut_chip,timed_endpoints,79644
-paut_chip,wire_length_um,2.33352e+06
+paut_chip,wire_length_um,2.32795e+06
 paut_chip_eco,bench_drain_header_cycles_max,12
 paut_chip_eco,bench_drain_header_cycles_min,4
 paut_chip_eco,bench_frame_cycles,4
