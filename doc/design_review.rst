@@ -20,7 +20,7 @@ derivative's specification (:doc:`derivative`), by a reader who had no part in i
 that specification, and who worked cases through the new lane frame by frame. W1 to W9 were found while the
 derivative's specification and layout plan were written and their cases worked. K1 and K2 came from the kit's main
 and maximal rule decks run on main's pad ring, cut out of its GDS, which the sign-off command reads with every pad as
-a black box. Rows whose test is a case of the
+a black box. K3 came from release 1.4's rebuild inside ``make signoff``. Rows whose test is a case of the
 derivative's RTL or layout name the case in the testbench, which passes on the baseline, or the run of the next
 step. The table gives the fix that the specification and the RTL carry, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg. The rows of releases 1.2 to 1.4 name files and
@@ -757,3 +757,16 @@ make targets as they stand at those releases' commits, where ``make release-rebu
      - None. The shapes are the kit's own, on a pin layer, and this chip's drawing adds none. The miss stays listed,
        and ``make check-pad-ring`` fails on it
      - ``make check-pad-ring``, ``make check-pad-pairs``
+   * - K3
+     - The kit's PyCell library writes each of its modules to the temporary folder under a fixed name while it loads,
+       and removes it after. Two KLayout runs that load it at once in one temporary folder can remove each other's
+       file, and the one that loses starts without the library. The GDS merge then stopped on the missing library
+       with status 0, since KLayout's ``-r`` ends a script's ``sys.exit`` with a message that way, and so did the
+       fill on the missing merged GDS. In ``make signoff`` release 1.0's merge in release 1.4's rebuild starts beside
+       main's own merge, and the rebuild's comparison found no release 1.0 GDS
+     - medium
+     - Every KLayout run of the flow that loads the kit's library (the GDS merge, the bond pad) runs in a temporary
+       folder of its own (``flow/kit_klayout.sh``), and a release's rebuild gives the release's make a temporary
+       folder of its own, since the release's commit keeps its scripts. The GDS merge, the fill and the bond pad
+       script print their errors and end with status 1
+     - ``make check-kit-library-race``, ``make check-layout-script-errors``, in ``make ci`` and ``make signoff``

@@ -89,9 +89,9 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/6_1_eco.odb flow/final.tcl $(FLOW_COMMON)
 
 # Merge the layout with the kit's cells, pads and SRAMs, and add the bond pads and the seal ring
 KLAYOUT ?= klayout
-KIT_KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
+KIT_KLAYOUT = flow/kit_klayout.sh
 
-$(FLOW_BUILD)/paut_chip_merged.gds: $(FLOW_BUILD)/final.odb flow/gds_merge.py
+$(FLOW_BUILD)/paut_chip_merged.gds: $(FLOW_BUILD)/final.odb flow/gds_merge.py flow/kit_klayout.sh
 	set -o pipefail; $(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r flow/gds_merge.py -rd def_file=$(FLOW_BUILD)/final.def -rd output=$@ \
 	  -rd sram_macros="$(SRAM_MACROS)" -rd bond_pad=$(BOND_PAD) -rd bond_exit=$(BOND_PAD_EXIT) -rd seal_ring=$(SEAL_RING) 2>&1 | grep -v "Box.destroy" | tee $(FLOW_BUILD)/logs/7_1_gds_merge.log
 

@@ -83,7 +83,7 @@ CHECKS = check-gated-flops check-scan-shift check-reset-x check-mbist check-powe
 	link-clock derivative-floorplan crossbar-wire \
 	check-sram-energy power-units power-estimate power-estimate-2.0 power-estimate-2.0-probe check-power-span \
 	check-power-span-probe macro-mw check-pad-ring check-pad-pairs \
-	check-layout-script-errors
+	check-layout-script-errors check-kit-library-race
 
 # Run every check and count the results
 checks:
@@ -150,6 +150,12 @@ check-pad-ring: $(PAD_RING_GDS)
 # error line and write nothing, since a make rule takes a status of 0 as done
 check-layout-script-errors:
 	$(PYTHON) scripts/layout_script_errors.py --run-dir $(CHECKS_BUILD)/layout_script_errors --klayout $(KLAYOUT)
+
+# Start 24 KLayout runs of the kit's launcher at once with one shared temporary folder, four times: each must load
+# the kit's PyCell library, which writes its modules to the temporary folder under fixed names while it loads
+check-kit-library-race:
+	$(PYTHON) scripts/kit_library_race.py --launcher "$(KIT_KLAYOUT)" --klayout $(KLAYOUT) --runs 24 --rounds 4 \
+	  --run-dir $(CHECKS_BUILD)/kit_library_race
 
 # Find the pairs of the chip's pad cells that can't abut, with the same decks on a strip of every ordered pair, and
 # hold the pad plan's spaced joints to them

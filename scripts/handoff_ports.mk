@@ -9,7 +9,7 @@ HANDOFF_NETS_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_st
 	$(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 
 # Extract one bond pad with its bridge, drawn as the GDS merge draws them, with the kit's rules for Magic
-$(BOND_PAD_BUILD)/bond_pad.spice: scripts/bond_pad.py scripts/bond_pad.tcl flow/gds_merge.py flow/settings.mk
+$(BOND_PAD_BUILD)/bond_pad.spice: scripts/bond_pad.py scripts/bond_pad.tcl flow/gds_merge.py flow/settings.mk flow/kit_klayout.sh
 	@mkdir -p $(@D)
 	set -o pipefail; $(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r scripts/bond_pad.py -rd bond_pad=$(BOND_PAD) \
 	  -rd bond_exit=$(BOND_PAD_EXIT) -rd merge_script=flow/gds_merge.py -rd output=$(@D)/bond_pad.gds 2>&1 \

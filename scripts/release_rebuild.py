@@ -2,12 +2,14 @@
 # Earlier release rebuilt from its commit
 
 import argparse
+import atexit
 import csv
 import os
 import pathlib
 import shutil
 import subprocess
 import sys
+import tempfile
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -36,11 +38,15 @@ POWER = {
 }
 
 
-def run(command, log, cwd):
+# The release's make runs with a temporary folder of its own. At the release's commit, the GDS merge loads the kit's
+# PyCell library in the shared temporary folder, where the library writes its modules under fixed names, so a merge
+# that starts beside another run that loads the library can start without it.
+def run(command, log, cwd, temporary):
     print(f"release rebuild: {' '.join(command)}, log in {log}", flush=True)
     start = time.time()
     with open(log, "w") as output:
-        result = subprocess.run(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT,
+                                env=dict(os.environ, TMPDIR=str(temporary)))
     print(f"release rebuild: {'done' if result.returncode == 0 else 'FAILED'} in {time.time() - start:.0f} s",
           flush=True)
     if result.returncode != 0:
@@ -87,18 +93,22 @@ def main():
         print(f"release rebuild: ERROR: cannot check out {commit}: {error}")
         return 2
     (source / "build").mkdir()
+    # A short path under the system's temporary folder, since abc in Yosys can hang on a long TMPDIR
+    temporary = pathlib.Path(tempfile.mkdtemp(prefix="release_"))
+    atexit.register(shutil.rmtree, temporary, True)
 
     # Build the layouts with the release's own Makefile
     layouts = [(release, LAYOUTS[release][1]) for release in RELEASES[arguments.release]]
     make = ["make", "--no-print-directory", f"-j{arguments.jobs}"]
-    if not run(make + [LAYOUTS[release][0] for release in RELEASES[arguments.release]], folder / "build.log", source):
+    goals = [LAYOUTS[release][0] for release in RELEASES[arguments.release]]
+    if not run(make + goals, folder / "build.log", source, temporary):
         return 1
 
     # Compare every layout made on the way with today's record. A file that the release's make left unwritten though
-    # it ended with status 0 is named with the end of the log of the stage that writes it.
+    # it ended with status 0 is named with the end of the logs of the stages that write it.
     failed = 0
     for release, layout in layouts:
-        for name, pattern in (("final.def", "*final*.log"), ("paut_chip.gds", "*gds_fill*.log")):
+        for name, pattern in (("final.def", "*final*.log"), ("paut_chip.gds", "*gds_*.log")):
             if (source / layout / name).is_file():
                 continue
             print(f"release rebuild: ERROR: release {release}'s make ended with status 0 but wrote no {layout}/{name}")
@@ -121,12 +131,12 @@ def main():
         goals = [step for step in steps if "=" not in step]
         settings = [step for step in steps if "=" in step]
         for goal in goals[:-1]:
-            if not run(make + [goal] + settings, folder / f"{goal}.log", source):
+            if not run(make + [goal] + settings, folder / f"{goal}.log", source, temporary):
                 failed += 1
                 break
         else:
             log = folder / f"{goals[-1]}.log"
-            run(make + [goals[-1]] + settings, log, source)
+            run(make + [goals[-1]] + settings, log, source, temporary)
             lines = [line.rstrip() for line in open(log) if line.startswith("power ratio: ")]
             verdicts = [line for line in lines if line.startswith(("power ratio: PASS", "power ratio: FAIL"))]
             report = source / "build" / "checks_metal" / "power" / "report" / "instances.csv"

@@ -9,6 +9,7 @@ steps=(
   "check-cases"
   "check-sram-energy"
   "check-layout-script-errors"
+  "check-kit-library-race"
   "signoff-function"
   "place"
   "equivalence"

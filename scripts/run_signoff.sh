@@ -67,11 +67,12 @@ bench_steps=(
   "bench-long"
 )
 
-# The kit's decks on the pad cells' joints and the layout scripts on wrong inputs, which read nothing of the layout,
-# and the kit's decks on the pad ring of main's GDS
+# The kit's decks on the pad cells' joints, the layout scripts on wrong inputs and the kit's library loaded by many
+# KLayout runs at once, which read nothing of the layout, and the kit's decks on the pad ring of main's GDS
 pad_pair_steps=(
   "check-pad-pairs"
   "check-layout-script-errors"
+  "check-kit-library-race"
 )
 pad_ring_steps=(
   "check-pad-ring"
@@ -123,9 +124,7 @@ run_step() {
 run_step build/signoff/layout-rebuild.log layout-rebuild
 if [ "$(cat build/signoff/layout-rebuild.result)" = pass ]; then
   run_step build/signoff/signoff-run.log signoff-run > build/signoff/signoff-run.out 2>&1 &
-  # The pad ring's decks peak at about 14 GiB in 46 processes, so they wait until release 1.4's layouts are built
   (
-    until [ -f build/signoff/release/release-rebuild-1.4.result ]; do sleep 10; done
     for step in "${pad_ring_steps[@]}"; do
       run_step "build/signoff/pads/$step.log" "$step"
     done
