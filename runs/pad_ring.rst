@@ -184,5 +184,6 @@ tolerance 0.174) and the excepted endpoints (27,716 against 27,764). The record 
 the call's verdict is SIGNOFF FAIL until ``signoff run --record`` is run on this layout. Four of the call's 29 steps
 failed: the whole run on the record, ``check-power`` on the partial-load miss, ``check-pad-ring`` on the kit's 12
 markers, and ``release-rebuild-1.4``, whose comparison found no GDS of release 1.0 in the rebuild's folder. Releases
-1.2 to 1.4 came out equal to their records there, and the cause of the missing file was not looked into.
+1.2 to 1.4 came out equal to their records there. The record was renewed, the missing file's cause found and mended,
+and the call repeated in :doc:`filler_signoff`.
 ``check-pad-pairs`` passed in 447 s and ``check-pad-ring`` ran in 828 s beside the whole run.

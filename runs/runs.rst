@@ -238,6 +238,15 @@ linked from its name.
      - not read
      - 0 (sign-off), 12 in the pad ring
      - not read
+   * - :doc:`filler_signoff` (main, the same layout signed off)
+     - 7584289
+     - the same final DEF laid out from nothing, whole sign-off run with the renewed record (SIGNOFF PASS), own checks, release 1.4 rebuilt
+     - +0.814
+     - 0.000
+     - +0.031
+     - not read
+     - 0 (sign-off), 12 in the pad ring
+     - 662,131
 
 Power and other estimates made on these runs are in :doc:`placement_power`, :doc:`final_checks`,
 :doc:`partial_power`, :doc:`sram_energy`, :doc:`derivative_estimate` and :doc:`power_span`. :doc:`white_box_readback`

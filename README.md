@@ -16,53 +16,54 @@ of two new samples in two-port 256x32 SRAMs, and is not a release. Its RTL is re
 read-back folded into `rtl/`, IDCODE 0x10C2B001, and the mends of three faults: the records of lines 1 to 3 in
 back-to-back windows, the output buffer's overflow at the shortest windows, and WINDOW's reset value
 (`runs/back_to_back.rst`). main is laid out from nothing with release 1.0's flow and an I/O filler at each of the
-three pad joints that the kit's rules forbid (`runs/pad_ring.rst`), and signed off as it stands, with the power taken
+three pad joints that the kit's rules forbid (`runs/pad_ring.rst`). On that layout the sign-off command's whole run
+ends in SIGNOFF PASS, in one `make signoff` call at 7584289 whose own checks fail on two listed misses alone: the
+partial-load budget and 12 markers inside the kit's 30 mA output pad (`runs/filler_signoff.rst`). The power is taken
 over the workload's receive windows (`runs/power_span.rst`). It also holds the derivative's
 specification (`doc/derivative.rst`, `doc/derivative_layout.rst`), the testbench cases for the new lanes and the
 estimate of the derivative's power (`runs/derivative_estimate.rst`).
 
 <img src="doc/images/layout.png" alt="Routed chip" width="360">
 
-main's routed chip, drawn by `make layout-image` from the working tree's layout at 962c961, whose final DEF equals
-that of the clean clone's `make signoff`. It keeps release 1.0's floorplan, which releases 1.2 to 1.4 also keep, but
+main's routed chip, drawn by `make layout-image` at 962c961 from final DEF d13d251f, which the clean clone's
+`make signoff` at 7584289 made again byte for byte. It keeps release 1.0's floorplan, which releases 1.2 to 1.4 also keep, but
 for a seal band 0.5 um narrower and three 1 um fillers in the pad ring. Release 1.0's placement
 coloured by unit is `doc/images/placement_units.png`.
 
 ## Targets and results
 
-The table gives main's figures. Those of run 962c961 come from one `make signoff` call in a clean clone at that
-commit with an empty build folder and an empty home, which laid main out from nothing with the pad ring's fillers,
-ran the sign-off command's whole run and the own checks on that layout, and rebuilt release 1.4 from its commit
-(`runs/pad_ring.rst`). The RTL and testbench did not change after 119226a, whose call gave the figures of that run
-(`runs/back_to_back.rst`). Release 1.4's
+The table gives main's figures, all from one `make signoff` call in a clean clone at 7584289 with an empty build
+folder and an empty home. It laid main out from nothing with the pad ring's fillers, ran the sign-off command's whole
+run (SIGNOFF PASS, its record included) and the own checks on that layout, and rebuilt release 1.4 from its commit
+(`runs/filler_signoff.rst`). Release 1.4's
 figures are in `runs/metal_revision.rst`, and each earlier release's in the record that the table of releases below
 names.
 
 | Target | Specification | main | Check | Run |
 | --- | --- | --- | --- | --- |
-| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +0.814 ns (slow corner) | sign-off `slack` | 962c961 |
-| Hold, every mode and corner | no negative slack | +0.031 ns (shift and capture, fast corner) | sign-off `slack` | 962c961 |
-| Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off | 119226a |
-| Latency beyond programmed delays | at most 24 cycles | 21 at the pins, the bench's bound of the specified 20, since the output pins add 0 or 1 cycle | bench `workload`, sign-off | 119226a |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 26 of 30 and 18 of 20 | sign-off `mutants` | 119226a |
-| RTL coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches (the testbench alone 99.0%, 96.3%) | sign-off `coverage` | 119226a |
-| IDCODE | 0x10C2B001 for the derivative's groundwork | 0x10C2B001 read at the pins on the final netlist | own read-back check | 119226a |
-| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,297 logic cells; synthesis 25,373 | sign-off `size` | 119226a |
-| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um², with a 1 um I/O filler at three pad joints | sign-off `goals` | 962c961 |
-| Release 1.4 rebuilt | equal to its records | **failed**: the DEF and GDS of releases 1.2 to 1.4 equal to their records, but release 1.0's GDS was not found in the rebuild's folder, so the step failed (34.5 min); at 119226a all 8 digests were equal | own release comparison | 962c961 |
-| Clock insertion from the pad | at most 3.5 ns | 2.93 ns, slow corner, extracted wires and the bond pad | own clock tree check | 962c961 |
-| Clock skew | at most 0.6 ns | 0.397 ns over the flop and SRAM clock pins (the sign-off command's `clocks` passes and reports 0.768 ns by its own measure) | own clock tree check, sign-off `clocks` | 962c961 |
-| Link port registers | within the command's window of their mean, 0.6 ns for a design with macros (3% of the 20 ns period) | 0.533 ns | sign-off `clocks` | 962c961 |
-| Flops behind clock gates | at least 90% | 97.1% (6,118 of 6,299) | own gated-flop check | 962c961 |
-| Idle power / full load, slow, typical, fast | at most 15% | 8.5%, 8.1%, 7.8% | own power check | 962c961 |
-| Partial load / full load, slow, typical, fast | at most 45% | **48.3%, 48.2%, 48.0%, missed** | own power check | 962c961 |
-| Full-load power over the windows, typical |  | 65.7 mW of core and SRAMs (the sign-off command: 80.7 mW with 15.0 mW of pads) | own power check, sign-off `power` | 962c961 |
-| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.54% at the sign-off command's 80.7 mW over the windows | sign-off `ir` | 962c961 |
-| DRC and LVS | clean | 0 markers, LVS clean, with every pad read as a black box | sign-off `drc`, `lvs` | 962c961 |
-| DRC inside the pad ring, the kit's main and maximal decks | clean | no Cnt.b at the pad joints (123 markers at ab65db8); **12 markers of metal1_pin_Offgrid inside the kit's 30 mA output cell, missed** | own pad ring check | 962c961 |
-| Equivalence | the final netlist equal to the RTL | proved by the own proof; the command proves it equal to the synthesized netlist (`equiv`) and compares it with the RTL, 305 of 21,356 points by random simulation (`rtl`) | own proof, sign-off `equiv`, `rtl` | 119226a |
-| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | 962c961 |
-| Configuration read-back on the final netlist | every register reads back | pass, before and after register packets | own read-back check | 962c961 |
+| Setup, every mode at slow, typical and fast | no negative slack, 8.70 ns | +0.814 ns (slow corner) | sign-off `slack` | 7584289 |
+| Hold, every mode and corner | no negative slack | +0.031 ns (shift and capture, fast corner) | sign-off `slack` | 7584289 |
+| Throughput | one frame per 4 cycles | 4.00 cycles | bench `saturation`, sign-off | 7584289 |
+| Latency beyond programmed delays | at most 24 cycles | 21 at the pins, the bench's bound of the specified 20, since the output pins add 0 or 1 cycle | bench `workload`, sign-off | 7584289 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (testbench and white-box bench); the testbench alone 26 of 30 and 18 of 20 | sign-off `mutants` | 7584289 |
+| RTL coverage | 90% of lines and branches | 99.5% of lines, 97.4% of branches (the testbench alone 99.0%, 96.3%) | sign-off `coverage` | 7584289 |
+| IDCODE | 0x10C2B001 for the derivative's groundwork | 0x10C2B001 read at the pins on the final netlist | own read-back check | 7584289 |
+| Cells | about 31,000 first estimated, about 25,000 planned for four lines | 24,297 logic cells; synthesis 25,373 | sign-off `size` | 7584289 |
+| Die | outline goal at most 6,553,600 um² | 2,560 um square, 6,553,600 um², with a 1 um I/O filler at three pad joints | sign-off `goals` | 7584289 |
+| Release 1.4 rebuilt | equal to its records | the DEF and GDS of releases 1.0 to 1.4, all 8 equal to their records (20.2 min) | own release comparison | 7584289 |
+| Clock insertion from the pad | at most 3.5 ns | 2.93 ns, slow corner, extracted wires and the bond pad | own clock tree check | 7584289 |
+| Clock skew | at most 0.6 ns | 0.397 ns over the flop and SRAM clock pins (the sign-off command's `clocks` passes and reports 0.768 ns by its own measure) | own clock tree check, sign-off `clocks` | 7584289 |
+| Link port registers | within the command's window of their mean, 0.6 ns for a design with macros (3% of the 20 ns period) | 0.533 ns | sign-off `clocks` | 7584289 |
+| Flops behind clock gates | at least 90% | 97.1% (6,118 of 6,299) | own gated-flop check | 7584289 |
+| Idle power / full load, slow, typical, fast | at most 15% | 8.5%, 8.1%, 7.8% | own power check | 7584289 |
+| Partial load / full load, slow, typical, fast | at most 45% | **48.3%, 48.2%, 48.0%, missed** | own power check | 7584289 |
+| Full-load power over the windows, typical |  | 65.7 mW of core and SRAMs (the sign-off command: 80.7 mW with 15.0 mW of pads) | own power check, sign-off `power` | 7584289 |
+| Static IR drop | at most 2% at 1.25 x full load, so 1.6% at full load | 0.54% at the sign-off command's 80.7 mW over the windows | sign-off `ir` | 7584289 |
+| DRC and LVS | clean | 0 markers, LVS clean, with every pad read as a black box | sign-off `drc`, `lvs` | 7584289 |
+| DRC inside the pad ring, the kit's main and maximal decks | clean | no Cnt.b at the pad joints (123 markers at ab65db8); **12 markers of metal1_pin_Offgrid inside the kit's 30 mA output cell, missed** | own pad ring check | 7584289 |
+| Equivalence | the final netlist equal to the RTL | proved by the own proof; the command proves it equal to the synthesized netlist (`equiv`) and compares it with the RTL, 306 of 21,356 points by random simulation (`rtl`) | own proof, sign-off `equiv`, `rtl` | 7584289 |
+| Memory test on the final netlist | all 11 SRAMs pass, a stuck bit is found | pass, a stuck bit in D2, L1 and O0 each flagged at its own bit | own memory test | 7584289 |
+| Configuration read-back on the final netlist | every register reads back | pass, before and after register packets | own read-back check | 7584289 |
 
 Power of the core cells and SRAMs on VDD, with the pads apart, from the final netlist's simulated activity and each
 corner's parasitics in the same run. The partial and full loads are taken over their receive windows, from the first
@@ -76,9 +77,9 @@ every load over its whole run, which gave a full load of 57.4 mW at typical, abo
 
 | Load | Slow, core | Slow, pads | Typical, core | Typical, pads | Fast, core | Fast, pads |
 | --- | --- | --- | --- | --- | --- | --- |
-| Idle | 4.66 mW | 7.46 mW | 5.38 mW | 9.27 mW | 6.49 mW | 11.37 mW |
-| Partial load | 26.44 mW | 9.21 mW | 31.74 mW | 11.46 mW | 39.49 mW | 14.06 mW |
-| Full load | 54.55 mW | 11.43 mW | 65.66 mW | 14.21 mW | 81.99 mW | 17.44 mW |
+| Idle | 4.62 mW | 7.46 mW | 5.33 mW | 9.27 mW | 6.44 mW | 11.37 mW |
+| Partial load | 26.39 mW | 9.21 mW | 31.68 mW | 11.46 mW | 39.43 mW | 14.06 mW |
+| Full load | 54.59 mW | 11.43 mW | 65.73 mW | 14.21 mW | 82.08 mW | 17.44 mW |
 
 ## Release 1.4
 
@@ -189,32 +190,28 @@ signed off as one.
   least favourable end of each range, so the RTL power change can go ahead (`runs/derivative_estimate.rst`). The
   partial-load budget of 45% would still be missed.
 
-`make signoff` in a clean clone at 962c961 with an empty home laid main out from nothing in 489 s, ran the sign-off
+`make signoff` in a clean clone at 7584289 with an empty home laid main out from nothing in 227 s, ran the sign-off
 command's whole run on it beside the own checks, the testbench's long run and the pad checks, and rebuilt release 1.4
-from its commit (`runs/pad_ring.rst`). The whole run passed 29 checks and failed the record alone: the record of
-26a7221 holds the layout of 119226a, and the new layout's setup slack (+0.814 against +1.000 ns) and excepted
-endpoints (27,716 against 27,764) lie outside its tolerances. The record was not renewed in this change, so the
-call's verdict is SIGNOFF FAIL. Of the own steps, `check-power` failed on the partial-load miss (48.3% at slow),
-`check-pad-ring` on the 12 markers inside the kit's 30 mA output cell, and `release-rebuild-1.4` because release
-1.0's GDS was not in the rebuild's folder, while releases 1.2 to 1.4 came out equal to their records. The other 25
-steps passed, among them `check-pad-pairs`, the clock tree (2.933 ns, 0.397 ns), `check-case-mutants` and
-`bench-long`. The clean clone's final DEF equals the working tree's.
+from its commit, in 40.6 minutes (`runs/filler_signoff.rst`). The sign-off command's verdict is SIGNOFF PASS, with
+30 checks passed, its record among them, renewed on this layout at b8cd47c. The chip's budgets are not all met: two
+of the call's 31 steps fail, each on a listed miss and on nothing else: `check-power` on the partial load (48.3% of full load at slow against 45%) and
+`check-pad-ring` on the 12 metal1_pin_Offgrid markers inside the kit's 30 mA output pad (design review K2). The
+other 29 passed, among them release 1.4's rebuild with all 8 digests equal, `check-pad-pairs`, the layout scripts'
+refusal of wrong inputs, the kit library's loading by 24 KLayout runs at once (design review K3), the clock tree
+(2.933 ns, 0.397 ns), `check-case-mutants` and `bench-long`. The clean clone's final DEF equals the working tree's.
 
 ```text
-SIGNOFF FAIL paut_chip (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
-        fail setup_slack_ns: 0.81443, recorded as 1.0002 (within 0.174)
-        fail excepted_endpoints: 27716, recorded as 27764 (within 0.02)
-pad ring drc: ERROR: 12 markers of 1 rules in the pad ring          (metal1_pin_Offgrid, inside the 30 mA pad)
+SIGNOFF PASS paut_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+release rebuild: release 1.4 at fc0d70b: 4 layouts compared, 0 failed, 20.2 min
 power ratio: FAIL: slow: partial 48.3% of full load (26.389 of 54.591 mW), limit 45%
-release compare: ERROR: [Errno 2] No such file or directory: '.../releases/1.4/src/build/flow/paut_chip.gds'
-signoff: failed steps: signoff-run own/check-power pads/check-pad-ring release/release-rebuild-1.4
-25 passed, 4 failed
+pad ring drc: ERROR: 12 markers of 1 rules in the pad ring          (metal1_pin_Offgrid, inside the 30 mA pad)
+signoff: failed steps: own/check-power pads/check-pad-ring
+29 passed, 2 failed
 ```
 
-Open: the sign-off record, to be renewed with `--record` on main's new layout; release 1.0's missing GDS in the
-release rebuild; the 12 markers inside the kit's 30 mA pad; the derivative's RTL power change, its layout on the new
-floorplan, its sign-off and release, and the
-partial-load budget of 45%, which the architecture bounds at 46.2% over the windows.
+Open: the 12 markers inside the kit's 30 mA pad; the derivative's RTL power change, its layout on the new
+floorplan, its sign-off and release, and the partial-load budget of 45%, which the architecture bounds at 46.2% over
+the windows.
 
 ## Releases and their records
 
@@ -331,6 +328,8 @@ bond pad's extraction for the hand-off SPEF), Verilator and Python 3, and the sy
 | `make check-power-span`, `make check-power-span-probe` | Compares the sign-off configuration's power span with the receive windows of the workload's simulation, and sees it refuse a start two cycles early |
 | `make check-pad-ring` | Runs the kit's main and maximal DRC decks on the pad ring cut out of the final GDS, side by side on the four sides, where the sign-off command reads each pad as a black box (about 10 minutes) |
 | `make check-pad-pairs` | Runs the same decks on every ordered pair of the chip's pad cells, abutting and with the 1 um filler between, and holds the pad plan's spaced joints to the pairs that break a rule (about 4 minutes) |
+| `make check-layout-script-errors` | Runs the GDS merge, the fill and the bond pad script on wrong inputs, where each must end with a non-zero status, print its error and write nothing |
+| `make check-kit-library-race` | Starts 24 KLayout runs with the kit's library at once, four times, with one shared temporary folder, where each must load the library (design review K3) |
 | `make macro-mw` | Prints the SRAM power that the sign-off configuration adds to each macro, from the power check's workload at typical |
 | `make power-units` | Splits the partial and full loads by unit at the slow corner after `check-power`, beside the share of each unit's work that the partial load needs |
 | `make power-estimate` | Prices the release 1.1 power plan, change by change, in both loads at the slow corner after `check-power POWER_WHOLE_RUNS=1`, without changing the design |
@@ -342,7 +341,7 @@ bond pad's extraction for the hand-off SPEF), Verilator and Python 3, and the sy
 | `make check-case-mutants` | Each delay lane case on its mutants of the RTL, where it must fail, and on the RTL, in Verilator (about 9 minutes at four threads) |
 
 `make ci` checks the reference model and that the committed cases match it, prices a hand-made SRAM activity as the
-power check does, runs `signoff run --only lock,design,bench,coverage,mutants` on the sources, builds through
+power check does, runs the layout scripts on wrong inputs and the kit's library in many KLayout runs at once, runs `signoff run --only lock,design,bench,coverage,mutants` on the sources, builds through
 detailed placement (the flow stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), proves the
 placed netlist equal to the RTL, runs `signoff run --early` on the placed DEF, checks the floorplan and scan targets
